@@ -1,0 +1,423 @@
+=====================
+Line monitor interface
+=====================
+
+This is what is seen at the ports and registers of ``line_monitor``. It is complete enough to verify the block from.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 714 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB-Lite reset, active low
+   * - ``sym_valid``
+     - in
+     - 1
+     - core_clk
+     - symbol beat valid
+   * - ``sym_ready``
+     - out
+     - 1
+     - core_clk
+     - symbol beat accepted when valid and ready are both high
+   * - ``sym_data``
+     - in
+     - 64
+     - core_clk
+     - four 2D samples, 8-bit signed I (low byte) and Q
+   * - ``sym_start``
+     - in
+     - 1
+     - core_clk
+     - first beat of a burst
+   * - ``sym_tag``
+     - in
+     - 8
+     - core_clk
+     - burst tag, read with ``sym_start``
+   * - ``lbl_valid``
+     - in
+     - 1
+     - core_clk
+     - label beat valid
+   * - ``lbl_ready``
+     - out
+     - 1
+     - core_clk
+     - label beat accepted when valid and ready are both high
+   * - ``lbl_data``
+     - in
+     - 16
+     - core_clk
+     - four 4-bit labels
+   * - ``lbl_tag``
+     - in
+     - 8
+     - core_clk
+     - burst tag of the label beat
+   * - ``dither_phase``
+     - in
+     - 1
+     - core_clk
+     - launch-power dither phase; each change is a dither edge
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, active high, level
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     -
+     - scan chains
+
+Links
+=====
+
+Both links follow valid and ready rules. A beat transfers in a cycle where valid and ready are both high. Valid must not depend on ready, and the data must stay stable while valid is high and ready is low. Ready may change in any cycle. Each link has a skid stage at its pins, so ready comes from a flop and the inputs go straight into flops.
+
+The symbol link takes 256 beats a burst. A beat with ``sym_start`` high begins a burst. A burst must be 256 beats long; a ``sym_start`` inside a burst, or a burst cut short, is not supported and leaves the burst's histogram content unspecified. The label link takes 256 beats a burst, in the order of the bursts, and every beat carries the tag of its burst.
+
+AHB-Lite
+========
+
+The slave supports single transfers and bursts of 32-bit words (``hsize`` = 2, aligned). Any other size, an unaligned address, or a core register access while the core domain is in reset ends with a two-cycle ERROR response. ``hburst`` and ``hprot`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY response. Writes to read-only registers and accesses to unused addresses end with OKAY; unused addresses read 0.
+
+Registers in the hclk domain answer with no wait state. Core registers go through the bridge: ``hreadyout`` stays low in the data phase until the core side has acknowledged, which takes 6 to 12 hclk cycles.
+
+Registers
+=========
+
+Offsets are from the block's base. Type RW is read and write, RO read only, W1C write 1 to clear, W1S write 1 to trigger (reads 0).
+
+hclk domain
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Type
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C4D01nn
+     - [31:16] 0x4C4D, [15:8] version 1, [7:0] ENGINES
+   * - 0x004
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [0] PHASE_DONE, [1] FIT_DONE, [2] OVERRUN, [3] SATURATED, [4] LABEL_ERROR, [5] CORE_RESET_DONE
+   * - 0x008
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - one enable for each IRQ_STATUS bit
+   * - 0x00C
+     - CORE_STATE
+     - RO
+     - 0
+     - [0] core domain out of reset, as seen by the hclk domain
+
+``irq`` is high while any enabled IRQ_STATUS bit is set. PHASE_DONE is set when a half-period's results are posted (after its fit, or straight after its sweep when it is not valid). FIT_DONE is set when the recursive fit has been updated. OVERRUN, SATURATED and LABEL_ERROR are set with the events of the same names. CORE_RESET_DONE is set when the core domain comes out of reset and its histogram clear has ended.
+
+Core domain: configuration
+--------------------------
+
+These registers are reset by the core reset. BIN and LLR_SCALE take effect at the end of the next sweep, so all samples of one half-period use one setting. The fit settings take effect at the start of the next fit run, POWER at the next dither edge, and the others at the next burst start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Type
+     - Reset
+     - Fields
+   * - 0x040
+     - CTRL
+     - RW, W1S
+     - 0
+     - [0] PILOT_MODE, [1] FIT_CLEAR (W1S: reinitialize the fit and the averages to the prior before the next fit run)
+   * - 0x044
+     - BIN
+     - RW
+     - 0x00001002
+     - [2:0] SHIFT, [14:8] LEVEL (L, unsigned)
+   * - 0x048
+     - LLR_SCALE
+     - RW
+     - 0x00000020
+     - [7:0] scale
+   * - 0x04C
+     - GUARD
+     - RW
+     - 0x00000400
+     - [15:0] guard cycles after a dither edge; values below 1,024 act as 1,024
+   * - 0x050
+     - TIMEOUT
+     - RW
+     - 0x00001000
+     - [15:0] cycles from the end of a capture to the release of a burst whose labels have not started
+   * - 0x054
+     - DECIM
+     - RW
+     - 0
+     - [3:0] k, one burst in 2^k histogrammed
+   * - 0x058
+     - MIN_COUNT
+     - RW
+     - 0x00000400
+     - [23:0] low-signal threshold, samples per half-period
+   * - 0x05C
+     - AVG_SHIFT
+     - RW
+     - 0x00000003
+     - [3:0] leaky-average weight 2^-k
+   * - 0x060
+     - POWER
+     - RW
+     - 0x3F800000
+     - FP32 relative launch power for the next half-period
+   * - 0x064
+     - FORGET
+     - RW
+     - 0x3F7D70A4
+     - FP32 forgetting factor (0.99)
+   * - 0x068
+     - PRIOR_A
+     - RW
+     - 0x3A83126F
+     - FP32 prior transceiver term (1e-3)
+   * - 0x06C
+     - PRIOR_VAR_A
+     - RW
+     - 0x358637BD
+     - FP32 prior variance of a (1e-6)
+   * - 0x070
+     - PRIOR_VAR_B
+     - RW
+     - 0x3C23D70A
+     - FP32 prior variance of b (1e-2)
+   * - 0x074
+     - PRIOR_VAR_C
+     - RW
+     - 0x3C23D70A
+     - FP32 prior variance of c (1e-2)
+   * - 0x078
+     - LEVEL_MEMORY
+     - RW
+     - 0x00000020
+     - [7:0] valid half-periods for which a power level stays in the fit's table (0 acts as 1)
+
+Core domain: status and counters
+--------------------------------
+
+Counters are 32 bits, wrap, and are cleared by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Fields
+   * - 0x080
+     - STATUS
+     - [0] PHASE (current dither phase), [1] FIT_BUSY, [2] THREE_LEVEL, [3] CLEAR_BUSY, [4] LAST_EMPTY, [5] LAST_SATURATED, [6] LAST_OVERRUN, [7] LAST_LOW_SIGNAL, [15:8] PHASE_SEQ (half-periods ended, mod 256), [23:16] RESULT_SEQ (half-periods posted, mod 256)
+   * - 0x084
+     - LATENCY
+     - [3:0] cycles from the first buffer read of the last histogrammed burst to the first counter write of its samples
+   * - 0x088
+     - BURSTS_ACCEPTED
+     - bursts whose first beat was accepted
+   * - 0x08C
+     - BURSTS_HISTOGRAMMED
+     - bursts drained into the histograms
+   * - 0x090
+     - BURSTS_DISCARDED
+     - bursts discarded at capture by the guard or by decimation
+   * - 0x094
+     - UNKNOWN_TAGS
+     - label bursts whose tag no buffer held
+   * - 0x098
+     - RELEASED_PHASE
+     - held bursts released by a newer-phase label
+   * - 0x09C
+     - RELEASED_TIMEOUT
+     - held bursts released by the timeout
+   * - 0x0A0
+     - OVERRUNS
+     - half-periods skipped by overrun
+   * - 0x0A4
+     - FIT_UPDATES
+     - recursive-fit updates since the last reset or FIT_CLEAR
+
+Core domain: results
+--------------------
+
+Results of the last posted half-period. FP32 unless noted. dB registers hold [15:0] the value in 0.1 dB steps, signed, and [16] LOW (value not valid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Description
+   * - 0x0C0, 0x0C4
+     - SAMPLES_LO, SAMPLES_HI
+     - 48-bit sample count ([15:0] of HI)
+   * - 0x0C8, 0x0CC
+     - PENALTY_LO, PENALTY_HI
+     - 48-bit penalty sum in 1/256 bit ([15:0] of HI)
+   * - 0x0D0
+     - PHASE_POWER
+     - p latched for the half-period
+   * - 0x0D4
+     - PHASE_INFO
+     - [0] dither phase of the half-period, [3:1] SHIFT used, [15:8] PHASE_SEQ of the half-period
+   * - 0x100
+     - SNR
+     - linear SNR of the half-period
+   * - 0x104
+     - NOISE_VAR
+     - pooled noise, LSB squared per 2D sample
+   * - 0x108
+     - GMI_LAST
+     - GMI of the half-period, bits per 2D sample
+   * - 0x10C
+     - GMI_AVG
+     - leaky average of GMI
+   * - 0x110
+     - NGMI_AVG
+     - leaky average of NGMI
+   * - 0x114, 0x118, 0x11C
+     - FIT_A, FIT_B, FIT_C
+     - fit state; at p = 1 the transceiver, ASE and nonlinear terms
+   * - 0x120
+     - FIT_TOTAL
+     - a + b + c
+   * - 0x130
+     - SNR_DB
+     - 0.1 dB
+   * - 0x134
+     - OSNR_TOTAL_DB
+     - 0.1 dB, referred to 12.5 GHz
+   * - 0x138
+     - OSNR_TRX_DB
+     - 0.1 dB
+   * - 0x13C
+     - OSNR_ASE_DB
+     - 0.1 dB
+   * - 0x140
+     - OSNR_NL_DB
+     - 0.1 dB
+   * - 0x200 + 0x20 p + 4 m
+     - MOMENT
+     - point p (0 to 15), moment m: 0 n, 1 S_I, 2 S_Q, 3 S_II, 4 S_QQ, 5 S_IQ (32-bit signed); m = 6, 7 read 0
+   * - 0x400 + 0x20 p + 4 m
+     - POINT
+     - point p, m: 0 MEAN_I, 1 MEAN_Q, 2 VAR_I, 3 VAR_Q, 4 COV_IQ; m = 5 to 7 read 0
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AHB write to IRQ_STATUS and an event setting the same bit in one hclk cycle
+     - the bit is set; the event is never lost
+   * - AHB write of FIT_CLEAR while the fit runs
+     - the clear applies before the next fit run; the running one completes
+   * - AHB write of BIN or LLR_SCALE while bursts drain
+     - the drained samples keep the old setting; the new one applies at the end of the next sweep
+   * - AHB write of POWER
+     - the value at the next dither edge is latched for the half-period that it starts
+   * - AHB read of MOMENT, POINT or result registers while a sweep or fit updates them
+     - the order is free: the read returns the old or the new word, each word consistent
+   * - label beat during a sweep
+     - a beat of the phase being swept cannot occur (the sweep starts after that phase's last drain); a newer-phase beat waits until the sweep ends
+   * - dither edge during a drain
+     - the draining burst completes in its recorded phase; the sweep waits for it
+   * - dither edge during a capture
+     - the burst keeps the phase of its first beat
+   * - dither edge while the fit owns the moment store
+     - OVERRUN for the ending half-period, whose moments are discarded
+   * - two samples on one counter word in flight
+     - forwarding makes both count; the result equals sequential counting
+   * - AHB access to a core register during a core reset
+     - ERROR response
+   * - AHB access in flight when the core reset asserts
+     - ends with ERROR within 8 hclk cycles; a write may or may not have taken effect before the reset
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``core_rst_n`` alone
+     - 32 core_clk cycles and 8 hclk cycles
+     - every core_clk flop: configuration, counters, results, tag table, buffers' state, engines, fit. ``sym_ready`` and ``lbl_ready`` fall at once. After release the histograms are cleared in 64 cycles and the links stay not ready until then. The hclk domain keeps its registers and sets CORE_RESET_DONE when the core is ready.
+   * - ``hresetn`` alone
+     - 8 hclk cycles and 8 core_clk cycles
+     - every hclk flop. ``hreadyout`` is high, ``hresp`` OKAY and ``irq`` low during the reset, and no transfer is accepted. The core domain keeps running; a bridge request in flight is abandoned and its handshake returns to idle before the release.
+   * - both
+     - the longer of the two
+     - everything
+
+The minimum lengths cover the two-stage reset synchronizers, the bridge handshake in both directions (two synchronizer stages each way) and the clock gates, which are enabled during a reset. In test mode the reset pins pass straight through the synchronizers.
+
+From the hclk side the core domain counts as in reset from at most 3 hclk cycles after ``core_rst_n`` falls until at most 2 core_clk cycles plus 3 hclk cycles after it rises. An access whose address phase falls in that window ends with ERROR. An access that starts in the first hclk cycle after ``core_rst_n`` rises therefore ends with ERROR, and one that starts 8 hclk cycles after it ends normally.

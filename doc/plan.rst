@@ -1,0 +1,426 @@
+==================================
+Line monitor design specification
+==================================
+
+The line monitor measures the generalized mutual information (GMI), the normalized GMI (NGMI) and a generalized OSNR for one line port of the coherent transponder DSP. It captures bursts of 512 dual-polarization 16QAM symbols from carrier recovery, waits for the corrected labels of each burst from the FEC decoder, and histograms every 2D sample against its label in ``ENGINES`` histogram engines (4 in the product). At every half-period of the launch-power dither the histograms are swept into per-point moments. A small FP32 unit then turns the moments into an SNR for that dither phase, fits the transceiver, ASE and nonlinear noise terms, and posts the results to registers that are read over AHB-Lite.
+
+The block is one flat level, ``line_monitor``, on ASAP7 with 18 SRAM macros. It runs ``core_clk`` at 1.40 GHz (714 ps) at the SS corner, 0.63 V and 100 C, and ``hclk`` at 400 MHz. The two clocks are asynchronous.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``capture``
+     - core_clk
+     - symbol input stage, burst write control, tag table, pilot generator, label input stage, drain sequencer, sample distributor, two ``burst_buffer`` wrappers
+   * - ``histogram_engine`` (x ``ENGINES``)
+     - gated core_clk
+     - bin index, per-bit max-log LLRs, penalty lookup and accumulator, sample counter, increment pipeline with forwarding, sweep read, clear and sum stage, one ``histogram_store`` wrapper
+   * - ``readout``
+     - gated core_clk
+     - sweep sequencer, moment adder trees, moment store
+   * - ``fit``
+     - gated core_clk
+     - FP32 fused multiply-add, FP32 divider, integer-to-float conversion, sequencer with program ROM and register file, recursive fit, leaky averages, dB conversion
+   * - ``core_regs``
+     - core_clk
+     - configuration, status, counters and result registers of the core, and the core side of the bridge
+   * - ``ahb_slave``
+     - hclk
+     - AHB-Lite slave, interrupt registers, hclk side of the bridge
+   * - wrappers
+     - both
+     - ``reset_sync``, ``sync_2ff``, ``clock_gate``, ``burst_buffer``, ``histogram_store``
+
+Every SRAM, clock gate and synchronizer is instantiated only inside its wrapper. The top parameter ``ENGINES`` accepts 2, 3 or 4. One burst every 256 cycles needs 4.
+
+Samples and labels
+==================
+
+A beat of ``sym_data`` holds four 2D samples. Sample *k* (0 to 3) occupies ``sym_data[16k+15:16k]`` with I in the low byte and Q in the high byte, both signed two's complement. Samples 0 and 1 are the X and Y polarizations of the first symbol, samples 2 and 3 those of the second. A burst is 256 beats, 1,024 2D samples. Its first beat carries ``sym_start`` and the burst tag ``sym_tag``, which is ignored on other beats.
+
+A label beat ``lbl_data`` holds the four 4-bit labels of one symbol beat, label *k* in ``lbl_data[4k+3:4k]``. A label is the point index *p* (0 to 15). Bits ``p[3:2]`` select the I level and ``p[1:0]`` the Q level of a Gray-mapped 4-PAM with programmable level *L* (register BIN.LEVEL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level bits
+     - 00
+     - 01
+     - 11
+     - 10
+   * - Ideal position
+     - -3L
+     - -L
+     - +L
+     - +3L
+
+The upper bit of each pair is the sign bit (*b1*), the lower one the inner bit (*b0*, 1 on the inner levels).
+
+Bins and counters
+=================
+
+For each sample the offset from the ideal point of its label is taken per dimension, ``d = y - ideal`` (10 bits signed). The bin is ``clamp((d >>> SHIFT) + 4, 0, 7)`` with the arithmetic shift of BIN.SHIFT (0 to 7). Bin centres are therefore symmetric about the ideal point. The moments use the coordinate ``c = 2 * bin - 7``, in units of half a bin width, ``2^(SHIFT-1)`` LSB.
+
+Each engine keeps a histogram of 16 points by 8 x 8 bins of 16-bit saturating counters in four 64 x 64 1R1W macros. A counter index is {point, I bin, Q bin}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - word address (6 bits)
+     - {point[3:0], I bin[2:1]}
+   * - bank (2 bits)
+     - {I bin[0], Q bin[2]}
+   * - lane (16-bit field of the word)
+     - Q bin[1:0]
+
+One address across the four banks therefore holds all 16 bins of two I rows of one point. A counter that reaches 65,535 stays there and marks the half-period as saturated.
+
+LLRs and GMI penalty
+====================
+
+For each dimension with value *y* the max-log LLRs of the two bits, before scaling, are::
+
+    lambda1 = y                 for |y| <= 2L
+            = 2 * (y - L)       for y > 2L
+            = 2 * (y + L)       for y < -2L
+    lambda0 = 2L - |y|
+
+Positive values favour a 1. Each is scaled to ``s = (lambda * LLR_SCALE) >>> 6`` (arithmetic shift), clamped to -128 to 127; *s* is in units of 1/8 nat. For label bit *b* the signed value ``x = s`` when *b* = 1 and ``x = -s`` when *b* = 0 indexes a 256-entry lookup table::
+
+    PEN[x] = round(256 * log2(1 + exp(-x / 8)))     x = -128 .. 127
+
+The table entries are 12-bit (the largest, at x = -128, is 4,003). The four entries of a sample (I b1, I b0, Q b1, Q b0) are added to the engine's 48-bit penalty accumulator, in units of 1/256 bit, and the engine's 48-bit sample counter counts the sample. Both wrap, and at 1.4 GHz they cannot wrap within a half-period of under 50 hours.
+
+Capture, labels and drain
+=========================
+
+Normal operation
+----------------
+
+A burst is accepted on the symbol link in 256 beats into one of two ping-pong burst buffers (``fakeram_256x64``, one word a beat). At ``sym_start`` the tag table records for that buffer the tag, the current dither phase, the label source (``CTRL.PILOT_MODE``, latched per burst) and whether the burst is histogrammed. A burst is not histogrammed, and is recorded as discarded without a buffer write, when its first beat is accepted within GUARD cycles after a dither edge, or when decimation drops it. Decimation keeps burst *i* of a half-period when ``i mod 2^DECIM == 0``, where *i* counts the bursts of that half-period that the guard did not discard, from 0.
+
+Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. The drain sequencer looks at the tag of the beat at the head of the label link and acts on the first rule that matches:
+
+1. a complete burst that the table holds for histogramming, of the histograms' current phase: the burst drains, one buffer word per accepted label beat;
+2. a tag that the table holds as discarded, or one that no buffer holds: its 256 beats are accepted at full rate without a buffer read; an unknown tag is counted in UNKNOWN_TAGS and flags LABEL_ERROR;
+3. a burst still being captured, or a held burst of a newer phase than the histograms' while the sweep has not run: the beat waits.
+
+A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats.
+
+Pilot labels
+------------
+
+The pilot generator is a 16-bit Fibonacci LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, seeded with {tag, 8'hA5} at the start of each pilot burst. The label beat of word *j* is the LFSR state after *j* steps (the seed itself for word 0), where each step shifts in ``s[15] ^ s[13] ^ s[12] ^ s[10]`` at bit 0 and moves every bit up by one.
+
+Throughput
+----------
+
+One burst every 256 cycles needs the labels of each burst from the cycle its capture ends, one beat a cycle, and a buffer turnaround with no idle cycle. ``sym_ready`` for the next burst rises from the drain's word count before its last read, the capture writes a freed buffer in the cycle after its last read, and the drain starts on the capture's last write. With a label latency of *L* cycles beyond that, the interval becomes (512 + L) / 2 cycles. The interval is measured at the symbol link as the cycles between the first beats of accepted bursts, across dither edges.
+
+Sample distribution
+-------------------
+
+Each buffer word gives four samples. With four engines, engine *k* takes sample *k* of every word, one a cycle. With fewer engines the distributor hands the samples out in turn (sample *k* of the word to engine ``k mod ENGINES``, over ``4 / ENGINES`` cycles, rounded up) and the drain reads a word every ``ceil(4 / ENGINES)`` cycles.
+
+Histogram pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - burst buffer captures its read address, in the cycle the label beat is accepted
+   * - 1
+     - buffer data and labels registered at the drain
+   * - 2
+     - samples and labels registered at the engine (transport)
+   * - 3
+     - offset from the labelled point's ideal position registered, LLR sums started
+   * - 4
+     - shift, bias, clamp and bank decode done, histogram macros capture the read address
+   * - 5
+     - read data through the 4:1 bank mux and the forwarding select, registered
+   * - 6
+     - saturating increment registered
+   * - 7
+     - histogram macros capture the write
+
+The path from burst-buffer read to counter write is therefore 7 cycles, the most that the specification allows. The transport stage at edge 2 carries the samples from the drain to the far engines. The bin computation is split over edges 3 and 4 because it takes about 880 ps at SS in RVT in one cycle. LATENCY reports the cycles from the first buffer read of a burst to the first counter write of its samples, and an RTL assertion holds it to 7.
+
+A macro's read data is undefined when the same address is written on the same edge. The increment pipeline carries whole 64-bit words and writes a whole word into one bank. The forwarding select compares {bank, word address}, qualified by each stage's valid, with the three samples in flight: the one being incremented, the one in the write register, and the one written on the read edge. The newest match is taken. A run of identical samples, and samples that alternate between banks at one word address, count exactly.
+
+Sweep and moments
+=================
+
+``dither_phase`` is synchronous to core_clk and registered at its pin. Each change is a dither edge. It ends a half-period, increments PHASE_SEQ, and latches POWER as the relative launch power *p* of the new half-period. The sweep of the ending half-period starts once no burst of that phase is held or draining and the engine pipelines are empty. Bursts of the new phase that are complete wait for the sweep (rule 3). GUARD (1,024 cycles at least; smaller values act as 1,024) leaves time for the last bursts of the ending phase to drain and for the sweep, so neither link stalls at a dither edge in normal operation.
+
+The sweep reads addresses 0 to 63 of all histogram macros and clears each address one cycle after reading it. Forwarding sources are invalid across it. Engine *k* adds its 16 counters of the address to the partial sums from engine *k-1* and registers them, so only 16 sums of 18 bits reach the readout. The engines' sample counts and penalty sums travel down the same chain with address 0, and each engine clears its accumulators when it has sent them. BIN and LLR_SCALE settings are applied by the engines at the end of each sweep.
+
+The readout accumulates, per point, the count *n* and the sums of the coordinates over all samples: S_I, S_Q, S_II, S_QQ and S_IQ. Each fits 32 bits signed. The moment adder trees take two stages.
+
+The fit owns the moment store from the end of a sweep until it has read the moments of all 16 points. A dither edge that arrives while the fit still owns the moment store sets OVERRUN for the half-period that it ends; that sweep still runs and clears the histograms, but its moments are discarded and the phase updates nothing.
+
+After every core reset the histograms are cleared in a 64-cycle pass over all macros. The links stay not ready until it ends.
+
+Fit
+===
+
+All arithmetic is IEEE 754 single precision with round-to-nearest-even. Subnormal inputs and results are flushed to zero. ``fma(a, b, c)`` rounds once. ``i2f`` converts an unsigned or signed integer with one rounding. The fit runs once per half-period, after that half-period's sweep.
+
+Phase quality
+-------------
+
+A half-period is *empty* when its sample count is 0, *saturated* when a counter reached 65,535, *overrun* as above, and *low-signal* when its sample count is below MIN_COUNT. Such a half-period updates neither the fit nor the averages, and its dB results are posted with the LOW flag set. No NaN or infinity ever enters the fit's state.
+
+Per-point statistics
+--------------------
+
+With ``h = 2^(SHIFT-1)`` LSB for the SHIFT in force during the half-period, for each point with *n* > 0::
+
+    inv   = 1 / i2f(n)
+    mI    = i2f(S_I) * inv
+    mQ    = i2f(S_Q) * inv
+    vI    = fma(-mI, mI, i2f(S_II) * inv)
+    vQ    = fma(-mQ, mQ, i2f(S_QQ) * inv)
+    cIQ   = fma(-mI, mQ, i2f(S_IQ) * inv)
+
+and the per-point results are ``MEAN_I = mI * h``, ``MEAN_Q = mQ * h``, ``VAR_I = vI * h * h``, ``VAR_Q = vQ * h * h`` and ``COV_IQ = cIQ * h * h``, in LSB and LSB squared. Points with *n* = 0 post zeros. These are exact FP32 results.
+
+SNR and GMI
+-----------
+
+The pooled noise uses Sheppard's correction for the bin width of 2 coordinate units::
+
+    V     = sum over points of  i2f(n) * (vI + vQ - 2/3)      (accumulated in point order with fma)
+    noise = max(V / i2f(N), 1/16) * h * h                     N = total count
+    SNR   = 10 * L * L / noise
+    GMI   = 4 - i2f(PENALTY) / (256 * i2f(SAMPLES))
+
+NOISE_VAR is the noise in LSB squared per 2D sample. The leaky averages are ``avg = fma(x - avg, 2^-AVG_SHIFT, avg)``; the first valid half-period after a reset or a FIT_CLEAR loads ``avg = x``. NGMI_AVG is GMI_AVG / 4. The time constant is 2^AVG_SHIFT valid half-periods.
+
+Recursive fit
+-------------
+
+The model is ``1/SNR = a + b / p + c * p^2`` with the regressor ``x = [1, 1/p, p^2]`` and the measurement ``y = 1/SNR``. Its state is theta = [a, b, c] and the symmetric 3 x 3 covariance P. On reset or FIT_CLEAR, theta = [PRIOR_A, 0, 0] and P = diag(PRIOR_VAR_A, PRIOR_VAR_B, PRIOR_VAR_C).
+
+The fit keeps a table of up to three distinct power levels (FP32 bit patterns). Each valid half-period refreshes the entry of its *p*, or takes an empty entry, or replaces the entry seen longest ago. An entry not seen within the last LEVEL_MEMORY valid half-periods is emptied. THREE_LEVEL is set while three entries are live.
+
+After each valid half-period one exponentially weighted update runs with the forgetting factor FORGET (lambda)::
+
+    if not THREE_LEVEL:  x[0] = 0, y = y - a, and row and column 0 of P are held at diag(PRIOR_VAR_A)
+    u     = P x
+    d     = lambda + x . u
+    k     = u / d
+    e     = y - x . theta
+    theta = theta + k e
+    P     = (P - k u^T) / lambda,  made symmetric from its upper triangle
+    P[i][i] = min(P[i][i], prior variance i),  and each P[i][i] at least 0
+
+With two power levels the transceiver term a therefore stays at its prior and b and c are fitted; with three or more levels in the table all three are fitted. At the nominal power (p = 1) the transceiver, ASE and nonlinear terms are a, b and c, and the total is a + b + c.
+
+Results in decibels
+-------------------
+
+The symbol rate is 134.4 GBd, so an SNR referred to 12.5 GHz is the SNR times 10.752. Each dB result is ``round(100 * log10(v))`` in 0.1 dB steps, signed 16 bits, with ``v`` = SNR for SNR_DB and ``v = 10.752 / t`` for OSNR_TOTAL_DB (t = a + b + c), OSNR_TRX_DB (t = a), OSNR_ASE_DB (t = b) and OSNR_NL_DB (t = c). A term that is not positive, or a half-period that is not valid, posts the value 0 with its LOW flag set. The hardware value may differ from the exactly rounded one by one step.
+
+Accuracy against the reference model
+------------------------------------
+
+Counters, moments, sample counts and penalty sums are bit-exact. Per-point results, NOISE_VAR, SNR, GMI and the averages are exact FP32 results of the formulas above and are compared within 2 units in the last place. The fit state theta and the terms are compared within a relative error of 1e-3 or an absolute one of 1e-9, whichever is larger. dB results are compared within one step.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Uncertainty setup / hold
+   * - core_clk
+     - ``core_clk``
+     - 714 ps
+     - 10 ns
+     - 20 / 10 ps
+   * - hclk
+     - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 / 10 ps
+
+All configuration used by core_clk logic is held in core_clk registers, written through a request and acknowledge bridge with two-flop synchronizers, so that hclk data is qualified by the synchronized request. ``hreadyout`` is low while a bridge request is pending.
+
+The resets ``core_rst_n`` and ``hresetn`` are active low. Each domain's ``reset_sync`` asserts asynchronously and releases on the second edge of its clock. The ready outputs of both links and the AHB-Lite response flops are reset asynchronously by the synchronized reset, so no port accepts a transfer while the logic behind it is in reset. All other flops reset synchronously, because the scan flops of the kit have no asynchronous reset. Every clock gate is enabled while its domain's reset is asserted, so gated flops see the reset.
+
+The modes are ``func`` and ``shift``. Shift holds ``test_mode`` and ``scan_en`` at 1. In test mode the reset synchronizers pass the reset pins through and every clock gate is enabled. Scan is full: every flop is a scan flop except the asynchronously reset flops above, which are listed in the integration notes. There are 16 chains, each in one clock domain, stitched by location after global placement.
+
+Unit boundaries
+===============
+
+Every unit runs on ``core_clk`` (through its own ``clock_gate`` where the units table says gated) except ``ahb_slave``. ``rst_n`` is the synchronized, active-low reset of the unit's domain, used synchronously except by the port flops named above. Pulses are one cycle wide.
+
+Top level
+---------
+
+``line_monitor`` instantiates ``u_core_reset`` and ``u_bus_reset`` (``reset_sync``), ``u_capture``, ``g_engine[k].u_engine`` (``histogram_engine`` with parameter ``INDEX = k``), ``u_readout``, ``u_fit``, ``u_core_regs`` and ``u_ahb``. The engines are chained in index order: engine 0 takes its sweep command from the readout, every engine passes the command on one cycle later, and the sum chain ends at the readout. ``scan_out`` is driven low in the RTL; the chains are added in the layout.
+
+capture
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - symbol and label link ports, ``dither_phase``
+     - in/out
+     - the top's pins, registered in this unit
+   * - ``cfg_pilot_mode``, ``cfg_guard[15:0]``, ``cfg_timeout[15:0]``, ``cfg_decim[3:0]``
+     - in
+     - configuration
+   * - ``links_enable``
+     - in
+     - 0 while the histogram clear after reset runs; both ready outputs stay low
+   * - ``hist_seq[7:0]``
+     - in
+     - sequence number of the half-period that the histograms hold
+   * - ``phase``, ``phase_seq[7:0]``, ``dither_edge``
+     - out
+     - registered dither phase, half-periods ended (mod 256), and a pulse on each edge
+   * - ``current_pending``
+     - out
+     - a burst with sequence ``hist_seq`` is held, draining or in the drain registers
+   * - ``smp_valid``, ``smp_first``, ``smp_data[ENGINES][15:0]``, ``smp_label[ENGINES][3:0]``
+     - out
+     - samples to the engines, registered at edge 1; ``smp_first`` marks the first word of a burst; ``smp_data`` is {Q, I}
+   * - ``first_write``
+     - in
+     - engine 0's pulse at the first counter write of a burst's samples
+   * - ``latency[3:0]``
+     - out
+     - measured latency of the last histogrammed burst
+   * - ``ev_accepted``, ``ev_histogrammed``, ``ev_discarded``, ``ev_unknown_tag``, ``ev_released_phase``, ``ev_released_timeout``
+     - out
+     - counter events
+
+histogram_engine
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - ``clk``, ``rst_n``, ``test_mode``
+     - in
+     - ungated clock; the engine gates it itself
+   * - ``smp_valid``, ``smp_first``, ``smp_data[15:0]``, ``smp_label[3:0]``
+     - in
+     - this engine's sample, from the capture
+   * - ``cfg_shift[2:0]``, ``cfg_level[6:0]``, ``cfg_llr_scale[7:0]``, ``cfg_apply``
+     - in
+     - configuration, taken into the engine on ``cfg_apply``
+   * - ``cmd_in_valid``, ``cmd_in_read``, ``cmd_in_addr[5:0]``
+     - in
+     - sweep command: read, add and clear the address (``read`` = 1) or only clear it (``read`` = 0)
+   * - ``cmd_out_valid``, ``cmd_out_read``, ``cmd_out_addr[5:0]``
+     - out
+     - the command registered, to the next engine
+   * - ``sum_in_*``, ``sum_out_*``
+     - in, out
+     - ``valid``, ``addr[5:0]``, ``count[16][17:0]`` (bin index {bank, lane}), ``samples[47:0]``, ``penalty[47:0]``, ``saturated``; engine 0's inputs are tied to zero
+   * - ``busy``
+     - out
+     - a sample is in the engine's pipeline
+   * - ``first_write``
+     - out
+     - the first counter write of a burst's samples
+
+For a command that reaches engine *k* in cycle *t*, the macros capture the read address at the next edge, and ``sum_out`` is registered one edge later as ``sum_in`` plus the engine's counters. ``sum_out`` of engine *k* is therefore valid in the cycle in which engine *k+1* adds its own counters. The samples, penalty and saturated fields are added on the beat of address 0, and the engine clears its accumulators and its saturated flag then.
+
+readout
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - ``phase``, ``phase_seq``, ``dither_edge``, ``current_pending``
+     - in
+     - from the capture
+   * - ``engines_busy``
+     - in
+     - OR of the engines' ``busy``
+   * - ``hist_seq[7:0]``, ``cfg_apply``, ``clear_busy``
+     - out
+     - to the capture and the engines; ``clear_busy`` is high during the clear pass after reset
+   * - ``cmd_*``, ``sum_*``
+     - out, in
+     - sweep command to engine 0, and the sum chain from the last engine
+   * - ``power_latched[31:0]``
+     - in
+     - POWER latched by ``core_regs`` at each dither edge
+   * - ``cfg_shift``, ``cfg_level``
+     - in
+     - as applied to the engines, recorded with the half-period
+   * - ``fit_store_busy``
+     - in
+     - the fit owns the moment store
+   * - ``phase_done`` with ``ph_samples[47:0]``, ``ph_penalty[47:0]``, ``ph_saturated``, ``ph_overrun``, ``ph_seq[7:0]``, ``ph_phase``, ``ph_shift[2:0]``, ``ph_level[6:0]``, ``ph_power[31:0]``
+     - out
+     - a half-period has been swept; the fields hold until the next ``phase_done``
+   * - ``mom_fit_addr[6:0]``, ``mom_fit_data[31:0]``; ``mom_bus_addr[6:0]``, ``mom_bus_data[31:0]``
+     - in, out
+     - two read ports of the moment store, address {point, moment}, combinational data
+
+fit
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Description
+   * - ``phase_done`` and the ``ph_*`` fields
+     - in
+     - from the readout
+   * - ``store_busy``
+     - out
+     - the fit owns the moment store (from ``phase_done`` until it has read all moments)
+   * - ``mom_addr``, ``mom_data``
+     - out, in
+     - moment store read port
+   * - ``cfg_min_count[23:0]``, ``cfg_avg_shift[3:0]``, ``cfg_forget``, ``cfg_prior_a``, ``cfg_prior_var_a``, ``cfg_prior_var_b``, ``cfg_prior_var_c``, ``cfg_level_memory[7:0]``, ``fit_clear``
+     - in
+     - configuration; ``fit_clear`` is the FIT_CLEAR pulse
+   * - ``rd_addr[11:2]``, ``rd_data[31:0]``
+     - in, out
+     - read port for offsets 0x0C0 to 0x1FF and 0x400 to 0x5FF, combinational
+   * - ``busy``, ``three_level``, ``last_empty``, ``last_saturated``, ``last_overrun``, ``last_low_signal``, ``result_seq[7:0]``, ``fit_updates[31:0]``
+     - out
+     - status
+   * - ``ev_posted``, ``ev_fit_done``, ``ev_overrun``, ``ev_saturated``
+     - out
+     - events for the interrupt
+
+core_regs and ahb_slave
+-----------------------
+
+The bridge is a four-phase handshake. The hclk side holds ``br_write``, ``br_addr[11:2]`` and ``br_wdata`` stable and raises ``br_req``. The core side synchronizes ``br_req`` with a ``sync_2ff``, performs the access, holds ``br_rdata`` stable and raises ``br_ack``. The hclk side synchronizes ``br_ack``, samples ``br_rdata``, completes the transfer and drops ``br_req``; the core side then drops ``br_ack``. Events cross as toggles through ``sync_2ff``. The core domain's synchronized reset reaches the hclk side through a ``sync_2ff`` as ``core_active``.

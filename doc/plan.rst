@@ -97,7 +97,7 @@ Positive values favour a 1. Each is scaled to ``s = (lambda * LLR_SCALE) >>> 6``
 
     PEN[x] = round(256 * log2(1 + exp(-x / 8)))     x = -128 .. 127
 
-The table entries are 12-bit (the largest, at x = -128, is 4,003). The four entries of a sample (I b1, I b0, Q b1, Q b0) are added to the engine's 48-bit penalty accumulator, in units of 1/256 bit, and the engine's 48-bit sample counter counts the sample. Both wrap, and at 1.4 GHz they cannot wrap within a half-period of under 50 hours.
+The table entries are 13-bit (the largest, at x = -128, is 5,909). The four entries of a sample (I b1, I b0, Q b1, Q b0) are added to the engine's 48-bit penalty accumulator, in units of 1/256 bit, and the engine's 48-bit sample counter counts the sample. Both wrap, and at 1.4 GHz they cannot wrap within a half-period of under 50 hours.
 
 Capture, labels and drain
 =========================
@@ -199,19 +199,26 @@ and the per-point results are ``MEAN_I = mI * h``, ``MEAN_Q = mQ * h``, ``VAR_I 
 SNR and GMI
 -----------
 
-The pooled noise uses Sheppard's correction for the bin width of 2 coordinate units::
+The pooled noise uses Sheppard's correction for the bin width of 2 coordinate units. With ``N`` the total count, ``h2 = h * h`` (exact) and ``V = 0`` at the start, for each point with *n* > 0 in point order::
 
-    V     = sum over points of  i2f(n) * (vI + vQ - 2/3)      (accumulated in point order with fma)
-    noise = max(V / i2f(N), 1/16) * h * h                     N = total count
-    SNR   = 10 * L * L / noise
-    GMI   = 4 - i2f(PENALTY) / (256 * i2f(SAMPLES))
+    s     = fma(vI, 1, vQ)
+    w     = fma(s, 1, -2/3)                  (-2/3 is 0xBF2AAAAB)
+    V     = fma(i2f(n), w, V)
 
-NOISE_VAR is the noise in LSB squared per 2D sample. The leaky averages are ``avg = fma(x - avg, 2^-AVG_SHIFT, avg)``; the first valid half-period after a reset or a FIT_CLEAR loads ``avg = x``. NGMI_AVG is GMI_AVG / 4. The time constant is 2^AVG_SHIFT valid half-periods.
+and then::
+
+    nc    = max(V / i2f(N), 1/16)
+    noise = nc * h2
+    SNR   = i2f(10 * L * L) / noise          (10 L^2 is formed as an exact integer)
+    q     = i2f(PENALTY) / i2f(SAMPLES)
+    GMI   = fma(-q, 2^-8, 4)
+
+NOISE_VAR is the noise in LSB squared per 2D sample. The leaky averages are ``d = fma(avg, -1, x)`` and ``avg = fma(d, 2^-AVG_SHIFT, avg)``. The first valid half-period after a reset or a FIT_CLEAR loads ``avg = x``. NGMI_AVG is GMI_AVG * 0.25. The time constant is 2^AVG_SHIFT valid half-periods.
 
 Recursive fit
 -------------
 
-The model is ``1/SNR = a + b / p + c * p^2`` with the regressor ``x = [1, 1/p, p^2]`` and the measurement ``y = 1/SNR``. Its state is theta = [a, b, c] and the symmetric 3 x 3 covariance P. On reset or FIT_CLEAR, theta = [PRIOR_A, 0, 0] and P = diag(PRIOR_VAR_A, PRIOR_VAR_B, PRIOR_VAR_C).
+The model is ``1/SNR = a + b / p + c * p^2`` with the regressor ``x = [1, 1/p, p^2]`` (1/p by division, p^2 by one product) and the measurement ``y = 1 / SNR`` (by division). Its state is theta = [a, b, c] and the symmetric 3 x 3 covariance P. On reset or FIT_CLEAR, theta = [PRIOR_A, 0, 0] and P = diag(PRIOR_VAR_A, PRIOR_VAR_B, PRIOR_VAR_C).
 
 The fit keeps a table of up to three distinct power levels (FP32 bit patterns). Each valid half-period refreshes the entry of its *p*, or takes an empty entry, or replaces the entry seen longest ago. An entry not seen within the last LEVEL_MEMORY valid half-periods is emptied. THREE_LEVEL is set while three entries are live.
 

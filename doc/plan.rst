@@ -97,7 +97,7 @@ Positive values favour a 1. Each is scaled to ``s = (lambda * LLR_SCALE) >>> 6``
 
     PEN[x] = round(256 * log2(1 + exp(-x / 8)))     x = -128 .. 127
 
-The table entries are 13-bit (the largest, at x = -128, is 5,909). The four entries of a sample (I b1, I b0, Q b1, Q b0) are added to the engine's 48-bit penalty accumulator, in units of 1/256 bit, and the engine's 48-bit sample counter counts the sample. Both wrap, and at 1.4 GHz they cannot wrap within a half-period of under 50 hours.
+The table entries are 13-bit (the largest, at x = -128, is 5,909). The four entries of a sample (I b1, I b0, Q b1, Q b0) are added to the engine's 48-bit penalty accumulator, in units of 1/256 bit, and the engine's 48-bit sample counter counts the sample. Both wrap. Neither can wrap in a half-period whose counters have not saturated, since an engine then holds at most 1,024 x 65,535 samples.
 
 Capture, labels and drain
 =========================

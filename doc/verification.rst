@@ -1,0 +1,76 @@
+============
+Verification
+============
+
+The block is verified by a self-checking top-level testbench written from this specification and the interface document, by a Python reference model, and by the sign-off command's checks. The model computes the expected results of each test case, and the testbench drives the case through the block's ports and compares what it reads back over AHB-Lite.
+
+Test case files
+===============
+
+The model writes each case into its own folder ``tests/cases/NAME/``. All files are read with ``$readmemh``, one value a line, and each list ends with a line of all F digits of its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Width
+     - Content
+   * - ``config.hex``
+     - 32
+     - register writes before traffic, as pairs of lines: offset, then data
+   * - ``bursts.hex``
+     - 32
+     - one line a burst, in order: [7:0] tag, [8] dither edge before this burst, [9] histogrammed (1) or discarded at capture (0), [10] pilot source, [11] labels withheld, [31:12] 0
+   * - ``symbols.hex``
+     - 64
+     - 256 words a burst, in the order of ``bursts.hex``
+   * - ``labels.hex``
+     - 16
+     - 256 label beats a burst; pilot bursts carry the pilot generator's labels here too, so that the testbench can check them
+   * - ``expected.hex``
+     - 32
+     - one record of 256 words for each posted half-period, in order
+
+A dither edge before a burst means that ``dither_phase`` changes one cycle before that burst's first beat is presented. At full rate, with GUARD at its reset value and no label latency, the guard then discards that burst and the next three, and the model marks them so. A case ends with a final dither edge after its last burst, so that the last half-period is posted too. A burst with labels withheld gets no label beats; the model expects it to be released by the timeout.
+
+Expected record
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+     - Compared
+   * - 0
+     - [0] empty, [1] saturated, [2] overrun, [3] low-signal, [7:4] 0, [15:8] PHASE_SEQ of the half-period
+     - exactly, against STATUS and PHASE_INFO
+   * - 1
+     - PHASE_INFO
+     - exactly
+   * - 2 to 97
+     - MOMENT of point p, moment m at word 2 + 6p + m
+     - exactly
+   * - 98 to 101
+     - SAMPLES_LO, SAMPLES_HI, PENALTY_LO, PENALTY_HI
+     - exactly
+   * - 102 to 106
+     - SNR, NOISE_VAR, GMI_LAST, GMI_AVG, NGMI_AVG
+     - within 2 units in the last place
+   * - 107 to 110
+     - FIT_A, FIT_B, FIT_C, FIT_TOTAL
+     - relative 1e-3 or absolute 1e-9
+   * - 111 to 115
+     - SNR_DB, OSNR_TOTAL_DB, OSNR_TRX_DB, OSNR_ASE_DB, OSNR_NL_DB (LOW in bit 16)
+     - LOW exactly, value within one step
+   * - 116 to 195
+     - POINT of point p, field k at word 116 + 5p + k
+     - within 2 units in the last place
+   * - 196
+     - THREE_LEVEL in bit 0
+     - exactly
+   * - 197 to 255
+     - 0
+     -
+
+Words 102 to 196 of a half-period that is not valid (empty, saturated, overrun or low-signal) hold the registers as they stand after it is posted: the results and the fit of the last valid half-period, with the LOW flags set in the dB words.

@@ -180,7 +180,7 @@ All arithmetic is IEEE 754 single precision with round-to-nearest-even. Subnorma
 Phase quality
 -------------
 
-A half-period is *empty* when its sample count is 0, *saturated* when a counter reached 65,535, *overrun* as above, and *low-signal* when its sample count is below MIN_COUNT. Such a half-period updates neither the fit nor the averages, and its dB results are posted with the LOW flag set. No NaN or infinity ever enters the fit's state.
+A half-period is *empty* when its sample count is 0, *saturated* when a counter reached 65,535, *overrun* as above, and *low-signal* when its sample count is below MIN_COUNT. Such a half-period updates neither the fit nor the averages. SAMPLES, PENALTY, PHASE_POWER and PHASE_INFO are posted for it, SNR, NOISE_VAR, GMI_LAST, the averages, the fit and the POINT results keep the values of the last valid half-period, and every dB result is posted as 0 with LOW set. The moment store of an overrun half-period keeps its previous content. No NaN or infinity ever enters the fit's state.
 
 Per-point statistics
 --------------------

@@ -20,18 +20,21 @@ The model writes each case into its own folder ``tests/cases/NAME/``. All files 
      - register writes before traffic, as pairs of lines: offset, then data
    * - ``bursts.hex``
      - 32
-     - one line a burst, in order: [7:0] tag, [8] dither edge before this burst, [9] histogrammed (1) or discarded at capture (0), [10] pilot source, [11] labels withheld, [31:12] 0
+     - one line a burst, in order: [7:0] tag, [8] dither edge before this burst, [9] histogrammed (1) or discarded at capture (0), [10] pilot source, [11] labels withheld, [12] guard gap, [13] labels only, [31:14] 0
    * - ``symbols.hex``
      - 64
      - 256 words a burst, in the order of ``bursts.hex``
    * - ``labels.hex``
      - 16
      - 256 label beats a burst; pilot bursts carry the pilot generator's labels here too, so that the testbench can check them
+   * - ``power.hex``
+     - 32
+     - the POWER value of each half-period, in order; the testbench writes entry 0 before the first burst and entry i+1 before the i-th dither edge
    * - ``expected.hex``
      - 32
      - one record of 256 words for each posted half-period, in order
 
-A dither edge before a burst means that ``dither_phase`` changes one cycle before that burst's first beat is presented. At full rate, with GUARD at its reset value and no label latency, the guard then discards that burst and the next three, and the model marks them so. A case ends with a final dither edge after its last burst, so that the last half-period is posted too. A burst with labels withheld gets no label beats; the model expects it to be released by the timeout.
+A dither edge before a burst means that ``dither_phase`` changes one cycle before that burst's first beat is presented. At full rate, with GUARD at its reset value and no label latency, the guard then discards that burst and the next three, and the model marks them so. A case ends with a final dither edge after its last burst, so that the last half-period is posted too. With a guard gap the testbench waits 1,100 cycles after the dither edge before it presents the burst, so the guard discards nothing. A burst with labels withheld gets no label beats; the model expects it to be released by the timeout. A labels-only line stands for a label burst whose tag no buffer holds: the testbench sends its 256 label beats from ``labels.hex`` at that point of the label stream and presents no symbols for it, and the model counts it as an unknown tag.
 
 Expected record
 ---------------

@@ -1,0 +1,72 @@
+module histogram_sweep (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              cmd_in_valid,
+    input  logic              cmd_in_read,
+    input  logic [5:0]        cmd_in_addr,
+    output logic              cmd_out_valid,
+    output logic              cmd_out_read,
+    output logic [5:0]        cmd_out_addr,
+    input  logic [3:0][63:0]  read_data,
+    input  logic [47:0]       samples,
+    input  logic [47:0]       penalty,
+    input  logic              saturated,
+    output logic              accumulator_clear,
+    input  logic [15:0][17:0] sum_in_count,
+    input  logic [47:0]       sum_in_samples,
+    input  logic [47:0]       sum_in_penalty,
+    input  logic              sum_in_saturated,
+    output logic              sum_out_valid,
+    output logic [5:0]        sum_out_addr,
+    output logic [15:0][17:0] sum_out_count,
+    output logic [47:0]       sum_out_samples,
+    output logic [47:0]       sum_out_penalty,
+    output logic              sum_out_saturated
+);
+
+    logic first_addr;
+    logic sum_beat;
+
+    // command to the next engine; the macros take its read address meanwhile
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cmd_out_valid <= 1'b0;
+            cmd_out_read <= 1'b0;
+            cmd_out_addr <= '0;
+        end else begin
+            cmd_out_valid <= cmd_in_valid;
+            cmd_out_read <= cmd_in_read;
+            cmd_out_addr <= cmd_in_addr;
+        end
+    end
+
+    assign first_addr = cmd_out_valid && cmd_out_addr == 6'd0;
+    assign sum_beat = cmd_out_valid && cmd_out_read;
+
+    // the accumulators go with address 0 and are emptied on that beat
+    assign accumulator_clear = first_addr;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sum_out_valid <= 1'b0;
+        end else begin
+            sum_out_valid <= sum_beat;
+        end
+    end
+
+    // count index {bank, lane}
+    always_ff @(posedge clk) begin
+        if (sum_beat) begin
+            sum_out_addr <= cmd_out_addr;
+            for (int bank = 0; bank < 4; bank++) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    sum_out_count[4 * bank + lane] <= sum_in_count[4 * bank + lane] + 18'(read_data[bank][16 * lane +: 16]);
+                end
+            end
+            sum_out_samples <= sum_in_samples + (first_addr ? samples : 48'd0);
+            sum_out_penalty <= sum_in_penalty + (first_addr ? penalty : 48'd0);
+            sum_out_saturated <= sum_in_saturated || (first_addr && saturated);
+        end
+    end
+
+endmodule

@@ -1,0 +1,237 @@
+module drain_sequencer #(
+    parameter int ENGINES = 4,
+    parameter int RECORDS = 4
+) (
+    input  logic                         clk,
+    input  logic                         rst_n,
+    input  logic                         head_valid,
+    input  logic [7:0]                   head_tag,
+    input  logic [15:0]                  head_data,
+    output logic                         head_take,
+    output logic [7:0]                   lookup_tag,
+    input  logic [1:0]                   buffer_match,
+    input  logic [1:0]                   buffer_waiting,
+    input  logic [1:0]                   buffer_current,
+    input  logic [1:0]                   pilot_ready,
+    input  logic [1:0][7:0]              buffer_tag,
+    input  logic [1:0][7:0]              buffer_seq,
+    input  logic [RECORDS-1:0]           record_match,
+    input  logic [RECORDS-1:0][7:0]      record_seq,
+    output logic                         drain_start,
+    output logic                         drain_start_buffer,
+    output logic                         drain_done,
+    output logic                         drain_done_buffer,
+    output logic                         drain_near_done,
+    output logic [1:0]                   release_phase,
+    output logic                         record_consume,
+    output logic [$clog2(RECORDS)-1:0]   record_consume_index,
+    output logic                         pilot_load,
+    output logic [7:0]                   pilot_seed_tag,
+    output logic                         pilot_advance,
+    input  logic [15:0]                  pilot_label,
+    output logic                         read_valid,
+    output logic                         read_buffer,
+    output logic [7:0]                   read_address,
+    output logic [15:0]                  read_label,
+    output logic                         read_first,
+    output logic                         burst_histogrammed,
+    output logic                         unknown_tag,
+    output logic                         phase_released
+);
+
+    localparam int RECORD_BITS = $clog2(RECORDS);
+    localparam int WORD_CYCLES = (4 + ENGINES - 1) / ENGINES;
+
+    // the next burst may start once the last read is one cycle away
+    localparam logic [7:0] NEAR_DONE = (WORD_CYCLES == 1) ? 8'd254 : 8'd255;
+
+    localparam logic [1:0] LINK_IDLE = 2'd0;
+    localparam logic [1:0] LINK_SKIP = 2'd1;
+    localparam logic [1:0] LINK_DRAIN = 2'd2;
+
+    logic [1:0] link_state;
+    logic [7:0] skip_count;
+    logic       pilot_active;
+    logic       drain_busy;
+    logic       drain_buffer;
+    logic [7:0] read_index;
+    logic       slot_free;
+    logic [1:0] release_owed;
+
+    logic       classify;
+    logic [1:0] rule_drain;
+    logic       record_hit;
+    logic       any_match;
+    logic       want_skip;
+    logic       link_start;
+    logic       skip_start;
+    logic       pilot_start;
+    logic       link_read;
+    logic       pilot_read;
+    logic       drain_read;
+    logic [RECORD_BITS-1:0] record_index;
+    logic [1:0] release_count;
+
+    assign lookup_tag = head_tag;
+
+    // label head against the table
+    assign classify = head_valid && (link_state == LINK_IDLE);
+    assign rule_drain = buffer_match & buffer_waiting & buffer_current;
+    assign record_hit = |record_match;
+    assign any_match = |buffer_match;
+    assign want_skip = (rule_drain == 2'b00) && (record_hit || !any_match);
+
+    assign drain_busy = (link_state == LINK_DRAIN) || pilot_active;
+    assign link_start = classify && (rule_drain != 2'b00) && !drain_busy && slot_free;
+    assign skip_start = classify && want_skip;
+    assign pilot_start = !drain_busy && (pilot_ready != 2'b00) && !link_start && slot_free;
+
+    always_comb begin
+        record_index = '0;
+        for (int i = RECORDS - 1; i >= 0; i--) begin
+            if (record_match[i]) begin
+                record_index = i[RECORD_BITS-1:0];
+            end
+        end
+    end
+
+    assign record_consume = skip_start && record_hit;
+    assign record_consume_index = record_index;
+    assign unknown_tag = skip_start && !record_hit;
+
+    // a newer-phase head releases older bursts that still wait for labels
+    for (genvar y = 0; y < 2; y++) begin : g_release
+        logic [1:0]         older_buffer;
+        logic [RECORDS-1:0] older_record;
+        for (genvar x = 0; x < 2; x++) begin : g_buffer
+            logic [7:0] distance;
+            assign distance = buffer_seq[x] - buffer_seq[y];
+            assign older_buffer[x] = (x != y) && buffer_match[x] && (distance != 8'd0) && !distance[7];
+        end
+        for (genvar i = 0; i < RECORDS; i++) begin : g_record
+            logic [7:0] distance;
+            assign distance = record_seq[i] - buffer_seq[y];
+            assign older_record[i] = record_match[i] && (distance != 8'd0) && !distance[7];
+        end
+        assign release_phase[y] = classify && buffer_waiting[y] && !buffer_match[y] && ((older_buffer != 2'b00) || (older_record != '0));
+    end
+
+    // two releases in one cycle give two event pulses
+    assign release_count = {1'b0, release_phase[0]} + {1'b0, release_phase[1]};
+    assign phase_released = (release_owed != 2'd0) || (release_count != 2'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_owed <= 2'd0;
+        end else begin
+            release_owed <= release_owed + release_count - {1'b0, phase_released};
+        end
+    end
+
+    // reads
+    assign link_read = (link_state == LINK_DRAIN) && head_valid && slot_free;
+    assign pilot_read = pilot_start || (pilot_active && slot_free);
+    assign drain_read = link_start || link_read || pilot_read;
+
+    assign read_valid = drain_read;
+    assign read_first = link_start || pilot_start;
+    assign read_address = read_index;
+    assign read_label = pilot_read ? pilot_label : head_data;
+
+    always_comb begin
+        if (link_start) begin
+            read_buffer = !rule_drain[0];
+        end else if (pilot_start) begin
+            read_buffer = !pilot_ready[0];
+        end else begin
+            read_buffer = drain_buffer;
+        end
+    end
+
+    assign pilot_load = pilot_start;
+    assign pilot_seed_tag = pilot_ready[0] ? buffer_tag[0] : buffer_tag[1];
+    assign pilot_advance = pilot_read;
+
+    assign drain_start = link_start || pilot_start;
+    assign drain_start_buffer = read_buffer;
+    assign drain_done = drain_read && (read_index == 8'd255);
+    assign drain_done_buffer = drain_buffer;
+    assign drain_near_done = drain_busy && (read_index >= NEAR_DONE);
+    assign burst_histogrammed = drain_done;
+
+    assign head_take = link_start || skip_start || link_read || ((link_state == LINK_SKIP) && head_valid);
+
+    // word cadence for fewer engines
+    if (WORD_CYCLES == 1) begin : g_every_cycle
+        assign slot_free = 1'b1;
+    end else begin : g_every_other
+        logic read_last;
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                read_last <= 1'b0;
+            end else begin
+                read_last <= drain_read;
+            end
+        end
+        assign slot_free = !read_last;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_index <= 8'd0;
+            drain_buffer <= 1'b0;
+            pilot_active <= 1'b0;
+        end else begin
+            if (drain_read) begin
+                read_index <= read_index + 8'd1;
+            end
+            if (drain_start) begin
+                drain_buffer <= read_buffer;
+            end
+            if (pilot_start) begin
+                pilot_active <= 1'b1;
+            end else if (drain_done) begin
+                pilot_active <= 1'b0;
+            end
+        end
+    end
+
+    // label link
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_state <= LINK_IDLE;
+            skip_count <= 8'd0;
+        end else begin
+            case (link_state)
+                LINK_IDLE: begin
+                    if (link_start) begin
+                        link_state <= LINK_DRAIN;
+                    end else if (skip_start) begin
+                        link_state <= LINK_SKIP;
+                        skip_count <= 8'd1;
+                    end
+                end
+                LINK_SKIP: begin
+                    if (head_valid) begin
+                        skip_count <= skip_count + 8'd1;
+                        if (skip_count == 8'd255) begin
+                            link_state <= LINK_IDLE;
+                        end
+                    end
+                end
+                LINK_DRAIN: begin
+                    if (drain_done) begin
+                        link_state <= LINK_IDLE;
+                    end
+                end
+                default: begin
+                    link_state <= LINK_IDLE;
+                end
+            endcase
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(link_start && pilot_start));
+    assert property (@(posedge clk) disable iff (!rst_n) !drain_start || (read_index == 8'd0));
+
+endmodule

@@ -1,0 +1,35 @@
+module latency_meter (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       first_read,
+    input  logic       first_write,
+    output logic [3:0] latency
+);
+
+    localparam logic [3:0] EXPECTED = 4'd7;
+
+    logic       measuring;
+    logic [3:0] count;
+
+    // count edges from the first buffer read to the first counter write
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            measuring <= 1'b0;
+            count <= 4'd0;
+            latency <= 4'd0;
+        end else if (first_read) begin
+            measuring <= 1'b1;
+            count <= 4'd1;
+        end else if (measuring) begin
+            if (first_write) begin
+                measuring <= 1'b0;
+                latency <= count;
+            end else if (count != 4'd15) begin
+                count <= count + 4'd1;
+            end
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !first_write || (measuring && (count == EXPECTED)));
+
+endmodule

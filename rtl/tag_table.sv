@@ -1,0 +1,146 @@
+module tag_table #(
+    parameter int RECORDS = 4
+) (
+    input  logic                         clk,
+    input  logic                         rst_n,
+    input  logic [7:0]                   hist_seq,
+    input  logic [15:0]                  cfg_timeout,
+    input  logic                         assign_valid,
+    input  logic                         assign_buffer,
+    input  logic [7:0]                   assign_tag,
+    input  logic [7:0]                   assign_seq,
+    input  logic                         assign_pilot,
+    input  logic                         complete_valid,
+    input  logic                         complete_buffer,
+    input  logic                         drain_start,
+    input  logic                         drain_start_buffer,
+    input  logic                         drain_done,
+    input  logic                         drain_done_buffer,
+    input  logic [1:0]                   release_phase,
+    input  logic                         start_seen,
+    input  logic [7:0]                   start_tag,
+    input  logic                         record_insert,
+    input  logic [7:0]                   record_seq_in,
+    input  logic                         record_consume,
+    input  logic [$clog2(RECORDS)-1:0]   record_consume_index,
+    input  logic [7:0]                   lookup_tag,
+    output logic [1:0]                   buffer_free,
+    output logic [1:0]                   buffer_match,
+    output logic [1:0]                   buffer_waiting,
+    output logic [1:0]                   buffer_current,
+    output logic [1:0]                   pilot_ready,
+    output logic [1:0][7:0]              buffer_tag,
+    output logic [1:0][7:0]              buffer_seq,
+    output logic [RECORDS-1:0]           record_match,
+    output logic [RECORDS-1:0][7:0]      record_seq,
+    output logic                         holds_current,
+    output logic                         timeout_release
+);
+
+    localparam int RECORD_BITS = $clog2(RECORDS);
+
+    localparam logic [1:0] FREE = 2'd0;
+    localparam logic [1:0] CAPTURING = 2'd1;
+    localparam logic [1:0] COMPLETE = 2'd2;
+    localparam logic [1:0] DRAINING = 2'd3;
+
+    logic [1:0][1:0]  state;
+    logic [1:0]       pilot;
+    logic [1:0][15:0] timer;
+    logic [1:0]       expired;
+    logic [1:0]       timeout_hit;
+
+    logic [RECORDS-1:0]      record_valid;
+    logic [RECORDS-1:0][7:0] record_tag;
+    logic [RECORD_BITS-1:0]  record_next;
+
+    // lookup of the label head
+    for (genvar b = 0; b < 2; b++) begin : g_lookup
+        assign buffer_free[b] = state[b] == FREE;
+        assign buffer_match[b] = ((state[b] == CAPTURING) || (state[b] == COMPLETE)) && !pilot[b] && (buffer_tag[b] == lookup_tag);
+        assign buffer_waiting[b] = (state[b] == COMPLETE) && !pilot[b];
+        assign buffer_current[b] = buffer_seq[b] == hist_seq;
+        assign pilot_ready[b] = (state[b] == COMPLETE) && pilot[b] && buffer_current[b];
+        assign expired[b] = buffer_waiting[b] && (timer[b] >= cfg_timeout);
+    end
+
+    for (genvar i = 0; i < RECORDS; i++) begin : g_record_lookup
+        assign record_match[i] = record_valid[i] && (record_tag[i] == lookup_tag);
+    end
+
+    assign holds_current = ((state[0] != FREE) && buffer_current[0]) || ((state[1] != FREE) && buffer_current[1]);
+
+    // timeouts, one release a cycle, a starting drain wins
+    assign timeout_hit[0] = expired[0] && !release_phase[0] && !(drain_start && !drain_start_buffer);
+    assign timeout_hit[1] = expired[1] && !release_phase[1] && !(drain_start && drain_start_buffer) && !timeout_hit[0];
+    assign timeout_release = timeout_hit[0] || timeout_hit[1];
+
+    // buffer states
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                state[b] <= FREE;
+                pilot[b] <= 1'b0;
+                buffer_tag[b] <= 8'd0;
+                buffer_seq[b] <= 8'd0;
+            end else if (assign_valid && (assign_buffer == b[0])) begin
+                state[b] <= CAPTURING;
+                pilot[b] <= assign_pilot;
+                buffer_tag[b] <= assign_tag;
+                buffer_seq[b] <= assign_seq;
+            end else if (complete_valid && (complete_buffer == b[0])) begin
+                state[b] <= COMPLETE;
+            end else if (drain_start && (drain_start_buffer == b[0])) begin
+                state[b] <= DRAINING;
+            end else if (drain_done && (drain_done_buffer == b[0])) begin
+                state[b] <= FREE;
+            end else if (release_phase[b] || timeout_hit[b]) begin
+                state[b] <= FREE;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                timer[b] <= 16'd0;
+            end else if (complete_valid && (complete_buffer == b[0])) begin
+                timer[b] <= 16'd1;
+            end else if ((state[b] == COMPLETE) && (timer[b] != 16'hffff)) begin
+                timer[b] <= timer[b] + 16'd1;
+            end
+        end
+
+        assert property (@(posedge clk) disable iff (!rst_n) !(assign_valid && (assign_buffer == b[0])) || (state[b] == FREE));
+        assert property (@(posedge clk) disable iff (!rst_n) !(complete_valid && (complete_buffer == b[0])) || (state[b] == CAPTURING));
+        assert property (@(posedge clk) disable iff (!rst_n) !(drain_start && (drain_start_buffer == b[0])) || (state[b] == COMPLETE));
+        assert property (@(posedge clk) disable iff (!rst_n) !(drain_done && (drain_done_buffer == b[0])) || (state[b] == DRAINING));
+        assert property (@(posedge clk) disable iff (!rst_n) !release_phase[b] || buffer_waiting[b]);
+    end
+
+    // records of discarded bursts, oldest overwritten first
+    for (genvar i = 0; i < RECORDS; i++) begin : g_record
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                record_valid[i] <= 1'b0;
+                record_tag[i] <= 8'd0;
+                record_seq[i] <= 8'd0;
+            end else if (record_insert && (record_next == i[RECORD_BITS-1:0])) begin
+                record_valid[i] <= 1'b1;
+                record_tag[i] <= start_tag;
+                record_seq[i] <= record_seq_in;
+            end else if (record_consume && (record_consume_index == i[RECORD_BITS-1:0])) begin
+                record_valid[i] <= 1'b0;
+            end else if (start_seen && (record_tag[i] == start_tag)) begin
+                record_valid[i] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_next <= '0;
+        end else if (record_insert) begin
+            record_next <= record_next + 1'b1;
+        end
+    end
+
+endmodule

@@ -212,7 +212,17 @@ module histogram_engine #(
         else $error("engine %0d: sweep command with samples in flight", INDEX);
 
     // first counter write of a burst on edge 7
-    assert property (@(posedge clk) disable iff (!rst_n) first_write == $past(smp_valid && smp_first, 5))
+    logic [4:0] first_delay;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            first_delay <= '0;
+        end else begin
+            first_delay <= {first_delay[3:0], smp_valid && smp_first};
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) first_write == first_delay[4])
         else $error("engine %0d: first write not on edge 7", INDEX);
 
     // the sum chain arrives in step with this engine's read data

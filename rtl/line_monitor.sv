@@ -76,7 +76,7 @@ module line_monitor #(
     logic [7:0]               phase_seq;
     logic                     dither_edge;
     logic                     current_pending;
-    logic                     smp_valid;
+    logic [ENGINES-1:0]       smp_valid;
     logic                     smp_first;
     logic [ENGINES-1:0][15:0] smp_data;
     logic [ENGINES-1:0][3:0]  smp_label;
@@ -200,7 +200,7 @@ module line_monitor #(
             .clk              (core_clk),
             .rst_n            (core_rst_sync_n),
             .test_mode        (test_mode),
-            .smp_valid        (smp_valid),
+            .smp_valid        (smp_valid[k]),
             .smp_first        (smp_first),
             .smp_data         (smp_data[k]),
             .smp_label        (smp_label[k]),

@@ -3,7 +3,7 @@ module moment_store (
     input  logic             rst_n,
     input  logic             beat_valid,
     input  logic [5:0]       beat_addr,
-    input  logic [5:0][31:0] beat_moment,
+    input  logic [5:0][1:0][31:0] beat_part,
     input  logic             discard,
     output logic             last_point,
     output logic             write,
@@ -33,9 +33,9 @@ module moment_store (
             point <= beat_addr[5:2];
             for (int m = 0; m < 6; m++) begin
                 if (beat_addr[1:0] == 2'd0) begin
-                    total[m] <= beat_moment[m];
+                    total[m] <= beat_part[m][0] + beat_part[m][1];
                 end else begin
-                    total[m] <= total[m] + beat_moment[m];
+                    total[m] <= total[m] + beat_part[m][0] + beat_part[m][1];
                 end
             end
         end
@@ -64,15 +64,27 @@ module moment_store (
     end
 
     // read ports, moments 6 and 7 and unwritten points read 0
+    logic [31:0] fit_word;
+    logic [31:0] bus_word;
+    logic        fit_valid;
+    logic        bus_valid;
+
     always_comb begin
-        fit_data = '0;
-        bus_data = '0;
-        if ((fit_addr[2:1] != 2'b11) && written[fit_addr[6:3]]) begin
-            fit_data = word[fit_addr[6:3]][fit_addr[2:0]];
-        end
-        if ((bus_addr[2:1] != 2'b11) && written[bus_addr[6:3]]) begin
-            bus_data = word[bus_addr[6:3]][bus_addr[2:0]];
+        fit_word = '0;
+        bus_word = '0;
+        for (int m = 0; m < 6; m++) begin
+            if (fit_addr[2:0] == 3'(m)) begin
+                fit_word = word[fit_addr[6:3]][m];
+            end
+            if (bus_addr[2:0] == 3'(m)) begin
+                bus_word = word[bus_addr[6:3]][m];
+            end
         end
     end
+
+    assign fit_valid = written[fit_addr[6:3]];
+    assign bus_valid = written[bus_addr[6:3]];
+    assign fit_data = fit_valid ? fit_word : 32'd0;
+    assign bus_data = bus_valid ? bus_word : 32'd0;
 
 endmodule

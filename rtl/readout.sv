@@ -49,7 +49,7 @@ module readout #(
     logic             store_write;
     logic             moment_valid;
     logic [5:0]       moment_addr;
-    logic [5:0][31:0] moment;
+    logic [5:0][1:0][31:0] moment_part;
 
     clock_gate u_clock_gate (
         .clk        (clk),
@@ -107,7 +107,7 @@ module readout #(
         .in_count  (sum_count),
         .out_valid (moment_valid),
         .out_addr  (moment_addr),
-        .out_moment(moment)
+        .out_part  (moment_part)
     );
 
     moment_store u_store (
@@ -115,7 +115,7 @@ module readout #(
         .rst_n      (rst_n),
         .beat_valid (moment_valid),
         .beat_addr  (moment_addr),
-        .beat_moment(moment),
+        .beat_part  (moment_part),
         .discard    (discard),
         .last_point (last_point),
         .write      (store_write),

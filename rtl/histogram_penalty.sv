@@ -49,11 +49,14 @@ module histogram_penalty (
 
     // scaled and clamped llr, signed against the label bit
     function automatic logic signed [7:0] table_index(
-        input logic signed [17:0] product,
+        input logic signed [13:0] product_low,
+        input logic signed [13:0] product_high,
         input logic               bit_value
     );
+        logic signed [17:0] product;
         logic signed [17:0] scaled;
         logic signed [7:0]  clamped;
+        product = 18'(product_low) + (18'(product_high) <<< 4);
         scaled = product >>> 6;
         if (scaled < -128) begin
             clamped = -8'sd128;
@@ -80,7 +83,8 @@ module histogram_penalty (
     logic [3:0]              llr_label;
     logic [3:0]              product_label;
     logic signed [9:0]       llr [4];
-    logic signed [17:0]      product [4];
+    logic signed [13:0]      product_low [4];
+    logic signed [13:0]      product_high [4];
     logic [3:0][7:0]         index;
     logic [3:0][12:0]        lookup;
     logic [3:0][12:0]        entry;
@@ -113,21 +117,22 @@ module histogram_penalty (
         end
     end
 
-    // edge 4: scale
+    // edge 4: scale, as two partial products to split the multiplier over two cycles
     always_ff @(posedge clk) begin
         if (llr_valid) begin
             product_label <= llr_label;
             for (int k = 0; k < 4; k++) begin
-                product[k] <= llr[k] * $signed({1'b0, scale});
+                product_low[k] <= llr[k] * $signed({1'b0, scale[3:0]});
+                product_high[k] <= llr[k] * $signed({1'b0, scale[7:4]});
             end
         end
     end
 
-    // edge 5: shift, clamp and sign
+    // edge 5: product, shift, clamp and sign
     always_ff @(posedge clk) begin
         if (product_valid) begin
             for (int k = 0; k < 4; k++) begin
-                index[k] <= table_index(product[k], product_label[k]);
+                index[k] <= table_index(product_low[k], product_high[k], product_label[k]);
             end
         end
     end

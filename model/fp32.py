@@ -21,8 +21,8 @@ def flush(value):
     return value
 
 
+# nearest even, tiny results flushed after rounding
 def round_exact(exact, zero_sign=0.0):
-    """Round an exact rational to FP32, nearest even, tiny results flushed to zero."""
     if exact == 0:
         return zero_sign
     sign = -1.0 if exact < 0 else 1.0

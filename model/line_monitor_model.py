@@ -1,5 +1,5 @@
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -88,7 +88,6 @@ def pilot_labels(tag):
 
 
 def ideal_position(level_bits, level):
-    """Ideal 4-PAM position for the label bits {b1, b0}."""
     level_bits = np.asarray(level_bits, dtype=np.int64)
     sign = np.where(level_bits & 2, 1, -1)
     magnitude = np.where(level_bits & 1, level, 3 * level)
@@ -149,7 +148,6 @@ def pack_labels(points):
 
 
 def sample_terms(i, q, point, shift, level, scale):
-    """Bins and penalty of each sample, arrays of equal shape."""
     point = np.asarray(point, dtype=np.int64)
     bits_i = (point >> 2) & 3
     bits_q = point & 3
@@ -162,14 +160,6 @@ def sample_terms(i, q, point, shift, level, scale):
         penalty += bit_penalty(scaled_llr(lambda1, scale), (bits >> 1) & 1)
         penalty += bit_penalty(scaled_llr(lambda0, scale), bits & 1)
     return bin_i, bin_q, penalty
-
-
-def counter_location(point, bin_i, bin_q):
-    """Word address, bank and lane of a counter."""
-    address = (point << 2) | (bin_i >> 1)
-    bank = ((bin_i & 1) << 1) | (bin_q >> 2)
-    lane = bin_q & 3
-    return address, bank, lane
 
 
 def to_signed(value, bits):
@@ -218,14 +208,12 @@ class HalfPeriod:
     counts: np.ndarray = None
     samples: int = 0
     penalty: int = 0
-    bursts: list = field(default_factory=list)
 
     def __post_init__(self):
         self.counts = np.zeros((self.engines, POINTS, BINS, BINS), dtype=np.int64)
 
 
 class RecursiveFit:
-    """Level table and the exponentially weighted least-squares fit."""
 
     def __init__(self, arithmetic=np.float64):
         self.arithmetic = arithmetic
@@ -346,7 +334,6 @@ class LineMonitor:
         return record
 
     def capture(self, burst):
-        """Decide at capture whether a burst is histogrammed, and histogram it if its labels return."""
         if burst.labels_only:
             burst.histogrammed = False
             return
@@ -373,7 +360,6 @@ class LineMonitor:
             np.add.at(hp.counts[engine], (points[:, k], bin_i[:, k], bin_q[:, k]), 1)
         hp.samples = (hp.samples + points.size) & ACCUMULATOR_MASK
         hp.penalty = (hp.penalty + int(penalty.sum())) & ACCUMULATOR_MASK
-        hp.bursts.append(burst.tag)
 
     # sweep and fit
 
@@ -533,7 +519,6 @@ class LineMonitor:
 
 
 def run_case(config, bursts, powers, engines=4, fit_arithmetic=np.float64):
-    """Run one case at burst level; returns the model with its posted half-periods."""
     model = LineMonitor(engines, fit_arithmetic)
     for offset, data in config:
         model.write(offset, data)

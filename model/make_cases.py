@@ -52,7 +52,6 @@ class CaseBuilder:
         self.pending_edge = (power_bits(power), guard_gap)
 
     def burst(self, maker, withheld=False):
-        """Add a burst whose samples maker(rng, shift, level, points) returns as (i, q)."""
         edge_before, guard_gap = False, False
         if self.pending_edge is not None:
             bits, guard_gap = self.pending_edge
@@ -150,8 +149,8 @@ def offset_in_bin(rng, target, shift, size):
     return offset
 
 
+# triples of (point, I bin, Q bin) for every sample
 def directed(triples):
-    """Samples that land on given (point, I bin, Q bin), an array of shape (256, 4, 3)."""
     triples = np.asarray(triples, dtype=np.int64)
 
     def make(rng, shift, level, points):
@@ -220,14 +219,14 @@ def alternating(first, second):
     return np.where(choose == 0, np.array(first), np.array(second))
 
 
+# four samples of a word on one counter
 def word_runs(rng, choices):
-    """Every word carries four samples on one counter, picked per word from a few counters."""
     picks = np.array(choices)[rng.integers(0, len(choices), lm.BEATS)]
     return np.repeat(picks[:, None, :], 4, axis=1)
 
 
+# A B A, A B C A, A B C D A on every engine
 def distance_pattern(first, others):
-    """Per engine the sequence A B A, A B C A, A B C D A, repeated."""
     sequence = []
     for gap in range(1, len(others) + 1):
         sequence += [first] + others[:gap]
@@ -365,13 +364,15 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="write the test cases of the line monitor")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
+    parser.add_argument("--quiet", action="store_true", help="print no case summaries")
     parser.add_argument("names", nargs="*", default=list(CASE_NAMES))
     args = parser.parse_args(argv)
 
     failed = False
     for name in args.names:
         case = build(name)
-        print(summary(case))
+        if not args.quiet:
+            print(summary(case))
         if args.check:
             with tempfile.TemporaryDirectory() as scratch:
                 case.write(scratch)

@@ -269,8 +269,12 @@ class RecursiveFit:
         theta = theta + k * e
         p = (p - np.outer(k, u)) / lam
         p = np.triu(p) + np.triu(p, 1).T
-        for index in range(3):
-            p[index, index] = max(min(p[index, index], self.prior_var[index]), t(0))
+        diagonal = np.diag(p)
+        if np.any(diagonal <= 0):
+            p = np.diag(self.prior_var).astype(t)
+        else:
+            ratio = min(t(1), min(t(self.prior_var[index] / diagonal[index]) for index in range(3)))
+            p = p * ratio
 
         if not self.three_level:
             p[0, :] = 0

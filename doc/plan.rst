@@ -97,7 +97,7 @@ Positive values favour a 1. Each is scaled to ``s = (lambda * LLR_SCALE) >>> 6``
 
     PEN[x] = round(256 * log2(1 + exp(-x / 8)))     x = -128 .. 127
 
-The table entries are 13-bit (the largest, at x = -128, is 5,909). The four entries of a sample (I b1, I b0, Q b1, Q b0) are added to the engine's 48-bit penalty accumulator, in units of 1/256 bit, and the engine's 48-bit sample counter counts the sample. Both wrap. Neither can wrap in a half-period whose counters have not saturated, since an engine then holds at most 1,024 x 65,535 samples.
+The negation saturates, so ``x = 127`` when *b* = 0 and *s* = -128. The table entries are 13-bit (the largest, at x = -128, is 5,909). The four entries of a sample (I b1, I b0, Q b1, Q b0) are added to the engine's 48-bit penalty accumulator, in units of 1/256 bit, and the engine's 48-bit sample counter counts the sample. Both wrap. Neither can wrap in a half-period whose counters have not saturated, since an engine then holds at most 1,024 x 65,535 samples.
 
 Capture, labels and drain
 =========================
@@ -105,7 +105,7 @@ Capture, labels and drain
 Normal operation
 ----------------
 
-A burst is accepted on the symbol link in 256 beats into one of two ping-pong burst buffers (``fakeram_256x64``, one word a beat). At ``sym_start`` the tag table records for that buffer the tag, the current dither phase, the label source (``CTRL.PILOT_MODE``, latched per burst) and whether the burst is histogrammed. A burst is not histogrammed, and is recorded as discarded without a buffer write, when its first beat is accepted within GUARD cycles after a dither edge, or when decimation drops it. Decimation keeps burst *i* of a half-period when ``i mod 2^DECIM == 0``, where *i* counts the bursts of that half-period that the guard did not discard, from 0.
+A burst is accepted on the symbol link in 256 beats into one of two ping-pong burst buffers (``fakeram_256x64``, one word a beat). At ``sym_start`` the tag table records for that buffer the tag, the current dither phase, the label source (``CTRL.PILOT_MODE``, latched per burst) and whether the burst is histogrammed. A burst is not histogrammed, and is recorded as discarded without a buffer write, when its first beat is accepted within GUARD cycles after a dither edge, or when decimation drops it. Counted at the pins, a dither edge is the first cycle in which the new value of ``dither_phase`` is presented, and a burst whose first beat is accepted *c* cycles later is in the guard when 0 <= *c* < GUARD (with GUARD at least 1,024). Decimation keeps burst *i* of a half-period when ``i mod 2^DECIM == 0``, where *i* counts the bursts of that half-period that the guard did not discard, from 0.
 
 Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. The drain sequencer looks at the tag of the beat at the head of the label link and acts on the first rule that matches:
 
@@ -162,9 +162,9 @@ A macro's read data is undefined when the same address is written on the same ed
 Sweep and moments
 =================
 
-``dither_phase`` is synchronous to core_clk and registered at its pin. Each change is a dither edge. It ends a half-period, increments PHASE_SEQ, and latches POWER as the relative launch power *p* of the new half-period. The sweep of the ending half-period starts once no burst of that phase is held or draining and the engine pipelines are empty. Bursts of the new phase that are complete wait for the sweep (rule 3). GUARD (1,024 cycles at least; smaller values act as 1,024) leaves time for the last bursts of the ending phase to drain and for the sweep, so neither link stalls at a dither edge in normal operation.
+``dither_phase`` is synchronous to core_clk and registered at its pin. Each change is a dither edge. The input register resets to 0, so a high input after reset counts as an edge. The half-period that starts at the end of the reset clear pass has PHASE_SEQ 0 and takes the POWER value at that time. It ends a half-period, increments PHASE_SEQ, and latches POWER as the relative launch power *p* of the new half-period. The sweep of the ending half-period starts once no burst of that phase is held or draining and the engine pipelines are empty. Bursts of the new phase that are complete wait for the sweep (rule 3). GUARD (1,024 cycles at least; smaller values act as 1,024) leaves time for the last bursts of the ending phase to drain and for the sweep, so neither link stalls at a dither edge in normal operation.
 
-The sweep reads addresses 0 to 63 of all histogram macros and clears each address one cycle after reading it. Forwarding sources are invalid across it. Engine *k* adds its 16 counters of the address to the partial sums from engine *k-1* and registers them, so only 16 sums of 18 bits reach the readout. The engines' sample counts and penalty sums travel down the same chain with address 0, and each engine clears its accumulators when it has sent them. BIN and LLR_SCALE settings are applied by the engines at the end of each sweep.
+The sweep reads addresses 0 to 63 of all histogram macros and clears each address one cycle after reading it. Forwarding sources are invalid across it. Engine *k* adds its 16 counters of the address to the partial sums from engine *k-1* and registers them, so only 16 sums of 18 bits reach the readout. The engines' sample counts and penalty sums travel down the same chain with address 0, and each engine clears its accumulators when it has sent them. BIN and LLR_SCALE settings are applied by the engines at the end of the clear pass after reset and at the end of each sweep, so a half-period uses the values written before it started.
 
 The readout accumulates, per point, the count *n* and the sums of the coordinates over all samples: S_I, S_Q, S_II, S_QQ and S_IQ. Each fits 32 bits signed. The moment adder trees take two stages.
 
@@ -180,7 +180,7 @@ All arithmetic is IEEE 754 single precision with round-to-nearest-even. Subnorma
 Phase quality
 -------------
 
-A half-period is *empty* when its sample count is 0, *saturated* when a counter reached 65,535, *overrun* as above, and *low-signal* when its sample count is below MIN_COUNT. Such a half-period updates neither the fit nor the averages. SAMPLES, PENALTY, PHASE_POWER and PHASE_INFO are posted for it, SNR, NOISE_VAR, GMI_LAST, the averages, the fit and the POINT results keep the values of the last valid half-period, and every dB result is posted as 0 with LOW set. The moment store of an overrun half-period keeps its previous content. No NaN or infinity ever enters the fit's state.
+A half-period is *empty* when its sample count is 0, *saturated* when a counter reached 65,535, *overrun* as above, and *low-signal* when its sample count is below MIN_COUNT. The flags are independent, so an empty half-period is also low-signal unless MIN_COUNT is 0. Such a half-period updates neither the fit nor the averages. SAMPLES, PENALTY, PHASE_POWER and PHASE_INFO are posted for it, SNR, NOISE_VAR, GMI_LAST, the averages, the fit and the POINT results keep the values of the last valid half-period, and every dB result is posted as 0 with LOW set. The moment store of an overrun half-period keeps its previous content. No NaN or infinity ever enters the fit's state.
 
 Per-point statistics
 --------------------
@@ -220,7 +220,7 @@ Recursive fit
 
 The model is ``1/SNR = a + b / p + c * p^2`` with the regressor ``x = [1, 1/p, p^2]`` (1/p by division, p^2 by one product) and the measurement ``y = 1 / SNR`` (by division). Its state is theta = [a, b, c] and the symmetric 3 x 3 covariance P. On reset or FIT_CLEAR, theta = [PRIOR_A, 0, 0] and P = diag(PRIOR_VAR_A, PRIOR_VAR_B, PRIOR_VAR_C).
 
-The fit keeps a table of up to three distinct power levels (FP32 bit patterns). Each valid half-period refreshes the entry of its *p*, or takes an empty entry, or replaces the entry seen longest ago. An entry not seen within the last LEVEL_MEMORY valid half-periods is emptied. THREE_LEVEL is set while three entries are live.
+The fit keeps a table of up to three distinct power levels (FP32 bit patterns). Each valid half-period first empties every entry not seen within the last LEVEL_MEMORY valid half-periods, the current one included, and then refreshes the entry of its *p*, or takes an empty entry, or replaces the entry seen longest ago. THREE_LEVEL is set while three entries are live.
 
 After each valid half-period one exponentially weighted update runs with the forgetting factor FORGET (lambda)::
 
@@ -231,9 +231,10 @@ After each valid half-period one exponentially weighted update runs with the for
     e     = y - x . theta
     theta = theta + k e
     P     = (P - k u^T) / lambda,  made symmetric from its upper triangle
-    P[i][i] = min(P[i][i], prior variance i),  and each P[i][i] at least 0
+    r     = min(1, prior variance i / P[i][i] over i = 0, 1, 2)
+    P     = r * P
 
-With two power levels the transceiver term a therefore stays at its prior and b and c are fitted; with three or more levels in the table all three are fitted. At the nominal power (p = 1) the transceiver, ASE and nonlinear terms are a, b and c, and the total is a + b + c.
+Scaling the whole matrix, rather than clamping each diagonal, keeps P positive semi-definite, so the state stays bounded over any number of updates. A clamp of the diagonals alone leaves P indefinite and drives the terms to overflow within a few thousand periods. If a diagonal of P is not positive after the update, P is set back to diag(PRIOR_VAR_A, PRIOR_VAR_B, PRIOR_VAR_C). The prior variances in force at the start of the run are used, so new priors take effect without a FIT_CLEAR. With two power levels the transceiver term a therefore stays at its prior and b and c are fitted; with three or more levels in the table all three are fitted. At the nominal power (p = 1) the transceiver, ASE and nonlinear terms are a, b and c, and the total is a + b + c.
 
 Results in decibels
 -------------------

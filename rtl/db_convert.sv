@@ -55,7 +55,7 @@ module db_convert (
     assign knot_low = log2_knot({1'b0, value[22:18]});
     assign knot_high = log2_knot({1'b0, value[22:18]} + 6'd1);
     assign slope = 12'(knot_high - knot_low);
-    assign step = 12'((24'(slope) * 24'(value[17:0])) >> 18);
+    assign step = 12'((30'(slope) * 30'(value[17:0])) >> 18);
 
     logic              s1_invalid;
     logic              s1_reciprocal;

@@ -128,7 +128,7 @@ AHB-Lite
 
 The slave supports single transfers and bursts of 32-bit words (``hsize`` = 2, aligned). Any other size, an unaligned address, or a core register access while the core domain is in reset ends with a two-cycle ERROR response. ``hburst`` and ``hprot`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY response. Writes to read-only registers and accesses to unused addresses end with OKAY; unused addresses read 0.
 
-Registers in the hclk domain answer with no wait state. Core registers go through the bridge: ``hreadyout`` stays low in the data phase until the core side has acknowledged, which takes 6 to 12 hclk cycles.
+Registers in the hclk domain answer with no wait state. Core registers go through the bridge: ``hreadyout`` stays low in the data phase until the core side has acknowledged, which takes 5 to 12 hclk cycles of wait. Offsets 0x010 to 0x03F belong to the hclk domain, answer with no wait and read 0. Every offset from 0x040 up, used or not, goes through the bridge.
 
 Registers
 =========
@@ -390,8 +390,10 @@ Requests that meet
      - the draining burst completes in its recorded phase; the sweep waits for it
    * - dither edge during a capture
      - the burst keeps the phase of its first beat
-   * - dither edge while the fit owns the moment store
+   * - dither edge while the fit owns the moment store, or while an earlier half-period still waits for its sweep or is being swept
      - OVERRUN for the ending half-period, whose moments are discarded
+   * - three or more half-periods ended before a sweep
+     - the later ones are overrun; their PHASE_POWER shows the power of the last half-period that ended
    * - two samples on one counter word in flight
      - forwarding makes both count; the result equals sequential counting
    * - AHB access to a core register during a core reset

@@ -29,7 +29,7 @@ The model writes each case into its own folder ``tests/cases/NAME/``. All files 
      - 256 label beats a burst; pilot bursts carry the pilot generator's labels here too, so that the testbench can check them
    * - ``power.hex``
      - 32
-     - the POWER value of each half-period, in order; the testbench writes entry 0 before the first burst and entry i+1 before the i-th dither edge
+     - the POWER value of each half-period, in order; entry 0 is the reset value 1.0, which the first half-period after reset takes, and the testbench writes entry i+1 before the i-th dither edge
    * - ``expected.hex``
      - 32
      - one record of 256 words for each posted half-period, in order

@@ -212,8 +212,16 @@ module fit (
         end
     end
 
+    // posting is registered to spread its fan-out over a cycle of its own
     assign program_start = run_first && current_valid;
-    assign post = (run_first && !current_valid) || program_finished;
+
+    always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+            post <= 1'b0;
+        end else begin
+            post <= (run_first && !current_valid) || program_finished;
+        end
+    end
 
     // store ownership from phase_done of a valid half-period to the last moment read
     logic release_store;
@@ -241,7 +249,7 @@ module fit (
         end else if (apply_clear) begin
             needs_init <= 1'b1;
             avg_loaded <= 1'b0;
-        end else if (program_finished) begin
+        end else if (post && current_valid) begin
             needs_init <= 1'b0;
             avg_loaded <= avg_loaded || !bad_avg;
         end

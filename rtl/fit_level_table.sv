@@ -12,8 +12,10 @@ module fit_level_table (
     logic [31:0] level [3];
     logic [7:0]  age [3];
 
-    // ages count valid half-periods since the level was last seen
+    // ages count valid half-periods since the level was last seen; entries
+    // too old are emptied before the new level is looked up
     logic [7:0] age_next [3];
+    logic [2:0] kept;
     logic [2:0] match;
     logic [1:0] chosen;
     logic [7:0] memory_effective;
@@ -22,8 +24,9 @@ module fit_level_table (
 
     always_comb begin
         for (int i = 0; i < 3; i++) begin
-            match[i] = live[i] && (level[i] == power);
             age_next[i] = (age[i] == 8'hFF) ? 8'hFF : age[i] + 8'd1;
+            kept[i] = live[i] && (age_next[i] < memory_effective);
+            match[i] = kept[i] && (level[i] == power);
         end
     end
 
@@ -35,11 +38,11 @@ module fit_level_table (
             chosen = 2'd1;
         end else if (match[2]) begin
             chosen = 2'd2;
-        end else if (!live[0]) begin
+        end else if (!kept[0]) begin
             chosen = 2'd0;
-        end else if (!live[1]) begin
+        end else if (!kept[1]) begin
             chosen = 2'd1;
-        end else if (!live[2]) begin
+        end else if (!kept[2]) begin
             chosen = 2'd2;
         end else if ((age[0] >= age[1]) && (age[0] >= age[2])) begin
             chosen = 2'd0;
@@ -64,7 +67,7 @@ module fit_level_table (
                     level[i] <= power;
                     age[i] <= 8'd0;
                 end else begin
-                    live[i] <= live[i] && (age_next[i] < memory_effective);
+                    live[i] <= kept[i];
                     age[i] <= age_next[i];
                 end
             end

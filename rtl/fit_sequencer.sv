@@ -68,7 +68,7 @@ module fit_sequencer (
     logic [5:0] rom_source_c;
     logic       rom_negate_product;
     logic       rom_negate_addend;
-    logic [2:0] rom_predicate;
+    logic [3:0] rom_predicate;
     logic [1:0] rom_check;
     logic       rom_point_write;
     logic       rom_stage_write;
@@ -103,7 +103,7 @@ module fit_sequencer (
     logic [5:0] ir_source_c;
     logic       ir_negate_product;
     logic       ir_negate_addend;
-    logic [2:0] ir_predicate;
+    logic [3:0] ir_predicate;
     logic [1:0] ir_check;
     logic       ir_point_write;
     logic       ir_stage_write;
@@ -136,7 +136,7 @@ module fit_sequencer (
             ir_source_c <= 6'd0;
             ir_negate_product <= 1'b0;
             ir_negate_addend <= 1'b0;
-            ir_predicate <= 3'd0;
+            ir_predicate <= 4'd0;
             ir_check <= 2'd0;
             ir_point_write <= 1'b0;
             ir_stage_write <= 1'b0;
@@ -269,18 +269,21 @@ module fit_sequencer (
                             : register_c;
 
     // predicates
+    logic        bad_covariance;
     logic [15:0] zero_count;
     logic        predicate_true;
 
     always_comb begin
         case (ir_predicate)
-            3'd1:    predicate_true = !zero_count[ir_moment[6:3]];
-            3'd2:    predicate_true = needs_init;
-            3'd3:    predicate_true = !avg_loaded && !bad_avg;
-            3'd4:    predicate_true = avg_loaded && !bad_avg;
-            3'd5:    predicate_true = three_level;
-            3'd6:    predicate_true = !three_level;
-            3'd7:    predicate_true = !bad_fit;
+            4'd1:    predicate_true = !zero_count[ir_moment[6:3]];
+            4'd2:    predicate_true = needs_init;
+            4'd3:    predicate_true = !avg_loaded && !bad_avg;
+            4'd4:    predicate_true = avg_loaded && !bad_avg;
+            4'd5:    predicate_true = three_level;
+            4'd6:    predicate_true = !three_level;
+            4'd7:    predicate_true = !bad_fit;
+            4'd8:    predicate_true = !bad_fit && !bad_covariance;
+            4'd9:    predicate_true = !bad_fit && bad_covariance;
             default: predicate_true = 1'b1;
         endcase
     end
@@ -499,20 +502,27 @@ module fit_sequencer (
     assign writeback_rf = slot_valid[0] && slot_rf[0];
     assign writeback_rf_dest = slot_rf_dest[0][4:0];
 
+    // checks: 1 average finite, 2 fit finite, 3 fit finite and positive
     logic not_finite;
+    logic not_positive;
 
     assign not_finite = writeback_data[30:23] == 8'hFF;
+    assign not_positive = writeback_data[31] || (writeback_data[30:23] == 8'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n || start) begin
             bad_avg <= 1'b0;
             bad_fit <= 1'b0;
-        end else if (slot_valid[0] && not_finite) begin
-            if (slot_check[0] == 2'd1) begin
+            bad_covariance <= 1'b0;
+        end else if (slot_valid[0]) begin
+            if ((slot_check[0] == 2'd1) && not_finite) begin
                 bad_avg <= 1'b1;
             end
-            if (slot_check[0] == 2'd2) begin
+            if (slot_check[0][1] && not_finite) begin
                 bad_fit <= 1'b1;
+            end
+            if ((slot_check[0] == 2'd3) && not_positive) begin
+                bad_covariance <= 1'b1;
             end
         end
     end

@@ -65,9 +65,11 @@ PREDICATE = {
     "three": 5,
     "two": 6,
     "fit_ok": 7,
+    "covariance_ok": 8,
+    "covariance_reset": 9,
 }
 
-CHECK = {None: 0, "avg": 1, "fit": 2}
+CHECK = {None: 0, "avg": 1, "fit": 2, "positive": 3}
 
 INT_SOURCE = {"moment": 0, "samples": 1, "penalty": 2, "level": 3}
 
@@ -203,21 +205,38 @@ def build_program():
     fma("e", "xt", "ONE", "y_fit", negate_product=True, check="fit")
     for i, name in enumerate(["a", "b", "c"]):
         fma(f"new_{name}", f"k{i}", "e", name, check="fit")
-    priors = ["PRIOR_VAR_A", "PRIOR_VAR_B", "PRIOR_VAR_C"]
     for i in range(3):
         for j in range(i, 3):
             name = f"p{i}{j}"
             fma(f"t_{name}", f"k{i}", f"u{j}", name, negate_product=True, check="fit")
-            fma(f"s_{name}", f"t_{name}", "inv_lambda", "NZERO", check="fit")
-            if i == j:
-                emit("min", f"m_{name}", [f"s_{name}", priors[i]], check="fit")
-                emit("max", f"new_{name}", [f"m_{name}", "ZERO"], check="fit")
-            else:
-                emit("mov", f"new_{name}", [f"s_{name}"], check="fit")
+            check = "positive" if i == j and i > 0 else "fit"
+            fma(f"s_{name}", f"t_{name}", "inv_lambda", "NZERO", check=check)
 
-    # commit only a finite update
-    for name in ["a", "b", "c", "p00", "p01", "p02", "p11", "p12", "p22"]:
+    # two-level case: p00 back to its prior before the bound is taken
+    fma("hold_p00", "NOT_X0", "PRIOR_VAR_A", "NZERO")
+    fma("h_p00", "s_p00", "X0", "hold_p00", check="positive")
+
+    # bound: scale P so that no diagonal exceeds its prior variance
+    emit("div", "r0", ["PRIOR_VAR_A", "h_p00"])
+    emit("div", "r1", ["PRIOR_VAR_B", "s_p11"])
+    emit("div", "r2", ["PRIOR_VAR_C", "s_p22"])
+    emit("min", "r_a", ["ONE", "r0"])
+    emit("min", "r_b", ["r_a", "r1"])
+    emit("min", "r", ["r_b", "r2"])
+    for i in range(3):
+        for j in range(i, 3):
+            name = f"p{i}{j}"
+            source = "h_p00" if name == "p00" else f"s_{name}"
+            fma(f"new_{name}", source, "r", "NZERO")
+
+    # commit only a finite update; a diagonal that is not positive resets P
+    for name in ["a", "b", "c"]:
         emit("mov", name, [f"new_{name}"], predicate="fit_ok")
+    for name in ["p00", "p01", "p02", "p11", "p12", "p22"]:
+        emit("mov", name, [f"new_{name}"], predicate="covariance_ok")
+    for name, value in [("p00", "PRIOR_VAR_A"), ("p11", "PRIOR_VAR_B"), ("p22", "PRIOR_VAR_C"),
+                        ("p01", "ZERO"), ("p02", "ZERO"), ("p12", "ZERO")]:
+        emit("mov", name, [value], predicate="covariance_reset")
     emit("mov", "p00", ["PRIOR_VAR_A"], predicate="two")
     emit("mov", "p01", ["ZERO"], predicate="two")
     emit("mov", "p02", ["ZERO"], predicate="two")
@@ -241,7 +260,7 @@ def dependencies(ops):
     producer = {}
     last_writer = {}
     readers = {}
-    checked = {"avg": [], "fit": []}
+    checked = {"avg": [], "fit": [], "positive": []}
     moment_loads = {}
     divides = {}
     placed = []
@@ -265,8 +284,9 @@ def dependencies(ops):
             needs.append((moment_loads[op.moment], 1))
         if op.predicate in ("avg_ok", "avg_first"):
             needs.extend((other, LATENCY[other.kind] + 1) for other in checked["avg"])
-        if op.predicate == "fit_ok":
+        if op.predicate in ("fit_ok", "covariance_ok", "covariance_reset"):
             needs.extend((other, LATENCY[other.kind] + 1) for other in checked["fit"])
+            needs.extend((other, LATENCY[other.kind] + 1) for other in checked["positive"])
         if op.kind == "release":
             needs.extend((load, 1) for load in moment_loads.values())
         if op.group > 17 and release is not None:
@@ -388,7 +408,7 @@ FIELDS = [
     ("source_c", 6),
     ("negate_product", 1),
     ("negate_addend", 1),
-    ("predicate", 3),
+    ("predicate", 4),
     ("check", 2),
     ("point_write", 1),
     ("stage_write", 1),

@@ -113,6 +113,7 @@ module capture #(
 
     logic [1:0][63:0] read_data;
     logic        distributor_busy;
+    logic        first_read_seen;
 
     dither_tracker u_dither (
         .clk         (clk),
@@ -319,13 +320,14 @@ module capture #(
         .smp_first  (smp_first),
         .smp_data   (smp_data),
         .smp_label  (smp_label),
-        .busy       (distributor_busy)
+        .busy       (distributor_busy),
+        .first_read_seen(first_read_seen)
     );
 
     latency_meter u_latency (
         .clk        (clk),
         .rst_n      (rst_n),
-        .first_read (read_valid && read_first),
+        .first_read_seen(first_read_seen),
         .first_write(first_write),
         .latency    (latency)
     );

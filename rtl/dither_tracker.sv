@@ -26,8 +26,8 @@ module dither_tracker (
     // stamps for a beat in the symbol pin registers
     assign edge_now = dither_pin ^ phase;
     assign stamp_seq = phase_seq + {7'd0, edge_now};
-    assign stamp_guard = edge_now || (guard_left != 16'd0);
-    assign guard_ahead = guard_left > 16'd2;
+    assign stamp_guard = edge_now || dither_edge || (guard_left != 16'd0);
+    assign guard_ahead = dither_edge || (guard_left > 16'd2);
 
     assign guard_length = (cfg_guard < GUARD_MIN) ? GUARD_MIN : cfg_guard;
 
@@ -50,8 +50,8 @@ module dither_tracker (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             guard_left <= 16'd0;
-        end else if (edge_now) begin
-            guard_left <= guard_length - 16'd1;
+        end else if (dither_edge) begin
+            guard_left <= guard_length - 16'd2;
         end else if (guard_left != 16'd0) begin
             guard_left <= guard_left - 16'd1;
         end

@@ -71,6 +71,8 @@ module drain_sequencer #(
     logic       drain_read;
     logic [RECORD_BITS-1:0] record_index;
     logic [1:0] release_count;
+    logic [1:0] release_found;
+    logic [1:0] release_request;
 
     assign lookup_tag = head_tag;
 
@@ -82,9 +84,9 @@ module drain_sequencer #(
     assign want_skip = (rule_drain == 2'b00) && (record_hit || !any_match);
 
     assign drain_busy = (link_state == LINK_DRAIN) || pilot_active;
-    assign link_start = classify && (rule_drain != 2'b00) && !drain_busy && slot_free;
+    assign pilot_start = !drain_busy && (pilot_ready != 2'b00) && slot_free;
+    assign link_start = classify && (rule_drain != 2'b00) && !drain_busy && slot_free && !pilot_start;
     assign skip_start = classify && want_skip;
-    assign pilot_start = !drain_busy && (pilot_ready != 2'b00) && !link_start && slot_free;
 
     always_comb begin
         record_index = '0;
@@ -113,8 +115,19 @@ module drain_sequencer #(
             assign distance = record_seq[i] - buffer_seq[y];
             assign older_record[i] = record_match[i] && (distance != 8'd0) && !distance[7];
         end
-        assign release_phase[y] = classify && buffer_waiting[y] && !buffer_match[y] && ((older_buffer != 2'b00) || (older_record != '0));
+        assign release_found[y] = classify && buffer_waiting[y] && !buffer_match[y] && ((older_buffer != 2'b00) || (older_record != '0));
     end
+
+    // releases take effect one cycle after the head is seen
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_request <= 2'b00;
+        end else begin
+            release_request <= release_found;
+        end
+    end
+
+    assign release_phase = release_request & buffer_waiting;
 
     // two releases in one cycle give two event pulses
     assign release_count = {1'b0, release_phase[0]} + {1'b0, release_phase[1]};

@@ -51,12 +51,18 @@ module label_input (
     assign fill = count - {2'd0, head_take};
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-        always_ff @(posedge clk) begin
-            if (push && (fill == i[2:0])) begin
-                entry[i] <= {pin_tag, pin_data};
-            end else if (head_take) begin
-                if (i < DEPTH - 1) begin
-                    entry[i] <= entry[(i < DEPTH - 1) ? i + 1 : i];
+        if (i < DEPTH - 1) begin : g_shift
+            always_ff @(posedge clk) begin
+                if (push && (fill == i[2:0])) begin
+                    entry[i] <= {pin_tag, pin_data};
+                end else if (head_take) begin
+                    entry[i] <= entry[i+1];
+                end
+            end
+        end else begin : g_last
+            always_ff @(posedge clk) begin
+                if (push && (fill == i[2:0])) begin
+                    entry[i] <= {pin_tag, pin_data};
                 end
             end
         end

@@ -1,7 +1,7 @@
 module latency_meter (
     input  logic       clk,
     input  logic       rst_n,
-    input  logic       first_read,
+    input  logic       first_read_seen,
     input  logic       first_write,
     output logic [3:0] latency
 );
@@ -11,15 +11,16 @@ module latency_meter (
     logic       measuring;
     logic [3:0] count;
 
-    // count edges from the first buffer read to the first counter write
+    // count edges from the first buffer read to the first counter write, starting
+    // from the registered read one edge later
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             measuring <= 1'b0;
             count <= 4'd0;
             latency <= 4'd0;
-        end else if (first_read) begin
+        end else if (first_read_seen) begin
             measuring <= 1'b1;
-            count <= 4'd1;
+            count <= 4'd2;
         end else if (measuring) begin
             if (first_write) begin
                 measuring <= 1'b0;

@@ -13,7 +13,8 @@ module sample_distributor #(
     output logic                      smp_first,
     output logic [ENGINES-1:0][15:0]  smp_data,
     output logic [ENGINES-1:0][3:0]   smp_label,
-    output logic                      busy
+    output logic                      busy,
+    output logic                      first_read_seen
 );
 
     localparam int WORD_CYCLES = (4 + ENGINES - 1) / ENGINES;
@@ -44,6 +45,8 @@ module sample_distributor #(
             stage_label <= read_label;
         end
     end
+
+    assign first_read_seen = stage_valid && stage_first;
 
     assign word = stage_buffer ? read_data1 : read_data0;
 

@@ -44,7 +44,9 @@ module symbol_input (
     logic        burst_keep;
     logic        burst_pilot;
     logic [14:0] decim_count;
+    logic [14:0] decim_count_next;
     logic [14:0] decim_mask;
+    logic        decim_hit;
 
     logic        beat;
     logic        first;
@@ -88,8 +90,7 @@ module symbol_input (
     assign first = beat && !burst_active && pin_start;
     assign member = beat && (burst_active || pin_start);
 
-    assign decim_mask = ~(15'h7fff << cfg_decim);
-    assign keep_new = !stamp_guard && ((decim_count & decim_mask) == 15'd0);
+    assign keep_new = !stamp_guard && decim_hit;
     assign keep_now = first ? keep_new : burst_keep;
     assign push = member && keep_now;
 
@@ -121,14 +122,26 @@ module symbol_input (
         end
     end
 
-    // decimation index among the bursts the guard let through
+    // decimation index among the bursts the guard let through, decided a cycle ahead
+    always_comb begin
+        if (stamp_guard) begin
+            decim_count_next = 15'd0;
+        end else if (first) begin
+            decim_count_next = decim_count + 15'd1;
+        end else begin
+            decim_count_next = decim_count;
+        end
+    end
+
+    assign decim_mask = ~(15'h7fff << cfg_decim);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             decim_count <= 15'd0;
-        end else if (stamp_guard) begin
-            decim_count <= 15'd0;
-        end else if (first) begin
-            decim_count <= decim_count + 15'd1;
+            decim_hit <= 1'b1;
+        end else begin
+            decim_count <= decim_count_next;
+            decim_hit <= (decim_count_next & decim_mask) == 15'd0;
         end
     end
 

@@ -49,6 +49,7 @@ module tag_table #(
     logic [1:0][15:0] timer;
     logic [1:0]       expired;
     logic [1:0]       timeout_hit;
+    logic [1:0]       current;
 
     logic [RECORDS-1:0]      record_valid;
     logic [RECORDS-1:0][7:0] record_tag;
@@ -59,18 +60,28 @@ module tag_table #(
         assign buffer_free[b] = state[b] == FREE;
         assign buffer_match[b] = ((state[b] == CAPTURING) || (state[b] == COMPLETE)) && !pilot[b] && (buffer_tag[b] == lookup_tag);
         assign buffer_waiting[b] = (state[b] == COMPLETE) && !pilot[b];
-        assign buffer_current[b] = buffer_seq[b] == hist_seq;
+        assign current[b] = buffer_seq[b] == hist_seq;
         assign pilot_ready[b] = (state[b] == COMPLETE) && pilot[b] && buffer_current[b];
-        assign expired[b] = buffer_waiting[b] && (timer[b] >= cfg_timeout);
+        assign expired[b] = buffer_waiting[b] && (timer[b] == 16'd0);
     end
 
     for (genvar i = 0; i < RECORDS; i++) begin : g_record_lookup
         assign record_match[i] = record_valid[i] && (record_tag[i] == lookup_tag);
     end
 
-    assign holds_current = ((state[0] != FREE) && buffer_current[0]) || ((state[1] != FREE) && buffer_current[1]);
+    assign holds_current = ((state[0] != FREE) && current[0]) || ((state[1] != FREE) && current[1]);
 
-    // timeouts, one release a cycle, a starting drain wins
+    // the drain sees the sequence match one cycle late, which only delays a drain start,
+    // because hist_seq never moves past a burst that is held
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            buffer_current <= 2'b00;
+        end else begin
+            buffer_current <= current;
+        end
+    end
+
+    // timeouts count down from the last write, one release a cycle, and a starting drain wins
     assign timeout_hit[0] = expired[0] && !release_phase[0] && !(drain_start && !drain_start_buffer);
     assign timeout_hit[1] = expired[1] && !release_phase[1] && !(drain_start && drain_start_buffer) && !timeout_hit[0];
     assign timeout_release = timeout_hit[0] || timeout_hit[1];
@@ -103,9 +114,9 @@ module tag_table #(
             if (!rst_n) begin
                 timer[b] <= 16'd0;
             end else if (complete_valid && (complete_buffer == b[0])) begin
-                timer[b] <= 16'd1;
-            end else if ((state[b] == COMPLETE) && (timer[b] != 16'hffff)) begin
-                timer[b] <= timer[b] + 16'd1;
+                timer[b] <= cfg_timeout;
+            end else if ((state[b] == COMPLETE) && (timer[b] != 16'd0)) begin
+                timer[b] <= timer[b] - 16'd1;
             end
         end
 

@@ -44,18 +44,35 @@ module db_convert (
         endcase
     endfunction
 
-    // stage 1: knot lookup and interpolation
-    logic              invalid;
-    logic [16:0]       knot_low;
-    logic [16:0]       knot_high;
-    logic [11:0]       slope;
-    logic [11:0]       step;
+    // stage 0: knot lookup
+    logic        invalid;
+    logic [16:0] knot_low;
+    logic [16:0] knot_high;
 
     assign invalid = value[31] || (value[30:23] == 8'd0) || (value[30:23] == 8'hFF);
     assign knot_low = log2_knot({1'b0, value[22:18]});
     assign knot_high = log2_knot({1'b0, value[22:18]} + 6'd1);
-    assign slope = 12'(knot_high - knot_low);
-    assign step = 12'((30'(slope) * 30'(value[17:0])) >> 18);
+
+    logic              s0_invalid;
+    logic              s0_reciprocal;
+    logic signed [8:0] s0_exponent;
+    logic [16:0]       s0_knot;
+    logic [11:0]       s0_slope;
+    logic [17:0]       s0_offset;
+
+    always_ff @(posedge clk) begin
+        s0_invalid <= invalid;
+        s0_reciprocal <= reciprocal;
+        s0_exponent <= $signed({1'b0, value[30:23]}) - 9'sd127;
+        s0_knot <= knot_low;
+        s0_slope <= 12'(knot_high - knot_low);
+        s0_offset <= value[17:0];
+    end
+
+    // stage 1: linear interpolation
+    logic [11:0] step;
+
+    assign step = 12'((30'(s0_slope) * 30'(s0_offset)) >> 18);
 
     logic              s1_invalid;
     logic              s1_reciprocal;
@@ -63,38 +80,43 @@ module db_convert (
     logic [16:0]       s1_log2_mantissa;
 
     always_ff @(posedge clk) begin
-        s1_invalid <= invalid;
-        s1_reciprocal <= reciprocal;
-        s1_exponent <= $signed({1'b0, value[30:23]}) - 9'sd127;
-        s1_log2_mantissa <= knot_low + {5'd0, step};
+        s1_invalid <= s0_invalid;
+        s1_reciprocal <= s0_reciprocal;
+        s1_exponent <= s0_exponent;
+        s1_log2_mantissa <= s0_knot + {5'd0, step};
     end
 
-    // stage 2: scale by 100 log10(2), 1972830 / 2^16
+    // stage 2: log2 of the value
     // The reciprocal form gives the osnr 10.752 / t from log2(10.752) - log2(t),
     // log2(10.752) being 224561 / 2^16.
     logic signed [25:0] log2_term;
-    logic signed [25:0] log2_value;
-    logic signed [47:0] scaled;
 
     assign log2_term = $signed({s1_exponent, 16'd0}) + $signed({9'd0, s1_log2_mantissa});
-    assign log2_value = s1_reciprocal ? 26'sd224561 - log2_term : log2_term;
-    assign scaled = 48'(log2_value) * 48'sd1972830;
 
     logic               s2_invalid;
-    logic signed [47:0] s2_scaled;
+    logic signed [25:0] s2_log2_value;
 
     always_ff @(posedge clk) begin
         s2_invalid <= s1_invalid;
-        s2_scaled <= scaled;
+        s2_log2_value <= s1_reciprocal ? 26'sd224561 - log2_term : log2_term;
     end
 
-    // stage 3: round to 0.1 dB, low flag in bit 16
-    logic signed [15:0] rounded;
-
-    assign rounded = 16'((s2_scaled + 48'sd2147483648) >>> 32);
+    // stage 3: scale by 100 log10(2), 1972830 / 2^16
+    logic               s3_invalid;
+    logic signed [47:0] s3_scaled;
 
     always_ff @(posedge clk) begin
-        if (s2_invalid) begin
+        s3_invalid <= s2_invalid;
+        s3_scaled <= 48'(s2_log2_value) * 48'sd1972830;
+    end
+
+    // stage 4: round to 0.1 dB, low flag in bit 16
+    logic signed [15:0] rounded;
+
+    assign rounded = 16'((s3_scaled + 48'sd2147483648) >>> 32);
+
+    always_ff @(posedge clk) begin
+        if (s3_invalid) begin
             result <= {1'b1, 16'd0};
         end else begin
             result <= {1'b0, rounded};

@@ -71,13 +71,12 @@ module fit (
     logic [31:0] pending_power;
     logic        arriving_empty;
     logic        arriving_low_signal;
-    logic        arriving_valid;
+    logic        pending_is_valid;
     logic        start_run;
     logic        apply_clear;
 
     assign arriving_empty = ph_samples == 48'd0;
     assign arriving_low_signal = ph_samples < {24'd0, cfg_min_count};
-    assign arriving_valid = !arriving_empty && !arriving_low_signal && !ph_saturated && !ph_overrun;
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -110,6 +109,8 @@ module fit (
             pending_valid <= 1'b0;
         end
     end
+
+    assign pending_is_valid = !pending_empty && !pending_low_signal && !pending_saturated && !pending_overrun;
 
     // a fit clear waits for the running half-period, then applies alone
     assign apply_clear = clear_request && !run_active;
@@ -172,7 +173,7 @@ module fit (
             current_prior_var_c <= 32'd0;
             current_level_memory <= 8'd0;
         end else if (start_run) begin
-            current_valid <= !pending_empty && !pending_low_signal && !pending_saturated && !pending_overrun;
+            current_valid <= pending_is_valid;
             current_empty <= pending_empty;
             current_low_signal <= pending_low_signal;
             current_samples <= pending_samples;
@@ -223,18 +224,34 @@ module fit (
         end
     end
 
-    // store ownership from phase_done of a valid half-period to the last moment read
+    // store ownership from phase_done to the last moment read; the store is
+    // taken at once and given back a cycle later if the half-period is not valid
     logic release_store;
+    logic pending_fresh;
+    logic pending_owns_store;
+    logic run_owns_store;
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
-            store_busy <= 1'b0;
-        end else if (phase_done && !pending_valid && arriving_valid) begin
-            store_busy <= 1'b1;
-        end else if (release_store) begin
-            store_busy <= 1'b0;
+            pending_fresh <= 1'b0;
+            pending_owns_store <= 1'b0;
+            run_owns_store <= 1'b0;
+        end else begin
+            pending_fresh <= phase_done && !pending_valid;
+            if (phase_done && !pending_valid) begin
+                pending_owns_store <= 1'b1;
+            end else if ((pending_fresh && !pending_is_valid) || start_run) begin
+                pending_owns_store <= 1'b0;
+            end
+            if (start_run && pending_is_valid) begin
+                run_owns_store <= 1'b1;
+            end else if (release_store) begin
+                run_owns_store <= 1'b0;
+            end
         end
     end
+
+    assign store_busy = pending_owns_store || run_owns_store;
 
     // fit state flags
     logic needs_init;

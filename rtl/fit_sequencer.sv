@@ -45,11 +45,11 @@ module fit_sequencer (
     localparam logic [3:0] OP_END = 4'd9;
 
     // unit write-back latencies, matched by the program generator
-    localparam int LATENCY_FMA = 6;
+    localparam int LATENCY_FMA = 7;
     localparam int LATENCY_DIV = 16;
     localparam int LATENCY_I2F = 3;
-    localparam int LATENCY_MISC = 2;
-    localparam int LATENCY_DB = 4;
+    localparam int LATENCY_MISC = 3;
+    localparam int LATENCY_DB = 6;
     localparam int SLOTS = LATENCY_DIV;
 
     localparam logic [2:0] UNIT_FMA = 3'd0;
@@ -269,6 +269,7 @@ module fit_sequencer (
                             : register_c;
 
     // predicates
+    logic [48:0] integer_operand;
     logic        bad_covariance;
     logic [15:0] zero_count;
     logic        predicate_true;
@@ -288,11 +289,21 @@ module fit_sequencer (
         endcase
     end
 
+    // count of a point tested a cycle after its load, from the operand register
+    logic       count_loaded;
+    logic [3:0] count_point;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            count_loaded <= 1'b0;
+            count_point <= 4'd0;
             zero_count <= 16'd0;
-        end else if ((ir_operation == OP_I2F) && (ir_int_source == 2'd0) && (ir_moment[2:0] == 3'd0)) begin
-            zero_count[ir_moment[6:3]] <= mom_data == 32'd0;
+        end else begin
+            count_loaded <= (ir_operation == OP_I2F) && (ir_int_source == 2'd0) && (ir_moment[2:0] == 3'd0);
+            count_point <= ir_moment[6:3];
+            if (count_loaded) begin
+                zero_count[count_point] <= integer_operand == 49'd0;
+            end
         end
     end
 
@@ -302,7 +313,6 @@ module fit_sequencer (
     logic [31:0] operand_c;
     logic        operand_negate_product;
     logic        operand_negate_addend;
-    logic [48:0] integer_operand;
     logic [3:0]  misc_operation;
     logic        divide_start;
     logic [17:0] level_wide;
@@ -377,20 +387,38 @@ module fit_sequencer (
         .result    (db_result)
     );
 
-    // min, max and move on the order of sign and magnitude
-    logic [31:0] order_a;
-    logic [31:0] order_b;
+    // min, max and move on the order of sign and magnitude, compare then select
+    logic        magnitude_below;
     logic        a_below_b;
+    logic [31:0] misc_a;
+    logic [31:0] misc_b;
+    logic [3:0]  misc_selected;
+    logic        misc_a_below_b;
 
-    assign order_a = operand_a[31] ? ~operand_a : {1'b1, operand_a[30:0]};
-    assign order_b = operand_b[31] ? ~operand_b : {1'b1, operand_b[30:0]};
-    assign a_below_b = order_a < order_b;
+    assign magnitude_below = operand_a[30:0] < operand_b[30:0];
+
+    always_comb begin
+        if (operand_a[31] != operand_b[31]) begin
+            a_below_b = operand_a[31];
+        end else if (operand_a[31]) begin
+            a_below_b = !magnitude_below && (operand_a[30:0] != operand_b[30:0]);
+        end else begin
+            a_below_b = magnitude_below;
+        end
+    end
 
     always_ff @(posedge clk) begin
-        case (misc_operation)
-            OP_MIN:  misc_result <= a_below_b ? operand_a : operand_b;
-            OP_MAX:  misc_result <= a_below_b ? operand_b : operand_a;
-            default: misc_result <= operand_a;
+        misc_a <= operand_a;
+        misc_b <= operand_b;
+        misc_selected <= misc_operation;
+        misc_a_below_b <= a_below_b;
+    end
+
+    always_ff @(posedge clk) begin
+        case (misc_selected)
+            OP_MIN:  misc_result <= misc_a_below_b ? misc_a : misc_b;
+            OP_MAX:  misc_result <= misc_a_below_b ? misc_b : misc_a;
+            default: misc_result <= misc_a;
         endcase
     end
 

@@ -121,9 +121,8 @@ module fp_fma (
                             ? $signed({3'b000, exponent_c}) - 11'sd74
                             : $signed({3'b000, exponent_a}) + $signed({3'b000, exponent_b}) - 11'sd174;
 
-    // stage 1: partial products
-    logic [35:0]        s1_product_low;
-    logic [35:0]        s1_product_high;
+    // stage 1: four partial products of 24 x 6 bits
+    logic [29:0]        s1_partial [4];
     logic [74:0]        s1_addend;
     logic               s1_addend_above;
     logic               s1_subtract;
@@ -134,8 +133,9 @@ module fp_fma (
     logic [31:0]        s1_special_value;
 
     always_ff @(posedge clk) begin
-        s1_product_low <= mantissa_a * mantissa_b[11:0];
-        s1_product_high <= mantissa_a * mantissa_b[23:12];
+        for (int i = 0; i < 4; i++) begin
+            s1_partial[i] <= mantissa_a * mantissa_b[6 * i +: 6];
+        end
         s1_addend <= addend_frame;
         s1_addend_above <= addend_above;
         s1_subtract <= sign_product != sign_addend;
@@ -146,18 +146,10 @@ module fp_fma (
         s1_special_value <= special_value;
     end
 
-    // stage 2: product sum and addition in one carry-propagate add
-    logic [76:0] product_frame;
-    logic [76:0] addend_term;
-    logic [76:0] sum;
-
-    assign product_frame = s1_addend_above
-                           ? 77'd1
-                           : ({41'd0, s1_product_low} << 1) + ({41'd0, s1_product_high} << 13);
-    assign addend_term = s1_subtract ? ~{2'b00, s1_addend} : {2'b00, s1_addend};
-    assign sum = product_frame + addend_term + {76'd0, s1_subtract};
-
-    logic [76:0]        s2_sum;
+    // stage 2: product
+    logic [47:0]        s2_product;
+    logic [74:0]        s2_addend;
+    logic               s2_addend_above;
     logic               s2_subtract;
     logic               s2_sign_product;
     logic               s2_sign_addend;
@@ -166,7 +158,10 @@ module fp_fma (
     logic [31:0]        s2_special_value;
 
     always_ff @(posedge clk) begin
-        s2_sum <= sum;
+        s2_product <= {18'd0, s1_partial[0]} + {12'd0, s1_partial[1], 6'd0}
+                      + {6'd0, s1_partial[2], 12'd0} + {s1_partial[3], 18'd0};
+        s2_addend <= s1_addend;
+        s2_addend_above <= s1_addend_above;
         s2_subtract <= s1_subtract;
         s2_sign_product <= s1_sign_product;
         s2_sign_addend <= s1_sign_addend;
@@ -175,74 +170,101 @@ module fp_fma (
         s2_special_value <= s1_special_value;
     end
 
-    // stage 3: magnitude and sign
-    logic        negative;
-    logic [75:0] magnitude;
-    logic        sign_sum;
+    // stage 3: addition
+    logic [76:0] product_frame;
+    logic [76:0] addend_term;
+    logic [76:0] sum;
 
-    assign negative = s2_sum[76];
-    assign magnitude = negative ? 76'(-s2_sum) : s2_sum[75:0];
+    assign product_frame = s2_addend_above ? 77'd1 : {28'd0, s2_product, 1'b0};
+    assign addend_term = s2_subtract ? ~{2'b00, s2_addend} : {2'b00, s2_addend};
+    assign sum = product_frame + addend_term + {76'd0, s2_subtract};
 
-    always_comb begin
-        if (s2_sum == 77'd0) begin
-            sign_sum = 1'b0;
-        end else if (s2_subtract && negative) begin
-            sign_sum = s2_sign_addend;
-        end else begin
-            sign_sum = s2_sign_product;
-        end
-    end
-
-    logic [75:0]        s3_magnitude;
-    logic               s3_sign;
+    logic [76:0]        s3_sum;
+    logic               s3_subtract;
+    logic               s3_sign_product;
+    logic               s3_sign_addend;
     logic signed [10:0] s3_exponent;
     logic               s3_special;
     logic [31:0]        s3_special_value;
 
     always_ff @(posedge clk) begin
-        s3_magnitude <= magnitude;
-        s3_sign <= sign_sum;
+        s3_sum <= sum;
+        s3_subtract <= s2_subtract;
+        s3_sign_product <= s2_sign_product;
+        s3_sign_addend <= s2_sign_addend;
         s3_exponent <= s2_exponent;
         s3_special <= s2_special;
         s3_special_value <= s2_special_value;
     end
 
-    // stage 4: normalize, the leading one drops out
-    logic [6:0]  leading_zeros;
-    logic [74:0] normalized;
+    // stage 4: magnitude and sign
+    logic        negative;
+    logic [75:0] magnitude;
+    logic        sign_sum;
+
+    assign negative = s3_sum[76];
+    assign magnitude = negative ? 76'(-s3_sum) : s3_sum[75:0];
 
     always_comb begin
-        leading_zeros = 7'd76;
-        for (int i = 0; i < 76; i++) begin
-            if (s3_magnitude[i]) begin
-                leading_zeros = 7'(75 - i);
-            end
+        if (s3_sum == 77'd0) begin
+            sign_sum = 1'b0;
+        end else if (s3_subtract && negative) begin
+            sign_sum = s3_sign_addend;
+        end else begin
+            sign_sum = s3_sign_product;
         end
     end
 
-    assign normalized = 75'(s3_magnitude << leading_zeros);
-
-    logic [22:0]        s4_fraction;
-    logic               s4_round;
-    logic               s4_sticky;
-    logic               s4_zero;
+    logic [75:0]        s4_magnitude;
     logic               s4_sign;
     logic signed [10:0] s4_exponent;
     logic               s4_special;
     logic [31:0]        s4_special_value;
 
     always_ff @(posedge clk) begin
-        s4_fraction <= normalized[74:52];
-        s4_round <= normalized[51];
-        s4_sticky <= |normalized[50:0];
-        s4_zero <= s3_magnitude == 76'd0;
-        s4_sign <= s3_sign;
-        s4_exponent <= s3_exponent + 11'sd75 - $signed({4'd0, leading_zeros});
+        s4_magnitude <= magnitude;
+        s4_sign <= sign_sum;
+        s4_exponent <= s3_exponent;
         s4_special <= s3_special;
         s4_special_value <= s3_special_value;
     end
 
-    // stage 5: round to nearest even, overflow, flush to zero
+    // stage 5: normalize, the leading one drops out
+    logic [6:0]  leading_zeros;
+    logic [74:0] normalized;
+
+    always_comb begin
+        leading_zeros = 7'd76;
+        for (int i = 0; i < 76; i++) begin
+            if (s4_magnitude[i]) begin
+                leading_zeros = 7'(75 - i);
+            end
+        end
+    end
+
+    assign normalized = 75'(s4_magnitude << leading_zeros);
+
+    logic [22:0]        s5_fraction;
+    logic               s5_round;
+    logic               s5_sticky;
+    logic               s5_zero;
+    logic               s5_sign;
+    logic signed [10:0] s5_exponent;
+    logic               s5_special;
+    logic [31:0]        s5_special_value;
+
+    always_ff @(posedge clk) begin
+        s5_fraction <= normalized[74:52];
+        s5_round <= normalized[51];
+        s5_sticky <= |normalized[50:0];
+        s5_zero <= s4_magnitude == 76'd0;
+        s5_sign <= s4_sign;
+        s5_exponent <= s4_exponent + 11'sd75 - $signed({4'd0, leading_zeros});
+        s5_special <= s4_special;
+        s5_special_value <= s4_special_value;
+    end
+
+    // stage 6: round to nearest even, overflow, flush to zero
     logic               round_up;
     logic               fraction_carry;
     logic [22:0]        fraction;
@@ -250,21 +272,21 @@ module fp_fma (
     logic [31:0]        packed_value;
 
     // a carry out of the fraction leaves it zero and steps the exponent
-    assign round_up = s4_round && (s4_sticky || s4_fraction[0]);
-    assign {fraction_carry, fraction} = {1'b0, s4_fraction} + {23'd0, round_up};
-    assign exponent_rounded = s4_exponent + (fraction_carry ? 11'sd1 : 11'sd0);
+    assign round_up = s5_round && (s5_sticky || s5_fraction[0]);
+    assign {fraction_carry, fraction} = {1'b0, s5_fraction} + {23'd0, round_up};
+    assign exponent_rounded = s5_exponent + (fraction_carry ? 11'sd1 : 11'sd0);
 
     always_comb begin
-        if (s4_special) begin
-            packed_value = s4_special_value;
-        end else if (s4_zero) begin
-            packed_value = {s4_sign, 31'd0};
+        if (s5_special) begin
+            packed_value = s5_special_value;
+        end else if (s5_zero) begin
+            packed_value = {s5_sign, 31'd0};
         end else if (exponent_rounded >= 11'sd255) begin
-            packed_value = {s4_sign, 8'hFF, 23'd0};
+            packed_value = {s5_sign, 8'hFF, 23'd0};
         end else if (exponent_rounded <= 11'sd0) begin
-            packed_value = {s4_sign, 31'd0};
+            packed_value = {s5_sign, 31'd0};
         end else begin
-            packed_value = {s4_sign, exponent_rounded[7:0], fraction};
+            packed_value = {s5_sign, exponent_rounded[7:0], fraction};
         end
     end
 

@@ -22,13 +22,13 @@ WINDOW = int(os.environ.get("FIT_WINDOW", 1))
 
 # cycles from issue to write-back; the result is readable one cycle later
 LATENCY = {
-    "fma": 6,
+    "fma": 7,
     "div": 16,
     "i2f": 3,
-    "min": 2,
-    "max": 2,
-    "mov": 2,
-    "db": 4,
+    "min": 3,
+    "max": 3,
+    "mov": 3,
+    "db": 6,
     "release": 0,
     "end": 0,
 }
@@ -281,7 +281,7 @@ def dependencies(ops):
             for reader in readers.get(op.dest, []):
                 needs.append((reader, 1))
         if op.predicate == "nonzero":
-            needs.append((moment_loads[op.moment], 1))
+            needs.append((moment_loads[op.moment], 2))
         if op.predicate in ("avg_ok", "avg_first"):
             needs.extend((other, LATENCY[other.kind] + 1) for other in checked["avg"])
         if op.predicate in ("fit_ok", "covariance_ok", "covariance_reset"):

@@ -39,8 +39,10 @@ module fp_fma (
     assign nan_a = (exponent_a == 8'hFF) && (operand_a[22:0] != 23'd0);
     assign nan_b = (exponent_b == 8'hFF) && (operand_b[22:0] != 23'd0);
     assign nan_c = (exponent_c == 8'hFF) && (operand_c[22:0] != 23'd0);
-    assign mantissa_a = zero_a ? 24'd0 : {1'b1, operand_a[22:0]};
-    assign mantissa_b = zero_b ? 24'd0 : {1'b1, operand_b[22:0]};
+    // a zero or flushed factor takes the special path, so the multiplier
+    // needs no gating and stays off the exponent decode
+    assign mantissa_a = {1'b1, operand_a[22:0]};
+    assign mantissa_b = {1'b1, operand_b[22:0]};
     assign mantissa_c = zero_c ? 24'd0 : {1'b1, operand_c[22:0]};
     assign sign_product = operand_a[31] ^ operand_b[31] ^ negate_product;
     assign sign_addend = operand_c[31] ^ negate_addend;

@@ -1,0 +1,17 @@
+# tool command lines, included by the top-level Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# synthesis of the design's RTL: netlist and reports into $(1)
+synthesize = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) constraints/line_monitor.sdc $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
+# OpenROAD-flow-scripts target $(1) on the layout tool, taking the stage results $(2) as they stand, log $(3)
+flow_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(PROJECT)/build/flow OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(FLOW_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+# layout database $(1) to DEF $(2)
+odb_to_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit scripts/write_def.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+# timing of layout database $(1) at the slow and fast corners into $(2)
+timing_report = PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PROJECT)/build/platform/asap7 ODB_FILE=$(1) REPORT_FILE=$(2) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" $(LAYPNR) -exit scripts/timing_report.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }

@@ -1,0 +1,49 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export BUILD_DIR := $(PROJECT_DIR)/build
+
+# design
+export DESIGN_NAME = line_monitor
+export DESIGN_NICKNAME = line_monitor
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/line_monitor.v
+export SDC_FILE = $(PROJECT_DIR)/flow/line_monitor.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# platform, a run-time copy without the withdrawn macro
+export PLATFORM = asap7
+export PLATFORM_DIR = $(BUILD_DIR)/platform/asap7
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_LIBS = $(BUILD_DIR)/platform/lib/fakeregfile_64x64.lib $(BUILD_DIR)/platform/lib/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+# no flop without a scan twin, no latch; the platform's own list is replaced
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+export NUM_CORES = 6
+
+# floorplan
+# placed cell area over the synthesized area with scan flops, from the last placed run
+export CELL_GROWTH = 1.08
+-include $(BUILD_DIR)/flow/outline.mk
+export MACRO_MAP = $(PROJECT_DIR)/memories/histogram_map.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.70
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

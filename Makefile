@@ -1,0 +1,92 @@
+PROJECT := $(abspath .)
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 6
+KIT := $(FLOW_HOME)/platforms/asap7
+STAMP := $(PYTHON) scripts/stamp.py
+STAMPS := build/stamps
+FLOW_RESULTS := $(PROJECT)/build/flow/results/asap7/line_monitor/base
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LIB_DIR = build/platform/asap7/lib/NLDM
+MACRO_LIBS = build/platform/lib/fakeregfile_64x64.lib build/platform/lib/fakeram_256x64.lib
+SLOW_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) $(MACRO_LIBS))
+FAST_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_FF_nldm_2[12]*.lib*) $(MACRO_LIBS))
+
+include tools/flow.mk
+
+.PHONY: all platform synth floorplan place check picture clean
+
+all: place check picture
+
+# technology set-up
+PLATFORM_INPUTS = scripts/platform.py $(KIT)
+
+platform:
+	@$(STAMP) check $(STAMPS)/platform $(PLATFORM_INPUTS) --outputs build/platform/asap7 build/platform/lib || { \
+		$(PYTHON) scripts/platform.py --out build/platform && \
+		$(STAMP) write $(STAMPS)/platform $(PLATFORM_INPUTS); }
+
+# synthesis
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/line_monitor.sdc $(STAMPS)/platform scripts/cell_count.py
+
+synth: platform
+	@$(STAMP) check $(STAMPS)/synth $(SYNTH_INPUTS) --outputs build/synth/line_monitor.v || { \
+		set -e; \
+		$(call synthesize,build/synth); \
+		$(PYTHON) scripts/cell_count.py build/synth/line_monitor.v --lef build/platform/asap7/lef --out build/synth/cell_count.rpt; \
+		$(STAMP) write $(STAMPS)/synth $(SYNTH_INPUTS); }
+
+# floorplan: outline, keep-out, macros, taps, power grid, scan flops
+FLOORPLAN_INPUTS = build/synth/line_monitor.v flow/config.mk flow/line_monitor.sdc constraints/line_monitor.sdc \
+	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl memories/histogram_map.tcl \
+	scripts/outline.py $(STAMPS)/platform
+
+floorplan: synth
+	@$(STAMP) check $(STAMPS)/floorplan $(FLOORPLAN_INPUTS) --outputs build/flow/floorplan/line_monitor.odb || { \
+		set -e; \
+		$(PYTHON) memories/remap.py --check; \
+		mkdir -p build/flow/floorplan; \
+		$(PYTHON) scripts/outline.py --netlist build/synth/line_monitor.v --platform build/platform/asap7 \
+			--config flow/config.mk --out build/flow/outline.mk; \
+		rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects; \
+		mkdir -p $(FLOW_RESULTS); \
+		cp build/synth/line_monitor.v $(FLOW_RESULTS)/1_2_yosys.v; \
+		cp flow/line_monitor.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; \
+		$(call flow_stage,floorplan,1_2_yosys.v 1_2_yosys.sdc,build/flow/floorplan/flow.log); \
+		cp $(FLOW_RESULTS)/2_floorplan.odb build/flow/floorplan/line_monitor.odb; \
+		$(call odb_to_def,build/flow/floorplan/line_monitor.odb,build/flow/floorplan/line_monitor.def); \
+		$(STAMP) write $(STAMPS)/floorplan $(FLOORPLAN_INPUTS); }
+
+# placement: pins, scan chains, repair at the slow corner
+PLACE_INPUTS = $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+	scripts/timing_report.tcl scripts/paths.py
+
+place: floorplan
+	@$(STAMP) check $(STAMPS)/place $(PLACE_INPUTS) --outputs build/flow/place/line_monitor.def || { \
+		set -e; \
+		mkdir -p build/flow/place; \
+		rm -f $(FLOW_RESULTS)/3_*; \
+		$(call flow_stage,place,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc,build/flow/place/flow.log); \
+		cp $(FLOW_RESULTS)/3_place.odb build/flow/place/line_monitor.odb; \
+		$(call odb_to_def,build/flow/place/line_monitor.odb,build/flow/place/line_monitor.def); \
+		$(call timing_report,build/flow/place/line_monitor.odb,build/flow/place/timing.rpt); \
+		$(PYTHON) scripts/paths.py build/flow/place/timing.rpt --out build/flow/place/paths.rpt; \
+		$(PYTHON) scripts/cell_count.py build/flow/place/line_monitor.def --lef build/platform/asap7/lef \
+			--out build/flow/place/cell_count.rpt > /dev/null; \
+		$(STAMP) write $(STAMPS)/place $(PLACE_INPUTS); }
+
+# floorplan and scan targets held against the placed design
+check: place
+	mkdir -p build/checks
+	$(PYTHON) scripts/check_floorplan.py --def build/flow/place/line_monitor.def --lef build/platform/asap7/lef \
+		--config flow/config.mk --pdn flow/pdn.tcl --out build/checks/floorplan.rpt
+
+# layout picture
+picture: place
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=build/flow/place/line_monitor.def \
+		IMAGE_FILE=build/flow/place/line_monitor.png IMAGE_RESOLUTION=0.1 \
+		openroad -no_init -exit scripts/picture.tcl > build/flow/place/picture.log 2>&1
+
+clean:
+	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)

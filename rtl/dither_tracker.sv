@@ -31,10 +31,10 @@ module dither_tracker (
 
     assign guard_length = (cfg_guard < GUARD_MIN) ? GUARD_MIN : cfg_guard;
 
-    // the phase follows the pin through reset, so a held dither level is no edge
+    // a high input after reset counts as an edge
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            phase <= dither_pin;
+            phase <= 1'b0;
             phase_seq <= 8'd0;
             dither_edge <= 1'b0;
         end else begin

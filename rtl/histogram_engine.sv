@@ -57,8 +57,8 @@ module histogram_engine #(
     logic [3:0]       write_enable;
     logic [5:0]       write_addr;
     logic [63:0]      write_data;
-    logic             update_active;
-    logic             penalty_active;
+    logic             update_pending;
+    logic             penalty_pending;
     logic             saturated;
     logic [47:0]      samples;
     logic [47:0]      penalty;
@@ -139,7 +139,7 @@ module histogram_engine #(
         .clear       (accumulator_clear),
         .penalty     (penalty),
         .samples     (samples),
-        .active      (penalty_active)
+        .pending     (penalty_pending)
     );
 
     // read port, shared by samples and the sweep
@@ -174,7 +174,7 @@ module histogram_engine #(
         .write_data     (write_data),
         .first_write    (first_write),
         .saturated      (saturated),
-        .active         (update_active)
+        .pending        (update_pending)
     );
 
     // sweep: command chain, sums and clear
@@ -204,7 +204,14 @@ module histogram_engine #(
         .sum_out_saturated(sum_out_saturated)
     );
 
-    assign busy = sample_valid || bin_read_valid || bin_valid || update_active || penalty_active;
+    // busy from a flop: any sample in flight after this edge
+    always_ff @(posedge engine_clk) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= smp_valid || sample_valid || bin_read_valid || bin_valid || update_pending || penalty_pending;
+        end
+    end
 
 `ifndef SYNTHESIS
     // the sweep runs only on an empty pipeline

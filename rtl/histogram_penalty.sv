@@ -9,7 +9,7 @@ module histogram_penalty (
     input  logic        clear,
     output logic [47:0] penalty,
     output logic [47:0] samples,
-    output logic        active
+    output logic        pending
 );
 
     // max-log llr of the sign bit
@@ -169,6 +169,7 @@ module histogram_penalty (
         end
     end
 
-    assign active = llr_valid || product_valid || index_valid || entry_valid || total_valid;
+    // samples that stay in flight after the next edge
+    assign pending = llr_valid || product_valid || index_valid || entry_valid;
 
 endmodule

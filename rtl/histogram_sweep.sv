@@ -33,14 +33,15 @@ module histogram_sweep (
             cmd_out_valid <= 1'b0;
             cmd_out_read <= 1'b0;
             cmd_out_addr <= '0;
+            first_addr <= 1'b0;
         end else begin
             cmd_out_valid <= cmd_in_valid;
             cmd_out_read <= cmd_in_read;
             cmd_out_addr <= cmd_in_addr;
+            first_addr <= cmd_in_valid && cmd_in_addr == 6'd0;
         end
     end
 
-    assign first_addr = cmd_out_valid && cmd_out_addr == 6'd0;
     assign sum_beat = cmd_out_valid && cmd_out_read;
 
     // the accumulators go with address 0 and are emptied on that beat

@@ -15,7 +15,7 @@ module histogram_update (
     output logic [63:0]      write_data,
     output logic             first_write,
     output logic             saturated,
-    output logic             active
+    output logic             pending
 );
 
     logic        word_valid;
@@ -145,6 +145,7 @@ module histogram_update (
         end
     end
 
-    assign active = word_valid || write_valid || written_valid;
+    // samples that stay in flight after the next edge
+    assign pending = word_valid || write_valid;
 
 endmodule

@@ -27,11 +27,13 @@ export NUM_CORES = 6
 
 # floorplan
 # placed cell area over the synthesized area with scan flops, from the last placed run
-export CELL_GROWTH = 1.08
+export CELL_GROWTH = 1.03
 -include $(BUILD_DIR)/flow/outline.mk
 export MACRO_MAP = $(PROJECT_DIR)/memories/histogram_map.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+# fences around the engines expose the sum chain between engine slots; the placer meets timing without them
+export ENGINE_REGIONS = 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

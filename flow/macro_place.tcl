@@ -139,3 +139,26 @@ foreach entry $burst_buffers {
 }
 
 puts [format "macro: pin channels %.3f um (%s) and %.3f um (%s), engine %.2f um wide" $regfile_channel [$regfile getName] $ram_channel [$ram getName] $engine_width]
+
+# engine regions: each engine's logic held between its two macro columns, where the pins face
+if {$::env(ENGINE_REGIONS)} {
+    dict for {engine slot} $engine_slots {
+        lassign $slot column engine_row
+        set x1 [expr {[lindex $column_x [expr {2 * $column}]] + $regfile_width}]
+        set x2 [lindex $column_x [expr {2 * $column + 1}]]
+        set y1 [lindex $row_y [expr {2 * $engine_row}]]
+        set y2 [expr {[lindex $row_y [expr {2 * $engine_row + 1}]] + $regfile_height}]
+        set region [odb::dbRegion_create $block "engine_$engine"]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        set group [odb::dbGroup_create $region "engine_$engine"]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[regexp "^g_engine\\\\?\\\[$engine\\\\?\\\]\\." [$inst getName]] && ![[$inst getMaster] isBlock]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        puts [format "region: engine %d, %d cells in %.2f %.2f %.2f %.2f" $engine $members $x1 $y1 $x2 $y2]
+    }
+}

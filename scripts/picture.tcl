@@ -7,15 +7,16 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DEF_FILE)
 
-# large view of the whole block
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Rows" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-foreach layer {M1 M2 M3 M4 M6 M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible false
+# cells, macros, blockages and the M7 straps, without rails and signal layers
+set options {}
+foreach {control visible} {
+    "Layers/*" false
+    "Layers/M7" true
+    "Nets/*" true
+    "Instances/*" true
+    "Blockages/*" true
+    "Tracks/*" false
+} {
+    lappend options -display_option [list $control $visible]
 }
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)

@@ -26,8 +26,10 @@ module dither_tracker (
     // stamps for a beat in the symbol pin registers
     assign edge_now = dither_pin ^ phase;
     assign stamp_seq = phase_seq + {7'd0, edge_now};
-    assign stamp_guard = edge_now || dither_edge || (guard_left != 16'd0);
-    assign guard_ahead = dither_edge || (guard_left > 16'd2);
+
+    // the count is loaded one cycle after the edge and ends the guard at 2
+    assign stamp_guard = edge_now || dither_edge || (guard_left > 16'd2);
+    assign guard_ahead = dither_edge || (guard_left > 16'd4);
 
     assign guard_length = (cfg_guard < GUARD_MIN) ? GUARD_MIN : cfg_guard;
 
@@ -51,7 +53,7 @@ module dither_tracker (
         if (!rst_n) begin
             guard_left <= 16'd0;
         end else if (dither_edge) begin
-            guard_left <= guard_length - 16'd2;
+            guard_left <= guard_length;
         end else if (guard_left != 16'd0) begin
             guard_left <= guard_left - 16'd1;
         end

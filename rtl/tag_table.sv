@@ -50,6 +50,7 @@ module tag_table #(
     logic [1:0]       expired;
     logic [1:0]       timeout_hit;
     logic [1:0]       current;
+    logic [1:0]       complete_seen;
 
     logic [RECORDS-1:0]      record_valid;
     logic [RECORDS-1:0][7:0] record_tag;
@@ -62,7 +63,7 @@ module tag_table #(
         assign buffer_waiting[b] = (state[b] == COMPLETE) && !pilot[b];
         assign current[b] = buffer_seq[b] == hist_seq;
         assign pilot_ready[b] = (state[b] == COMPLETE) && pilot[b] && buffer_current[b];
-        assign expired[b] = buffer_waiting[b] && (timer[b] == 16'd0);
+        assign expired[b] = buffer_waiting[b] && !complete_seen[b] && (timer[b] == 16'd0);
     end
 
     for (genvar i = 0; i < RECORDS; i++) begin : g_record_lookup
@@ -110,10 +111,19 @@ module tag_table #(
             end
         end
 
+        // the timer loads a cycle after the last write, off the write path
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                complete_seen[b] <= 1'b0;
+            end else begin
+                complete_seen[b] <= complete_valid && (complete_buffer == b[0]);
+            end
+        end
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 timer[b] <= 16'd0;
-            end else if (complete_valid && (complete_buffer == b[0])) begin
+            end else if (complete_seen[b]) begin
                 timer[b] <= cfg_timeout;
             end else if ((state[b] == COMPLETE) && (timer[b] != 16'd0)) begin
                 timer[b] <= timer[b] - 16'd1;

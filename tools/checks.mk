@@ -1,0 +1,108 @@
+# project checks on the simulator and the equivalence checker, included by the top-level Makefile
+
+POPPY ?= poppy
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+CHECK_THREADS ?= 3
+EQUIVALENCE_WALL_S ?= 1800
+LAYOUT_DB ?= build/flow/place/line_monitor.odb
+SYNTH_DIR ?= build/synth
+
+CHECK_LIB_DIR = $(shell readlink -f build)/platform/asap7/lib/NLDM
+CHECK_LIBS = $(foreach vt,RVT LVT,$(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+	$(CHECK_LIB_DIR)/fakeregfile_64x64.lib $(CHECK_LIB_DIR)/fakeram_256x64.lib
+
+.PHONY: reset-xcheck reset-xcheck-netlist equivalence equivalence-layout
+
+# four-state reset check: power-on from x with three release orders, then each reset alone
+XCHECK_RUNS := together:1 bus_first:2 core_first:3
+XCHECK_DIR := build/checks/reset_xcheck
+
+define xcheck_runs
+	cd $(XCHECK_DIR) && for run in $(XCHECK_RUNS); do \
+		$(POPPY) sim -f $(1).f --top reset_xcheck --threads 1 $(2) +order=$${run%:*} +seed=$${run#*:} \
+			> $(1)_$${run%:*}.log 2>&1; \
+		echo "simulator exit $$?" >> $(1)_$${run%:*}.log; \
+	done
+	$(PYTHON) scripts/reset_xcheck.py judge $(foreach run,$(XCHECK_RUNS),$(XCHECK_DIR)/$(1)_$(firstword $(subst :, ,$(run))).log)
+endef
+
+reset-xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(PYTHON) scripts/reset_xcheck.py files --out $(XCHECK_DIR)/rtl.f
+	$(call xcheck_runs,rtl,)
+
+reset-xcheck-netlist: synth
+	mkdir -p $(XCHECK_DIR)
+	$(GATESYN) models $(addprefix --lib ,$(CHECK_LIBS)) -o $(XCHECK_DIR)/cells.v > $(XCHECK_DIR)/cells.log 2>&1 \
+		|| { tail -5 $(XCHECK_DIR)/cells.log; exit 1; }
+	$(PYTHON) scripts/reset_xcheck.py files --out $(XCHECK_DIR)/netlist.f \
+		--netlist $(abspath $(SYNTH_DIR))/line_monitor.v --cells $(PROJECT)/$(XCHECK_DIR)/cells.v
+	$(call xcheck_runs,netlist,-nospecify)
+
+# equivalence of a netlist and the RTL; the checker refuses links and inputs in its own folder
+EQUIVALENCE_DIR = $(shell readlink -f build)/checks/equivalence
+
+# job file into $(1)/job.yaml; $(2) holds extra keys
+define equivalence_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'line_monitor'"; \
+	  echo "verilog_design2_top: 'line_monitor'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(CHECK_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; \
+	  echo "threads: $(CHECK_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  $(2) } > $(1)/job.yaml
+endef
+
+define equivalence_run
+	cd $(1) && start=$$(date +%s); $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -h "Verdict" eqcheck.log eqcheck.out | tail -1; \
+		echo "equivalence exit $$status after $$(( $$(date +%s) - start )) s" | tee -a eqcheck.out; exit $$status
+endef
+
+comma := ,
+
+equivalence: synth
+	@test -d $(SYNTH_DIR)/stages || { echo "equivalence: $(SYNTH_DIR)/stages is missing, so synthesis must write its stages"; exit 1; }
+	rm -rf $(EQUIVALENCE_DIR)/synth
+	mkdir -p $(EQUIVALENCE_DIR)/synth/in
+	cp $(SYNTH_DIR)/line_monitor.v $(EQUIVALENCE_DIR)/synth/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/synth/in/stages
+	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(EQUIVALENCE_DIR)/synth/in/ref.v \
+		--findings $(EQUIVALENCE_DIR)/synth/in/ref.findings $(RTL_FILES) > $(EQUIVALENCE_DIR)/synth/ref.log 2>&1 \
+		|| { tail -5 $(EQUIVALENCE_DIR)/synth/ref.log; exit 1; }
+	$(call equivalence_job,$(EQUIVALENCE_DIR)/synth,)
+	$(call equivalence_run,$(EQUIVALENCE_DIR)/synth)
+
+# the layout's netlist carries stitched scan chains, so scan_en is held at 0 and scan_out is taken off both sides.
+# Without the reset the search found no relation between the registers.
+equivalence-layout:
+	@test -d $(SYNTH_DIR)/stages || { echo "equivalence-layout: $(SYNTH_DIR)/stages is missing, so synthesis must write its stages"; exit 1; }
+	@test -f $(LAYOUT_DB) || { echo "equivalence-layout: no layout database $(LAYOUT_DB)"; exit 1; }
+	rm -rf $(EQUIVALENCE_DIR)/layout
+	mkdir -p $(EQUIVALENCE_DIR)/layout/in
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(LAYOUT_DB)) $(EQUIVALENCE_DIR)/layout/layout.v \
+		> $(EQUIVALENCE_DIR)/layout/write_netlist.tcl
+	$(LAYPNR) -exit $(EQUIVALENCE_DIR)/layout/write_netlist.tcl > $(EQUIVALENCE_DIR)/layout/write_netlist.log 2>&1 \
+		|| { tail -5 $(EQUIVALENCE_DIR)/layout/write_netlist.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		$(EQUIVALENCE_DIR)/layout/layout.v > $(EQUIVALENCE_DIR)/layout/in/net.v
+	@grep -q '^ wire \[15:0\] scan_out;' $(EQUIVALENCE_DIR)/layout/in/net.v \
+		|| { echo "equivalence-layout: scan_out is not a port of $(LAYOUT_DB)'s netlist"; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/layout/in/stages
+	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) --remove-port scan_out \
+		-o $(EQUIVALENCE_DIR)/layout/in/ref.v --findings $(EQUIVALENCE_DIR)/layout/in/ref.findings $(RTL_FILES) \
+		> $(EQUIVALENCE_DIR)/layout/ref.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/layout/ref.log; exit 1; }
+	$(call equivalence_job,$(EQUIVALENCE_DIR)/layout,echo "constants: {scan_en: 0}"; echo "reset: {core_rst_n: 0$(comma) hresetn: 0}"; echo "reset_cycles: 32";)
+	$(call equivalence_run,$(EQUIVALENCE_DIR)/layout)

@@ -113,7 +113,7 @@ Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. 
 2. a tag that the table holds as discarded, or one that no buffer holds: its 256 beats are accepted at full rate without a buffer read; an unknown tag is counted in UNKNOWN_TAGS and flags LABEL_ERROR;
 3. a burst still being captured, or a held burst of a newer phase than the histograms' while the sweep has not run: the beat waits.
 
-A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats.
+A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries a pilot burst's tag counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one.
 
 Pilot labels
 ------------
@@ -128,7 +128,7 @@ One burst every 256 cycles needs the labels of each burst from the cycle its cap
 Sample distribution
 -------------------
 
-Each buffer word gives four samples. With four engines, engine *k* takes sample *k* of every word, one a cycle. With fewer engines the distributor hands the samples out in turn (sample *k* of the word to engine ``k mod ENGINES``, over ``4 / ENGINES`` cycles, rounded up) and the drain reads a word every ``ceil(4 / ENGINES)`` cycles.
+Each buffer word gives four samples. With four engines, engine *k* takes sample *k* of every word, one a cycle. With fewer engines the distributor hands the samples out in turn (sample *k* of the word to engine ``k mod ENGINES``, over ``4 / ENGINES`` cycles, rounded up) and the drain reads a word every ``ceil(4 / ENGINES)`` cycles. With two engines this gives the specification's 1,024 / N cycles a burst (512). With three it gives 512 cycles, not 341, because a word is never split across a cycle boundary. This shortfall is open and only the product's four engines are held to the throughput target.
 
 Histogram pipeline
 ==================
@@ -162,7 +162,7 @@ A macro's read data is undefined when the same address is written on the same ed
 Sweep and moments
 =================
 
-``dither_phase`` is synchronous to core_clk and registered at its pin. Each change is a dither edge. The input register resets to 0, so a high input after reset counts as an edge. The half-period that starts at the end of the reset clear pass has PHASE_SEQ 0 and takes the POWER value at that time. It ends a half-period, increments PHASE_SEQ, and latches POWER as the relative launch power *p* of the new half-period. The sweep of the ending half-period starts once no burst of that phase is held or draining and the engine pipelines are empty. Bursts of the new phase that are complete wait for the sweep (rule 3). GUARD (1,024 cycles at least; smaller values act as 1,024) leaves time for the last bursts of the ending phase to drain and for the sweep, so neither link stalls at a dither edge in normal operation.
+``dither_phase`` is synchronous to core_clk and registered at its pin. Each change is a dither edge. The input register resets to 0, so a high input after reset counts as an edge. The half-period that starts at reset has PHASE_SEQ 0 and takes the POWER value in force at the end of the clear pass. A high input after reset ends it at once. It ends a half-period, increments PHASE_SEQ, and latches POWER as the relative launch power *p* of the new half-period. The sweep of the ending half-period starts once no burst of that phase is held or draining and the engine pipelines are empty. Bursts of the new phase that are complete wait for the sweep (rule 3). GUARD (1,024 cycles at least; smaller values act as 1,024) leaves time for the last bursts of the ending phase to drain and for the sweep, so neither link stalls at a dither edge in normal operation.
 
 The sweep reads addresses 0 to 63 of all histogram macros and clears each address one cycle after reading it. Forwarding sources are invalid across it. Engine *k* adds its 16 counters of the address to the partial sums from engine *k-1* and registers them, so only 16 sums of 18 bits reach the readout. The engines' sample counts and penalty sums travel down the same chain with address 0, and each engine clears its accumulators when it has sent them. BIN and LLR_SCALE settings are applied by the engines at the end of the clear pass after reset and at the end of each sweep, so a half-period uses the values written before it started.
 
@@ -311,7 +311,7 @@ capture
    * - ``current_pending``
      - out
      - a burst with sequence ``hist_seq`` is held, draining or in the drain registers
-   * - ``smp_valid``, ``smp_first``, ``smp_data[ENGINES][15:0]``, ``smp_label[ENGINES][3:0]``
+   * - ``smp_valid[ENGINES]``, ``smp_first``, ``smp_data[ENGINES][15:0]``, ``smp_label[ENGINES][3:0]``
      - out
      - samples to the engines, registered at edge 1; ``smp_first`` marks the first word of a burst; ``smp_data`` is {Q, I}
    * - ``first_write``

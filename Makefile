@@ -82,11 +82,13 @@ check: place
 	$(PYTHON) scripts/check_floorplan.py --def build/flow/place/line_monitor.def --lef build/platform/asap7/lef \
 		--config flow/config.mk --pdn flow/pdn.tcl --out build/checks/floorplan.rpt
 
-# layout picture
+# layout picture, and a small map of the units
 picture: place
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=build/flow/place/line_monitor.def \
 		IMAGE_FILE=build/flow/place/line_monitor.png IMAGE_RESOLUTION=0.1 \
 		openroad -no_init -exit scripts/picture.tcl > build/flow/place/picture.log 2>&1
+	$(PYTHON) scripts/unit_map.py --def build/flow/place/line_monitor.def --lef build/platform/asap7/lef \
+		--out build/flow/place/unit_map.png
 
 clean:
 	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)

@@ -1,0 +1,41 @@
+====
+Runs
+====
+
+Each row is one layout run of the committed RTL and scripts. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM macros, the clock uncertainty and scan flops in. Before the clock tree the clocks are ideal, and hold is shown before any hold repair. SRAM timing rests on the kit's typical-only abstract views, so every slack through a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Die (um2)
+     - Cell area (um2)
+   * - `place_1 <place_1.rst>`_
+     - a257b18
+     - placement
+     - -5.3
+     - -13.0
+     - -1.4
+     - 0.098 (global placement)
+     - not routed
+     - 33,729
+     - 14,923 and 5,150 of macros
+   * - `place_2_engine_fences <place_2_engine_fences.rst>`_
+     - 7cf9e55
+     - placement
+     - -95.0
+     - -2,660.2
+     - -10.7
+     - 0.098 (global placement)
+     - not routed
+     - 33,729
+     - 15,204 and 5,150 of macros
+
+The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

@@ -199,11 +199,12 @@ def main():
     keepout = (die[0], die[3] - side, die[0] + side, die[3])
     placement = [box for kind, box in design["blockages"] if kind == "placement"]
     found = [box for box in placement if box[0] == die[0] and box[3] == die[3]]
-    ok = len(found) == 1 and abs(found[0][2] - found[0][0] - side) <= 0.54 and abs(found[0][3] - found[0][1] - side) <= 0.54
+    extents = (found[0][2] - found[0][0], found[0][3] - found[0][1]) if found else (0, 0)
+    ok = len(found) == 1 and all(side - 1e-3 <= extent <= side + 0.54 for extent in extents)
     if found:
         keepout = tuple(found[0])
     check.item("keep-out placement blockage", ok,
-               f"{keepout[2] - keepout[0]:.3f} um square at the north-west corner, a quarter of the height is {side:.3f}")
+               f"{keepout[2] - keepout[0]:.3f} um square at the north-west corner, at least a quarter of the height ({side:.3f})")
     layers = {kind for kind, box in design["blockages"] if kind in SIGNAL_LAYERS and tuple(box) == keepout}
     check.item("keep-out routing blockages", layers == SIGNAL_LAYERS, f"on {' '.join(sorted(layers)) or 'no layer'}")
     inside = [name for name, (master, status, orient, box) in components.items() if box and overlap(box, keepout)]

@@ -92,7 +92,8 @@ def main():
     core_width = snap(args.aspect * height - 2 * args.margin, GRID)
     die_width = round(core_width + 2 * args.margin, 3)
     die_height = round(core_height + 2 * args.margin, 3)
-    keepout = snap(die_height / 4, GRID)
+    # never smaller than a quarter of the height
+    keepout = round(math.ceil(die_height / 4 / GRID - 1e-9) * GRID, 3)
     free = core_width * core_height - (keepout - args.margin) ** 2
 
     report = {

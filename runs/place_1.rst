@@ -17,7 +17,7 @@ Outline
    * - core
      - 230.04 x 143.10 um, 1.08 um margin
    * - keep-out
-     - 36.18 um square at the north-west corner
+     - 36.18 um square at the north-west corner, 0.135 um short of a quarter of the height because the side was rounded to the 0.54 um grid; it is rounded up since
    * - utilization, core less the keep-out
      - 63.3%
    * - utilization, whole core

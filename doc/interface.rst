@@ -423,3 +423,5 @@ Resets
 The minimum lengths cover the two-stage reset synchronizers, the bridge handshake in both directions (two synchronizer stages each way) and the clock gates, which are enabled during a reset. In test mode the reset pins pass straight through the synchronizers.
 
 From the hclk side the core domain counts as in reset from at most 3 hclk cycles after ``core_rst_n`` falls until at most 2 core_clk cycles plus 3 hclk cycles after it rises. An access whose address phase falls in that window ends with ERROR. An access that starts in the first hclk cycle after ``core_rst_n`` rises therefore ends with ERROR, and one that starts 8 hclk cycles after it ends normally.
+
+The hclk domain leaves reset on the second hclk edge after ``hresetn`` rises. A transfer must not start before the third hclk cycle after the release: one that starts earlier is ignored and reads 0, although it completes with OKAY. Core registers answer ERROR until CORE_STATE reads 1, at most 4 hclk cycles after the release.

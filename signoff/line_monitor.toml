@@ -17,10 +17,17 @@ sdc = ["constraints/line_monitor_shift.sdc"]
 
 # scan shift budgets, a fifth of the 10 ns shift period
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# scan ports in functional mode, where scan_en holds the chains still
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[macro]]
 name = "fakeregfile_64x64"

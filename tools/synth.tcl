@@ -32,7 +32,7 @@ set_design_rules -same_polarity
 read_rtl -top line_monitor {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt

@@ -14,6 +14,8 @@ SLOW_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*
 FAST_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_FF_nldm_2[12]*.lib*) $(MACRO_LIBS))
 
 include tools/flow.mk
+include tools/checks.mk
+include ci.mk
 
 .PHONY: all platform synth floorplan place check picture clean
 

@@ -67,6 +67,8 @@
   "bench": {
     "top": "line_monitor_tb",
     "files": [
+      "tb/bench_pkg.sv",
+      "tb/bench_harness.sv",
       "tb/line_monitor_tb.sv"
     ],
     "inc": [],

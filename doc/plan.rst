@@ -164,7 +164,7 @@ Sweep and moments
 
 ``dither_phase`` is synchronous to core_clk and registered at its pin. Each change is a dither edge. The input register resets to 0, so a high input after reset counts as an edge. The half-period that starts at reset has PHASE_SEQ 0 and takes the POWER value in force at the end of the clear pass. A high input after reset ends it at once. It ends a half-period, increments PHASE_SEQ, and latches POWER as the relative launch power *p* of the new half-period. The sweep of the ending half-period starts once no burst of that phase is held or draining and the engine pipelines are empty. Bursts of the new phase that are complete wait for the sweep (rule 3). GUARD (1,024 cycles at least; smaller values act as 1,024) leaves time for the last bursts of the ending phase to drain and for the sweep, so neither link stalls at a dither edge in normal operation.
 
-The sweep reads addresses 0 to 63 of all histogram macros and clears each address one cycle after reading it. Forwarding sources are invalid across it. Engine *k* adds its 16 counters of the address to the partial sums from engine *k-1* and registers them, so only 16 sums of 18 bits reach the readout. The engines' sample counts and penalty sums travel down the same chain with address 0, and each engine clears its accumulators when it has sent them. BIN and LLR_SCALE settings are applied by the engines at the end of the clear pass after reset and at the end of each sweep, so a half-period uses the values written before it started.
+The sweep reads addresses 0 to 63 of all histogram macros and clears each address one cycle after reading it. Forwarding sources are invalid across it. Engine *k* adds its 16 counters of the address to the partial sums from engine *k-1* and registers them, so only 16 sums of 18 bits reach the readout. The engines' sample counts, penalty sums and saturated flags travel down the same chain but are not added on the way. Engine *k* puts its own on the beat of address *k*, clears its accumulators and its flag on that beat, and passes the fields of every other beat on unchanged. The readout registers the fields of addresses 0 to ENGINES-1 as they arrive and adds them up one a cycle, with the flags ORed. No 48-bit adder therefore follows the long wire between two engines. BIN and LLR_SCALE settings are applied by the engines at the end of the clear pass after reset and at the end of each sweep, so a half-period uses the values written before it started.
 
 The readout accumulates, per point, the count *n* and the sums of the coordinates over all samples: S_I, S_Q, S_II, S_QQ and S_IQ. Each fits 32 bits signed. The moment adder trees take two stages.
 
@@ -358,7 +358,7 @@ histogram_engine
      - out
      - the first counter write of a burst's samples
 
-For a command that reaches engine *k* in cycle *t*, the macros capture the read address at the next edge, and ``sum_out`` is registered one edge later as ``sum_in`` plus the engine's counters. ``sum_out`` of engine *k* is therefore valid in the cycle in which engine *k+1* adds its own counters. The samples, penalty and saturated fields are added on the beat of address 0, and the engine clears its accumulators and its saturated flag then.
+For a command that reaches engine *k* in cycle *t*, the macros capture the read address at the next edge, and ``sum_out_count`` is registered one edge later as ``sum_in_count`` plus the engine's counters. ``sum_out`` of engine *k* is therefore valid in the cycle in which engine *k+1* adds its own counters. The samples, penalty and saturated fields are ``sum_in`` registered, except on the beat of address ``INDEX``, where they take the engine's own accumulators and saturated flag. The engine clears the accumulators and the flag on that beat.
 
 readout
 -------

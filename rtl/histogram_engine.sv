@@ -178,7 +178,9 @@ module histogram_engine #(
     );
 
     // sweep: command chain, sums and clear
-    histogram_sweep u_sweep (
+    histogram_sweep #(
+        .INDEX(INDEX)
+    ) u_sweep (
         .clk              (engine_clk),
         .rst_n            (rst_n),
         .cmd_in_valid     (cmd_in_valid),

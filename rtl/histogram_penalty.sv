@@ -158,7 +158,7 @@ module histogram_penalty (
         end
     end
 
-    // edge 8: accumulators, emptied on the sweep beat of address 0
+    // edge 8: accumulators, emptied on the sweep beat that sends them
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             penalty <= '0;

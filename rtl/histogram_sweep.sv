@@ -1,4 +1,6 @@
-module histogram_sweep (
+module histogram_sweep #(
+    parameter int INDEX = 0
+) (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              cmd_in_valid,
@@ -24,28 +26,28 @@ module histogram_sweep (
     output logic              sum_out_saturated
 );
 
-    logic first_addr;
+    logic own_addr;
     logic sum_beat;
 
-    // command to the next engine; the macros take its read address meanwhile
+    // command to the next engine, while the macros take its read address
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             cmd_out_valid <= 1'b0;
             cmd_out_read <= 1'b0;
             cmd_out_addr <= '0;
-            first_addr <= 1'b0;
+            own_addr <= 1'b0;
         end else begin
             cmd_out_valid <= cmd_in_valid;
             cmd_out_read <= cmd_in_read;
             cmd_out_addr <= cmd_in_addr;
-            first_addr <= cmd_in_valid && cmd_in_addr == 6'd0;
+            own_addr <= cmd_in_valid && cmd_in_addr == 6'(INDEX);
         end
     end
 
     assign sum_beat = cmd_out_valid && cmd_out_read;
 
-    // the accumulators go with address 0 and are emptied on that beat
-    assign accumulator_clear = first_addr;
+    // the accumulators go with address INDEX and are emptied on that beat
+    assign accumulator_clear = own_addr;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -64,9 +66,22 @@ module histogram_sweep (
                     sum_out_count[4 * bank + lane] <= sum_in_count[4 * bank + lane] + 18'(read_data[bank][16 * lane +: 16]);
                 end
             end
-            sum_out_samples <= sum_in_samples + (first_addr ? samples : 48'd0);
-            sum_out_penalty <= sum_in_penalty + (first_addr ? penalty : 48'd0);
-            sum_out_saturated <= sum_in_saturated || (first_addr && saturated);
+        end
+    end
+
+    // own totals on beat INDEX, the others passed on
+    // the readout adds them, so no adder sits behind the long wire from the engine before
+    always_ff @(posedge clk) begin
+        if (sum_beat) begin
+            if (own_addr) begin
+                sum_out_samples <= samples;
+                sum_out_penalty <= penalty;
+                sum_out_saturated <= saturated;
+            end else begin
+                sum_out_samples <= sum_in_samples;
+                sum_out_penalty <= sum_in_penalty;
+                sum_out_saturated <= sum_in_saturated;
+            end
         end
     end
 

@@ -64,6 +64,12 @@ module sweep_sequencer #(
     logic [31:0] head_power;
     logic [2:0]  applied_shift;
     logic [6:0]  applied_level;
+    logic        total_beat;
+    logic        total_valid;
+    logic        total_first;
+    logic [47:0] total_samples;
+    logic [47:0] total_penalty;
+    logic        total_saturated;
     logic [47:0] sweep_samples;
     logic [47:0] sweep_penalty;
     logic        sweep_saturated;
@@ -182,12 +188,31 @@ module sweep_sequencer #(
         end
     end
 
-    // engine totals arrive with address 0
+    // engine k's totals arrive with address k, registered before they are added
+    assign total_beat = sweeping && sum_valid && (sum_addr < 6'(ENGINES));
+
     always_ff @(posedge clk) begin
-        if (sweeping && sum_valid && (sum_addr == 6'd0)) begin
-            sweep_samples <= sum_samples;
-            sweep_penalty <= sum_penalty;
-            sweep_saturated <= sum_saturated;
+        if (!rst_n) begin
+            total_valid <= 1'b0;
+        end else begin
+            total_valid <= total_beat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (total_beat) begin
+            total_first <= sum_addr == 6'd0;
+            total_samples <= sum_samples;
+            total_penalty <= sum_penalty;
+            total_saturated <= sum_saturated;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (total_valid) begin
+            sweep_samples <= (total_first ? 48'd0 : sweep_samples) + total_samples;
+            sweep_penalty <= (total_first ? 48'd0 : sweep_penalty) + total_penalty;
+            sweep_saturated <= (!total_first && sweep_saturated) || total_saturated;
         end
     end
 

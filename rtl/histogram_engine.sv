@@ -215,33 +215,17 @@ module histogram_engine #(
         end
     end
 
-`ifndef SYNTHESIS
     // the sweep runs only on an empty pipeline
-    assert property (@(posedge clk) disable iff (!rst_n) cmd_in_valid |-> !busy)
-        else $error("engine %0d: sweep command with samples in flight", INDEX);
+    assert property (@(posedge clk) disable iff (!rst_n) cmd_in_valid |-> !busy);
 
     // first counter write of a burst on edge 7
-    logic [4:0] first_delay;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            first_delay <= '0;
-        end else begin
-            first_delay <= {first_delay[3:0], smp_valid && smp_first};
-        end
-    end
-
-    assert property (@(posedge clk) disable iff (!rst_n) first_write == first_delay[4])
-        else $error("engine %0d: first write not on edge 7", INDEX);
+    assert property (@(posedge clk) disable iff (!rst_n) first_write == $past(smp_valid && smp_first, 5));
 
     // the sum chain arrives in step with this engine's read data
-    assert property (@(posedge clk) disable iff (!rst_n) sum_in_valid |-> cmd_out_valid && cmd_out_read && sum_in_addr == cmd_out_addr)
-        else $error("engine %0d: sum chain out of step", INDEX);
+    assert property (@(posedge clk) disable iff (!rst_n) sum_in_valid |-> cmd_out_valid && cmd_out_read && sum_in_addr == cmd_out_addr);
 
     if (INDEX > 0) begin : g_chain_check
-        assert property (@(posedge clk) disable iff (!rst_n) cmd_out_valid && cmd_out_read |-> sum_in_valid)
-            else $error("engine %0d: sum chain beat missing", INDEX);
+        assert property (@(posedge clk) disable iff (!rst_n) cmd_out_valid && cmd_out_read |-> sum_in_valid);
     end
-`endif
 
 endmodule

@@ -244,7 +244,7 @@ The symbol rate is 134.4 GBd, so an SNR referred to 12.5 GHz is the SNR times 10
 Accuracy against the reference model
 ------------------------------------
 
-Counters, moments, sample counts and penalty sums are bit-exact. Per-point results, NOISE_VAR, SNR, GMI and the averages are exact FP32 results of the formulas above and are compared within 2 units in the last place. The fit state theta and the terms are compared within a relative error of 1e-3 or an absolute one of 1e-9, whichever is larger. dB results are compared within one step.
+Counters, moments, sample counts and penalty sums are bit-exact. Per-point results, NOISE_VAR, SNR, GMI and the averages are exact FP32 results of the formulas above and are compared within 2 units in the last place. The fit state theta and the terms are compared within a relative error of 1e-3 or an absolute one of 1e-9, whichever is larger. The reference computes the recursive fit in FP32 with one rounding per operation, as the hardware does; against a float64 fit a large innovation moves b and c by up to 0.3%, which is more than that tolerance. The hardware forms k and the division by lambda through reciprocals. dB results are compared within one step.
 
 Clocks, resets and modes
 ========================

@@ -285,7 +285,7 @@ class RecursiveFit:
 
 
 class LineMonitor:
-    def __init__(self, engines=4, fit_arithmetic=np.float64):
+    def __init__(self, engines=4, fit_arithmetic=np.float32):
         assert engines in (2, 3, 4)
         self.engines = engines
         self.registers = dict(REGISTER_RESET)
@@ -522,7 +522,7 @@ class LineMonitor:
         return record
 
 
-def run_case(config, bursts, powers, engines=4, fit_arithmetic=np.float64):
+def run_case(config, bursts, powers, engines=4, fit_arithmetic=np.float32):
     model = LineMonitor(engines, fit_arithmetic)
     for offset, data in config:
         model.write(offset, data)

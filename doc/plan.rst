@@ -225,6 +225,7 @@ The fit keeps a table of up to three distinct power levels (FP32 bit patterns). 
 After each valid half-period one exponentially weighted update runs with the forgetting factor FORGET (lambda)::
 
     if not THREE_LEVEL:  x[0] = 0, y = y - a, and row and column 0 of P are held at diag(PRIOR_VAR_A)
+                         (before the update and again before the bound below)
     u     = P x
     d     = lambda + x . u
     k     = u / d

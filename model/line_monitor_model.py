@@ -269,6 +269,10 @@ class RecursiveFit:
         theta = theta + k * e
         p = (p - np.outer(k, u)) / lam
         p = np.triu(p) + np.triu(p, 1).T
+        if not self.three_level:
+            p[0, :] = 0
+            p[:, 0] = 0
+            p[0, 0] = self.prior_var[0]
         diagonal = np.diag(p)
         if np.any(diagonal <= 0):
             p = np.diag(self.prior_var).astype(t)

@@ -399,7 +399,7 @@ Requests that meet
    * - AHB access to a core register during a core reset
      - ERROR response
    * - AHB access in flight when the core reset asserts
-     - ends with ERROR within 8 hclk cycles; a write may or may not have taken effect before the reset
+     - ends with ERROR within 8 hclk cycles, unless the core side completed it before the reset, when it ends with OKAY and a read returns the value from before the reset; a write may or may not have taken effect before the reset
 
 Resets
 ======

@@ -258,6 +258,7 @@ module line_monitor #(
         .cfg_shift      (cfg_shift),
         .cfg_level      (cfg_level),
         .fit_store_busy (fit_store_busy),
+        .fit_busy       (fit_busy),
         .phase_done     (phase_done),
         .ph_samples     (ph_samples),
         .ph_penalty     (ph_penalty),

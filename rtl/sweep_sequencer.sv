@@ -9,6 +9,7 @@ module sweep_sequencer #(
     input  logic        current_pending,
     input  logic        engines_busy,
     input  logic        fit_store_busy,
+    input  logic        fit_busy,
     input  logic [31:0] power_latched,
     input  logic [2:0]  cfg_shift,
     input  logic [6:0]  cfg_level,
@@ -53,6 +54,8 @@ module sweep_sequencer #(
     logic [5:0]  count;
     logic [7:0]  ahead;
     logic        start;
+    logic        quiet;
+    logic [1:0]  quiet_cycles;
     logic        finish;
     logic        claimed;
     logic        edge_delayed;
@@ -75,7 +78,8 @@ module sweep_sequencer #(
     logic        sweep_saturated;
 
     assign ahead = phase_seq - hist_seq;
-    assign start = (state == IDLE) && (ahead != 8'd0) && !current_pending && !engines_busy;
+    assign quiet = (ahead != 8'd0) && !current_pending && !engines_busy && !fit_busy;
+    assign start = (state == IDLE) && quiet && (quiet_cycles == 2'd3);
     assign finish = (state == DRAIN) && store_last;
     assign sweeping = (state == ISSUE) || (state == DRAIN);
     assign discard = head_overrun;
@@ -85,6 +89,19 @@ module sweep_sequencer #(
 
     assign work = (state != IDLE) || (ahead != 8'd0) || dither_edge || edge_delayed || phase_done
                   || done_delayed || done_delayed2 || cfg_apply;
+
+    // the pending and busy flags are registered a stage apart, so a sample can
+    // pass between them unseen for a cycle: the sweep waits for four quiet cycles.
+    // it also waits for the fit, which holds only one half-period besides its run
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            quiet_cycles <= '0;
+        end else if (!quiet || (state != IDLE)) begin
+            quiet_cycles <= '0;
+        end else if (quiet_cycles != 2'd3) begin
+            quiet_cycles <= quiet_cycles + 2'd1;
+        end
+    end
 
     // sequencer
     always_ff @(posedge clk) begin

@@ -15,9 +15,10 @@ FAST_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_FF_nldm_2[
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/sim.mk
 include ci.mk
 
-.PHONY: all platform synth floorplan place check picture clean
+.PHONY: all platform synth floorplan place check picture cts clean
 
 all: place check picture
 
@@ -91,6 +92,18 @@ picture: place
 		openroad -no_init -exit scripts/picture.tcl > build/flow/place/picture.log 2>&1
 	$(PYTHON) scripts/unit_map.py --def build/flow/place/line_monitor.def --lef build/platform/asap7/lef \
 		--out build/flow/place/unit_map.png
+
+# clock tree: SRAMs on the register tree, port budgets from the tree, repair at both corners
+CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/macro_clocks.tcl flow/cts.tcl
+
+cts: place
+	@$(STAMP) check $(STAMPS)/cts $(CTS_INPUTS) --outputs build/flow/cts/line_monitor.odb || { \
+		set -e; \
+		mkdir -p build/flow/cts; \
+		rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*; \
+		$(call flow_stage,cts,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc,build/flow/cts/flow.log); \
+		cp $(FLOW_RESULTS)/4_cts.odb build/flow/cts/line_monitor.odb; \
+		$(STAMP) write $(STAMPS)/cts $(CTS_INPUTS); }
 
 clean:
 	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)

@@ -24,7 +24,7 @@ withdrawn: place
 	$(PYTHON) scripts/check_withdrawn.py build/synth/line_monitor.v build/flow/place/line_monitor.def
 
 # every step runs; the summary line counts them
-CI_STEPS = model-check function-check place check early-check slvt withdrawn reset-xcheck equivalence
+CI_STEPS = model-check function-check engines-bench place check early-check slvt withdrawn reset-xcheck equivalence
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

@@ -42,8 +42,9 @@ module drain_sequencer #(
     localparam int RECORD_BITS = $clog2(RECORDS);
     localparam int WORD_CYCLES = (4 + ENGINES - 1) / ENGINES;
 
-    // the next burst may start once the last read is one cycle away
-    localparam logic [7:0] NEAR_DONE = (WORD_CYCLES == 1) ? 8'd254 : 8'd255;
+    // the next burst may start two reads ahead of the last, since its first beat
+    // waits in the symbol skid until the buffer is free
+    localparam logic [7:0] NEAR_DONE = (WORD_CYCLES == 1) ? 8'd253 : 8'd255;
 
     localparam logic [1:0] LINK_IDLE = 2'd0;
     localparam logic [1:0] LINK_SKIP = 2'd1;

@@ -19,6 +19,8 @@ module label_input (
     logic [15:0] pin_data;
     logic        ready_seen;
     logic        push;
+    logic        stored;
+    logic        queue_take;
 
     logic [DEPTH-1:0][23:0] entry;
     logic [2:0]  count;
@@ -43,25 +45,27 @@ module label_input (
 
     assign push = pin_valid && ready_seen;
 
-    // shifting queue, the head is always entry 0
-    assign head_valid = count != 3'd0;
-    assign head_tag = entry[0][23:16];
-    assign head_data = entry[0][15:0];
+    // shifting queue, bypassed when empty
+    assign head_valid = (count != 3'd0) || push;
+    assign head_tag = (count != 3'd0) ? entry[0][23:16] : pin_tag;
+    assign head_data = (count != 3'd0) ? entry[0][15:0] : pin_data;
 
-    assign fill = count - {2'd0, head_take};
+    assign queue_take = head_take && (count != 3'd0);
+    assign stored = push && !(head_take && (count == 3'd0));
+    assign fill = count - {2'd0, queue_take};
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         if (i < DEPTH - 1) begin : g_shift
             always_ff @(posedge clk) begin
-                if (push && (fill == i[2:0])) begin
+                if (stored && (fill == i[2:0])) begin
                     entry[i] <= {pin_tag, pin_data};
-                end else if (head_take) begin
+                end else if (queue_take) begin
                     entry[i] <= entry[i+1];
                 end
             end
         end else begin : g_last
             always_ff @(posedge clk) begin
-                if (push && (fill == i[2:0])) begin
+                if (stored && (fill == i[2:0])) begin
                     entry[i] <= {pin_tag, pin_data};
                 end
             end
@@ -72,7 +76,7 @@ module label_input (
         if (!rst_n) begin
             count <= 3'd0;
         end else begin
-            count <= fill + {2'd0, push};
+            count <= fill + {2'd0, stored};
         end
     end
 
@@ -88,7 +92,7 @@ module label_input (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push && (fill == 3'd4)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(stored && (fill == 3'd4)));
     assert property (@(posedge clk) disable iff (!rst_n) !head_take || head_valid);
 
 endmodule

@@ -56,10 +56,12 @@ module symbol_input (
     logic        push;
     logic [ENTRY_BITS-1:0] pin_entry;
 
-    logic [ENTRY_BITS-1:0] entry0;
-    logic [ENTRY_BITS-1:0] entry1;
+    logic [2:0][ENTRY_BITS-1:0] entry;
     logic [1:0]  count;
+    logic [1:0]  fill;
     logic [1:0]  count_next;
+    logic        stored;
+    logic        queue_take;
     logic [ENTRY_BITS-1:0] head_entry;
 
     logic        active_next;
@@ -154,7 +156,7 @@ module symbol_input (
 
     // skid with bypass
     assign head_valid = (count != 2'd0) || push;
-    assign head_entry = (count != 2'd0) ? entry0 : pin_entry;
+    assign head_entry = (count != 2'd0) ? entry[0] : pin_entry;
     assign head_first = head_entry[89];
     assign head_pilot = head_entry[88];
     assign head_index = head_entry[87:80];
@@ -162,7 +164,10 @@ module symbol_input (
     assign head_seq = head_entry[71:64];
     assign head_data = head_entry[63:0];
 
-    assign count_next = count + {1'b0, push} - {1'b0, head_take};
+    assign queue_take = head_take && (count != 2'd0);
+    assign stored = push && !(head_take && (count == 2'd0));
+    assign fill = count - {1'b0, queue_take};
+    assign count_next = fill + {1'b0, stored};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -172,24 +177,28 @@ module symbol_input (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (head_take && (count == 2'd2)) begin
-            entry0 <= entry1;
-        end else if (push && (count == 2'd0) && !head_take) begin
-            entry0 <= pin_entry;
-        end else if (push && (count == 2'd1) && head_take) begin
-            entry0 <= pin_entry;
-        end
-        if (push && (count == 2'd1) && !head_take) begin
-            entry1 <= pin_entry;
-        end else if (push && (count == 2'd2) && head_take) begin
-            entry1 <= pin_entry;
+    for (genvar i = 0; i < 3; i++) begin : g_entry
+        if (i < 2) begin : g_shift
+            always_ff @(posedge clk) begin
+                if (stored && (fill == i[1:0])) begin
+                    entry[i] <= pin_entry;
+                end else if (queue_take) begin
+                    entry[i] <= entry[i+1];
+                end
+            end
+        end else begin : g_last
+            always_ff @(posedge clk) begin
+                if (stored && (fill == i[1:0])) begin
+                    entry[i] <= pin_entry;
+                end
+            end
         end
     end
 
     assign holds_current = (push && first && (stamp_seq == hist_seq))
-        || ((count != 2'd0) && entry0[89] && (entry0[71:64] == hist_seq))
-        || ((count == 2'd2) && entry1[89] && (entry1[71:64] == hist_seq));
+        || ((count != 2'd0) && entry[0][89] && (entry[0][71:64] == hist_seq))
+        || ((count >= 2'd2) && entry[1][89] && (entry[1][71:64] == hist_seq))
+        || ((count == 2'd3) && entry[2][89] && (entry[2][71:64] == hist_seq));
 
     // ready for the next cycle
     assign active_next = first || (burst_active && !(beat && (burst_index == 8'd255)));
@@ -197,8 +206,9 @@ module symbol_input (
     assign inflight = sym_ready && pin_valid;
     assign more_expected = active_next && !(inflight && (index_next == 8'd255));
 
-    // two beats can still arrive after ready falls
-    assign room = (count_next == 2'd0) || ((count_next == 2'd1) && !sym_ready);
+    // two beats can still arrive after ready falls, on top of the entry that a
+    // burst start leaves held when it waited for its buffer
+    assign room = (count_next <= 2'd1) || ((count_next == 2'd2) && !sym_ready);
     assign ready_next = links_enable && room && (more_expected || start_allowed);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -209,7 +219,7 @@ module symbol_input (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push && (count == 2'd2) && !head_take));
+    assert property (@(posedge clk) disable iff (!rst_n) !(stored && (fill == 2'd3)));
     assert property (@(posedge clk) disable iff (!rst_n) !head_take || head_valid);
 
 endmodule

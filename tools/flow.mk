@@ -15,3 +15,6 @@ odb_to_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit scripts/write_def.tcl >
 
 # timing of layout database $(1) at the slow and fast corners into $(2)
 timing_report = PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PROJECT)/build/platform/asap7 ODB_FILE=$(1) REPORT_FILE=$(2) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" $(LAYPNR) -exit scripts/timing_report.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+# timing of a later stage's database $(1) at both corners into $(2), clocks propagated, SPEF $(3) if given
+stage_timing = PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PROJECT)/build/platform/asap7 ODB_FILE=$(1) REPORT_FILE=$(2) $(if $(3),SPEF_FILE=$(3)) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" $(LAYPNR) -threads $(THREADS) -exit scripts/stage_timing.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }

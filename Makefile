@@ -18,7 +18,7 @@ include tools/checks.mk
 include tools/sim.mk
 include ci.mk
 
-.PHONY: all platform synth floorplan place check picture cts clean
+.PHONY: all platform synth floorplan place check picture cts grt route final views clean
 
 all: place check picture
 
@@ -94,7 +94,7 @@ picture: place
 		--out build/flow/place/unit_map.png
 
 # clock tree: SRAMs on the register tree, port budgets from the tree, repair at both corners
-CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/macro_clocks.tcl flow/cts.tcl
+CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/clock_wires.tcl flow/cts.tcl
 
 cts: place
 	@$(STAMP) check $(STAMPS)/cts $(CTS_INPUTS) --outputs build/flow/cts/line_monitor.odb || { \
@@ -103,7 +103,46 @@ cts: place
 		rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*; \
 		$(call flow_stage,cts,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc,build/flow/cts/flow.log); \
 		cp $(FLOW_RESULTS)/4_cts.odb build/flow/cts/line_monitor.odb; \
+		$(call stage_timing,build/flow/cts/line_monitor.odb,build/flow/cts/timing.rpt); \
 		$(STAMP) write $(STAMPS)/cts $(CTS_INPUTS); }
+
+# global route and repair on its parasitics; detailed routing waits for a clean congestion report
+GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/fastroute.tcl flow/global_route.tcl scripts/stage_timing.tcl
+
+grt: cts
+	@$(STAMP) check $(STAMPS)/grt $(GRT_INPUTS) --outputs $(FLOW_RESULTS)/5_1_grt.odb || { \
+		set -e; \
+		mkdir -p build/flow/grt; \
+		rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*; \
+		$(call flow_stage,grt,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,build/flow/grt/flow.log); \
+		cp build/flow/reports/asap7/line_monitor/base/congestion.rpt build/flow/grt/; \
+		$(STAMP) write $(STAMPS)/grt $(GRT_INPUTS); }
+
+# detailed route and fill cells
+ROUTE_INPUTS = $(STAMPS)/grt
+
+route: grt
+	@$(STAMP) check $(STAMPS)/route $(ROUTE_INPUTS) --outputs $(FLOW_RESULTS)/5_route.odb || { \
+		set -e; \
+		mkdir -p build/flow/route; \
+		rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*; \
+		$(call flow_stage,route,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,build/flow/route/flow.log); \
+		cp build/flow/reports/asap7/line_monitor/base/5_route_drc.rpt build/flow/route/drc.rpt; \
+		$(STAMP) write $(STAMPS)/route $(ROUTE_INPUTS); }
+
+# extraction, timing at both corners on it, and the GDS; the DEF and database are written before extraction
+FINAL_INPUTS = $(STAMPS)/route flow/final.tcl scripts/stage_timing.tcl
+FINAL = build/flow/final/line_monitor
+
+final: route
+	@$(STAMP) check $(STAMPS)/final $(FINAL_INPUTS) --outputs $(FINAL).def $(FINAL).gds || { \
+		set -e; \
+		mkdir -p build/flow/final; \
+		rm -f $(FLOW_RESULTS)/6_*; \
+		$(call flow_stage,finish,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,build/flow/final/flow.log); \
+		for kind in def gds v spef sdc odb; do cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL).$$kind; done; \
+		$(call stage_timing,$(FINAL).odb,build/flow/final/timing.rpt,$(FINAL).spef); \
+		$(STAMP) write $(STAMPS)/final $(FINAL_INPUTS); }
 
 clean:
 	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)

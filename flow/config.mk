@@ -23,7 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 # no flop without a scan twin, no latch; the platform's own list is replaced
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # floorplan
 # placed cell area over the synthesized area with scan flops, from the last placed run
@@ -46,6 +46,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
+# clock tree
+# the SDC is read again once the tree stands, so that the port budgets follow it; the flow clears SDC_FILE by then
+export LAYOUT_SDC = $(PROJECT_DIR)/flow/line_monitor.sdc
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_wires.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# the SRAMs stay on the register tree, where the tree builder balances them as sinks
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 50
+export HOLD_SLACK_MARGIN = 5
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

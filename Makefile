@@ -18,7 +18,7 @@ include tools/checks.mk
 include tools/sim.mk
 include ci.mk
 
-.PHONY: all platform synth floorplan place check picture cts grt route final views clean
+.PHONY: all platform synth floorplan place check picture cts grt route eco final views clean
 
 all: place check picture
 
@@ -130,11 +130,24 @@ route: grt
 		cp build/flow/reports/asap7/line_monitor/base/5_route_drc.rpt build/flow/route/drc.rpt; \
 		$(STAMP) write $(STAMPS)/route $(ROUTE_INPUTS); }
 
+# repair on extracted wires of the routed database, which then stands in for the route stage's result
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl tools/eco.tcl
+
+eco: route
+	@$(STAMP) check $(STAMPS)/eco $(ECO_INPUTS) --outputs $(FLOW_RESULTS)/5_4_eco.odb || { \
+		set -e; \
+		mkdir -p build/flow/eco; \
+		rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/6_*; \
+		$(call eco_stage,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_3_fillcell.odb 5_route.sdc,build/flow/eco/flow.log); \
+		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+		$(STAMP) write $(STAMPS)/eco $(ECO_INPUTS); }
+
 # extraction, timing at both corners on it, and the GDS; the DEF and database are written before extraction
-FINAL_INPUTS = $(STAMPS)/route flow/final.tcl scripts/stage_timing.tcl
+FINAL_INPUTS = $(STAMPS)/eco flow/final.tcl scripts/stage_timing.tcl
 FINAL = build/flow/final/line_monitor
 
-final: route
+final: eco
 	@$(STAMP) check $(STAMPS)/final $(FINAL_INPUTS) --outputs $(FINAL).def $(FINAL).gds || { \
 		set -e; \
 		mkdir -p build/flow/final; \
@@ -143,6 +156,20 @@ final: route
 		for kind in def gds v spef sdc odb; do cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL).$$kind; done; \
 		$(call stage_timing,$(FINAL).odb,build/flow/final/timing.rpt,$(FINAL).spef); \
 		$(STAMP) write $(STAMPS)/final $(FINAL_INPUTS); }
+
+# hand-off views: abstract, timing model for each corner in a session of its own, netlist, parasitics, constraints
+# the models take their SDC without set_driving_cell, which would count the clock port's driver into every arc
+VIEWS_INPUTS = $(STAMPS)/final scripts/views.tcl
+
+views: final
+	@$(STAMP) check $(STAMPS)/views $(VIEWS_INPUTS) --outputs build/views/line_monitor.lef || { \
+		set -e; \
+		mkdir -p build/views; \
+		grep -v set_driving_cell constraints/line_monitor.sdc > build/views/model.sdc; \
+		$(call views,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(abspath build/views/model.sdc),build/views,slow,$(SLOW_LIB_FILES)); \
+		$(call views,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(abspath build/views/model.sdc),build/views,fast,$(FAST_LIB_FILES)); \
+		for kind in v spef sdc; do cp $(FINAL).$$kind build/views/line_monitor.$$kind; done; \
+		$(STAMP) write $(STAMPS)/views $(VIEWS_INPUTS); }
 
 clean:
 	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)

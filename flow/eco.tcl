@@ -1,0 +1,20 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# port budgets from the routed tree, as sign-off takes them
+set ::clock_tree_built 1
+set scan_enable_free 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+remove_fillers
+
+# core reset synchronizer
+# In shift mode the reset input is timed as data, so its removal check at both stages missed by up to 16 ps at FF.
+# Two buffers delay the reset ahead of them; recovery keeps over 300 ps.
+set stages [get_pins {u_core_reset.stage1$_DFF_PN0_/RESETN u_core_reset.stage2$_DFF_PN0_/RESETN}]
+foreach name {eco_reset_delay0 eco_reset_delay1} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $stages -buffer_name $name -net_name $name]
+    set_dont_touch [get_cells [$buffer getName]]
+}
+detailed_placement

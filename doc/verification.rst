@@ -77,3 +77,33 @@ Expected record
      -
 
 Words 102 to 196 of a half-period that is not valid (empty, saturated, overrun or low-signal) hold the registers as they stand after it is posted: the results and the fit of the last valid half-period, with the LOW flags set in the dB words.
+
+Bench runs
+==========
+
+The testbench has nine runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb`` and ``saturation``. Together they simulate about 0.3 ms of traffic in under a minute. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
+
+In the ``dither`` run the edges are not paced by the record reader. A valid half-period whose fit is overrun by the next edge is then posted and replaced within a few hundred cycles, faster than the reader can take 196 words over the bridge. Such a record is noted and not compared. Every other posted record is compared.
+
+A second bench of the project's own runs the ``bins`` and ``three_level`` cases with ENGINES at 2 and 3 (``make engines-bench``), since the sign-off bench may not override parameters.
+
+Known weaknesses
+================
+
+The mutant check of sign-off passed, with five survivors that no run catches. They are listed here because each one calls for a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Mutant
+   * - label input queue
+     - one bit of a queued label entry stuck at 0
+   * - integer-to-float conversion
+     - one bit of the negated value stuck at 1
+   * - tag table
+     - the current-phase flag of buffer 0 stuck at 1 in the pending term
+   * - symbol input skid
+     - the full-skid term of the pending flag stuck at 0
+   * - symbol input skid
+     - the room rule's two-entry term stuck at 1

@@ -17,4 +17,13 @@ foreach name {eco_reset_delay0 eco_reset_delay1} {
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $stages -buffer_name $name -net_name $name]
     set_dont_touch [get_cells [$buffer getName]]
 }
+
+# test_mode nets
+# test_mode is held at 0 by case analysis in both modes, so the layout's timer leaves its fan-out out of slew
+# repair, while sign-off checks it (an inverter of test_mode drove a 125 um net at 0.40 ns). The case is lifted
+# for repair_design alone.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement

@@ -37,5 +37,15 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - not routed
      - 33,729
      - 15,204 and 5,150 of macros
+   * - `route_1 <route_1.rst>`_
+     - work tree before the sum-chain change
+     - GDS, views
+     - 5.3 (sign-off)
+     - 0.0
+     - 4.8 (sign-off, shift mode)
+     - 4 edges, one track each (global route)
+     - 0
+     - 33,448
+     - 15,312 and 5,150 of macros
 
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

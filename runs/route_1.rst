@@ -134,7 +134,7 @@ Sign-off
      - 11 of 13
      - 13 of 13
    * - clocks
-     - 16 of 16
+     - stopped unfinished
      - 16 of 16
 
 .. list-table::

@@ -115,7 +115,11 @@ grt: cts
 		mkdir -p build/flow/grt; \
 		rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*; \
 		$(call flow_stage,grt,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,build/flow/grt/flow.log); \
-		cp build/flow/reports/asap7/line_monitor/base/congestion.rpt build/flow/grt/; \
+		if [ -f build/flow/reports/asap7/line_monitor/base/congestion.rpt ]; then \
+			cp build/flow/reports/asap7/line_monitor/base/congestion.rpt build/flow/grt/; \
+		else \
+			echo "no global-route overflow reported" > build/flow/grt/congestion.rpt; \
+		fi; \
 		$(STAMP) write $(STAMPS)/grt $(GRT_INPUTS); }
 
 # detailed route and fill cells

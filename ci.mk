@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/line_monitor.toml
 SIGNOFF_THREADS ?= 8
 CI_DIR = build/ci
 
-.PHONY: ci model-check function-check early-check slvt withdrawn
+.PHONY: ci model-check function-check early-check slvt withdrawn routed-check layout-signoff
 
 model-check:
 	$(PYTHON) -m model.selftest
@@ -23,8 +23,21 @@ slvt: place
 withdrawn: place
 	$(PYTHON) scripts/check_withdrawn.py build/synth/line_monitor.v build/flow/place/line_monitor.def
 
+# the routed layout against the floorplan and scan targets, and the withdrawn macro in its GDS
+routed-check: final
+	$(PYTHON) scripts/check_floorplan.py --def build/flow/final/line_monitor.def --lef build/platform/asap7/lef \
+		--config flow/config.mk --pdn flow/pdn.tcl --out build/checks/floorplan_routed.rpt
+	$(PYTHON) scripts/check_slvt.py build/flow/final/line_monitor.def
+	$(PYTHON) scripts/check_withdrawn.py build/flow/final/line_monitor.v build/flow/final/line_monitor.def build/flow/final/line_monitor.gds
+
+# the routed layout through sign-off's layout and timing checks: legal macros, supplies, routes, router DRC, slack
+layout-signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+		-j $(SIGNOFF_THREADS) --out build/signoff/layout
+
 # every step runs; the summary line counts them
-CI_STEPS = model-check function-check engines-bench place check early-check slvt withdrawn reset-xcheck equivalence
+CI_STEPS = model-check function-check engines-bench place check early-check slvt withdrawn reset-xcheck equivalence \
+	route routed-check layout-signoff
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

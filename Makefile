@@ -157,7 +157,8 @@ final: eco
 		mkdir -p build/flow/final; \
 		rm -f $(FLOW_RESULTS)/6_*; \
 		$(call flow_stage,finish,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,build/flow/final/flow.log); \
-		for kind in def gds v spef sdc odb; do cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL).$$kind; done; \
+		for kind in gds v spef sdc odb; do cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL).$$kind; done; \
+		$(call odb_to_def,$(FINAL).odb,$(FINAL).def); \
 		$(call stage_timing,$(FINAL).odb,build/flow/final/timing.rpt,$(FINAL).spef); \
 		$(STAMP) write $(STAMPS)/final $(FINAL_INPUTS); }
 

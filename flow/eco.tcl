@@ -18,6 +18,18 @@ foreach name {eco_reset_delay0 eco_reset_delay1} {
     set_dont_touch [get_cells [$buffer getName]]
 }
 
+# bus reset synchronizer
+# The same removal check missed by 52 ps at SS on hresetn, whose pin also drove its loads with no buffer.
+# A first buffer takes every load of the pin, and three more delay the reset ahead of the stages.
+set bus_loads [get_pins -of_objects [get_nets hresetn]]
+set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bus_loads -buffer_name eco_bus_reset_port -net_name eco_bus_reset_port]
+set_dont_touch [get_cells [$buffer getName]]
+set stages [get_pins {u_bus_reset.stage1$_DFF_PN0_/RESETN u_bus_reset.stage2$_DFF_PN0_/RESETN}]
+foreach name {eco_bus_reset_delay0 eco_bus_reset_delay1 eco_bus_reset_delay2} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $stages -buffer_name $name -net_name $name]
+    set_dont_touch [get_cells [$buffer getName]]
+}
+
 # test_mode nets
 # test_mode is held at 0 by case analysis in both modes, so the layout's timer leaves its fan-out out of slew
 # repair, while sign-off checks it (an inverter of test_mode drove a 125 um net at 0.40 ns). The case is lifted

@@ -48,4 +48,15 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 33,448
      - 15,312 and 5,150 of macros
 
+   * - `route_2 <route_2.rst>`_
+     - 093fff4
+     - GDS, views, repair stage
+     - 12.4 (sign-off)
+     - 0.0
+     - 0.2 (sign-off, shift mode)
+     - 1 track on 1 edge (global route)
+     - 0
+     - 33,448
+     - 64.7% of the core less the keep-out, 5,150 of macros
+
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

@@ -5,7 +5,8 @@ SIGNOFF_CONFIG = signoff/line_monitor.toml
 SIGNOFF_THREADS ?= 8
 CI_DIR = build/ci
 
-.PHONY: ci model-check function-check early-check slvt withdrawn routed-check layout-signoff
+
+.PHONY: signoff ci model-check function-check early-check slvt withdrawn routed-check layout-signoff
 
 model-check:
 	$(PYTHON) -m model.selftest
@@ -34,6 +35,11 @@ routed-check: final
 layout-signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
 		-j $(SIGNOFF_THREADS) --out build/signoff/layout
+
+# whole sign-off of the routed block and the project's own checks, outside CI
+signoff: views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor
+	$(MAKE) --no-print-directory routed-check engines-bench reset-xcheck reset-xcheck-netlist
 
 # every step runs; the summary line counts them
 CI_STEPS = model-check function-check engines-bench place check early-check slvt withdrawn reset-xcheck equivalence \

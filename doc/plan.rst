@@ -433,3 +433,12 @@ core_regs and ahb_slave
 -----------------------
 
 The bridge is a four-phase handshake. The hclk side holds ``br_write``, ``br_addr[11:2]`` and ``br_wdata`` stable and raises ``br_req``. The core side synchronizes ``br_req`` with a ``sync_2ff``, performs the access, holds ``br_rdata`` stable and raises ``br_ack``. The hclk side synchronizes ``br_ack``, samples ``br_rdata``, completes the transfer and drops ``br_req``; the core side then drops ``br_ack``. Events cross as toggles through ``sync_2ff``. The core domain's synchronized reset reaches the hclk side through a ``sync_2ff`` as ``core_active``.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.6 times as wide as it is high, sized for 63% utilization over the core less the keep-out. Utilization counts standard cells with their taps and the macros, and leaves out fill and decap. With the core height *H*, the core area less the keep-out is 1.6 H^2 - H^2 / 16 = 1.5375 H^2. The synthesized netlist of 97,618 cells has 14,415 um2 of cells with every flop at its scan-twin size, 175 um2 of taps and 5,150 um2 of macros. With the placement growth of 3% measured on the first placed run, this gives a core of 231.12 x 143.64 um and a die of 233.28 x 145.80 um (34,012 um2). The keep-out is a square of 36.72 um, the quarter of the die height rounded up to the placement grid, at the north-west corner of the die. It carries a hard placement blockage and routing blockages on M1 to M7, and the power grid is cut out of it. The routed block reads 64.7% over the core less the keep-out and 62.3% over the whole core, because clock-tree, hold and repair buffers are added after the outline is fixed.
+
+The arrangement follows the data from west to east. The two burst buffers stand at the west edge below the keep-out with their pins facing east, behind a channel for the symbol input registers. The capture and drain logic lies east of them. The four engines form a 2 x 2 array in the middle, each engine's four macros in two columns of two with their pins facing the engine's increment logic. The readout and the fit, each about twice its first estimate, fill the east half, and the registers and the bridge stand at the east edge next to the AHB-Lite pins. Macros are placed in R0 or MY on the placement grid by a script that finds them by master and engine index, with halos sized to the pin density of their pin edge. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7 straps at a 10.8 um pitch, which are the block's supply pins. M8 and M9 are left to the top.
+
+The block is flat, so flat timing across a hierarchy does not apply.

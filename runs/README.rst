@@ -56,7 +56,7 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 0.2 (sign-off, shift mode)
      - 1 track on 1 edge (global route)
      - 0
-     - 33,448
+     - 34,012
      - 64.7% of the core less the keep-out, 5,150 of macros
 
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

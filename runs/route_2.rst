@@ -45,7 +45,7 @@ Sign-off's slack, electrical, clocks and routing checks on the repaired layout (
      - 1 track on 1 gcell edge
      - same
 
-The routed design holds 108,229 cells besides taps and fill, with SLVT at 0%. Utilization is 64.7% over the core less the keep-out and 62.3% over the whole core, on the die of 231.12 x 144.72 um. The floorplan and scan check passes all 19 items on the routed DEF, and no netlist, DEF or GDS of the run names the withdrawn macro.
+The routed design holds 108,229 cells besides taps and fill, with SLVT at 0%. Utilization is 64.7% over the core less the keep-out and 62.3% over the whole core, on the die of 233.28 x 145.80 um (34,012 um2; core 231.12 x 143.64 um). The floorplan and scan check passes all 19 items on the routed DEF, and no netlist, DEF or GDS of the run names the withdrawn macro.
 
 Not checked or open
 ===================

@@ -121,7 +121,7 @@ Links
 
 Both links follow valid and ready rules. A beat transfers in a cycle where valid and ready are both high. Valid must not depend on ready, and the data must stay stable while valid is high and ready is low. Ready may change in any cycle. Each link has a skid stage at its pins, so ready comes from a flop and the inputs go straight into flops.
 
-The symbol link takes 256 beats a burst. A beat with ``sym_start`` high begins a burst. A burst must be 256 beats long; a ``sym_start`` inside a burst, or a burst cut short, is not supported and leaves the burst's histogram content unspecified. The label link takes 256 beats a burst, in the order of the bursts, and every beat carries the tag of its burst.
+The symbol link takes 256 beats a burst. A beat with ``sym_start`` high begins a burst. A burst must be 256 beats long; a ``sym_start`` inside a burst, or a burst cut short, is not supported and leaves the burst's histogram content unspecified. The label link takes 256 beats a burst, in the order of the bursts, and every beat carries the tag of its burst. The block frames the link by tag, so a burst whose labels are cut short ends at the first beat of the next tag and is counted in SHORT_BURSTS.
 
 AHB-Lite
 ========
@@ -299,6 +299,9 @@ Counters are 32 bits, wrap, and are cleared by the core reset.
    * - 0x0A4
      - FIT_UPDATES
      - recursive-fit updates since the last reset or FIT_CLEAR
+   * - 0x0A8
+     - SHORT_BURSTS
+     - drains ended by a label of another tag before the 256th beat
 
 Core domain: results
 --------------------
@@ -424,4 +427,4 @@ The minimum lengths cover the two-stage reset synchronizers, the bridge handshak
 
 From the hclk side the core domain counts as in reset from at most 3 hclk cycles after ``core_rst_n`` falls until at most 2 core_clk cycles plus 3 hclk cycles after it rises. An access whose address phase falls in that window ends with ERROR. An access that starts in the first hclk cycle after ``core_rst_n`` rises therefore ends with ERROR, and one that starts 8 hclk cycles after it ends normally.
 
-The hclk domain leaves reset on the second hclk edge after ``hresetn`` rises. A transfer must not start before the third hclk cycle after the release: one that starts earlier is ignored and reads 0, although it completes with OKAY. Core registers answer ERROR until CORE_STATE reads 1, at most 4 hclk cycles after the release.
+``hresetn`` may fall at any time and must rise synchronously to hclk, as AHB-Lite requires. The hclk domain leaves reset on the second hclk edge after ``hresetn`` rises. A transfer may start in the first cycle after the release. Its address phase is taken by flops that ``hresetn`` clears directly, and its data phase is extended with ``hreadyout`` low until the domain has left reset, after which it is served as usual. Core registers answer ERROR until CORE_STATE reads 1, at most 4 hclk cycles after the release, so a core register access in those cycles ends with ERROR and a write to it has no effect.

@@ -65,7 +65,7 @@ The upper bit of each pair is the sign bit (*b1*), the lower one the inner bit (
 Bins and counters
 =================
 
-For each sample the offset from the ideal point of its label is taken per dimension, ``d = y - ideal`` (10 bits signed). The bin is ``clamp((d >>> SHIFT) + 4, 0, 7)`` with the arithmetic shift of BIN.SHIFT (0 to 7). Bin centres are therefore symmetric about the ideal point. The moments use the coordinate ``c = 2 * bin - 7``, in units of half a bin width, ``2^(SHIFT-1)`` LSB.
+For each sample the offset from the ideal point of its label is taken per dimension, ``d = y - ideal`` (10 bits signed). The bin is ``clamp((d >>> SHIFT) + 4, 0, 7)`` with the arithmetic shift of BIN.SHIFT (0 to 7). Bin centres are therefore symmetric about the ideal point. The moments use the coordinate ``c = 2 * bin - 7``, in units of half a bin width, ``2^(SHIFT-1)`` LSB. The bins reach ``4 * 2^SHIFT`` LSB on either side of the ideal point. With per-axis noise of standard deviation sigma, SHIFT should be the smallest value with ``4 * 2^SHIFT >= 3 * sigma``, so that clamping removes little and a bin is at most 1.5 sigma wide. Sheppard's correction in the SNR (below) then takes out the bin-width variance.
 
 Each engine keeps a histogram of 16 points by 8 x 8 bins of 16-bit saturating counters in four 64 x 64 1R1W macros. A counter index is {point, I bin, Q bin}:
 
@@ -107,13 +107,15 @@ Normal operation
 
 A burst is accepted on the symbol link in 256 beats into one of two ping-pong burst buffers (``fakeram_256x64``, one word a beat). At ``sym_start`` the tag table records for that buffer the tag, the current dither phase, the label source (``CTRL.PILOT_MODE``, latched per burst) and whether the burst is histogrammed. A burst is not histogrammed, and is recorded as discarded without a buffer write, when its first beat is accepted within GUARD cycles after a dither edge, or when decimation drops it. Counted at the pins, a dither edge is the first cycle in which the new value of ``dither_phase`` is presented, and a burst whose first beat is accepted *c* cycles later is in the guard when 0 <= *c* < GUARD (with GUARD at least 1,024). Decimation keeps burst *i* of a half-period when ``i mod 2^DECIM == 0``, where *i* counts the bursts of that half-period that the guard did not discard, from 0.
 
-Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. The drain sequencer looks at the tag of the beat at the head of the label link and acts on the first rule that matches:
+Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. The link has no start marker, so the drain sequencer frames it by tag. A beat begins a label burst when it is the first beat accepted after a core reset, when its tag differs from that of the beat before it, or when 256 beats of one label burst have been accepted. A label burst is therefore the run of beats with one tag, 256 at most, and an offset left by a reset or a short burst never outlasts the burst in which it arose. The sequencer looks at the tag of a beat that begins a label burst and acts on the first rule that matches:
 
-1. a complete burst that the table holds for histogramming, of the histograms' current phase: the burst drains, one buffer word per accepted label beat;
-2. a tag that the table holds as discarded, or one that no buffer holds: its 256 beats are accepted at full rate without a buffer read; an unknown tag is counted in UNKNOWN_TAGS and flags LABEL_ERROR;
+1. a complete burst that the table holds for histogramming, of the histograms' current phase: the burst drains, one buffer word per accepted label beat, while the label burst lasts;
+2. a tag that the table holds as discarded, or one that no buffer holds: the label burst is accepted at full rate without a buffer read; an unknown tag is counted once in UNKNOWN_TAGS and flags LABEL_ERROR;
 3. a burst still being captured, or a held burst of a newer phase than the histograms' while the sweep has not run: the beat waits.
 
 A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries a pilot burst's tag counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one.
+
+A drain whose label burst ends before its 256th beat, because a beat with another tag arrives, stops at that beat. Its buffer is freed, the words already read stay in the histograms with their own labels, and the burst is counted in SHORT_BURSTS instead of BURSTS_HISTOGRAMMED and flags LABEL_ERROR. The beat with the new tag then begins the next label burst. A drain has no timeout: it ends at its 256th beat or at the first beat of another tag. After a reset of the core alone while the decoder is inside a burst, the rest of that burst carries a tag that no buffer holds, so it is accepted as one unknown label burst, and the next burst is aligned from its first beat.
 
 Pilot labels
 ------------
@@ -166,7 +168,7 @@ Sweep and moments
 
 The sweep reads addresses 0 to 63 of all histogram macros and clears each address one cycle after reading it. Forwarding sources are invalid across it. Engine *k* adds its 16 counters of the address to the partial sums from engine *k-1* and registers them, so only 16 sums of 18 bits reach the readout. The engines' sample counts, penalty sums and saturated flags travel down the same chain but are not added on the way. Engine *k* puts its own on the beat of address *k*, clears its accumulators and its flag on that beat, and passes the fields of every other beat on unchanged. The readout registers the fields of addresses 0 to ENGINES-1 as they arrive and adds them up one a cycle, with the flags ORed. No 48-bit adder therefore follows the long wire between two engines. BIN and LLR_SCALE settings are applied by the engines at the end of the clear pass after reset and at the end of each sweep, so a half-period uses the values written before it started.
 
-The readout accumulates, per point, the count *n* and the sums of the coordinates over all samples: S_I, S_Q, S_II, S_QQ and S_IQ. Each fits 32 bits signed. The moment adder trees take two stages.
+The readout accumulates, per point, the count *n* and the sums of the coordinates over all samples: S_I, S_Q, S_II, S_QQ and S_IQ. Each fits 32 bits signed. The moment adder trees take two stages. The shift, level and power *p* under which the half-period was collected are kept with its moments and handed to the fit with them. The fit reads only this copy, so a setting written during a half-period, or a POWER step at the next dither edge, never reaches the fit of that half-period.
 
 The fit owns the moment store from the end of a sweep until it has read the moments of all 16 points. A dither edge that arrives while the fit still owns the moment store sets OVERRUN for the half-period that it ends; that sweep still runs and clears the histograms, but its moments are discarded and the phase updates nothing.
 
@@ -321,7 +323,7 @@ capture
    * - ``latency[3:0]``
      - out
      - measured latency of the last histogrammed burst
-   * - ``ev_accepted``, ``ev_histogrammed``, ``ev_discarded``, ``ev_unknown_tag``, ``ev_released_phase``, ``ev_released_timeout``
+   * - ``ev_accepted``, ``ev_histogrammed``, ``ev_discarded``, ``ev_unknown_tag``, ``ev_released_phase``, ``ev_released_timeout``, ``ev_short_burst``
      - out
      - counter events
 

@@ -13,7 +13,7 @@ model-check:
 	$(PYTHON) -m model.make_cases --check
 
 function-check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 early-check: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/place/line_monitor.def -j $(SIGNOFF_THREADS) --out build/signoff/early
@@ -24,12 +24,13 @@ slvt: place
 withdrawn: place
 	$(PYTHON) scripts/check_withdrawn.py build/synth/line_monitor.v build/flow/place/line_monitor.def
 
-# the routed layout against the floorplan and scan targets, and the withdrawn macro in its GDS
+# the routed layout against the floorplan and scan targets, the withdrawn macro in its GDS, and the IR feed points on its straps
 routed-check: final
 	$(PYTHON) scripts/check_floorplan.py --def build/flow/final/line_monitor.def --lef build/platform/asap7/lef \
 		--config flow/config.mk --pdn flow/pdn.tcl --out build/checks/floorplan_routed.rpt
 	$(PYTHON) scripts/check_slvt.py build/flow/final/line_monitor.def
 	$(PYTHON) scripts/check_withdrawn.py build/flow/final/line_monitor.v build/flow/final/line_monitor.def build/flow/final/line_monitor.gds
+	$(PYTHON) scripts/ir_sources.py build/flow/final/line_monitor.def signoff/line_monitor.sources.toml --check
 
 # the routed layout through sign-off's layout and timing checks: legal macros, supplies, routes, router DRC, slack
 layout-signoff: final

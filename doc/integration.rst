@@ -26,9 +26,9 @@ Clocks and resets
    * - ``core_rst_n``
      - active low, asynchronous assertion; low for at least 32 core_clk cycles and 8 hclk cycles
    * - ``hresetn``
-     - active low, asynchronous assertion; low for at least 8 hclk cycles and 8 core_clk cycles
+     - active low, asynchronous assertion, release synchronous to hclk within the AHB-Lite input budget; low for at least 8 hclk cycles and 8 core_clk cycles
 
-The two reset synchronizers are the only flops with an asynchronous reset besides the link ready flops and the AHB-Lite response flops. These flops are not on the scan chains.
+The two reset synchronizers are the only flops with an asynchronous reset besides the link ready flops and the AHB-Lite response and held-transfer flops, which ``hresetn`` clears directly. These flops are not on the scan chains.
 
 Port timing
 ===========
@@ -53,6 +53,11 @@ The block was closed against these external budgets, counted from the mean clock
    * - AHB-Lite and ``irq``
      - 1.1 ns
      - 1.1 ns
+
+Power grid
+==========
+
+The block's supply pins are its M7 straps, VDD and VSS alternating, 0.544 um wide at a 10.8 um pitch for each net, running north to south over the whole height except above the keep-out. The top is expected to cross them with M8 straps at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the block's south edge and every 21.6 um from there, and to join them with vias where they cross. The sign-off IR drop analysis feeds each net at exactly those crossings (146 for each net).
 
 Memories
 ========

@@ -1,4 +1,4 @@
-include = "signoff/line_monitor.limits.toml"
+include = ["signoff/line_monitor.limits.toml", "signoff/line_monitor.sources.toml"]
 design = "design.json"
 patience = 3
 

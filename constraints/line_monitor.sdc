@@ -75,11 +75,12 @@ set_output_delay {*}$bus_outside -max 200 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# each reset pin is asynchronous and reaches only its reset synchronizer here, so it gets a bound and no hold check
+# core_rst_n is asynchronous and reaches only its reset synchronizer, so it gets a bound and no hold check
 set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 714 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# hresetn rises synchronously to hclk and clears the AHB-Lite response and held-transfer flops directly, so its release is timed like a bus input
+set_input_delay {*}$bus_outside -max 1100 [get_ports hresetn]
+set_input_delay {*}$bus_outside -min 0 [get_ports hresetn]
 
 # clock crossings
 # bridge data, acknowledge and events are held until a two-flop synchronizer qualifies them, so each path is only bounded to one core_clk period

@@ -29,3 +29,27 @@ engines-bench-four-state:
 	done
 
 .PHONY: engines-bench engines-bench-four-state
+
+# scan shift through every chain of the routed netlist, on cell models written from the flow's slow Liberty files
+YOSYS ?= yosys
+SCAN_SHIFT_NETLIST ?= build/flow/final/line_monitor.v
+SCAN_SHIFT_DIR ?= build/checks/scan_shift
+SCAN_SHIFT_SEED ?= 1
+SCAN_SHIFT_LIBS = $(filter-out $(abspath $(MACRO_LIBS)),$(SLOW_LIB_FILES))
+
+scan-shift: final
+	rm -rf $(SCAN_SHIFT_DIR) build/checks/scan_shift.log
+	mkdir -p $(SCAN_SHIFT_DIR)
+	@test -n "$(SCAN_SHIFT_LIBS)" || { echo "SCAN SHIFT FAIL: no Liberty files under $(LIB_DIR)"; exit 1; }
+	# read_liberty skips the clock gates, whose state table has no function, so tb/models supplies ICGx1
+	$(YOSYS) -q -l $(SCAN_SHIFT_DIR)/cells.log \
+		-p "$(foreach lib,$(SCAN_SHIFT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_SHIFT_DIR)/cells.v" \
+		> /dev/null || { tail -5 $(SCAN_SHIFT_DIR)/cells.log; echo "SCAN SHIFT FAIL: cell models"; exit 1; }
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_SHIFT_NETLIST) --cells $(SCAN_SHIFT_DIR)/cells.v \
+		--out $(SCAN_SHIFT_DIR) --seed $(SCAN_SHIFT_SEED)
+	cd $(SCAN_SHIFT_DIR) && { $(POPPY) sim -f files.f --top scan_shift --timescale 1ns/1ps -nospecify \
+		--threads 3 --build-threads 3 > simulation.log 2>&1; echo "simulator exit $$?" >> simulation.log; }
+	$(PYTHON) scripts/scan_shift.py judge --chains $(SCAN_SHIFT_DIR)/chains.json --log $(SCAN_SHIFT_DIR)/simulation.log \
+		--out build/checks/scan_shift.log
+
+.PHONY: scan-shift

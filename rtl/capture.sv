@@ -34,7 +34,8 @@ module capture #(
     output logic                      ev_discarded,
     output logic                      ev_unknown_tag,
     output logic                      ev_released_phase,
-    output logic                      ev_released_timeout
+    output logic                      ev_released_timeout,
+    output logic                      ev_short_burst
 );
 
     localparam int RECORDS = 4;
@@ -108,6 +109,7 @@ module capture #(
     logic [15:0] read_label;
     logic        read_first;
     logic        burst_histogrammed;
+    logic        burst_short;
     logic        unknown_tag;
     logic        phase_released;
 
@@ -271,6 +273,7 @@ module capture #(
         .read_label          (read_label),
         .read_first          (read_first),
         .burst_histogrammed  (burst_histogrammed),
+        .burst_short         (burst_short),
         .unknown_tag         (unknown_tag),
         .phase_released      (phase_released)
     );
@@ -342,6 +345,7 @@ module capture #(
             ev_unknown_tag <= 1'b0;
             ev_released_phase <= 1'b0;
             ev_released_timeout <= 1'b0;
+            ev_short_burst <= 1'b0;
         end else begin
             current_pending <= input_current || table_current || distributor_busy;
             ev_accepted <= burst_accepted;
@@ -350,6 +354,7 @@ module capture #(
             ev_unknown_tag <= unknown_tag;
             ev_released_phase <= phase_released;
             ev_released_timeout <= timeout_release;
+            ev_short_burst <= burst_short;
         end
     end
 

@@ -43,6 +43,7 @@ module core_regs (
     input  logic        ev_unknown_tag,
     input  logic        ev_released_phase,
     input  logic        ev_released_timeout,
+    input  logic        ev_short_burst,
     input  logic        phase_done,
     input  logic        ph_overrun,
     input  logic        ev_posted,
@@ -223,12 +224,12 @@ module core_regs (
     end
 
     // event counters
-    localparam int COUNTERS = 7;
+    localparam int COUNTERS = 8;
 
     logic [COUNTERS-1:0]       count_event;
     logic [COUNTERS-1:0][31:0] counter;
 
-    assign count_event = {phase_done && ph_overrun, ev_released_timeout, ev_released_phase,
+    assign count_event = {ev_short_burst, phase_done && ph_overrun, ev_released_timeout, ev_released_phase,
                           ev_unknown_tag, ev_discarded, ev_histogrammed, ev_accepted};
 
     always_ff @(posedge clk) begin
@@ -278,6 +279,7 @@ module core_regs (
             6'h27: local_word = counter[5];
             6'h28: local_word = counter[6];
             6'h29: local_word = fit_updates;
+            6'h2A: local_word = counter[7];
             default: local_word = '0;
         endcase
     end
@@ -317,7 +319,7 @@ module core_regs (
     logic [3:0] holdoff;
 
     assign event_pulse = {clear_busy_delayed && !clear_busy,
-                          ev_unknown_tag || ev_released_phase || ev_released_timeout,
+                          ev_unknown_tag || ev_released_phase || ev_released_timeout || ev_short_burst,
                           ev_saturated, ev_overrun, ev_fit_done, ev_posted};
 
     always_ff @(posedge clk) begin

@@ -35,6 +35,7 @@ module drain_sequencer #(
     output logic [15:0]                  read_label,
     output logic                         read_first,
     output logic                         burst_histogrammed,
+    output logic                         burst_short,
     output logic                         unknown_tag,
     output logic                         phase_released
 );
@@ -51,6 +52,7 @@ module drain_sequencer #(
     localparam logic [1:0] LINK_DRAIN = 2'd2;
 
     logic [1:0] link_state;
+    logic [7:0] link_tag;
     logic [7:0] skip_count;
     logic       pilot_active;
     logic       drain_busy;
@@ -66,6 +68,11 @@ module drain_sequencer #(
     logic       want_skip;
     logic       link_start;
     logic       skip_start;
+    logic       same_tag;
+    logic       skip_take;
+    logic       skip_end;
+    logic       drain_full;
+    logic       drain_short;
     logic       pilot_start;
     logic       link_read;
     logic       pilot_read;
@@ -142,8 +149,11 @@ module drain_sequencer #(
         end
     end
 
+    // a label burst is the run of beats with the tag of its first beat
+    assign same_tag = head_tag == link_tag;
+
     // reads
-    assign link_read = (link_state == LINK_DRAIN) && head_valid && slot_free;
+    assign link_read = (link_state == LINK_DRAIN) && head_valid && same_tag && slot_free;
     assign pilot_read = pilot_start || (pilot_active && slot_free);
     assign drain_read = link_start || link_read || pilot_read;
 
@@ -166,14 +176,23 @@ module drain_sequencer #(
     assign pilot_seed_tag = pilot_ready[0] ? buffer_tag[0] : buffer_tag[1];
     assign pilot_advance = pilot_read;
 
+    // a link drain stops without taking a beat of another tag, and its buffer is freed
+    assign drain_full = drain_read && (read_index == 8'd255);
+    assign drain_short = (link_state == LINK_DRAIN) && head_valid && !same_tag;
+
     assign drain_start = link_start || pilot_start;
     assign drain_start_buffer = read_buffer;
-    assign drain_done = drain_read && (read_index == 8'd255);
+    assign drain_done = drain_full || drain_short;
     assign drain_done_buffer = drain_buffer;
     assign drain_near_done = drain_busy && (read_index >= NEAR_DONE);
-    assign burst_histogrammed = drain_done;
+    assign burst_histogrammed = drain_full;
+    assign burst_short = drain_short;
 
-    assign head_take = link_start || skip_start || link_read || ((link_state == LINK_SKIP) && head_valid);
+    // a skip ends after 256 beats or before a beat of another tag
+    assign skip_take = (link_state == LINK_SKIP) && head_valid && same_tag;
+    assign skip_end = (link_state == LINK_SKIP) && head_valid && !same_tag;
+
+    assign head_take = link_start || skip_start || link_read || skip_take;
 
     // word cadence for fewer engines
     if (WORD_CYCLES == 1) begin : g_every_cycle
@@ -196,7 +215,9 @@ module drain_sequencer #(
             drain_buffer <= 1'b0;
             pilot_active <= 1'b0;
         end else begin
-            if (drain_read) begin
+            if (drain_short) begin
+                read_index <= 8'd0;
+            end else if (drain_read) begin
                 read_index <= read_index + 8'd1;
             end
             if (drain_start) begin
@@ -214,19 +235,24 @@ module drain_sequencer #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             link_state <= LINK_IDLE;
+            link_tag <= 8'd0;
             skip_count <= 8'd0;
         end else begin
             case (link_state)
                 LINK_IDLE: begin
                     if (link_start) begin
                         link_state <= LINK_DRAIN;
+                        link_tag <= head_tag;
                     end else if (skip_start) begin
                         link_state <= LINK_SKIP;
+                        link_tag <= head_tag;
                         skip_count <= 8'd1;
                     end
                 end
                 LINK_SKIP: begin
-                    if (head_valid) begin
+                    if (skip_end) begin
+                        link_state <= LINK_IDLE;
+                    end else if (skip_take) begin
                         skip_count <= skip_count + 8'd1;
                         if (skip_count == 8'd255) begin
                             link_state <= LINK_IDLE;
@@ -247,5 +273,14 @@ module drain_sequencer #(
 
     assert property (@(posedge clk) disable iff (!rst_n) !(link_start && pilot_start));
     assert property (@(posedge clk) disable iff (!rst_n) !drain_start || (read_index == 8'd0));
+
+    // every drain ends with read_index back at 0, and a short one after at least its first word
+    assert property (@(posedge clk) disable iff (!rst_n) drain_busy || (read_index == 8'd0));
+    assert property (@(posedge clk) disable iff (!rst_n) (link_state != LINK_DRAIN) || (read_index != 8'd0));
+    assert property (@(posedge clk) disable iff (!rst_n) !(drain_short && (head_take || drain_read || drain_full)));
+
+    // beats inside a label burst carry its tag
+    assert property (@(posedge clk) disable iff (!rst_n) !head_take || (link_state == LINK_IDLE) || same_tag);
+    assert property (@(posedge clk) disable iff (!rst_n) (link_state != LINK_SKIP) || (skip_count != 8'd0));
 
 endmodule

@@ -12,13 +12,14 @@ module latency_meter (
     logic [3:0] count;
 
     // count edges from the first buffer read to the first counter write, starting
-    // from the registered read one edge later
+    // from the registered read one edge later. A short drain lets the next burst start
+    // within the pipeline's length, so a burst that starts during a measurement is skipped.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             measuring <= 1'b0;
             count <= 4'd0;
             latency <= 4'd0;
-        end else if (first_read_seen) begin
+        end else if (first_read_seen && !measuring) begin
             measuring <= 1'b1;
             count <= 4'd2;
         end else if (measuring) begin
@@ -31,6 +32,7 @@ module latency_meter (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !first_write || (measuring && (count == EXPECTED)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(first_write && measuring) || (count == EXPECTED));
+    assert property (@(posedge clk) disable iff (!rst_n) !first_write || $past(first_read_seen, 6));
 
 endmodule

@@ -87,6 +87,7 @@ module line_monitor #(
     logic                     ev_unknown_tag;
     logic                     ev_released_phase;
     logic                     ev_released_timeout;
+    logic                     ev_short_burst;
 
     // readout outputs
     logic [7:0]  hist_seq;
@@ -182,7 +183,8 @@ module line_monitor #(
         .ev_discarded       (ev_discarded),
         .ev_unknown_tag     (ev_unknown_tag),
         .ev_released_phase  (ev_released_phase),
-        .ev_released_timeout(ev_released_timeout)
+        .ev_released_timeout(ev_released_timeout),
+        .ev_short_burst     (ev_short_burst)
     );
 
     // histogram engines, chained in index order
@@ -362,6 +364,7 @@ module line_monitor #(
         .ev_unknown_tag     (ev_unknown_tag),
         .ev_released_phase  (ev_released_phase),
         .ev_released_timeout(ev_released_timeout),
+        .ev_short_burst     (ev_short_burst),
         .phase_done         (phase_done),
         .ph_overrun         (ph_overrun),
         .ev_posted          (ev_posted),

@@ -3,6 +3,7 @@ module ahb_slave #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        hresetn,
     input  logic        core_rst_n,
     input  logic        hsel,
     input  logic [11:0] haddr,
@@ -73,6 +74,46 @@ module ahb_slave #(
     assign start_core = transfer && !bad_access && core_space;
     assign start_local = transfer && !bad_access && !core_space;
 
+    // a transfer can start while the synchronized reset is still low, because hresetn rises
+    // synchronously to hclk. It is held and served in the first cycle out of reset.
+    logic        transfer_held;
+    logic [11:0] held_addr;
+    logic        held_write;
+    logic [2:0]  held_size;
+    logic        held_serve;
+    logic        held_error;
+    logic        held_local;
+
+    always_ff @(posedge clk or negedge hresetn) begin
+        if (!hresetn) begin
+            transfer_held <= 1'b0;
+        end else begin
+            transfer_held <= !rst_n && (transfer_held || transfer);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n && !transfer_held) begin
+            held_addr <= haddr;
+            held_write <= hwrite;
+            held_size <= hsize;
+        end
+    end
+
+    // core_active is still low in that cycle, so a held core access is an error
+    assign held_serve = transfer_held && rst_n;
+    assign held_error = held_serve && ((held_size != 3'b010) || (held_addr[1:0] != 2'b00) || (held_addr[11:6] != 6'd0));
+    assign held_local = held_serve && !held_error;
+
+    // local register access, from the pins or held
+    logic       local_access;
+    logic       local_write;
+    logic [3:0] local_index;
+
+    assign local_access = start_local || held_local;
+    assign local_write = held_serve ? held_write : hwrite;
+    assign local_index = held_serve ? held_addr[5:2] : haddr[5:2];
+
     // core access in its data phase
     logic core_pending;
     logic core_done;
@@ -83,10 +124,13 @@ module ahb_slave #(
     assign core_abort = core_pending && !core_active && !core_done;
     assign error_first = hresp && !hreadyout;
 
-    // response flops drop with the reset itself
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // response flops drop with hresetn itself
+    always_ff @(posedge clk or negedge hresetn) begin
+        if (!hresetn) begin
             hreadyout <= 1'b1;
+            hresp <= 1'b0;
+        end else if (!rst_n) begin
+            hreadyout <= !(transfer_held || transfer);
             hresp <= 1'b0;
         end else if (error_first) begin
             hreadyout <= 1'b1;
@@ -94,7 +138,7 @@ module ahb_slave #(
         end else if (core_pending) begin
             hreadyout <= core_done;
             hresp <= core_abort;
-        end else if (start_error) begin
+        end else if (start_error || held_error) begin
             hreadyout <= 1'b0;
             hresp <= 1'b1;
         end else begin
@@ -178,8 +222,8 @@ module ahb_slave #(
             irq_enable <= '0;
             irq <= 1'b0;
         end else begin
-            write_status <= start_local && hwrite && (haddr[5:2] == 4'd1);
-            write_enable <= start_local && hwrite && (haddr[5:2] == 4'd2);
+            write_status <= local_access && local_write && (local_index == 4'd1);
+            write_enable <= local_access && local_write && (local_index == 4'd2);
             irq_status <= status_next;
             irq_enable <= enable_next;
             irq <= |(status_next & enable_next);
@@ -190,7 +234,7 @@ module ahb_slave #(
     logic [31:0] local_word;
 
     always_comb begin
-        case (haddr[5:2])
+        case (local_index)
             4'd0: local_word = ID_VALUE;
             4'd1: local_word = {26'd0, status_next};
             4'd2: local_word = {26'd0, enable_next};
@@ -204,9 +248,13 @@ module ahb_slave #(
             hrdata <= '0;
         end else if (core_done) begin
             hrdata <= br_rdata;
-        end else if (start_local && !hwrite) begin
+        end else if (local_access && !local_write) begin
             hrdata <= local_word;
         end
     end
+
+    // the held transfer's data phase waits, and no other transfer can start meanwhile
+    assert property (@(posedge clk) disable iff (!hresetn) !transfer_held || (!hreadyout && !hresp));
+    assert property (@(posedge clk) disable iff (!hresetn) !held_serve || (!core_active && !transfer));
 
 endmodule

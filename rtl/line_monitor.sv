@@ -383,6 +383,7 @@ module line_monitor #(
     ) u_ahb (
         .clk         (hclk),
         .rst_n       (bus_rst_sync_n),
+        .hresetn     (hresetn),
         .core_rst_n  (core_rst_sync_n),
         .hsel        (hsel),
         .haddr       (haddr),

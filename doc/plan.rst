@@ -273,7 +273,7 @@ Clocks, resets and modes
 
 All configuration used by core_clk logic is held in core_clk registers, written through a request and acknowledge bridge with two-flop synchronizers, so that hclk data is qualified by the synchronized request. ``hreadyout`` is low while a bridge request is pending.
 
-The resets ``core_rst_n`` and ``hresetn`` are active low. Each domain's ``reset_sync`` asserts asynchronously and releases on the second edge of its clock. The ready outputs of both links and the AHB-Lite response flops are reset asynchronously by the synchronized reset, so no port accepts a transfer while the logic behind it is in reset. All other flops reset synchronously, because the scan flops of the kit have no asynchronous reset. Every clock gate is enabled while its domain's reset is asserted, so gated flops see the reset.
+The resets ``core_rst_n`` and ``hresetn`` are active low. Each domain's ``reset_sync`` asserts asynchronously and releases on the second edge of its clock. The ready outputs of both links are reset asynchronously by the synchronized reset, so no link accepts a beat while the logic behind it is in reset. The AHB-Lite response flops and the held-transfer flag are cleared directly by ``hresetn``, whose release is synchronous to hclk. A transfer whose address phase falls in the two cycles before the synchronized bus reset releases is held, with ``hreadyout`` low, and served in the first cycle out of reset. All other flops reset synchronously, because the scan flops of the kit have no asynchronous reset. Every clock gate is enabled while its domain's reset is asserted, so gated flops see the reset.
 
 The modes are ``func`` and ``shift``. Shift holds ``test_mode`` and ``scan_en`` at 1. In test mode the reset synchronizers pass the reset pins through and every clock gate is enabled. Scan is full: every flop is a scan flop except the asynchronously reset flops above, which are listed in the integration notes. There are 16 chains, each in one clock domain, stitched by location after global placement.
 

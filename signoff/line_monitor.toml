@@ -63,8 +63,8 @@ reason = "the pin clears the core reset synchronizer at once, and its output cle
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb.hreadyout", "u_ahb.hresp", "u_bus_reset.stage1", "u_bus_reset.stage2"]
-reason = "the pin clears the bus reset synchronizer at once, and its output sets the AHB-Lite response flops idle; release comes from the second stage on hclk"
+to = ["u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.transfer_held", "u_bus_reset.stage1", "u_bus_reset.stage2"]
+reason = "the pin clears the bus reset synchronizer, the AHB-Lite response flops and the held-transfer flag at once; AHB-Lite releases it synchronously to hclk, which the SDC times as a bus input, and the rest of the bus domain leaves reset from the synchronizer's second stage"
 
 [[crossing]]
 scheme = "synchroniser"

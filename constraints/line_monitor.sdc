@@ -78,8 +78,10 @@ set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[15]}]
 # core_rst_n is asynchronous and reaches only its reset synchronizer, so it gets a bound and no hold check
 set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-# hresetn rises synchronously to hclk and clears the AHB-Lite response and held-transfer flops directly, so its release is timed like a bus input
-set_input_delay {*}$bus_outside -max 1100 [get_ports hresetn]
+# hresetn rises synchronously to hclk and clears the AHB-Lite response and held-transfer flops directly, so its release is timed.
+# It comes from a flop at the top, so it gets 500 ps rather than the bus budget, which would also put the test-mode reset
+# path through the synchronizer's bypass mux on synthesis's critical list.
+set_input_delay {*}$bus_outside -max 500 [get_ports hresetn]
 set_input_delay {*}$bus_outside -min 0 [get_ports hresetn]
 
 # clock crossings

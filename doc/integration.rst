@@ -26,7 +26,7 @@ Clocks and resets
    * - ``core_rst_n``
      - active low, asynchronous assertion; low for at least 32 core_clk cycles and 8 hclk cycles
    * - ``hresetn``
-     - active low, asynchronous assertion, release synchronous to hclk within the AHB-Lite input budget; low for at least 8 hclk cycles and 8 core_clk cycles
+     - active low, asynchronous assertion, release synchronous to hclk, at most 500 ps after the clock edge at the block's registers; low for at least 8 hclk cycles and 8 core_clk cycles
 
 The two reset synchronizers are the only flops with an asynchronous reset besides the link ready flops and the AHB-Lite response and held-transfer flops, which ``hresetn`` clears directly. These flops are not on the scan chains.
 

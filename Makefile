@@ -40,10 +40,10 @@ synth: platform
 		$(PYTHON) scripts/cell_count.py build/synth/line_monitor.v --lef build/platform/asap7/lef --out build/synth/cell_count.rpt; \
 		$(STAMP) write $(STAMPS)/synth $(SYNTH_INPUTS); }
 
-# floorplan: outline, keep-out, macros, taps, power grid, scan flops
+# floorplan: the frozen outline measured against the netlist, keep-out, macros, taps, power grid, scan flops
 FLOORPLAN_INPUTS = build/synth/line_monitor.v flow/config.mk flow/line_monitor.sdc constraints/line_monitor.sdc \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl memories/histogram_map.tcl \
-	scripts/outline.py $(STAMPS)/platform
+	flow/outline.mk scripts/outline.py $(STAMPS)/platform
 
 floorplan: synth
 	@$(STAMP) check $(STAMPS)/floorplan $(FLOORPLAN_INPUTS) --outputs build/flow/floorplan/line_monitor.odb || { \
@@ -51,7 +51,7 @@ floorplan: synth
 		$(PYTHON) memories/remap.py --check; \
 		mkdir -p build/flow/floorplan; \
 		$(PYTHON) scripts/outline.py --netlist build/synth/line_monitor.v --platform build/platform/asap7 \
-			--config flow/config.mk --out build/flow/outline.mk; \
+			--config flow/config.mk --frozen flow/outline.mk --out build/flow/outline.rpt; \
 		rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects; \
 		mkdir -p $(FLOW_RESULTS); \
 		cp build/synth/line_monitor.v $(FLOW_RESULTS)/1_2_yosys.v; \

@@ -28,7 +28,8 @@ export NUM_CORES = 8
 # floorplan
 # placed cell area over the synthesized area with scan flops, from the last placed run
 export CELL_GROWTH = 1.03
--include $(BUILD_DIR)/flow/outline.mk
+# outline fixed at RTL freeze
+include $(PROJECT_DIR)/flow/outline.mk
 export MACRO_MAP = $(PROJECT_DIR)/memories/histogram_map.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl

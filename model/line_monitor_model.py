@@ -185,6 +185,10 @@ class Burst:
     labels_only: bool = False
     pilot: bool = False
     histogrammed: bool = False
+    overrun_edge: bool = False
+    label_beats: int = BEATS
+    label_delay: int = 0
+    write: tuple = None
 
     def flags_word(self):
         return ((self.tag & 0xFF)
@@ -193,7 +197,25 @@ class Burst:
                 | int(self.pilot) << 10
                 | int(self.labels_withheld) << 11
                 | int(self.guard_gap) << 12
-                | int(self.labels_only) << 13)
+                | int(self.labels_only) << 13
+                | int(self.overrun_edge) << 14
+                | (self.label_beats % BEATS) << 16
+                | self.label_delay << 24)
+
+
+@dataclass
+class TableEntry:
+    burst: Burst
+    histogram: bool
+
+
+# the label link framed by tag: a label burst is a run of beats with one tag, 256 at most
+class LabelLink:
+
+    def __init__(self):
+        self.tag = None
+        self.count = 0
+        self.drain = None
 
 
 @dataclass
@@ -304,6 +326,10 @@ class LineMonitor:
         self.decim_index = 0
         self.half_period = None
         self.posted = []
+        self.table = []
+        self.link = LabelLink()
+        self.counters = {"histogrammed": 0, "short": 0, "unknown": 0}
+        self.stored_moments = np.zeros((POINTS, 6), dtype=np.int64)
         self.last_valid = {
             "snr": 0.0, "noise": 0.0, "gmi": 0.0, "gmi_avg": 0.0, "ngmi_avg": 0.0,
             "points": [[0.0] * 5 for _ in range(POINTS)],
@@ -333,13 +359,21 @@ class LineMonitor:
         self.half_period = HalfPeriod(self.phase_seq & 0xFF, self.phase, power_bits, shift, level, scale, self.engines)
         self.decim_index = 0
 
-    def dither_edge(self, next_power_bits, guard_gap=False):
-        record = self._close_half_period()
+    def dither_edge(self, next_power_bits, guard_gap=False, overrun=False):
+        record = self._close_half_period(overrun)
         self.phase ^= 1
         self.phase_seq += 1
         self._open_half_period(next_power_bits)
         self.guard_left = 0 if guard_gap else GUARD_BURSTS
         return record
+
+    # one line of a case: the burst's capture, a register write at its first beat, then its label beats
+    def feed(self, burst):
+        self.capture(burst)
+        if burst.write is not None:
+            self.write(*burst.write)
+        if not (burst.labels_withheld or burst.pilot):
+            self.label_beats(burst.tag, burst.labels[:burst.label_beats])
 
     def capture(self, burst):
         if burst.labels_only:
@@ -348,19 +382,58 @@ class LineMonitor:
         burst.pilot = bool(self.registers[CTRL] & 1)
         if self.guard_left > 0:
             self.guard_left -= 1
-            burst.histogrammed = False
-            return
-        decim = self.registers[DECIM]
-        keep = self.decim_index % (1 << decim) == 0
-        self.decim_index += 1
+            keep = False
+        else:
+            decim = self.registers[DECIM]
+            keep = self.decim_index % (1 << decim) == 0
+            self.decim_index += 1
         burst.histogrammed = keep
-        if keep and not burst.labels_withheld:
-            self._histogram(burst)
 
-    def _histogram(self, burst):
+        # a withheld burst is released by the timeout and never drains; pilot labels never use the link
+        if keep and burst.pilot:
+            self._histogram(burst, pilot_labels(burst.tag))
+            self.counters["histogrammed"] += 1
+        elif not burst.pilot and not (keep and burst.labels_withheld):
+            self.table.append(TableEntry(burst, keep))
+
+    def label_beats(self, tag, labels):
+        link = self.link
+        position = 0
+        while position < len(labels):
+            if tag != link.tag or link.count == BEATS:
+                self._end_label_burst()
+                self._begin_label_burst(tag)
+            take = min(BEATS - link.count, len(labels) - position)
+            if link.drain is not None:
+                self._histogram(link.drain, labels[position:position + take], link.count)
+            link.count += take
+            position += take
+            if link.drain is not None and link.count == BEATS:
+                self.counters["histogrammed"] += 1
+                link.drain = None
+
+    def _begin_label_burst(self, tag):
+        link = self.link
+        link.tag = tag
+        link.count = 0
+        link.drain = None
+        for entry in self.table:
+            if entry.burst.tag == tag:
+                self.table.remove(entry)
+                if entry.histogram:
+                    link.drain = entry.burst
+                return
+        self.counters["unknown"] += 1
+
+    # a drain cut short by a beat of another tag keeps the words it has read
+    def _end_label_burst(self):
+        if self.link.drain is not None:
+            self.counters["short"] += 1
+            self.link.drain = None
+
+    def _histogram(self, burst, labels, first=0):
         hp = self.half_period
-        labels = pilot_labels(burst.tag) if burst.pilot else burst.labels
-        i, q = unpack_words(burst.words)
+        i, q = unpack_words(burst.words[first:first + len(labels)])
         points = unpack_labels(labels)
         bin_i, bin_q, penalty = sample_terms(i, q, points, hp.shift, hp.level, hp.scale)
         for k in range(4):
@@ -371,12 +444,18 @@ class LineMonitor:
 
     # sweep and fit
 
-    def _close_half_period(self):
+    def _close_half_period(self, overrun=False):
         hp = self.half_period
         saturated_counts = np.minimum(hp.counts, COUNTER_MAX)
         saturated = bool((saturated_counts >= COUNTER_MAX).any())
         total = saturated_counts.sum(axis=0)
-        moments = self.moments(total)
+
+        # an overrun sweep still clears the histograms, but the moment store keeps what it held
+        if overrun:
+            moments = self.stored_moments
+        else:
+            moments = self.moments(total)
+            self.stored_moments = moments
 
         # engines take the new settings at the end of the sweep
         self.applied_bin = self.registers[BIN]
@@ -384,7 +463,6 @@ class LineMonitor:
 
         empty = hp.samples == 0
         low_signal = hp.samples < self.registers[MIN_COUNT]
-        overrun = False
         valid = not (empty or saturated or overrun or low_signal)
 
         if self.fit_clear_pending:
@@ -394,7 +472,7 @@ class LineMonitor:
 
         record = self._record(hp, moments, empty, saturated, overrun, low_signal, valid)
         self.posted.append({"half_period": hp, "moments": moments, "valid": valid, "record": record,
-                            "empty": empty, "saturated": saturated, "low_signal": low_signal})
+                            "empty": empty, "saturated": saturated, "low_signal": low_signal, "overrun": overrun})
         return record
 
     @staticmethod
@@ -537,7 +615,7 @@ def run_case(config, bursts, powers, engines=4, fit_arithmetic=np.float32):
             if burst.labels_only:
                 raise ValueError("a dither edge needs a burst with symbols")
             edges += 1
-            model.dither_edge(powers[edges], burst.guard_gap)
-        model.capture(burst)
+            model.dither_edge(powers[edges], burst.guard_gap, burst.overrun_edge)
+        model.feed(burst)
     model.dither_edge(powers[edges + 1])
     return model

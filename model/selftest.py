@@ -103,6 +103,57 @@ def expected_penalty(sigma, level, scale):
     return 2 * mean, math.sqrt(2 * variance)
 
 
+def recommended_shift(sigma):
+    shift = 0
+    while 4 * 2 ** shift < 3 * sigma:
+        shift += 1
+    return shift
+
+
+# Gaussian noise binned at the recommended shift against the SNR of the noise as generated.
+# At 4 * 2^shift = 3 sigma the clamped tail leaves the SNR 0.058 dB high in expectation, and
+# 2^17 samples add less than 0.03 dB at four standard deviations, so 0.1 dB holds both.
+def check_bin_width(tolerance_db=0.1, bursts=128):
+    rng = np.random.default_rng(23)
+    power = lm.REGISTER_RESET[lm.POWER]
+    worst = 0.0
+    for sigma in (0.7, 1.0, 1.33, 1.4, 2.0, 2.66, 4.0, 5.33, 8.0, 10.66, 16.0, 21.3):
+        shift = recommended_shift(sigma)
+        level = min(24, int((127 - 5.5 * sigma) / 3))
+        model = lm.LineMonitor(4)
+        model.write(lm.BIN, (level << 8) | shift)
+        model.start(power)
+        model.dither_edge(power)
+
+        sums = np.zeros((lm.POINTS, 2))
+        squares = np.zeros(lm.POINTS)
+        count = np.zeros(lm.POINTS)
+        for tag in range(bursts):
+            points = rng.integers(0, lm.POINTS, (lm.BEATS, 4))
+            offset_i = sigma * rng.standard_normal(points.shape)
+            offset_q = sigma * rng.standard_normal(points.shape)
+            i = np.floor(lm.ideal_position((points >> 2) & 3, level) + offset_i).astype(np.int64)
+            q = np.floor(lm.ideal_position(points & 3, level) + offset_q).astype(np.int64)
+            assert i.min() >= -128 and i.max() <= 127 and q.min() >= -128 and q.max() <= 127
+            model.feed(lm.Burst(tag, lm.pack_words(i, q), lm.pack_labels(points)))
+            for p in range(lm.POINTS):
+                chosen = points == p
+                sums[p] += offset_i[chosen].sum(), offset_q[chosen].sum()
+                squares[p] += (offset_i[chosen] ** 2).sum() + (offset_q[chosen] ** 2).sum()
+                count[p] += chosen.sum()
+        record = model.dither_edge(power)
+
+        # the noise as generated, about each point's own mean like the pooled estimate
+        noise = (squares - (sums ** 2).sum(axis=1) / count).sum() / count.sum()
+        generated_snr = 10.0 * level * level / noise
+        measured_snr = fp32.from_bits(record[102])
+        error = 10.0 * math.log10(measured_snr / generated_snr)
+        worst = max(worst, abs(error))
+        check(abs(error) <= tolerance_db, "sigma %.2f at shift %d (bins %.2f sigma): SNR %.3f dB against %.3f dB generated (%+.3f dB)"
+              % (sigma, shift, 2 ** shift / sigma, 10 * math.log10(measured_snr), 10 * math.log10(generated_snr), error))
+    print("     worst bin-width error %.3f dB" % worst)
+
+
 def check_workload():
     case = make_cases.build("workload")
     terms = case.generating["terms"]
@@ -389,6 +440,7 @@ def main():
     check_fp32()
     check_tables()
     check_counters()
+    check_bin_width()
     check_workload()
     check_engines()
     check_fit_precision()

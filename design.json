@@ -85,7 +85,10 @@
       "+test=dither",
       "+test=resets",
       "+test=ahb",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=framing",
+      "+test=settings",
+      "+test=two_level"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,7 +20,7 @@ The model writes each case into its own folder ``tests/cases/NAME/``. All files 
      - register writes before traffic, as pairs of lines: offset, then data
    * - ``bursts.hex``
      - 32
-     - one line a burst, in order: [7:0] tag, [8] dither edge before this burst, [9] histogrammed (1) or discarded at capture (0), [10] pilot source, [11] labels withheld, [12] guard gap, [13] labels only, [31:14] 0
+     - one line a burst, in order: [7:0] tag, [8] dither edge before this burst, [9] histogrammed (1) or discarded at capture (0), [10] pilot source, [11] labels withheld, [12] guard gap, [13] labels only, [14] overrun edge, [15] 0, [23:16] label beats sent (0 for all 256), [31:24] label delay in units of 256 cycles
    * - ``symbols.hex``
      - 64
      - 256 words a burst, in the order of ``bursts.hex``
@@ -33,8 +33,20 @@ The model writes each case into its own folder ``tests/cases/NAME/``. All files 
    * - ``expected.hex``
      - 32
      - one record of 256 words for each posted half-period, in order
+   * - ``writes.hex``
+     - 32
+     - optional register writes during traffic, as triples of lines: line of ``bursts.hex``, offset, data
+   * - ``source.hex``
+     - 16
+     - optional, for each line the burst of ``symbols.hex`` and ``labels.hex`` that it sends; without it line *i* sends burst *i*
 
-A dither edge before a burst means that ``dither_phase`` changes one cycle before that burst's first beat is presented. At full rate, with GUARD at its reset value and no label latency, the guard then discards that burst and the next three, and the model marks them so. A case ends with a final dither edge after its last burst, so that the last half-period is posted too. With a guard gap the testbench waits 1,100 cycles after the dither edge before it presents the burst, so the guard discards nothing. A burst with labels withheld gets no label beats; the model expects it to be released by the timeout. A labels-only line stands for a label burst whose tag no buffer holds: the testbench sends its 256 label beats from ``labels.hex`` at that point of the label stream and presents no symbols for it, and the model counts it as an unknown tag.
+A dither edge before a burst means that ``dither_phase`` changes one cycle before that burst's first beat is presented. At full rate, with GUARD at its reset value and no label latency, the guard then discards that burst and the next three, and the model marks them so. A case ends with a final dither edge after its last burst, so that the last half-period is posted too. With a guard gap the testbench waits 1,100 cycles after the dither edge before it presents the burst, so the guard discards nothing. A burst with labels withheld gets no label beats; the model expects it to be released by the timeout. A labels-only line stands for a label burst whose tag no buffer holds: the testbench sends its label beats from ``labels.hex`` at that point of the label stream and presents no symbols for it, and the model counts it as an unknown tag.
+
+A line with fewer than 256 label beats sends only those, so its label burst ends at the first beat of the next line's tag. The model frames the label stream by tag as the drain sequencer does. A histogrammed burst cut short keeps the words that its labels reached and counts in SHORT_BURSTS, and a labels-only line counts once as an unknown tag whatever its length. A label delay makes the testbench hold back the burst's labels for that many cycles after its capture ends. The model takes no account of it, so a case keeps each delay below TIMEOUT.
+
+An overrun edge is made 8 cycles after the first label beat of the half-period that it ends has been accepted. Those labels wait for the sweep of the half-period before, so the edge meets the fit while it reads the moments, and the model expects the half-period overrun. The fit holds the store for about 500 cycles after those labels start, so the edge falls well inside that window.
+
+A register write in ``writes.hex`` is issued when the first beat of its line is accepted, at most one a line. The model applies it after that burst's capture. The case generator places writes inside a half-period, away from the sweep that follows an edge, because a write that lands before that sweep ends would take effect one half-period earlier than the model assumes.
 
 Expected record
 ---------------
@@ -81,11 +93,50 @@ Words 102 to 196 of a half-period that is not valid (empty, saturated, overrun o
 Bench runs
 ==========
 
-The testbench has nine runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb`` and ``saturation``. Together they simulate about 0.3 ms of traffic in under a minute. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
+The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb``, ``saturation``, ``framing``, ``settings`` and ``two_level``. Together they simulate about 0.7 ms of traffic in about 10 s. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
 
-In the ``dither`` run the edges are not paced by the record reader. A valid half-period whose fit is overrun by the next edge is then posted and replaced within a few hundred cycles, faster than the reader can take 196 words over the bridge. Such a record is noted and not compared. Every other posted record is compared.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``framing``
+     - the ``framing`` case (label bursts cut short after 100, 200 and 1 beats, an unknown tag for 40 beats, one unknown tag for two whole label bursts), then a core reset after about 100 beats of a held burst's labels while the decoder goes on with the same burst; the rest must count once in UNKNOWN_TAGS and flag LABEL_ERROR, and the next six bursts must drain with their own labels
+   * - ``settings``
+     - the ``settings`` case: BIN, LLR_SCALE and POWER written during each half-period, so every fit runs while the registers already hold the next half-period's values; PHASE_POWER is compared too
+   * - ``two_level``
+     - the ``two_level`` case: 300 fit updates at p = 1.0 and 1.1, every record's scalar results compared, with the moments and points left unread so that each record is read before the next edge
+   * - ``dither``
+     - the ``overrun`` case (a half-period of one burst ended while the fit reads the moments before it, then a normal one), then dither edges in capture, in drain, with a lost label burst and in the fit
+
+After the ``overrun`` case, the edges of the ``dither`` run are not paced by the record reader. A valid half-period whose fit is overrun by the next edge is then posted and replaced within a few hundred cycles, faster than the reader can take 196 words over the bridge. Such a record is noted and not compared. Every other posted record is compared.
+
+When the next half-period is expected to overrun, its posting replaces only the totals of the record before. The reader then keeps reading that record, and skips its comparison only if the posting comes while it reads. The overrun record holds the same moments and results, so they are compared there.
 
 A second bench of the project's own runs the ``bins`` and ``three_level`` cases with ENGINES at 2 and 3 (``make engines-bench``), since the sign-off bench may not override parameters.
+
+Model self-test
+===============
+
+``python3 -m model.selftest`` checks the model against independent counts and against the physics it stands for. Besides the FP32 arithmetic, the tables and the committed cases, it checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - bin width
+     - Gaussian noise of 12 sigmas from 0.7 to 21.3 LSB, 2^17 samples each, binned at the smallest SHIFT with 4 * 2^SHIFT >= 3 sigma; the SNR from the model within 0.1 dB of the SNR of the noise as generated
+   * - framing
+     - the moments of the ``framing`` case equal a count of each burst's words up to its last label beat; 156 beats of an unknown tag after a reset count as one label burst
+   * - overrun
+     - the overrun record keeps the moments and results before it, and the next record counts only its own bursts
+   * - settings
+     - each half-period of the ``settings`` case posts its own SHIFT, and SNR times NOISE_VAR equals 10 L^2 for its own level
+   * - long fit (``--long-fit``)
+     - 20,000 FP32 updates at two and at three levels, with exact and with 5% noisy measurements; every P within its prior variances and positive semi-definite, the terms within 2% (5% with noise) of the generating ones
+
+The bin-width tolerance covers two parts. Clamping the tail beyond three bins leaves the SNR 0.058 dB high in expectation where 4 * 2^SHIFT = 3 sigma, and between -0.003 and +0.058 dB at other sigmas above 2/3 LSB. The residual of 2^17 samples is below 0.03 dB at four standard deviations. The worst error seen is 0.062 dB. Without the Sheppard term every sigma fails (worst 0.69 dB), and with SHIFT one above the recommended one 7 of 12 fail (worst 1.56 dB).
 
 Known weaknesses
 ================
@@ -107,3 +158,5 @@ The mutant check of sign-off passed, with five survivors that no run catches. Th
      - the full-skid term of the pending flag stuck at 0
    * - symbol input skid
      - the room rule's two-entry term stuck at 1
+
+An overrun half-period receives only the samples drained while the fit reads the moments before it, about 500 words, so no test reaches a saturated counter in one. Clearing of the saturated flag is shown by the ``saturation`` run on an ordinary sweep, which runs the same way for an overrun half-period.

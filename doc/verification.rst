@@ -108,6 +108,8 @@ The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level
      - the ``two_level`` case: 300 fit updates at p = 1.0 and 1.1, every record's scalar results compared, with the moments and points left unread so that each record is read before the next edge
    * - ``dither``
      - the ``overrun`` case (a half-period of one burst ended while the fit reads the moments before it, then a normal one), then dither edges in capture, in drain, with a lost label burst and in the fit
+   * - ``resets``
+     - each reset alone and together in mid-traffic and in each cycle of a bridge access, then writes whose address phase ends at the first hclk edge after ``hresetn`` rises, 50 ps and 0.95 ns after an edge, while another slave holds ``hready`` high; a write to IRQ_ENABLE must take effect or end with ERROR, and a write to BIN must end with ERROR and change nothing
 
 After the ``overrun`` case, the edges of the ``dither`` run are not paced by the record reader. A valid half-period whose fit is overrun by the next edge is then posted and replaced within a few hundred cycles, faster than the reader can take 196 words over the bridge. Such a record is noted and not compared. Every other posted record is compared.
 

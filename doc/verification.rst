@@ -93,7 +93,7 @@ Words 102 to 196 of a half-period that is not valid (empty, saturated, overrun o
 Bench runs
 ==========
 
-The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb``, ``saturation``, ``framing``, ``settings`` and ``two_level``. Together they simulate about 0.7 ms of traffic in about 10 s. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
+The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb``, ``saturation``, ``framing``, ``settings`` and ``two_level``. Together they simulate about 0.7 ms of traffic in about 7 s, of which the ``two_level`` run takes 3 s. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
 
 .. list-table::
    :header-rows: 1

@@ -121,7 +121,7 @@ Links
 
 Both links follow valid and ready rules. A beat transfers in a cycle where valid and ready are both high. Valid must not depend on ready, and the data must stay stable while valid is high and ready is low. Ready may change in any cycle. Each link has a skid stage at its pins, so ready comes from a flop and the inputs go straight into flops.
 
-The symbol link takes 256 beats a burst. A beat with ``sym_start`` high begins a burst. A burst must be 256 beats long; a ``sym_start`` inside a burst, or a burst cut short, is not supported and leaves the burst's histogram content unspecified. The label link takes 256 beats a burst, in the order of the bursts, and every beat carries the tag of its burst. The block frames the link by tag, so a burst whose labels are cut short ends at the first beat of the next tag and is counted in SHORT_BURSTS.
+The symbol link takes 256 beats a burst. A beat with ``sym_start`` high begins a burst. A burst must be 256 beats long; a ``sym_start`` inside a burst, or a burst cut short, is not supported and leaves the burst's histogram content unspecified. The label link takes 256 beats a burst, in the order of the bursts, and every beat carries the tag of its burst. The block frames the link by tag, so a burst whose labels are cut short ends at the first beat of the next tag and is counted in SHORT_BURSTS. A burst's tag must differ from the tags of the bursts captured before it whose labels have not yet arrived. A tag that counts bursts modulo 256 meets this.
 
 AHB-Lite
 ========
@@ -306,7 +306,7 @@ Counters are 32 bits, wrap, and are cleared by the core reset.
 Core domain: results
 --------------------
 
-Results of the last posted half-period. FP32 unless noted. dB registers hold [15:0] the value in 0.1 dB steps, signed, and [16] LOW (value not valid).
+Results of the last posted half-period. FP32 unless noted. dB registers hold [15:0] the value in 0.1 dB steps, signed, and [16] LOW (value not valid). Every result register reads 0 after a core reset until a half-period posts it. FIT_A to FIT_TOTAL show the fit state as the last fit update left it, so they read 0 until the first valid half-period after a core reset, and after a FIT_CLEAR they keep their values until the next valid half-period updates the fit.
 
 .. list-table::
    :header-rows: 1

@@ -65,7 +65,7 @@ The upper bit of each pair is the sign bit (*b1*), the lower one the inner bit (
 Bins and counters
 =================
 
-For each sample the offset from the ideal point of its label is taken per dimension, ``d = y - ideal`` (10 bits signed). The bin is ``clamp((d >>> SHIFT) + 4, 0, 7)`` with the arithmetic shift of BIN.SHIFT (0 to 7). Bin centres are therefore symmetric about the ideal point. The moments use the coordinate ``c = 2 * bin - 7``, in units of half a bin width, ``2^(SHIFT-1)`` LSB. The bins reach ``4 * 2^SHIFT`` LSB on either side of the ideal point. With per-axis noise of standard deviation sigma, SHIFT should be the smallest value with ``4 * 2^SHIFT >= 3 * sigma``, so that clamping removes little and a bin is at most 1.5 sigma wide. Sheppard's correction in the SNR (below) then takes out the bin-width variance.
+For each sample the offset from the ideal point of its label is taken per dimension, ``d = y - ideal`` (10 bits signed). The bin is ``clamp((d >>> SHIFT) + 4, 0, 7)`` with the arithmetic shift of BIN.SHIFT (0 to 7). Bin centres are therefore symmetric about the ideal point. The moments use the coordinate ``c = 2 * bin - 7``, in units of half a bin width, ``2^(SHIFT-1)`` LSB. The bins reach ``4 * 2^SHIFT`` LSB on either side of the ideal point. With per-axis noise of standard deviation sigma, SHIFT should be the smallest value with ``4 * 2^SHIFT >= 3 * sigma``, so that clamping removes little and, for sigma of 2/3 LSB or more, a bin is at most 1.5 sigma wide. Sheppard's correction in the SNR (below) then takes out the bin-width variance.
 
 Each engine keeps a histogram of 16 points by 8 x 8 bins of 16-bit saturating counters in four 64 x 64 1R1W macros. A counter index is {point, I bin, Q bin}:
 
@@ -115,7 +115,7 @@ Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. 
 
 A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries a pilot burst's tag counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one.
 
-A drain whose label burst ends before its 256th beat, because a beat with another tag arrives, stops at that beat. Its buffer is freed, the words already read stay in the histograms with their own labels, and the burst is counted in SHORT_BURSTS instead of BURSTS_HISTOGRAMMED and flags LABEL_ERROR. The beat with the new tag then begins the next label burst. A drain has no timeout: it ends at its 256th beat or at the first beat of another tag. After a reset of the core alone while the decoder is inside a burst, the rest of that burst carries a tag that no buffer holds, so it is accepted as one unknown label burst, and the next burst is aligned from its first beat.
+A drain whose label burst ends before its 256th beat, because a beat with another tag arrives, stops at that beat. Its buffer is freed, the words already read stay in the histograms with their own labels, and the burst is counted in SHORT_BURSTS instead of BURSTS_HISTOGRAMMED and flags LABEL_ERROR. The beat with the new tag then begins the next label burst. A drain has no timeout: it ends at its 256th beat or at the first beat of another tag. After a reset of the core alone while the decoder is inside a burst, the rest of that burst carries a tag that no buffer holds, so it is accepted as one unknown label burst, and the next burst is aligned from its first beat. This relies on the tag rule of the interface, since a burst captured after the reset with the stale tag would drain against the stale beats.
 
 Pilot labels
 ------------

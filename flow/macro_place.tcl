@@ -70,7 +70,9 @@ set ram [[dict get $buffers 0] getMaster]
 set ram_width [expr {[$ram getWidth] / double($dbu)}]
 set ram_height [expr {[$ram getHeight] / double($dbu)}]
 set ram_channel [pin_channel $ram]
-set stack_gap [expr {2 * $row}]
+# east-west nets, the sum chain among them, cross a column of macros on M6 alone, so the gap
+# between its two macros is wide enough to carry some of them on M2 and M4
+set stack_gap [expr {24 * $row}]
 
 # engine array: east of the keep-out and its label channel, increment logic between the columns
 set keepout $::env(KEEPOUT_SIDE)

@@ -6,11 +6,12 @@
 set histogram_master fakeregfile_64x64
 set buffer_master fakeram_256x64
 
-# engine slot {column row} of the 2 x 2 array, the sum chain running in a U from the north-east
+# engine slot {column row} of the 2 x 2 array, the sum chain running in a U from the south-west to the readout,
+# so that it crosses the macro columns between two engines once
 set engine_slots {
-    0 {1 1}
+    0 {0 0}
     1 {0 1}
-    2 {0 0}
+    2 {1 1}
     3 {1 0}
 }
 
@@ -24,18 +25,18 @@ set bank_slots {
 
 # histogram macros: engine bank column row
 set histogram_macros {
-    {0 0 2 2}
-    {0 1 2 3}
-    {0 2 3 2}
-    {0 3 3 3}
+    {0 0 0 0}
+    {0 1 0 1}
+    {0 2 1 0}
+    {0 3 1 1}
     {1 0 0 2}
     {1 1 0 3}
     {1 2 1 2}
     {1 3 1 3}
-    {2 0 0 0}
-    {2 1 0 1}
-    {2 2 1 0}
-    {2 3 1 1}
+    {2 0 2 2}
+    {2 1 2 3}
+    {2 2 3 2}
+    {2 3 3 3}
     {3 0 2 0}
     {3 1 2 1}
     {3 2 3 0}

@@ -73,10 +73,11 @@ def render(counters, banks):
         f"set histogram_master {MACRO}",
         f"set buffer_master {BUFFER}",
         "",
-        "# engine slot {column row} of the 2 x 2 array, the sum chain running in a U from the north-east",
+        "# engine slot {column row} of the 2 x 2 array, the sum chain running in a U from the south-west to the readout,",
+        "# so that it crosses the macro columns between two engines once",
         "set engine_slots {",
     ]
-    slots = {0: (1, 1), 1: (0, 1), 2: (0, 0), 3: (1, 0)}
+    slots = {0: (0, 0), 1: (0, 1), 2: (1, 1), 3: (1, 0)}
     for engine in range(ENGINES):
         lines.append(f"    {engine} {{{slots[engine][0]} {slots[engine][1]}}}")
     lines += [

@@ -319,6 +319,7 @@ class LineMonitor:
         self.applied_scale = REGISTER_RESET[LLR_SCALE]
         self.fit = RecursiveFit(fit_arithmetic)
         self.fit_clear_pending = True
+        self.fit_posted = [0.0, 0.0, 0.0]
         self.average = None
         self.phase_seq = 0
         self.phase = 0
@@ -562,6 +563,7 @@ class LineMonitor:
         measurement = fp32.div(1.0, snr)
         self.fit.refresh_levels(hp.power_bits, self.registers[LEVEL_MEMORY])
         self.fit.update(regressor, measurement, self.register_float(FORGET))
+        self.fit_posted = [float(v) for v in self.fit.theta]
 
         self.last_valid = {
             "snr": snr, "noise": noise, "gmi": gmi, "gmi_avg": self.average,
@@ -585,7 +587,8 @@ class LineMonitor:
         for index, value in enumerate((last["snr"], last["noise"], last["gmi"], last["gmi_avg"], last["ngmi_avg"])):
             record[102 + index] = fp32.to_bits(value)
 
-        theta = [float(v) for v in self.fit.theta]
+        # FIT_A to FIT_TOTAL hold the last update, which a clear alone leaves in place
+        theta = self.fit_posted
         total = sum(theta)
         for index, value in enumerate(theta + [total]):
             record[107 + index] = fp32.to_bits(np.float32(value))

@@ -432,6 +432,15 @@ def check_settings():
               % (hp.sequence, shift, level, power))
 
 
+def check_fit_clear():
+    records = make_cases.build("fit_clear").records()
+    check(all(word == 0 for word in records[0][102:111] + records[0][116:196]),
+          "fit_clear: results and FIT words read 0 before the first fit update")
+    check(records[4][107:111] == records[3][107:111] and records[5][107:111] == records[3][107:111]
+          and records[3][196] == 1 and records[4][196] == 0 and records[6][108] != records[3][108],
+          "fit_clear: FIT words keep the last update through the clear and the half-periods after it")
+
+
 def check_cases_on_disk():
     check(make_cases.main(["--check", "--quiet"]) == 0, "committed cases match the generator")
 
@@ -447,6 +456,7 @@ def main():
     check_framing()
     check_overrun()
     check_settings()
+    check_fit_clear()
     check_cases_on_disk()
     check_case_files()
     if "--long-fit" in sys.argv:

@@ -103,13 +103,13 @@ The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level
    * - ``framing``
      - the ``framing`` case (label bursts cut short after 100, 200 and 1 beats, an unknown tag for 40 beats, one unknown tag for two whole label bursts), then a core reset after about 100 beats of a held burst's labels while the decoder goes on with the same burst; the rest must count once in UNKNOWN_TAGS and flag LABEL_ERROR, and the next six bursts must drain with their own labels
    * - ``settings``
-     - the ``settings`` case: BIN, LLR_SCALE and POWER written during each half-period, so every fit runs while the registers already hold the next half-period's values; PHASE_POWER is compared too
+     - the ``settings`` case: BIN, LLR_SCALE and POWER written during each half-period, so every fit runs while the registers already hold the next half-period's values; PHASE_POWER is compared too. Then the ``fit_clear`` case from a core reset: a low-signal first half-period, whose results and FIT words must read 0, three fit updates at three powers, a FIT_CLEAR in a low-signal half-period and an empty one, which must keep the FIT words of the last update while THREE_LEVEL clears, and an update from the prior
    * - ``two_level``
      - the ``two_level`` case: 300 fit updates at p = 1.0 and 1.1, every record's scalar results compared, with the moments and points left unread so that each record is read before the next edge
    * - ``dither``
      - the ``overrun`` case (a half-period of one burst ended while the fit reads the moments before it, then a normal one), then dither edges in capture, in drain, with a lost label burst and in the fit
    * - ``resets``
-     - each reset alone and together in mid-traffic and in each cycle of a bridge access, then writes whose address phase ends at the first hclk edge after ``hresetn`` rises, 50 ps and 0.95 ns after an edge, while another slave holds ``hready`` high; a write to IRQ_ENABLE must take effect or end with ERROR, and a write to BIN must end with ERROR and change nothing
+     - each reset alone and together in mid-traffic and in each cycle of a bridge access, with every result, MOMENT and POINT register read back as 0 after the core reset that follows posted results, then writes whose address phase ends at the first hclk edge after ``hresetn`` rises, 50 ps and 0.95 ns after an edge, while another slave holds ``hready`` high; a write to IRQ_ENABLE must take effect or end with ERROR, and a write to BIN must end with ERROR and change nothing
 
 After the ``overrun`` case, the edges of the ``dither`` run are not paced by the record reader. A valid half-period whose fit is overrun by the next edge is then posted and replaced within a few hundred cycles, faster than the reader can take 196 words over the bridge. Such a record is noted and not compared. Every other posted record is compared.
 
@@ -135,6 +135,8 @@ Model self-test
      - the overrun record keeps the moments and results before it, and the next record counts only its own bursts
    * - settings
      - each half-period of the ``settings`` case posts its own SHIFT, and SNR times NOISE_VAR equals 10 L^2 for its own level
+   * - fit_clear
+     - the results and FIT words of the first record are 0, and the FIT words of the two records after the clear equal those of the last update
    * - long fit (``--long-fit``)
      - 20,000 FP32 updates at two and at three levels, with exact and with 5% noisy measurements; every P within its prior variances and positive semi-definite, the terms within 2% (5% with noise) of the generating ones
 

@@ -26,8 +26,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DF
 export NUM_CORES = 8
 
 # floorplan
-# placed cell area over the synthesized area with scan flops, from the last placed run
-export CELL_GROWTH = 1.03
+# routed cell area over the synthesized area with scan flops, measured on route_6 (15,312 over 14,199 um2),
+# so that the routed block, with its tree, hold and repair buffers, reads 63%
+export CELL_GROWTH = 1.08
 # outline fixed at RTL freeze
 include $(PROJECT_DIR)/flow/outline.mk
 export MACRO_MAP = $(PROJECT_DIR)/memories/histogram_map.tcl

@@ -18,7 +18,7 @@ MACRO_ORIENTS = {"N", "FN"}
 UNSCANNED = [
     r"u_core_reset\.stage[12]\b", r"u_bus_reset\.stage[12]\b",
     r"u_capture\.u_symbol_input\.sym_ready\b", r"u_capture\.u_label_input\.lbl_ready\b",
-    r"u_ahb\.hreadyout\b", r"u_ahb\.hresp\b",
+    r"u_ahb\.hreadyout\b", r"u_ahb\.hresp\b", r"u_ahb\.transfer_held\b",
 ]
 SIDES = [
     ("west", ["sym_*"]),

@@ -6,7 +6,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 CHECK_THREADS ?= 3
 EQUIVALENCE_WALL_S ?= 1800
-LAYOUT_DB ?= build/flow/place/line_monitor.odb
+LAYOUT_DB ?= build/flow/final/line_monitor.odb
 SYNTH_DIR ?= build/synth
 
 CHECK_LIB_DIR = $(shell readlink -f build)/platform/asap7/lib/NLDM
@@ -85,10 +85,11 @@ equivalence: synth
 	$(call equivalence_job,$(EQUIVALENCE_DIR)/synth,)
 	$(call equivalence_run,$(EQUIVALENCE_DIR)/synth)
 
-# the layout's netlist carries stitched scan chains, so scan_en is held at 0 and scan_out is taken off both sides.
-# Without the reset the search found no relation between the registers.
-equivalence-layout:
-	@test -d $(SYNTH_DIR)/stages || { echo "equivalence-layout: $(SYNTH_DIR)/stages is missing, so synthesis must write its stages"; exit 1; }
+# the layout's netlist is proved equal to the synthesized netlist, which `equivalence` proves equal to the RTL,
+# so CI runs both on one synthesized netlist.
+# It carries stitched scan chains, so scan_en is held at 0 and scan_out is taken off both sides.
+# Proved straight against the RTL it ended undecided after 20 minutes; against the synthesized netlist it takes about two.
+equivalence-layout: synth
 	@test -f $(LAYOUT_DB) || { echo "equivalence-layout: no layout database $(LAYOUT_DB)"; exit 1; }
 	rm -rf $(EQUIVALENCE_DIR)/layout
 	mkdir -p $(EQUIVALENCE_DIR)/layout/in
@@ -98,11 +99,13 @@ equivalence-layout:
 		|| { tail -5 $(EQUIVALENCE_DIR)/layout/write_netlist.log; exit 1; }
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
 		$(EQUIVALENCE_DIR)/layout/layout.v > $(EQUIVALENCE_DIR)/layout/in/net.v
-	@grep -q '^ wire \[15:0\] scan_out;' $(EQUIVALENCE_DIR)/layout/in/net.v \
-		|| { echo "equivalence-layout: scan_out is not a port of $(LAYOUT_DB)'s netlist"; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/layout/in/stages
-	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) --remove-port scan_out \
-		-o $(EQUIVALENCE_DIR)/layout/in/ref.v --findings $(EQUIVALENCE_DIR)/layout/in/ref.findings $(RTL_FILES) \
-		> $(EQUIVALENCE_DIR)/layout/ref.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/layout/ref.log; exit 1; }
+	sed -e 's/, scan_out);$$/);/' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		$(SYNTH_DIR)/line_monitor.v > $(EQUIVALENCE_DIR)/layout/in/ref.v
+	@for side in net ref; do grep -q '^ wire \[15:0\] scan_out;' $(EQUIVALENCE_DIR)/layout/in/$$side.v \
+		|| { echo "equivalence-layout: scan_out is not a port of the $$side netlist"; exit 1; }; done
+	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(EQUIVALENCE_DIR)/layout/rtl_ref.v \
+		$(RTL_FILES) > $(EQUIVALENCE_DIR)/layout/ref.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/layout/ref.log; exit 1; }
+	cp $(EQUIVALENCE_DIR)/layout/rtl_ref.v.boxes $(EQUIVALENCE_DIR)/layout/in/ref.v.boxes
 	$(call equivalence_job,$(EQUIVALENCE_DIR)/layout,echo "constants: {scan_en: 0}"; echo "reset: {core_rst_n: 0$(comma) hresetn: 0}"; echo "reset_cycles: 32";)
+	sed -i '/^hints:/d' $(EQUIVALENCE_DIR)/layout/job.yaml
 	$(call equivalence_run,$(EQUIVALENCE_DIR)/layout)

@@ -40,11 +40,11 @@ layout-signoff: final
 # whole sign-off of the routed block and the project's own checks, outside CI
 signoff: views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor
-	$(MAKE) --no-print-directory routed-check scan-shift engines-bench reset-xcheck reset-xcheck-netlist
+	$(MAKE) --no-print-directory routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist
 
 # every step runs; the summary line counts them
 CI_STEPS = model-check function-check engines-bench place check early-check slvt withdrawn reset-xcheck equivalence \
-	route routed-check scan-shift layout-signoff
+	route routed-check scan-shift equivalence-layout layout-signoff
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

@@ -11,9 +11,10 @@ remove_fillers
 
 # core reset synchronizer
 # In shift mode the reset input is timed as data, so its removal check at both stages missed by up to 16 ps at FF.
-# Two buffers delay the reset ahead of them; recovery keeps over 300 ps.
+# Two buffers sufficed on the first outline; on the frozen one, with a longer tree, two left -7.4 ps, so four
+# delay the reset ahead of them. Recovery keeps over 300 ps.
 set stages [get_pins {u_core_reset.stage1$_DFF_PN0_/RESETN u_core_reset.stage2$_DFF_PN0_/RESETN}]
-foreach name {eco_reset_delay0 eco_reset_delay1} {
+foreach name {eco_reset_delay0 eco_reset_delay1 eco_reset_delay2 eco_reset_delay3} {
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $stages -buffer_name $name -net_name $name]
     set_dont_touch [get_cells [$buffer getName]]
 }

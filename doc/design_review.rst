@@ -26,7 +26,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R3
      - with two power levels the regressors [1, 1/p, p^2] have rank 2, so the three terms are not separable and the covariance grows without bound
      - serious
-     - prior on the transceiver term, covariance diagonals clamped at their prior, p latched per half-period, THREE_LEVEL status
+     - prior on the transceiver term, the whole covariance scaled so that no diagonal exceeds its prior (see R20), p latched per half-period, THREE_LEVEL status
      - bench runs ``workload`` (two levels) and ``three_level``
    * - R4
      - after a core reset in mid half-period the first sweep reads old or all-ones counts
@@ -103,3 +103,48 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - label source latched per burst at its first beat
      - bench run ``pilot``
+
+Second review
+=============
+
+A second reading of the plan against the requirements raised six cases. Each was turned into a directed test or model check and run on the design as it then stood. The five that held are listed here. The sixth (R24) found the design already correct and is kept for its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - a core reset while the decoder is inside a label burst leaves the drain counting 256 beats from the wrong place, so every later burst pairs its words with another burst's labels
+     - serious
+     - the label link is framed by tag: a label burst is the run of beats with one tag, 256 at most; a drain cut short frees its buffer and counts in SHORT_BURSTS
+     - bench run ``framing`` (short label bursts, unknown tags, a core reset after 102 of 256 beats); failed before the fix
+   * - R20
+     - clamping only the covariance diagonals lets P turn indefinite with two levels, and the terms diverge after a few hundred updates
+     - serious
+     - the whole of P is scaled by the smallest ratio of prior to diagonal (already in the plan before this review)
+     - bench run ``two_level`` (300 updates); the model's long self-test in FP32 checks P after every update
+   * - R21
+     - the bin width adds its own variance, so the SNR reads low at coarse shifts and high where clamping cuts the tails
+     - serious
+     - Sheppard's correction in the pooled noise (already in the plan), and a rule for SHIFT so that the bins reach 3 sigma
+     - model self-test against the true SNR of Gaussian noise at 12 sigmas, within 0.1 dB
+   * - R22
+     - an AHB-Lite write whose address phase falls in the first hclk cycles after ``hresetn`` rises is dropped and answered OKAY
+     - serious
+     - ``hresetn`` is released synchronously to hclk and clears the response flops and a held-transfer flag directly; such a transfer waits with ``hreadyout`` low and is then served, or answered with ERROR in the core space
+     - bench run ``resets`` (writes right after the release with another slave holding ``hready`` high); failed before the fix
+   * - R23
+     - the fit of a half-period could use the shift, level and power written for the next one
+     - serious
+     - shift, level and p travel with the half-period's moments to the fit (already in the RTL; now stated in the plan)
+     - bench run ``settings``
+   * - R24
+     - a half-period skipped on overrun could leave its counts in the histograms of the next one
+     - serious
+     - the overrun half-period is still swept and cleared and only its moments are discarded (already in the plan and the RTL)
+     - the ``overrun`` case of bench run ``dither``

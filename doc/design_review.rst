@@ -107,7 +107,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Second review
 =============
 
-A second reading of the plan against the requirements raised six cases. Each was turned into a directed test or model check and run on the design as it then stood. The five that held are listed here. The sixth (R24) found the design already correct and is kept for its test.
+A second reading of the plan against the requirements raised six cases. Each was turned into a directed test or model check and run on the design as it then stood. R19 and R22 failed and were fixed in the specification and the RTL. The other four were already handled, and their tests stay in the bench.
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,7 @@ include tools/checks.mk
 include tools/sim.mk
 include ci.mk
 
-.PHONY: all platform synth floorplan place check picture cts grt route eco final views clean
+.PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views clean
 
 all: place check picture
 
@@ -92,6 +92,12 @@ picture: place
 		openroad -no_init -exit scripts/picture.tcl > build/flow/place/picture.log 2>&1
 	$(PYTHON) scripts/unit_map.py --def build/flow/place/line_monitor.def --lef build/platform/asap7/lef \
 		--out build/flow/place/unit_map.png
+
+# routed layout picture for the run records
+route-picture: final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=build/flow/final/line_monitor.def \
+		IMAGE_FILE=build/flow/final/line_monitor.png IMAGE_RESOLUTION=0.3 \
+		openroad -no_init -exit scripts/route_picture.tcl > build/flow/final/picture.log 2>&1
 
 # clock tree: SRAMs on the register tree, port budgets from the tree, repair at both corners
 CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/clock_wires.tcl flow/cts.tcl

@@ -59,4 +59,55 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 34,012
      - 64.7% of the core less the keep-out, 5,150 of macros
 
+   * - `route_3 <route_3.rst>`_
+     - 26ad384
+     - GDS
+     - 8.6 (flow)
+     - 0.0
+     - 6.9 (flow)
+     - 5 tracks on 5 edges
+     - 0
+     - 33,729
+     - outline 232.20 x 145.26 um
+   * - `route_4 <route_3.rst>`_
+     - 26ad384
+     - GDS
+     - 3.7 (flow)
+     - 0.0
+     - 6.4 (flow)
+     - 3 tracks on 3 edges
+     - 0
+     - 33,729
+     - gap of 16 rows between stacked macros
+   * - `route_5 <route_3.rst>`_
+     - 26ad384
+     - GDS
+     - 3.5 (flow)
+     - 0.0
+     - 5.1 (flow)
+     - 3 tracks on 3 edges
+     - 0
+     - 33,729
+     - gap of 24 rows
+   * - `route_6 <route_3.rst>`_
+     - 26ad384
+     - GDS
+     - 3.8 (flow)
+     - 0.0
+     - 6.6 (flow)
+     - 1 track on 1 edge
+     - 0
+     - 33,729
+     - sum chain from the south-west; 65.2% of the core less the keep-out
+   * - `route_7 <route_7.rst>`_
+     - 26ad384
+     - GDS, views, repair stage, whole sign-off
+     - 5.4 (sign-off)
+     - 0.0
+     - 8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - 63.0% of the core less the keep-out, 5,150 of macros
+
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

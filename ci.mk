@@ -3,6 +3,8 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/line_monitor.toml
 SIGNOFF_THREADS ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CI_DIR = build/ci
 
 
@@ -39,7 +41,7 @@ layout-signoff: final
 
 # whole sign-off of the routed block and the project's own checks, outside CI
 signoff: views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist
 
 # every step runs; the summary line counts them

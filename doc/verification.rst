@@ -93,13 +93,21 @@ Words 102 to 196 of a half-period that is not valid (empty, saturated, overrun o
 Bench runs
 ==========
 
-The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb``, ``saturation``, ``framing``, ``settings`` and ``two_level``. Together they simulate about 0.7 ms of traffic in about 7 s, of which the ``two_level`` run takes 3 s. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
+The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb``, ``saturation``, ``framing``, ``settings`` and ``two_level``. Together they simulate about 0.83 ms of traffic in about 8 s, of which the ``two_level`` run takes 2.5 s. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Content
+   * - ``three_level``
+     - the ``three_level`` case, then the ``levels`` case: six powers in turn, so that each entry of the level table is replaced as the oldest once, and a half-period without noise, whose pooled noise stays at its floor of 1/16
+   * - ``bins``
+     - the ``bins`` case, the ``moments`` case (43 bursts of one point at I bin 0 and Q bin 7, so that S_IQ falls below -2^21 and the conversion negates a value with bit 21 clear), then values anywhere in the byte against random labels at LEVEL 63 and LLR_SCALE 64, which reach every entry of the penalty table; PENALTY is compared with the bench's own sum
+   * - ``labels``
+     - the ``labels`` case, decimation, labels withheld and late, then labels sent ahead of their burst, label pauses of 12 and 3 cycles before the last beats of a drain while the next burst start waits at the symbol link, and GUARD written as 100, under which a burst 556 cycles after an edge must still be discarded
+   * - ``ahb``
+     - register access rules, then 15 half-periods with FIT settings out of range (FORGET NaN and 0, a negative PRIOR_VAR_B, PRIOR_VAR_A at the smallest normal value and infinite, PRIOR_VAR_C at the largest finite value, PRIOR_A infinite) and powers of infinity, 1e30, 1e-30, NaN, -1 and 0, at SHIFT 0 and 7; no result may be NaN or infinite, and after a FIT_CLEAR at one power FIT_A must equal PRIOR_A exactly
    * - ``framing``
      - the ``framing`` case (label bursts cut short after 100, 200 and 1 beats, an unknown tag for 40 beats, one unknown tag for two whole label bursts), then a core reset after about 100 beats of a held burst's labels while the decoder goes on with the same burst; the rest must count once in UNKNOWN_TAGS and flag LABEL_ERROR, and the next six bursts must drain with their own labels
    * - ``settings``
@@ -107,9 +115,9 @@ The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level
    * - ``two_level``
      - the ``two_level`` case: 300 fit updates at p = 1.0 and 1.1, every record's scalar results compared, with the moments and points left unread so that each record is read before the next edge
    * - ``dither``
-     - the ``overrun`` case (a half-period of one burst ended while the fit reads the moments before it, then a normal one), then dither edges in capture, in drain, with a lost label burst and in the fit
+     - the ``overrun`` case (a half-period of one burst ended while the fit reads the moments before it, then a normal one), then dither edges in capture, in drain, with a lost label burst and in the fit. Then, once with each buffer, labels 1,500 cycles late on the last burst before an edge: the first burst after the guard is captured into the other buffer and must wait there for the sweep, and drain in its own half-period
    * - ``resets``
-     - each reset alone and together in mid-traffic and in each cycle of a bridge access, with every result, MOMENT and POINT register read back as 0 after the core reset that follows posted results, then writes whose address phase ends at the first hclk edge after ``hresetn`` rises, 50 ps and 0.95 ns after an edge, while another slave holds ``hready`` high; a write to IRQ_ENABLE must take effect or end with ERROR, and a write to BIN must end with ERROR and change nothing
+     - each reset alone and together in mid-traffic and in each cycle of a bridge access, with every result, MOMENT and POINT register read back as 0 after the core reset that follows posted results, then writes whose address phase ends at the first hclk edge after ``hresetn`` rises, 50 ps and 0.95 ns after an edge, while another slave holds ``hready`` high; a write to IRQ_ENABLE must take effect or end with ERROR, and a write to BIN must end with ERROR and change nothing. Last, a core reset and a short plan with ``test_mode`` at 0 and at 1 (``scan_en`` at 0): in test mode the links must come ready exactly two cycles sooner, and the results must not change
 
 After the ``overrun`` case, the edges of the ``dither`` run are not paced by the record reader. A valid half-period whose fit is overrun by the next edge is then posted and replaced within a few hundred cycles, faster than the reader can take 196 words over the bridge. Such a record is noted and not compared. Every other posted record is compared.
 

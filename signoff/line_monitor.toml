@@ -106,3 +106,39 @@ scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
 reason = "reset assertion reaches the synchronous resets of the bus domain asynchronously through the synchronizer's cleared stages; every flop is held in reset for at least 8 cycles, so the first edge after assertion may resolve either way"
+
+# coverage arms that no input reaches
+[[coverage.exclude]]
+module = "dither_tracker"
+text = ["assign guard_length = (cfg_guard < GUARD_MIN) ? GUARD_MIN : cfg_guard;"]
+reason = "cfg_guard comes only from core_regs, which raises a GUARD below 1,024 to 1,024 (cfg_guard = (guard[15:10] == 6'd0) ? 16'd1024 : guard), so cfg_guard < GUARD_MIN never holds; the labels run writes GUARD = 100 and sees the guard act as 1,024 cycles"
+
+[[coverage.exclude]]
+module = "drain_sequencer"
+text = ["default: begin"]
+reason = "link_state is two bits and is only ever assigned LINK_IDLE, LINK_SKIP or LINK_DRAIN (0, 1, 2), LINK_IDLE at reset, so the code 3 never occurs"
+
+[[coverage.exclude]]
+module = "sweep_sequencer"
+text = ["default: begin"]
+reason = "state is a three-bit enum that is only ever assigned its five members, CLEAR at reset, so the codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "fit_sequencer"
+text = ["5'd8: special_value = h_value;", "default: special_value = 32'h0000_0000;"]
+reason = "ir_source_a, _b and _c are reset to 0 or loaded from the fit_program ROM alone, and no ROM word names special source 8 or any above 18 (decoding the 402 words gives sources 0 to 7 and 9 to 18)"
+
+[[coverage.exclude]]
+module = "fit_sequencer"
+text = ["4'd5: predicate_true = three_level;"]
+reason = "ir_predicate is reset to 0 or loaded from the fit_program ROM alone, and no ROM word uses predicate 5 (decoding the 402 words gives predicates 0 to 4 and 6 to 9)"
+
+[[coverage.exclude]]
+module = "fit_sequencer"
+text = ["if ((slot_check[0] == 2'd1) && not_finite) begin"]
+reason = "check 1 is set only on gmi, avg_step and avg_next in the ROM; GMI = 4 - PENALTY / SAMPLES / 256 lies between 4 - 4 x 5909 / 256 and 4, since a sample adds at most four table entries of at most 5,909 and a valid half-period's accumulators do not wrap, and avg starts at 0 after a reset or FIT_CLEAR and moves by weights of 2^-AVG_SHIFT, so none of the three is ever infinite or NaN"
+
+[[coverage.exclude]]
+module = "latency_meter"
+text = ["end else if (count != 4'd15) begin"]
+reason = "engine 0's first counter write follows every first buffer read by exactly 6 cycles through the fixed pipeline (asserted in this module and in histogram_engine), so a measurement ends with count at 7 and the count never reaches 15; a core reset clears it"

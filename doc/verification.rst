@@ -150,6 +150,11 @@ Model self-test
 
 The bin-width tolerance covers two parts. Clamping the tail beyond three bins leaves the SNR 0.058 dB high in expectation where 4 * 2^SHIFT = 3 sigma, and between -0.003 and +0.058 dB at other sigmas above 2/3 LSB. The residual of 2^17 samples is below 0.03 dB at four standard deviations. The worst error seen is 0.062 dB. Without the Sheppard term every sigma fails (worst 0.69 dB), and with SHIFT one above the recommended one 7 of 12 fail (worst 1.56 dB).
 
+Scan shift simulation
+=====================
+
+``make scan-shift`` simulates the routed netlist in shift mode, with ``test_mode`` and ``scan_en`` at 1, both resets inactive and both clocks at 100 MHz. The cells are modelled from the slow Liberty files, and the clock gate and the memories from the project's own models. The length, clock and inversion of each chain are first traced from the scan connections of the netlist. From an unknown state, a random sequence is driven into every ``scan_in`` for three times the longest chain plus 64 cycles. Each ``scan_out`` must return its own ``scan_in`` delayed by exactly the length of its chain, inverted when the number of flops and inverters on the chain is odd (every scan flop of the kit drives only QN), and with no unknown bit once the chain has been flushed. A chain that cannot be traced, a missing file or a failed compile fails the check. It has been seen to fail on a netlist in which the scan inputs of two chains were swapped, on a flop whose scan enable was tied low, and on an unknown cell.
+
 Known weaknesses
 ================
 

@@ -41,8 +41,12 @@ layout-signoff: final
 
 # whole sign-off of the routed block and the project's own checks, outside CI
 signoff: views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor $(SIGNOFF_FLAGS) || status=1; \
+	for check in routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist; do \
+		$(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # every step runs; the summary line counts them
 CI_STEPS = model-check function-check engines-bench place check early-check slvt withdrawn reset-xcheck equivalence \

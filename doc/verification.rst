@@ -158,22 +158,27 @@ Scan shift simulation
 Known weaknesses
 ================
 
-The mutant check of sign-off passed, with five survivors that no run catches. They are listed here because each one calls for a better test:
+The mutant check of sign-off passes with one survivor, in the symbol input skid (``rtl/symbol_input.sv``, the term ``count == 2'd3`` of ``holds_current`` stuck at 0). The term reports a burst start of the current half-period in the third skid entry. The skid only grows while a burst start waits at its head for a buffer, and the room rule lets at most two more beats of that burst in behind it, so with bursts of 256 beats the third entry never holds a start and no input sequence makes the mutant visible. The ``labels`` run fills the skid to three entries with a label pause before the last beats of a drain, and an instrumented copy of the RTL never saw a start in the third entry there or in any other run.
+
+The four other mutants that earlier draws left alive are caught by the tests below, each of which was seen to fail on a copy of the RTL with that mutant in it.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Mutant
+     - Caught by
    * - label input queue
      - one bit of a queued label entry stuck at 0
+     - ``labels`` run, labels sent ahead of their burst, which wait in the queue
    * - integer-to-float conversion
      - one bit of the negated value stuck at 1
+     - ``bins`` run, ``moments`` case (COV_IQ of point 6)
    * - tag table
      - the current-phase flag of buffer 0 stuck at 1 in the pending term
-   * - symbol input skid
-     - the full-skid term of the pending flag stuck at 0
+     - ``dither`` run, labels later than the guard, with the held new-phase burst in buffer 0
    * - symbol input skid
      - the room rule's two-entry term stuck at 1
+     - ``labels`` run, label pause before the last beats of a drain, which overfills the skid and loses a beat
 
 An overrun half-period receives only the samples drained while the fit reads the moments before it, about 500 words, so no test reaches a saturated counter in one. Clearing of the saturated flag is shown by the ``saturation`` run on an ordinary sweep, which runs the same way for an overrun half-period.

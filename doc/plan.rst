@@ -182,7 +182,7 @@ All arithmetic is IEEE 754 single precision with round-to-nearest-even. Subnorma
 Phase quality
 -------------
 
-A half-period is *empty* when its sample count is 0, *saturated* when a counter reached 65,535, *overrun* as above, and *low-signal* when its sample count is below MIN_COUNT. The flags are independent, so an empty half-period is also low-signal unless MIN_COUNT is 0. Such a half-period updates neither the fit nor the averages. SAMPLES, PENALTY, PHASE_POWER and PHASE_INFO are posted for it, SNR, NOISE_VAR, GMI_LAST, the averages, the fit and the POINT results keep the values of the last valid half-period, and every dB result is posted as 0 with LOW set. The moment store of an overrun half-period keeps its previous content. No NaN or infinity ever enters the fit's state.
+A half-period is *empty* when its sample count is 0, *saturated* when a counter reached 65,535, *overrun* as above, and *low-signal* when its sample count is below MIN_COUNT. The flags are independent, so an empty half-period is also low-signal unless MIN_COUNT is 0. Such a half-period updates neither the fit nor the averages. SAMPLES, PENALTY, PHASE_POWER and PHASE_INFO are posted for it, SNR, NOISE_VAR, GMI_LAST, the averages, the fit and the POINT results keep the values of the last valid half-period, and every dB result is posted as 0 with LOW set. The moment store of an overrun half-period keeps its previous content. No NaN or infinity ever enters the fit's state. A FORGET or PRIOR_* register that holds a NaN or an infinity is read as 0. A fit update whose new state would not be finite is dropped, so the state keeps its previous value, and the update neither counts in FIT_UPDATES nor sets FIT_DONE. The reference model leaves such settings out, and the testbench checks only that every result stays finite and that a FIT_CLEAR restores the prior.
 
 Per-point statistics
 --------------------

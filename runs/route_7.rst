@@ -61,7 +61,7 @@ Sign-off's layout and timing checks on the repaired layout (``--only slack,sdc,e
 
 The worst setup path runs from a histogram macro's read data into its engine's increment logic, so it rests on the macros' typical-only timing views and is an estimate.
 
-The routed netlist holds 108,424 cells besides taps and fill, with SLVT at 0%. Utilization is 63.0% over the core less the keep-out and 60.6% over the whole core. The floorplan and scan check passes all 19 items on the routed DEF, every one of the 16 chains shifts bit for bit in the scan shift simulation, and the final netlist is proved equal to the synthesized one, which is proved equal to the RTL. Power on the workload is 75.75 mW, of which 58.08 mW are the macros' stated figures, and the static IR drop is 1.08% with each net fed at the 146 crossings of the top's M8 straps.
+The routed netlist holds 108,427 cells besides taps and fill, with SLVT at 0%. Utilization is 63.0% over the core less the keep-out and 60.6% over the whole core. The floorplan and scan check passes all 19 items on the routed DEF, every one of the 16 chains shifts bit for bit in the scan shift simulation, and the final netlist is proved equal to the synthesized one, which is proved equal to the RTL. Power on the workload is 75.75 mW, of which 58.08 mW are the macros' stated figures, and the static IR drop is 1.08% with each net fed at the 146 crossings of the top's M8 straps.
 
 Not checked or open
 ===================

@@ -155,6 +155,13 @@ Scan shift simulation
 
 ``make scan-shift`` simulates the routed netlist in shift mode, with ``test_mode`` and ``scan_en`` at 1, both resets inactive and both clocks at 100 MHz. The cells are modelled from the slow Liberty files, and the clock gate and the memories from the project's own models. The length, clock and inversion of each chain are first traced from the scan connections of the netlist. From an unknown state, a random sequence is driven into every ``scan_in`` for three times the longest chain plus 64 cycles. Each ``scan_out`` must return its own ``scan_in`` delayed by exactly the length of its chain, inverted when the number of flops and inverters on the chain is odd (every scan flop of the kit drives only QN), and with no unknown bit once the chain has been flushed. A chain that cannot be traced, a missing file or a failed compile fails the check. It has been seen to fail on a netlist in which the scan inputs of two chains were swapped, on a flop whose scan enable was tied low, and on an unknown cell.
 
+Equivalence
+===========
+
+``make equivalence`` proves the synthesized netlist equal to the RTL, and ``make equivalence-layout`` proves the final layout netlist equal to that synthesized netlist, with ``scan_en`` held at 0 and ``scan_out`` taken off both sides. CI runs both on one synthesized netlist, so together they prove the last netlist of the flow equal to the RTL. The layout netlist proved straight against the RTL ended undecided after 20 minutes, while each step of the chain takes under a minute. The layout step was seen to fail on a copy of the layout netlist in which one AND2 cell of the core registers was replaced by an OR2: it ended with exit 2 and a difference at ``u_core_regs.counter[204]``, which fails the make target.
+
+The sign-off bench runs with Verilator's random initial values (``+verilator+rand+reset``) only at a seed that sign-off chooses. At some other seeds RTL assertions fire at time 0, before the reset synchronizers have cleared, because the random start can give a clock edge while the synchronized reset is still undefined. The runs then stop before any traffic. The block's reset behaviour from an unknown state is covered instead by the four-state reset check (``make reset-xcheck`` and ``reset-xcheck-netlist``).
+
 Known weaknesses
 ================
 

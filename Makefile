@@ -31,7 +31,7 @@ platform:
 		$(STAMP) write $(STAMPS)/platform $(PLATFORM_INPUTS); }
 
 # synthesis
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/line_monitor.sdc $(STAMPS)/platform scripts/cell_count.py
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/line_monitor.sdc constraints/line_monitor_synthesis.sdc $(STAMPS)/platform scripts/cell_count.py
 
 synth: platform
 	@$(STAMP) check $(STAMPS)/synth $(SYNTH_INPUTS) --outputs build/synth/line_monitor.v || { \

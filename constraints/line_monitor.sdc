@@ -54,7 +54,9 @@ set_input_delay {*}$core_outside -max 320 [get_ports dither_phase]
 set_input_delay {*}$core_outside -min 0 [get_ports dither_phase]
 
 # ahb-lite
-set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+# hresetn rises synchronously to hclk and clears the AHB-Lite response and held-transfer flops directly, so its release
+# is timed like every other bus input
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
 set bus_outputs [get_ports {hreadyout hrdata[*] hresp irq}]
 set_input_delay {*}$bus_outside -max 1100 $bus_inputs
 set_input_delay {*}$bus_outside -min 0 $bus_inputs
@@ -78,11 +80,6 @@ set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[15]}]
 # core_rst_n is asynchronous and reaches only its reset synchronizer, so it gets a bound and no hold check
 set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-# hresetn rises synchronously to hclk and clears the AHB-Lite response and held-transfer flops directly, so its release is timed.
-# It comes from a flop at the top, so it gets 500 ps rather than the bus budget, which would also put the test-mode reset
-# path through the synchronizer's bypass mux on synthesis's critical list.
-set_input_delay {*}$bus_outside -max 500 [get_ports hresetn]
-set_input_delay {*}$bus_outside -min 0 [get_ports hresetn]
 
 # clock crossings
 # bridge data, acknowledge and events are held until a two-flop synchronizer qualifies them, so each path is only bounded to one core_clk period

@@ -22,12 +22,6 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# hresetn rises synchronously to hclk from a flop at the top, as the integration notes state
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-
 # scan ports in functional mode, where scan_en holds the chains still
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

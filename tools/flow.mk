@@ -5,7 +5,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
 # synthesis of the design's RTL: netlist and reports into $(1)
-synthesize = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) constraints/line_monitor.sdc $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+synthesize = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) constraints/line_monitor_synthesis.sdc $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # OpenROAD-flow-scripts target $(1) on the layout tool, taking the stage results $(2) as they stand, log $(3)
 flow_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(PROJECT)/build/flow OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(FLOW_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }

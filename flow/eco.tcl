@@ -13,11 +13,21 @@ remove_fillers
 # In shift mode the reset input is timed as data, so its removal check at both stages missed by up to 16 ps at FF.
 # Two buffers sufficed on the first outline; on the frozen one, with a longer tree, two left -7.4 ps, so four
 # delay the reset ahead of them. Recovery keeps over 300 ps.
-set stages [get_pins {u_core_reset.stage1$_DFF_PN0_/RESETN u_core_reset.stage2$_DFF_PN0_/RESETN}]
-foreach name {eco_reset_delay0 eco_reset_delay1 eco_reset_delay2 eco_reset_delay3} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $stages -buffer_name $name -net_name $name]
-    set_dont_touch [get_cells [$buffer getName]]
+# Placement repair may leave the two stages on nets of their own, so each net gets its own chain.
+proc delay_reset {pins prefix count} {
+    set groups {}
+    foreach pin $pins { dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin }
+    set chain 0
+    dict for {net loads} $groups {
+        for {set index 0} {$index < $count} {incr index} {
+            set name ${prefix}${chain}_$index
+            set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name $name -net_name $name]
+            set_dont_touch [get_cells [$buffer getName]]
+        }
+        incr chain
+    }
 }
+delay_reset [get_pins {u_core_reset.stage1$_DFF_PN0_/RESETN u_core_reset.stage2$_DFF_PN0_/RESETN}] eco_reset_delay 4
 
 # bus reset synchronizer
 # The same removal check missed by 52 ps at SS on hresetn, whose pin also drove its loads with no buffer.
@@ -25,11 +35,7 @@ foreach name {eco_reset_delay0 eco_reset_delay1 eco_reset_delay2 eco_reset_delay
 set bus_loads [get_pins -of_objects [get_nets hresetn]]
 set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bus_loads -buffer_name eco_bus_reset_port -net_name eco_bus_reset_port]
 set_dont_touch [get_cells [$buffer getName]]
-set stages [get_pins {u_bus_reset.stage1$_DFF_PN0_/RESETN u_bus_reset.stage2$_DFF_PN0_/RESETN}]
-foreach name {eco_bus_reset_delay0 eco_bus_reset_delay1 eco_bus_reset_delay2} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $stages -buffer_name $name -net_name $name]
-    set_dont_touch [get_cells [$buffer getName]]
-}
+delay_reset [get_pins {u_bus_reset.stage1$_DFF_PN0_/RESETN u_bus_reset.stage2$_DFF_PN0_/RESETN}] eco_bus_reset_delay 3
 
 # test_mode nets
 # test_mode is held at 0 by case analysis in both modes, so the layout's timer leaves its fan-out out of slew

@@ -57,12 +57,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the SRAMs stay on the register tree, where the tree builder balances them as sinks
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 50
 export HOLD_SLACK_MARGIN = 5
+# every repair aims 10 ps past the clock at SS, so that the macro read paths, timed on typical-only views, keep
+# margin after extraction; repair at 0 and 3 ps left the routed block at +3.6 ps
+export SETUP_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+
+# repair on the routed database
+export ECO_SETUP_MARGIN = 10
 
 # final report
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -1,7 +1,7 @@
 source $::env(PROJECT_DIR)/flow/eco.tcl
 
 # setup, hold and slew on extracted wires, routed again after each round
-repair_routed_timing -setup_margin 3 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -all_gains -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 filler_placement $::env(FILL_CELLS)

@@ -436,6 +436,53 @@ core_regs and ahb_slave
 
 The bridge is a four-phase handshake. The hclk side holds ``br_write``, ``br_addr[11:2]`` and ``br_wdata`` stable and raises ``br_req``. The core side synchronizes ``br_req`` with a ``sync_2ff``, performs the access, holds ``br_rdata`` stable and raises ``br_ack``. The hclk side synchronizes ``br_ack``, samples ``br_rdata``, completes the transfer and drops ``br_req``; the core side then drops ``br_ack``. Events cross as toggles through ``sync_2ff``. The core domain's synchronized reset reaches the hclk side through a ``sync_2ff`` as ``core_active``.
 
+Size
+====
+
+The block is sized by the synthesized netlist of the frozen RTL, which is also the planned size that the cell count by unit (scripts/cell_count.py) reports against. The specification's ceiling is the locked limit of 164,000 synthesized cells, which leaves room for synthesis settings, and the product description's "about 82,000 placed cells" was the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Planned (frozen RTL)
+     - Flops
+   * - ``capture``
+     - 4,000
+     - 3,583
+     - 842
+   * - ``histogram_engine``, each of 4
+     - 8,500
+     - 7,383 to 7,434
+     - 1,058
+   * - ``readout``
+     - 12,000
+     - 24,633
+     - 4,724
+   * - ``fit``
+     - 15,000
+     - 33,066
+     - 7,110
+   * - ``core_regs``
+     - 3,000
+     - 3,575
+     - 797
+   * - ``ahb_slave``
+     - 2,000
+     - 503
+     - 142
+   * - reset synchronizers and glue
+     -
+     - 36
+     - 4
+   * - whole block
+     - 82,000
+     - 95,027
+     - 17,851
+
+The figures are those of build/synth/cell_count.rpt for the frozen RTL (commit 26ad384) under the synthesis constraints of the functional mode. Two units grew to about twice their first estimate. The readout keeps the moment store in flops, 16 points of six 32-bit words (3,286 flops) with a read port for the fit and one for the bus, and its moment trees form twelve 32-bit partial sums from the 16 counters of every sweep beat. The fit keeps its register file, the POINT result words and the pending and current copies of every setting and phase figure in flops (7,110 in all), and its FP32 fused multiply-add, divider and dB conversion are pipelined for the 714 ps clock. Both were first estimated as arithmetic alone. The engines, the capture and the AHB-Lite slave came out below their estimates. The routed block adds clock tree, hold and repair buffers and has about 109,000 cells besides taps and fill.
+
 Floorplan
 =========
 

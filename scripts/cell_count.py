@@ -4,20 +4,20 @@ import re
 import sys
 from pathlib import Path
 
-# planned cells of each unit
+# planned cells of each unit, the synthesized count of the frozen RTL
 UNITS = [
-    ("capture", r"u_capture\.", 4000),
-    ("engine 0", r"g_engine\[0\]\.", 8500),
-    ("engine 1", r"g_engine\[1\]\.", 8500),
-    ("engine 2", r"g_engine\[2\]\.", 8500),
-    ("engine 3", r"g_engine\[3\]\.", 8500),
-    ("readout", r"u_readout\.", 12000),
-    ("fit", r"u_fit\.", 15000),
-    ("core registers", r"u_core_regs\.", 3000),
-    ("AHB registers", r"u_ahb\.", 2000),
+    ("capture", r"u_capture\.", 3583),
+    ("engine 0", r"g_engine\[0\]\.", 7426),
+    ("engine 1", r"g_engine\[1\]\.", 7383),
+    ("engine 2", r"g_engine\[2\]\.", 7434),
+    ("engine 3", r"g_engine\[3\]\.", 7388),
+    ("readout", r"u_readout\.", 24633),
+    ("fit", r"u_fit\.", 33066),
+    ("core registers", r"u_core_regs\.", 3575),
+    ("AHB registers", r"u_ahb\.", 503),
     ("reset synchronizers", r"u_(core|bus)_reset\.", None),
 ]
-PLANNED_TOTAL = 82000
+PLANNED_TOTAL = 95027
 MACRO = re.compile(r"^fake")
 TAP = re.compile(r"^TAPCELL")
 FILL = re.compile(r"^(FILLER|DECAP)")

@@ -43,7 +43,8 @@ layout-signoff: final
 signoff: views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor $(SIGNOFF_FLAGS) || status=1; \
-	for check in routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist; do \
+	for check in routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist \
+		reset-paths clock-insertion; do \
 		$(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status

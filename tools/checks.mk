@@ -109,3 +109,31 @@ equivalence-layout: synth
 	$(call equivalence_job,$(EQUIVALENCE_DIR)/layout,echo "constants: {scan_en: 0}"; echo "reset: {core_rst_n: 0$(comma) hresetn: 0}"; echo "reset_cycles: 32";)
 	sed -i '/^hints:/d' $(EQUIVALENCE_DIR)/layout/job.yaml
 	$(call equivalence_run,$(EQUIVALENCE_DIR)/layout)
+
+# clock insertion delay and skew of the final layout, one session a corner, since a session with both corners mixes their latencies
+CLOCK_INSERTION_DIR = build/checks/clock_insertion
+
+clock_insertion = PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PROJECT)/build/platform/asap7 CORNER=$(1) LIB_FILES="$(2)" ODB_FILE=$(FINAL).odb SPEF_FILE=$(FINAL).spef REPORT_FILE=$(CLOCK_INSERTION_DIR)/$(1).rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/clock_insertion.tcl > $(CLOCK_INSERTION_DIR)/$(1).log 2>&1 || { tail -5 $(CLOCK_INSERTION_DIR)/$(1).log; exit 1; }
+
+.PHONY: clock-insertion
+
+clock-insertion: final
+	rm -rf $(CLOCK_INSERTION_DIR) build/checks/clock_insertion.rpt
+	mkdir -p $(CLOCK_INSERTION_DIR)
+	$(call clock_insertion,slow,$(SLOW_LIB_FILES))
+	$(call clock_insertion,fast,$(FAST_LIB_FILES))
+	cat $(CLOCK_INSERTION_DIR)/slow.rpt $(CLOCK_INSERTION_DIR)/fast.rpt > build/checks/clock_insertion.rpt
+
+# timing of every path that the reset pins start, on the final layout, one session a corner
+RESET_PATHS_DIR = build/checks/reset_paths
+
+reset_paths = CORNER=$(1) LIB_FILES="$(2)" ODB_FILE=$(abspath $(FINAL).odb) SPEF_FILE=$(abspath $(FINAL).spef) SDC_FILE=$(PROJECT)/constraints/line_monitor.sdc RESET_PORTS="hresetn core_rst_n" REPORT_FILE=$(RESET_PATHS_DIR)/$(1).rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/reset_paths.tcl > $(RESET_PATHS_DIR)/$(1).log 2>&1 || { tail -5 $(RESET_PATHS_DIR)/$(1).log; exit 1; }
+
+.PHONY: reset-paths
+
+reset-paths: final
+	rm -rf $(RESET_PATHS_DIR) build/checks/reset_paths.rpt
+	mkdir -p $(RESET_PATHS_DIR)
+	$(call reset_paths,slow,$(SLOW_LIB_FILES))
+	$(call reset_paths,fast,$(FAST_LIB_FILES))
+	cat $(RESET_PATHS_DIR)/slow.rpt $(RESET_PATHS_DIR)/fast.rpt > build/checks/reset_paths.rpt

@@ -253,8 +253,17 @@ module ahb_slave #(
         end
     end
 
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the held transfer's data phase waits, and no other transfer can start meanwhile
-    assert property (@(posedge clk) disable iff (!hresetn) !transfer_held || (!hreadyout && !hresp));
-    assert property (@(posedge clk) disable iff (!hresetn) !held_serve || (!core_active && !transfer));
+    assert property (@(posedge clk) disable iff (!hresetn || !reset_seen) !transfer_held || (!hreadyout && !hresp));
+    assert property (@(posedge clk) disable iff (!hresetn || !reset_seen) !held_serve || (!core_active && !transfer));
 
 endmodule

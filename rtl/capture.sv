@@ -358,8 +358,17 @@ module capture #(
         end
     end
 
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // single-port buffers
-    assert property (@(posedge clk) disable iff (!rst_n) !(write_enable[0] && read_valid && !read_buffer));
-    assert property (@(posedge clk) disable iff (!rst_n) !(write_enable[1] && read_valid && read_buffer));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_enable[0] && read_valid && !read_buffer));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_enable[1] && read_valid && read_buffer));
 
 endmodule

@@ -343,6 +343,15 @@ module core_regs (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) br_ack |-> (bridge == HOLD));
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) br_ack |-> (bridge == HOLD));
 
 endmodule

@@ -271,16 +271,25 @@ module drain_sequencer #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(link_start && pilot_start));
-    assert property (@(posedge clk) disable iff (!rst_n) !drain_start || (read_index == 8'd0));
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(link_start && pilot_start));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !drain_start || (read_index == 8'd0));
 
     // every drain ends with read_index back at 0, and a short one after at least its first word
-    assert property (@(posedge clk) disable iff (!rst_n) drain_busy || (read_index == 8'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) (link_state != LINK_DRAIN) || (read_index != 8'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) !(drain_short && (head_take || drain_read || drain_full)));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) drain_busy || (read_index == 8'd0));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (link_state != LINK_DRAIN) || (read_index != 8'd0));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(drain_short && (head_take || drain_read || drain_full)));
 
     // beats inside a label burst carry its tag
-    assert property (@(posedge clk) disable iff (!rst_n) !head_take || (link_state == LINK_IDLE) || same_tag);
-    assert property (@(posedge clk) disable iff (!rst_n) (link_state != LINK_SKIP) || (skip_count != 8'd0));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !head_take || (link_state == LINK_IDLE) || same_tag);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (link_state != LINK_SKIP) || (skip_count != 8'd0));
 
 endmodule

@@ -457,8 +457,17 @@ module fit (
         end
     end
 
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // internal invariants
-    assert property (@(posedge clk) disable iff (!rst_n) !phase_done || !pending_valid);
-    assert property (@(posedge clk) disable iff (!rst_n) !program_running || run_active);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !phase_done || !pending_valid);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !program_running || run_active);
 
 endmodule

@@ -592,7 +592,16 @@ module fit_sequencer (
 
     assign writeback_divide = slot_valid[0] && (slot_unit[0] == UNIT_DIV);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !divide_start || !divide_busy);
-    assert property (@(posedge clk) disable iff (!rst_n) !writeback_divide || divide_done);
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !divide_start || !divide_busy);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !writeback_divide || divide_done);
 
 endmodule

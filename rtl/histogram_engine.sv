@@ -215,17 +215,26 @@ module histogram_engine #(
         end
     end
 
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the sweep runs only on an empty pipeline
-    assert property (@(posedge clk) disable iff (!rst_n) cmd_in_valid |-> !busy);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cmd_in_valid |-> !busy);
 
     // first counter write of a burst on edge 7
-    assert property (@(posedge clk) disable iff (!rst_n) first_write == $past(smp_valid && smp_first, 5));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) first_write == $past(smp_valid && smp_first, 5));
 
     // the sum chain arrives in step with this engine's read data
-    assert property (@(posedge clk) disable iff (!rst_n) sum_in_valid |-> cmd_out_valid && cmd_out_read && sum_in_addr == cmd_out_addr);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) sum_in_valid |-> cmd_out_valid && cmd_out_read && sum_in_addr == cmd_out_addr);
 
     if (INDEX > 0) begin : g_chain_check
-        assert property (@(posedge clk) disable iff (!rst_n) cmd_out_valid && cmd_out_read |-> sum_in_valid);
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cmd_out_valid && cmd_out_read |-> sum_in_valid);
     end
 
 endmodule

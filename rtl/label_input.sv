@@ -92,7 +92,16 @@ module label_input (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(stored && (fill == 3'd4)));
-    assert property (@(posedge clk) disable iff (!rst_n) !head_take || head_valid);
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(stored && (fill == 3'd4)));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !head_take || head_valid);
 
 endmodule

@@ -32,7 +32,16 @@ module latency_meter (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(first_write && measuring) || (count == EXPECTED));
-    assert property (@(posedge clk) disable iff (!rst_n) !first_write || $past(first_read_seen, 6));
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(first_write && measuring) || (count == EXPECTED));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !first_write || $past(first_read_seen, 6));
 
 endmodule

@@ -127,7 +127,16 @@ module readout #(
         .bus_data   (mom_bus_data)
     );
 
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the fit owns the store while it reads it
-    assert property (@(posedge gated_clk) disable iff (!rst_n) store_write |-> !fit_store_busy);
+    assert property (@(posedge gated_clk) disable iff (!rst_n || !reset_seen) store_write |-> !fit_store_busy);
 
 endmodule

@@ -134,7 +134,16 @@ module sample_distributor #(
 
         assign busy = stage_valid || hold_valid || (smp_valid != '0);
 
-        assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid && hold_valid));
+        // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+        logic reset_seen = 1'b0;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                reset_seen <= 1'b1;
+            end
+        end
+
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(stage_valid && hold_valid));
     end
 
 endmodule

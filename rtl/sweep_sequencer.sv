@@ -262,6 +262,15 @@ module sweep_sequencer #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) start |-> (ahead != 8'd0));
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) start |-> (ahead != 8'd0));
 
 endmodule

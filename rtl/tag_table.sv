@@ -87,6 +87,15 @@ module tag_table #(
     assign timeout_hit[1] = expired[1] && !release_phase[1] && !(drain_start && drain_start_buffer) && !timeout_hit[0];
     assign timeout_release = timeout_hit[0] || timeout_hit[1];
 
+    // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // buffer states
     for (genvar b = 0; b < 2; b++) begin : g_buffer
         always_ff @(posedge clk) begin
@@ -130,11 +139,11 @@ module tag_table #(
             end
         end
 
-        assert property (@(posedge clk) disable iff (!rst_n) !(assign_valid && (assign_buffer == b[0])) || (state[b] == FREE));
-        assert property (@(posedge clk) disable iff (!rst_n) !(complete_valid && (complete_buffer == b[0])) || (state[b] == CAPTURING));
-        assert property (@(posedge clk) disable iff (!rst_n) !(drain_start && (drain_start_buffer == b[0])) || (state[b] == COMPLETE));
-        assert property (@(posedge clk) disable iff (!rst_n) !(drain_done && (drain_done_buffer == b[0])) || (state[b] == DRAINING));
-        assert property (@(posedge clk) disable iff (!rst_n) !release_phase[b] || buffer_waiting[b]);
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(assign_valid && (assign_buffer == b[0])) || (state[b] == FREE));
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(complete_valid && (complete_buffer == b[0])) || (state[b] == CAPTURING));
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(drain_start && (drain_start_buffer == b[0])) || (state[b] == COMPLETE));
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(drain_done && (drain_done_buffer == b[0])) || (state[b] == DRAINING));
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !release_phase[b] || buffer_waiting[b]);
     end
 
     // records of discarded bursts, oldest overwritten first

@@ -121,7 +121,29 @@ Links
 
 Both links follow valid and ready rules. A beat transfers in a cycle where valid and ready are both high. Valid must not depend on ready, and the data must stay stable while valid is high and ready is low. Ready may change in any cycle. Each link has a skid stage at its pins, so ready comes from a flop and the inputs go straight into flops.
 
-The symbol link takes 256 beats a burst. A beat with ``sym_start`` high begins a burst. A burst must be 256 beats long; a ``sym_start`` inside a burst, or a burst cut short, is not supported and leaves the burst's histogram content unspecified. The label link takes 256 beats a burst, in the order of the bursts, and every beat carries the tag of its burst. The block frames the link by tag, so a burst whose labels are cut short ends at the first beat of the next tag and is counted in SHORT_BURSTS. A burst's tag must differ from the tags of the bursts captured before it whose labels have not yet arrived. A tag that counts bursts modulo 256 meets this.
+Symbol link
+-----------
+
+The symbol link takes 256 beats a burst. A beat with ``sym_start`` high begins a burst when no burst is in progress, and the burst ends with its 256th accepted beat. The block frames the link by this count alone. A beat that is accepted while no burst is in progress and has ``sym_start`` low is dropped without a buffer write.
+
+Carrier recovery should keep to the count. When it breaks its own framing, the block behaves as the table gives. The counters and both links stay consistent, and the next ``sym_start`` outside a burst begins a burst as usual, but a half-period that receives such a burst holds words histogrammed against another burst's labels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``sym_start`` with beat *k* of a burst in progress (*k* from 1 to 255)
+     - The beat is taken as beat *k* of the burst in progress, and its ``sym_tag`` is ignored. The first 256 - *k* beats of the new burst complete the burst in progress, and its last *k* beats are accepted and dropped. The new burst is not counted in BURSTS_ACCEPTED and its tag is never recorded, so its label burst counts once in UNKNOWN_TAGS and sets LABEL_ERROR. The completed burst drains against its own labels, so its words *k* to 255, which came from the new burst, are histogrammed with the labels of the first.
+   * - ``sym_start`` while the first beat of the burst in progress waits in the skid for a free buffer, and ``sym_ready`` is low once two more beats wait behind it
+     - As above, with *k* the number of beats of the waiting burst already accepted. A start presented while ``sym_ready`` is low waits at the pins and then enters as the next beat of the waiting burst.
+   * - ``sym_valid`` low inside a burst, for any number of cycles
+     - The burst stays in capture until its 256th beat. No timer runs during a capture. Its labels are held at the label link until the capture ends, TIMEOUT counts from the end of the capture, and GUARD applies only to a burst's first beat. The burst keeps the half-period of its first beat, so a dither edge during the pause delays the sweep of the ending half-period until the burst has been captured and drained.
+
+Label link
+----------
+
+The label link takes 256 beats a burst, in the order of the bursts, and every beat carries the tag of its burst. The block frames the link by tag, so a burst whose labels are cut short ends at the first beat of the next tag and is counted in SHORT_BURSTS. A burst's tag must differ from the tags of the bursts captured before it whose labels have not yet arrived. A tag that counts bursts modulo 256 meets this.
 
 AHB-Lite
 ========

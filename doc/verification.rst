@@ -93,7 +93,7 @@ Words 102 to 196 of a half-period that is not valid (empty, saturated, overrun o
 Bench runs
 ==========
 
-The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb``, ``saturation``, ``framing``, ``settings`` and ``two_level``. Together they simulate about 0.83 ms of traffic in about 8 s, of which the ``two_level`` run takes 2.5 s. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
+The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level``, ``bins``, ``pilot``, ``labels``, ``dither``, ``resets``, ``ahb``, ``saturation``, ``framing``, ``settings`` and ``two_level``. Together they simulate about 0.87 ms of traffic in about 10 s in Verilator, of which the ``two_level`` run takes 3.5 s and the ``framing`` run 0.8 s. The bench acts 50 ps after each clock edge, so that the inputs it drives never race the block's flops. The sustained workload prints the burst interval measured at the symbol link and the update latency read from the LATENCY register.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ The testbench has twelve runs, each with a watchdog: ``workload``, ``three_level
    * - ``ahb``
      - register access rules, then 15 half-periods with FIT settings out of range (FORGET NaN and 0, a negative PRIOR_VAR_B, PRIOR_VAR_A at the smallest normal value and infinite, PRIOR_VAR_C at the largest finite value, PRIOR_A infinite) and powers of infinity, 1e30, 1e-30, NaN, -1 and 0, at SHIFT 0 and 7; no result may be NaN or infinite, and after a FIT_CLEAR at one power FIT_A must equal PRIOR_A exactly
    * - ``framing``
-     - the ``framing`` case (label bursts cut short after 100, 200 and 1 beats, an unknown tag for 40 beats, one unknown tag for two whole label bursts), then a core reset after about 100 beats of a held burst's labels while the decoder goes on with the same burst; the rest must count once in UNKNOWN_TAGS and flag LABEL_ERROR, and the next six bursts must drain with their own labels
+     - the ``framing`` case (label bursts cut short after 100, 200 and 1 beats, an unknown tag for 40 beats, one unknown tag for two whole label bursts), then a core reset after about 100 beats of a held burst's labels while the decoder goes on with the same burst; the rest must count once in UNKNOWN_TAGS and flag LABEL_ERROR, and the next six bursts must drain with their own labels. Then the symbol link out of framing: a ``sym_start`` at beat 100, 1 and 255 of a burst, and at beat 1, 2 and 3 of a burst whose start waits for a buffer behind a label pause, so that the skid holds one, two and three entries when the new start arrives; each cut burst must drain the new burst's first words against its own labels, and the new burst must count only as an unknown tag. Last, ``sym_valid`` low for 5,000 cycles after a first beat whose labels come 1,000 cycles after the capture, for 6,000 cycles before a last beat with the labels already at the link, and for 5,000 cycles across a dither edge; no burst may be released, and the paused burst must count in the half-period of its first beat
    * - ``settings``
      - the ``settings`` case: BIN, LLR_SCALE and POWER written during each half-period, so every fit runs while the registers already hold the next half-period's values; PHASE_POWER is compared too. Then the ``fit_clear`` case from a core reset: a low-signal first half-period, whose results and FIT words must read 0, three fit updates at three powers, a FIT_CLEAR in a low-signal half-period and an empty one, which must keep the FIT words of the last update while THREE_LEVEL clears, and an update from the prior
    * - ``two_level``
@@ -124,6 +124,15 @@ After the ``overrun`` case, the edges of the ``dither`` run are not paced by the
 When the next half-period is expected to overrun, its posting replaces only the totals of the record before. The reader then keeps reading that record, and skips its comparison only if the posting comes while it reads. The overrun record holds the same moments and results, so they are compared there.
 
 A second bench of the project's own runs the ``bins`` and ``three_level`` cases with ENGINES at 2 and 3 (``make engines-bench``), since the sign-off bench may not override parameters.
+
+Random-start reset runs
+=======================
+
+The sign-off bench runs with Verilator's random initial values (``+verilator+rand+reset``) at one seed that sign-off chooses. ``make reset-random-start`` runs the bench's ``resets`` run from 12 random start states, with ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N from 1 to 12, in the simulator's build with Verilator's options. Every ``logic`` variable of the block and of the bench, memories included, starts at a random value, and the traffic is that of the sign-off run. Each run checks everything that the ``resets`` run checks, and every RTL assertion from the first clock edge after its domain's reset. A run passes when it prints BENCH PASS with no BENCH FAIL, no failed assertion and exit status 0 within 300 s. The target fails, naming every failing seed, when any seed fails, when fewer than 8 seeds are listed, or when the bench does not build. A run takes about 1.3 s.
+
+All 12 seeds pass. With the RTL as it was before the assertions waited for their domain's reset, seed 2 stopped at the first core_clk edge on a tag-table assertion and the target failed. A copy of the RTL in which one tag-table assertion lost its flag failed in the same way. Verilator's own build, with the same plusargs, passed seeds 1 to 12 on the RTL and had failed seeds 1, 2, 4, 6, 9, 10 and 11 at time 0 on the earlier RTL. The two builds draw different start states from one seed. The simulator's native two-state random start passed the earlier RTL in all 16 runs tried (seeds 1 to 8, with the block alone and with the whole bench in two states). It evaluates ``disable iff`` on current values, as the language standard asks, so the reset that clears in the time step of the first edge disables that edge's checks, and it cannot show this fault.
+
+The four-state reset check (``make reset-xcheck`` and ``reset-xcheck-netlist``) covers the block's outputs after reset from an unknown state.
 
 Model self-test
 ===============
@@ -160,12 +169,25 @@ Equivalence
 
 ``make equivalence`` proves the synthesized netlist equal to the RTL, and ``make equivalence-layout`` proves the final layout netlist equal to that synthesized netlist, with ``scan_en`` held at 0 and ``scan_out`` taken off both sides. CI runs both on one synthesized netlist, so together they prove the last netlist of the flow equal to the RTL. The layout netlist proved straight against the RTL ended undecided after 20 minutes, while each step of the chain takes under a minute. The layout step was seen to fail on a copy of the layout netlist in which one AND2 cell of the core registers was replaced by an OR2: it ended with exit 2 and a difference at ``u_core_regs.counter[204]``, which fails the make target.
 
-The sign-off bench runs with Verilator's random initial values (``+verilator+rand+reset``) only at a seed that sign-off chooses. At some other seeds RTL assertions fire at time 0, before the reset synchronizers have cleared, because the random start can give a clock edge while the synchronized reset is still undefined. The runs then stop before any traffic. The block's reset behaviour from an unknown state is covered instead by the four-state reset check (``make reset-xcheck`` and ``reset-xcheck-netlist``).
+Every RTL assertion is disabled until its domain's synchronized reset has been seen low at a clock edge, by a flag of its module that starts at 0 and is set by that reset. Synthesis removes the flags as unread. The RTL with and without them was synthesized with the project's synthesis script, and the two netlists are the same byte for byte.
 
 Known weaknesses
 ================
 
-The mutant check of sign-off passes with one survivor, in the symbol input skid (``rtl/symbol_input.sv``, the term ``count == 2'd3`` of ``holds_current`` stuck at 0). The term reports a burst start of the current half-period in the third skid entry. The skid only grows while a burst start waits at its head for a buffer, and the room rule lets at most two more beats of that burst in behind it, so with bursts of 256 beats the third entry never holds a start and no input sequence makes the mutant visible. The ``labels`` run fills the skid to three entries with a label pause before the last beats of a drain, and an instrumented copy of the RTL never saw a start in the third entry there or in any other run.
+The mutant check of sign-off passes with all 30 mutants of its general draw caught and 19 of the 20 in control logic. Earlier runs left one mutant in the symbol input skid alive (``rtl/symbol_input.sv``, the term ``count == 2'd3`` of ``holds_current`` stuck at 0). The term reports a burst start of the current half-period in the third skid entry, and no input reaches that state, whatever carrier recovery does with its framing. The argument runs over the skid's reachable states.
+
+- A beat reaches the skid one cycle after it crossed the pins, through the pin registers, and ``sym_ready`` is a flop set from ``count_next``. When ``count_next`` reaches 2 with ``sym_ready`` high, ready falls at the next edge and the one beat that crossed the pins meanwhile still enters, so the count never exceeds 3.
+- The write control takes the head entry in the cycle it appears unless it is a burst start and no buffer is free. The count therefore rises only while a start waits in entry 0. With any other head a stored beat replaces a taken one, and ``fill`` is ``count`` - 1.
+- A beat is a burst start only when no burst is in progress, so at least 256 beats after the previous start. A ``sym_start`` inside a burst is a beat of that burst, and the beats behind a waiting start belong to its own burst.
+- After the waiting start has been written, a count of 2 lasts only while ``sym_ready`` alternates, because ready is high for one cycle in two at that count. The count then falls to 1 within a few cycles and stays at most 1 until the next start waits.
+
+A burst start therefore meets at most one beat of the burst before it, which is taken in the same cycle, so ``fill`` is 0 and the start goes into entry 0 or straight to the write control. Entries 1 and 2 only hold beats behind a waiting start, and never a start. The same holds for the term ``count >= 2'd2`` with a start in entry 1.
+
+The ``framing`` run breaks the framing in each way that the Symbol link section of the line monitor interface lists. A copy of the RTL instrumented in the skid saw, over all twelve runs, the skid at three entries in 44 cycles (``labels`` and ``framing``), a ``sym_start`` inside a burst stored in each of the three entries, and every burst start stored in entry 0 or passed straight on. ``make skid-proof`` proves it for the symbol input and the write control of the RTL, with all their other inputs free: a probe bound into ``symbol_input`` asserts that entries 1 and 2 never hold a burst start, and a cover task shows the skid at three entries with a start at its head within six cycles. The proof failed with a start in entry 1 after five cycles on a copy in which a ``sym_start`` inside a burst begins a burst. In the sign-off run of the bench with these cases, the mutant check itself proved that this mutant changes no output and drew another in its place. It stays listed here.
+
+The survivor of that draw is in engine 0's increment pipeline (``rtl/histogram_update.sv``, the condition ``word_valid`` of the write register's load stuck at 1). It loads the write address, bank and data with the stale word while neither a sample nor a clear is in that stage. In the next cycle the write valid and clear flags are both low, so no write enable of the four macros is high while the stale address and data are at their pins, and the next sample or clear loads the register again before it is used. The forwarding compare and the register of the written word take it only with the write valid flag. The mutant therefore changes only the pins of idle macros, which ignore them, and no test can show it. It stays listed.
+
+The checks that the ``framing`` run makes on the symbol link were seen to fail on a copy of the RTL in which a ``sym_start`` inside a burst begins a burst, and on one in which the tag table's timeout counts from the start of the capture. The bench before them passed both copies.
 
 The four other mutants that earlier draws left alive are caught by the tests below, each of which was seen to fail on a copy of the RTL with that mutant in it.
 

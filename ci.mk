@@ -8,7 +8,7 @@ SIGNOFF_FLAGS ?=
 CI_DIR = build/ci
 
 
-.PHONY: signoff ci model-check function-check early-check slvt withdrawn routed-check layout-signoff
+.PHONY: signoff ci model-check function-check early-check slvt withdrawn routed-check layout-signoff skid-proof
 
 model-check:
 	$(PYTHON) -m model.selftest
@@ -25,6 +25,16 @@ slvt: place
 
 withdrawn: place
 	$(PYTHON) scripts/check_withdrawn.py build/synth/line_monitor.v build/flow/place/line_monitor.def
+
+# the symbol input skid never holds a burst start behind its first entry, proved with every other input free;
+# the cover task shows the skid full and a start at its head
+SBY ?= sby
+
+skid-proof:
+	rm -rf build/formal
+	mkdir -p build/formal
+	$(SBY) -f --prefix build/formal/skid formal/skid.sby > build/formal/skid.log 2>&1 || { tail -20 build/formal/skid.log; exit 1; }
+	grep -q "skid_prove\] DONE (PASS" build/formal/skid.log && grep -q "skid_cover\] DONE (PASS" build/formal/skid.log
 
 # the routed layout against the floorplan and scan targets, the withdrawn macro in its GDS, and the IR feed points on its straps
 routed-check: final
@@ -44,13 +54,13 @@ signoff: views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor $(SIGNOFF_FLAGS) || status=1; \
 	for check in routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist \
-		reset-paths clock-insertion; do \
+		reset-paths clock-insertion reset-random-start skid-proof; do \
 		$(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
 
 # every step runs; the summary line counts them
-CI_STEPS = model-check function-check engines-bench place check early-check slvt withdrawn reset-xcheck equivalence \
+CI_STEPS = model-check function-check engines-bench reset-random-start skid-proof place check early-check slvt withdrawn reset-xcheck equivalence \
 	route routed-check scan-shift equivalence-layout layout-signoff
 
 ci:

@@ -30,6 +30,38 @@ engines-bench-four-state:
 
 .PHONY: engines-bench engines-bench-four-state
 
+# the sign-off bench's resets run from random start states, a run for each seed, built with Verilator's options;
+# a seed that fails stays in the list
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+RANDOM_START_DIR ?= build/tb/random_start
+RANDOM_START_FILES = $(RTL_FILES) memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv \
+	tb/models/ICGx1_ASAP7_75t_R.sv tb/bench_pkg.sv tb/bench_harness.sv tb/line_monitor_tb.sv
+
+reset-random-start:
+	@test $(words $(RANDOM_START_SEEDS)) -ge 8 || { echo "RANDOM START FAIL: $(words $(RANDOM_START_SEEDS)) seeds, at least 8 needed"; exit 1; }
+	rm -rf $(RANDOM_START_DIR)
+	mkdir -p $(RANDOM_START_DIR)
+	$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--top-module line_monitor_tb -Mdir $(RANDOM_START_DIR)/obj -o line_monitor_tb $(RANDOM_START_FILES) \
+		> $(RANDOM_START_DIR)/build.log 2>&1 \
+		|| { tail -20 $(RANDOM_START_DIR)/build.log; echo "RANDOM START FAIL: the bench did not build"; exit 1; }
+	@failed=""; \
+	for seed in $(RANDOM_START_SEEDS); do \
+		log=$(RANDOM_START_DIR)/seed_$$seed.log; \
+		timeout 300 $(RANDOM_START_DIR)/obj/line_monitor_tb +test=resets +verilator+seed+$$seed +verilator+rand+reset+2 \
+			+period_ns=0.714 > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+			echo "seed $$seed: pass, $$(grep -m1 '^simulated' $$log)"; \
+		else \
+			echo "seed $$seed: FAIL, exit $$status: $$(grep -m1 -E '%Error| ns ERROR |BENCH FAIL' $$log)"; \
+			failed="$$failed $$seed"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "RANDOM START FAIL: seeds$$failed of $(RANDOM_START_SEEDS)"; exit 1; fi; \
+	echo "RANDOM START PASS: $(words $(RANDOM_START_SEEDS)) seeds"
+
+.PHONY: reset-random-start
+
 # scan shift through every chain of the routed netlist, on cell models written from the flow's slow Liberty files
 YOSYS ?= yosys
 SCAN_SHIFT_NETLIST ?= build/flow/final/line_monitor.v

@@ -168,18 +168,51 @@ final: eco
 		$(call stage_timing,$(FINAL).odb,build/flow/final/timing.rpt,$(FINAL).spef); \
 		$(STAMP) write $(STAMPS)/final $(FINAL_INPUTS); }
 
-# hand-off views: abstract, timing model for each corner in a session of its own, netlist, parasitics, constraints
+# hand-off views: GDS, abstract, timing model for each corner in a session of its own, netlist, parasitics,
+# constraints of each mode without the sign-off helper, and the memory remap
 # the models take their SDC without set_driving_cell, which would count the clock port's driver into every arc
-VIEWS_INPUTS = $(STAMPS)/final scripts/views.tcl
+VIEWS = build/views
+VIEWS_WORK = $(VIEWS)/work
+TYPICAL_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_TT_nldm_2*.lib*) $(MACRO_LIBS))
+LEF_DIR = build/platform/asap7/lef
+VIEW_LEF_FILES = $(abspath $(wildcard $(LEF_DIR)/asap7_tech_*.lef $(LEF_DIR)/asap7sc7p5t_28_[RL]_1x_*.lef) \
+	$(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram_256x64.lef)
+VIEWS_INPUTS = $(STAMPS)/final scripts/views.tcl scripts/view_sdc.tcl scripts/sdc_report.tcl scripts/check_views.py \
+	scripts/check_abstract.py constraints/line_monitor.sdc constraints/line_monitor_shift.sdc flow/outline.mk \
+	memories/remap.py memories/histogram_map.tcl scripts/platform.py
+
+# view SDC of mode $(1) from the committed SDC $(2), timed on the view netlist beside the committed one in a session
+# that refuses source, and their port delays and worst slacks must agree
+define view_mode
+	$(call view_sdc,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(2),$(VIEWS)/line_monitor_$(1).sdc,$(VIEWS_WORK)/$(1)_sdc.log); \
+	mkdir -p $(VIEWS_WORK)/$(1)_committed $(VIEWS_WORK)/$(1)_view; \
+	$(call sdc_report,$(VIEWS)/line_monitor.v,$(VIEWS)/line_monitor.spef,$(2),$(VIEWS_WORK)/$(1)_committed,,$(VIEWS_WORK)/$(1)_committed.log); \
+	$(call sdc_report,$(VIEWS)/line_monitor.v,$(VIEWS)/line_monitor.spef,$(VIEWS)/line_monitor_$(1).sdc,$(VIEWS_WORK)/$(1)_view,alone,$(VIEWS_WORK)/$(1)_view.log); \
+	diff $(VIEWS_WORK)/$(1)_committed/port_delays.txt $(VIEWS_WORK)/$(1)_view/port_delays.txt; \
+	diff $(VIEWS_WORK)/$(1)_committed/slack.txt $(VIEWS_WORK)/$(1)_view/slack.txt; \
+	echo "views: $(1) SDC stands alone, with the port delays and worst slacks of the committed one"
+endef
 
 views: final
-	@$(STAMP) check $(STAMPS)/views $(VIEWS_INPUTS) --outputs build/views/line_monitor.lef || { \
+	@$(STAMP) check $(STAMPS)/views $(VIEWS_INPUTS) --outputs $(VIEWS)/line_monitor.lef || { \
 		set -e; \
-		mkdir -p build/views; \
-		grep -v set_driving_cell constraints/line_monitor.sdc > build/views/model.sdc; \
-		$(call views,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(abspath build/views/model.sdc),build/views,slow,$(SLOW_LIB_FILES)); \
-		$(call views,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(abspath build/views/model.sdc),build/views,fast,$(FAST_LIB_FILES)); \
-		for kind in v spef sdc; do cp $(FINAL).$$kind build/views/line_monitor.$$kind; done; \
+		rm -rf $(VIEWS); \
+		mkdir -p $(VIEWS_WORK) $(VIEWS)/remap; \
+		cp $(FINAL).gds $(VIEWS)/line_monitor.gds; \
+		$(PYTHON) scripts/check_views.py gds $(VIEWS)/line_monitor.gds --netlist $(FINAL).v --allow-empty 'fake.*' \
+			--out $(VIEWS_WORK)/gds.rpt; \
+		grep -v set_driving_cell constraints/line_monitor.sdc > $(VIEWS_WORK)/model.sdc; \
+		$(call views,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(abspath $(VIEWS_WORK)/model.sdc),$(VIEWS),slow,$(SLOW_LIB_FILES),$(VIEWS_WORK)/slow.log); \
+		$(call views,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(abspath $(VIEWS_WORK)/model.sdc),$(VIEWS),fast,$(FAST_LIB_FILES),$(VIEWS_WORK)/fast.log); \
+		$(PYTHON) scripts/check_views.py models $(VIEWS)/line_monitor_slow.lib $(VIEWS)/line_monitor_fast.lib \
+			--out $(VIEWS_WORK)/models.rpt; \
+		for kind in v spef; do cp $(FINAL).$$kind $(VIEWS)/line_monitor.$$kind; done; \
+		$(call view_mode,func,constraints/line_monitor.sdc); \
+		$(call view_mode,shift,constraints/line_monitor_shift.sdc); \
+		$(PYTHON) memories/remap.py --check; \
+		cp memories/remap.py memories/histogram_map.tcl scripts/platform.py $(VIEWS)/remap/; \
+		$(PYTHON) scripts/check_abstract.py --lef $(VIEWS)/line_monitor.lef --def $(FINAL).def --outline flow/outline.mk \
+			--out $(VIEWS_WORK)/abstract.rpt; \
 		$(STAMP) write $(STAMPS)/views $(VIEWS_INPUTS); }
 
 clean:

@@ -38,6 +38,7 @@ skid-proof:
 
 # the routed layout against the floorplan and scan targets, the withdrawn macro in its GDS, and the IR feed points on its straps
 routed-check: final
+	mkdir -p build/checks
 	$(PYTHON) scripts/check_floorplan.py --def build/flow/final/line_monitor.def --lef build/platform/asap7/lef \
 		--config flow/config.mk --pdn flow/pdn.tcl --out build/checks/floorplan_routed.rpt
 	$(PYTHON) scripts/check_slvt.py build/flow/final/line_monitor.def

@@ -2,16 +2,16 @@ name,figure,value
 line_monitor,bench_burst_interval_cycles,256
 line_monitor,bench_cycles,18213
 line_monitor,bench_update_latency_cycles,7
-line_monitor,cell_area_um2,15390.4
+line_monitor,cell_area_um2,15344.2
 line_monitor,core_area_um2,34169.7
 line_monitor,die_area_um2,34995.5
 line_monitor,excepted_endpoints,13242
 line_monitor,exceptions,14
-line_monitor,hold_slack_ns,0.008191
+line_monitor,hold_slack_ns,0.008634
 line_monitor,max_delays_ns,10.714
 line_monitor,period_ns,0.714
-line_monitor,power_mw,75.7513
-line_monitor,setup_slack_ns,0.00541
-line_monitor,synth_cells,94887
+line_monitor,power_mw,75.5936
+line_monitor,setup_slack_ns,0.015746
+line_monitor,synth_cells,95027
 line_monitor,timed_endpoints,74171
-line_monitor,wire_length_um,657351
+line_monitor,wire_length_um,630784

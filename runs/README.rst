@@ -110,4 +110,15 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 34,995
      - 63.0% of the core less the keep-out, 5,150 of macros
 
+   * - `route_8 <route_8.rst>`_
+     - 26ad384, assertions 330e73b
+     - GDS, views, repair stage, whole sign-off (release run)
+     - 15.7 (sign-off)
+     - 0.0
+     - 8.6 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - 62.9% of the core less the keep-out, hresetn at 1.1 ns, setup repairs at 10 ps
+
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

@@ -7,10 +7,7 @@ The first layouts of the frozen RTL (commit 26ad384: label framing, the AHB-Lite
 Cause
 =====
 
-route_3 met timing and routed with no router violation, but global routing ended with 5 tracks over the adjusted capacity on 5 gcell edges. The router's report placed all of them next to the engine macros of the south row, just below the west macro of engine 3 and in the gap between its two macros::
-
-    [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (93.5, 27.4) (95.8, 29.6) um: 108% of what detailed routing can fill; 0.2% of the die is above 100%.
+route_3 met timing and routed with no router violation, but global routing ended with 5 tracks over the adjusted capacity on 5 gcell edges. The router's report (its lines are kept with the tools' log excerpts) placed all of them next to the engine macros of the south row, just below the west macro of engine 3 and in the gap between its two macros. The tightest area, at (93.5, 27.4) to (95.8, 29.6) um, needed 108% of what detailed routing can fill, and 0.2% of the die was above 100%.
 
 The nets on those edges belong to engine 3 and to the readout. The histogram macros block M1 to M4, so over a macro only M6 runs east to west, and its power straps take part of it. The sum chain then ran in a U from the north-east (engine 0 north-east, 1 north-west, 2 south-west, 3 south-east), so it crossed two macro columns twice, from engine 0 to 1 and from engine 2 to 3, and its crossings squeezed through the 2.24 um gap between the two macros of a column and around the macros' ends.
 

@@ -148,3 +148,73 @@ A second reading of the plan against the requirements raised six cases. Each was
      - serious
      - the overrun half-period is still swept and cleared and only its moments are discarded (already in the plan and the RTL)
      - the ``overrun`` case of bench run ``dither``
+
+Closure review
+==============
+
+A reading of the signed-off route_7 block and its records raised six findings. Each was closed at its cause, and the whole sign-off was repeated from a clean checkout, as the release run (run record "Release sign-off").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``hresetn`` had a 500 ps input budget, kinder than the bus's 1.1 ns, because synthesis at 1.1 ns ranked the test-mode path through the bus reset synchronizer's bypass mux first and relaxed its aim for core_clk
+     - serious
+     - ``hresetn`` takes the AHB-Lite budget of 1.1 ns; synthesis reads its own constraints file, which tells it that in functional mode the reset pins start no path (the layout and sign-off read the functional constraints alone); the project's own port entry is dropped
+     - sign-off's sdc and slack checks; the reset-paths report gives recovery and removal of ``hresetn`` on the routed layout at SS and FF
+   * - C2
+     - RTL assertions fired at time 0 from a random start, before the reset synchronizers had cleared, so the resets run only ever ran from one start state
+     - serious
+     - each module's assertions wait for a flag that its domain's reset sets (assertion code only; synthesis removes the flags, and the netlist is byte-identical with and without them)
+     - ``make reset-random-start``: the ``resets`` run from 12 random start states, all passing; it failed at seed 2 on the RTL before the fix
+   * - C3
+     - the survivor mutant in the symbol input skid was called unreachable from the runs that existed, which shows only those runs
+     - moderate
+     - the Symbol link section of the interface states what the block does with a ``sym_start`` inside a burst, a start while the skid holds one to three beats, and long ``sym_valid`` pauses; the ``framing`` run drives each case. The term is not reached, and the argument over the skid's reachable states is in the verification notes. The RTL is unchanged
+     - bench run ``framing``; ``make skid-proof`` (the skid never holds a start behind its first entry, with a cover that fills it); sign-off's mutant check then proved that mutant equivalent
+   * - C4
+     - the top cannot balance the links without the block's clock insertion delay, because every port budget counts from the mean clock arrival at the block's registers
+     - serious
+     - a report of the insertion delay (minimum, mean, maximum) and skew of core_clk and hclk at SS and FF over all sinks, macros and clock gates included, one corner a session, on the routed and extracted block
+     - the clock-insertion report in every whole sign-off; figures in the integration notes and the README
+   * - C5
+     - the plan still gave the first cell estimates by unit, and a pending row read the locked size ceiling as the planned size
+     - minor
+     - the plan gives the frozen RTL's count by unit with the reason each large unit grew; the pending row goes, since 95,027 synthesized cells lie under the ceiling of 164,000
+     - the cell count by unit at every synthesis, against the new plan
+   * - C6
+     - the worst setup path, a histogram macro's read data into its engine's sum logic on typical-only macro views, had 5.4 ps at SS
+     - moderate
+     - every setup repair, after the tree, at global route and on the routed database, aims 10 ps past the clock; no RTL change
+     - the ten worst setup ends at SS and hold ends at FF by class in the run record "Release sign-off"; macro to flop +18.5 ps, worst of all +15.7 ps
+
+Hand-off review
+===============
+
+A reading of the hand-off views against what the top needs raised two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - the abstract was written with whole-layer obstructions on M1 to M7, which cover the keep-out where the top places the line's process and thermal monitor
+     - serious
+     - the abstract is written from the layout's own shapes, with the keep-out's routing blockages left out of that session; VDD and VSS are pins on the M7 straps, and M8 and M9 stay empty
+     - ``scripts/check_abstract.py`` in ``make views``: ports, sides, layers, outline, keep-out, straps and top layers against the routed DEF; it failed on the whole-layer abstract of route_7
+   * - H2
+     - both SDCs sourced the sign-off command's helper from this machine to take the port budgets from the mean clock arrival, so the top could not read them
+     - serious
+     - the view SDC of each mode is the committed text with the helper resolved on the final database into literal ``-clock`` and ``-reference_pin`` words, and reads no other file
+     - ``make views`` times each view SDC in a session that refuses ``source``, beside the committed SDC, and fails unless port delays and worst slacks agree; it failed on the committed SDC alone and on a view with another reference pin

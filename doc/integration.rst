@@ -2,64 +2,222 @@
 Integration notes
 =================
 
-``line_monitor`` is delivered as one hard block with its GDS, LEF, Liberty model, netlist, SPEF and SDC. This page lists what the chip top must provide and what it can expect at the block's boundary.
+``line_monitor`` is one hard block of 236.52 x 147.96 um on ASAP7, with 18 SRAM macros, signal routing on M2 to M7 and its supply pins on M7. It runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz, both at the SS corner. The figures below come from the release run of ``make signoff`` (the release notes name its commit), and the behaviour at the ports is specified in the line monitor interface. The design itself is described in the line monitor design specification.
 
-Placement and abutment
-======================
+Pins
+====
 
-Carrier recovery abuts the west edge, where the symbol link pins lie below the keep-out. The FEC decoder's label link arrives from the north, east of the keep-out. The AHB-Lite bus, the interrupt and the dither phase enter at the east edge. Clocks, resets and the test pins enter at the south edge.
-
-The square at the north-west corner of the block, a quarter of the block height on a side, is kept free for the line's process and thermal monitor. The block has no cells in it and no routing or power on M1 to M7.
-
-Clocks and resets
-=================
+Every pin lies on the die edge. Pins on the west and east edges are on M4 and those on the north and south edges on M5.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Requirement
+   * - Edge
+     - Layer
+     - Pins
+     - Span from the south-west corner
+   * - west
+     - M4
+     - symbol link: ``sym_data[63:0]``, ``sym_valid``, ``sym_start``, ``sym_tag[7:0]``, ``sym_ready``
+     - y = 52.8 to 108.7 um, below the keep-out
+   * - north
+     - M5
+     - label link: ``lbl_data[15:0]``, ``lbl_valid``, ``lbl_tag[7:0]``, ``lbl_ready``
+     - x = 56.3 to 64.7 um, east of the keep-out
+   * - east
+     - M4
+     - ``hclk``, ``hresetn``, AHB-Lite, ``irq``, ``dither_phase``
+     - y = 74.3 to 147.2 um; the unread ``hburst``, ``hprot`` and ``htrans[0]`` at y = 0.8 to 1.5 um
+   * - south
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x = 9.7 to 234.2 um
+
+Carrier recovery abuts the west edge and the FEC decoder's label link arrives from the north. Both links register their inputs at the pins, and every output of the block comes from a flop.
+
+Clocks
+======
+
+Port budgets count from the mean clock arrival at the block's registers, so the top must add the block's insertion delay to its own clock arrival at the clock pin when it balances the links. The table gives the latency of the rising edge from the clock port to each sink, midway between its early and late arrival, on the routed and extracted block (clock-insertion report, one corner a session). The registers' mean is the figure that the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register sinks
+     - Register mean
+     - Registers, min to max
+     - Skew, registers and SRAMs
+     - Skew, all sinks
    * - ``core_clk``
-     - 1.40 GHz in functional mode, 100 MHz in scan shift
+     - SS
+     - 17,674
+     - 271.2 ps
+     - 263.5 to 283.2 ps
+     - 19.7 ps
+     - 196.0 ps
+   * - ``core_clk``
+     - FF
+     - 17,674
+     - 166.2 ps
+     - 158.9 to 178.0 ps
+     - 19.2 ps
+     - 121.6 ps
    * - ``hclk``
-     - 400 MHz in functional mode, 100 MHz in scan shift, asynchronous to ``core_clk``
+     - SS
+     - 144
+     - 117.0 ps
+     - 115.4 to 118.8 ps
+     - 3.4 ps
+     - 3.4 ps
+   * - ``hclk``
+     - FF
+     - 144
+     - 73.1 ps
+     - 70.5 to 74.8 ps
+     - 4.3 ps
+     - 4.3 ps
+
+``core_clk`` also reaches 34 SRAM clock pins and 6 clock gates (one for each engine, the readout and the fit). The clock gates sit early in the tree, at 87.2 to 136.5 ps at SS, and they account for the skew over all sinks. The two clocks are asynchronous and every crossing between them goes through a two-flop synchronizer. In scan shift both clocks run at 100 MHz.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Minimum low time
    * - ``core_rst_n``
-     - active low, asynchronous assertion; low for at least 32 core_clk cycles and 8 hclk cycles
+     - asynchronous
+     - asynchronous, through a two-stage synchronizer on core_clk
+     - 32 core_clk cycles and 8 hclk cycles
    * - ``hresetn``
-     - active low, asynchronous assertion, release synchronous to hclk, at most 500 ps after the clock edge at the block's registers; low for at least 8 hclk cycles and 8 core_clk cycles
+     - asynchronous
+     - synchronous to hclk, within the AHB-Lite input budget of 1.1 ns after the clock edge
+     - 8 hclk cycles and 8 core_clk cycles
 
-The two reset synchronizers are the only flops with an asynchronous reset besides the link ready flops and the AHB-Lite response and held-transfer flops, which ``hresetn`` clears directly. These flops are not on the scan chains.
+``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block its recovery slack is +1,053.4 ps at SS and its removal slack +77.6 ps at SS and +31.8 ps at FF (reset-paths report, on the flow's extraction; sign-off's own extraction gives +78.1 and +32.2 ps). What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
 
-Port timing
-===========
+Port budgets
+============
 
-The block was closed against these external budgets, counted from the mean clock arrival at its registers. Inputs are driven by a BUFx2_ASAP7_75t_R and every output sees 5 fF.
+The block was signed off against these external budgets, counted from the mean clock arrival at its registers. Inputs are driven by a BUFx2_ASAP7_75t_R and every output sees 5 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Clock
      - Input delay
      - Output delay
    * - symbol link
+     - core_clk
      - 290 ps
      - 300 ps
    * - label link
+     - core_clk
      - 390 ps
      - 370 ps
    * - ``dither_phase``
+     - core_clk
      - 320 ps
      -
-   * - AHB-Lite and ``irq``
+   * - AHB-Lite, ``hresetn`` and ``irq``
+     - hclk
      - 1.1 ns
      - 1.1 ns
+   * - scan ports in functional mode
+     - core_clk, hclk for chain 15
+     - 200 ps
+     - 200 ps
+   * - every port in scan shift
+     - 10 ns shift clocks
+     - 2 ns
+     - 2 ns
+
+``core_rst_n`` is asynchronous and bounded to one core_clk period to its synchronizer. Every input has a hold budget of 0 ps.
+
+Scan
+====
+
+Scan is full. Every flop is on a chain except the nine flops with an asynchronous reset, because the kit's scan flops have none: the two stages of each reset synchronizer, ``sym_ready``, ``lbl_ready``, and the AHB-Lite ``hreadyout``, ``hresp`` and held-transfer flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Output
+   * - 0 to 14
+     - ``core_clk``
+     - 1,178 flops each
+     - ``scan_out[0]`` to ``scan_out[14]``, true
+   * - 15
+     - ``hclk``
+     - 139 flops
+     - ``scan_out[15]``, inverted
+
+The kit's scan flop has only an inverting output, so the output polarity given is that of a flush through the whole chain. ``test_mode`` must be 1 for the whole test, because it opens every clock gate and passes the reset pins through the synchronizers. ``scan_en`` at 1 shifts and at 0 captures. Both are held at 0 in functional mode. Each chain shifts on its own clock at up to 100 MHz. ``make scan-shift`` flushes every chain of the final netlist.
 
 Power grid
 ==========
 
-The block's supply pins are its M7 straps, VDD and VSS alternating, 0.544 um wide at a 10.8 um pitch for each net, running north to south over the whole height except above the keep-out. The top is expected to cross them with M8 straps at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the block's south edge and every 21.6 um from there, and to join them with vias where they cross. The sign-off IR drop analysis feeds each net at exactly those crossings (146 for each net).
+The block's supply pins are its M7 straps, VDD and VSS alternating, 0.544 um wide at a 10.8 um pitch for each net, running north to south over the whole height except above the keep-out. M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch lie below them. The top is expected to cross the M7 straps with M8 straps at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the block's south edge and every 21.6 um from there, and to join them with vias where they cross. The sign-off IR drop analysis feeds each net at exactly those crossings (146 for each net). The block draws 75.6 mW at TT, of which 58.1 mW are the macros' assumed power, and its own static drop is 1.12% of VDD and 1.05% of VSS.
+
+Keep-out
+========
+
+The square at the north-west corner of the block, 37.26 um on a side, is kept free for the line's process and thermal monitor. The block has no cells, pins, routing or power in it on any layer, and the abstract has no obstruction there. The top places the monitor in the square and reaches it from its north and west edges, which are the die edges, on any layer, and from above on M8 and M9.
 
 Memories
 ========
 
 The block holds 16 ``fakeregfile_64x64`` and 2 ``fakeram_256x64`` macros. Their timing comes from the kit's typical-only abstract views and is derated by 10%. Their power is the specification's assumption of 3 mW for each 64 x 64 macro and 5 mW for each 256 x 64 macro. Both are estimates, not characterized figures. The withdrawn ``fakeregfile_128x64`` appears in no netlist, DEF or GDS of the block.
+
+Views
+=====
+
+``make views`` collects the hand-off views in ``build/views``. Every view is taken from the final database of the layout flow and its extraction, so all of them describe the signed-off layout. The target fails if any of the checks below fails, and its reports stay in ``build/views/work``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``line_monitor.gds``
+     - final layout, merged with the standard cells
+   * - ``line_monitor.lef``
+     - abstract: signal pins, VDD and VSS on the M7 straps, obstructions on M1 to M7
+   * - ``line_monitor_slow.lib``
+     - timing model at SS, 0.63 V, 100 C
+   * - ``line_monitor_fast.lib``
+     - timing model at FF, 0.77 V, 0 C
+   * - ``line_monitor.v``
+     - netlist of the final layout
+   * - ``line_monitor.spef``
+     - parasitics of the final layout, for the SS, TT and FF corners
+   * - ``line_monitor_func.sdc``, ``line_monitor_shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``remap/``
+     - the memory remap (``memories/remap.py`` and the ``memories/histogram_map.tcl`` that it writes) and the technology set-up (``scripts/platform.py``)
+
+The abstract is written by the layout tool from the layout's own shapes, grown until they merge. M1 to M7 are therefore closed over the block except along the die edge, where the pins lie, and over the keep-out. Whole-layer obstructions would cover the keep-out as well, so they are not used. The keep-out holds no pin and no obstruction on any layer, and the top can place the monitor there and route to it on M1 to M7. VDD (``USE POWER``) and VSS (``USE GROUND``) are pins on every M7 strap of the routed block. Nothing lies on M8 or M9. ``scripts/check_abstract.py`` holds the abstract to the routed DEF: every port as a pin on the same side of the die and on the same layer, the outline, the keep-out, the straps of both supplies and the two top layers.
+
+The kit's ``fakeregfile_64x64`` and ``fakeram_256x64`` views have no layout, and the GDS merge is allowed to leave them empty. The GDS therefore holds the 18 macro instances as references to empty cells of those names, and of the macros it holds nothing but the block's wiring above them. The GDS check confirms that every other cell has a layout and that the GDS places as many macros as the netlist holds.
+
+Each timing model is written in a session with its own corner alone, because with both corners loaded the fast model can take the slow corner's clock-to-output. It is written from the functional SDC without ``set_driving_cell``, which would add the clock port's driver to every arc, and with ``scan_en`` free, so that it also carries the scan paths. Exceptions that name a ``-to`` or ``-through`` point are left out of the models, which can make them tighter than the block. The model check holds every clock-to-output arc of the fast model below the same arc of the slow one.
+
+Every arc through a macro rests on the kit's typical-only macro views with the 10% derate that the SDC sets on them. The models carry no power. Slacks through the macros are therefore estimates, as are the block's power and IR drop, which count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW as the specification assumes (58 mW in all). A comment at the head of each model says so.
+
+ASAP7 has one set of extraction rules. The one SPEF therefore serves the SS, TT and FF corners, as in sign-off, which times all three on a single extraction.
+
+The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. The view SDCs are the committed text with that helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded. Each ``set_input_delay`` and ``set_output_delay`` carries the literal ``-clock CLOCK -reference_pin [get_pins {PIN}]`` that it gave, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Each view SDC is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session. The committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree between the two.
+
+OpenSTA passes no rising edge through the kit's ICG cell while its SE input is held at 1, as it is in the scan shift mode. There OpenSTA leaves every register behind a clock gate without a clock, while the layout tool times them. The core_clk reference pin of both view SDCs is such a register on this layout (a POINT result register of the fit, behind the fit's clock gate), so OpenSTA leaves the core_clk port delays of the shift mode untimed. A top that times the shift mode in OpenSTA must allow for this.
+
+The technology set-up makes a run-time copy of the kit without the views of the withdrawn ``fakeregfile_128x64``. A copy of the final netlist with one histogram macro renamed to ``fakeregfile_128x64`` failed to link against that copy, because the layout tool found no master of that name.

@@ -1,0 +1,73 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 of ``line_monitor`` is commit fc65ab3, the route_8 layout of the frozen RTL. It was signed off by ``make signoff`` from a clean checkout of that commit, which rebuilt the block from the RTL to GDS and views, ran the whole sign-off command with ``--record`` and then the project's own checks and reports. The command ended with SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) against the locked limits, in the ``func`` and ``shift`` modes at the SS, TT and FF corners, and every own check passed. The run's figures are in runs/signoff.csv and its record is "Release sign-off" in runs/.
+
+Contents
+========
+
+``make views`` writes the hand-off views into ``build/views`` from the final database and checks them. The integration notes describe each view and what the top must provide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Checked by
+   * - layout
+     - ``line_monitor.gds``, merged with the standard cells; the macros are empty cells, since the kit's views have no layout
+     - the GDS check (cells with a layout, macro count against the netlist)
+   * - abstract
+     - ``line_monitor.lef``: pins on their edges and layers, VDD and VSS on the M7 straps, obstructions on M1 to M7 outside the keep-out
+     - the abstract check against the routed DEF
+   * - timing models
+     - ``line_monitor_slow.lib`` (SS) and ``line_monitor_fast.lib`` (FF), each written in a session with its corner alone and from an SDC without the input driving cell
+     - the model check (header, every clock-to-output arc faster at FF)
+   * - netlist and parasitics
+     - ``line_monitor.v``, ``line_monitor.spef`` (one extraction, which serves the SS, TT and FF corners, since ASAP7 has one set of rules)
+     - sign-off's equivalence, LVS and timing on the same layout
+   * - constraints
+     - ``line_monitor_func.sdc`` and ``line_monitor_shift.sdc``, which read no other file
+     - the stand-alone timing session beside the committed SDC
+   * - memory remap
+     - ``remap/``: the remap script, the macro map that it writes and the technology set-up that removes the withdrawn macro's views
+     - the remap check in the floorplan stage and in ``make views``, and the withdrawn-macro check of the netlist, DEF and GDS; a copy of the netlist that named ``fakeregfile_128x64`` was seen to fail to link against the set-up
+
+The scripts that build the views, and every script and setting of the flow, are in the same commit. ``make signoff`` also writes the clock-insertion and reset-paths reports into ``build/checks``, whose figures the integration notes give.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack at SS, func
+     - +15.7 ps (label link input); macro to flop +18.5 ps
+   * - hold slack at FF
+     - +8.6 ps; removal +32.2 ps
+   * - power at TT on the workload
+     - 75.59 mW, of which 58.07 mW are the macros' assumed power
+   * - static IR drop
+     - 1.12% of VDD, 1.05% of VSS, fed at the 146 M8 crossings of each net
+   * - synthesized cells
+     - 95,027
+   * - routed cells besides taps and fill
+     - 107,649
+   * - die
+     - 236.52 x 147.96 um, 62.9% over the core less the keep-out
+
+Known limits
+============
+
+- The SRAM macros have typical-only timing views and no characterized power. Every slack through a macro is an estimate with a 10% derate, and the power and IR figures count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW, as the specification assumes.
+- The GDS holds the macros as empty cells, so DRC and LVS see the block's wiring over them but not their contents.
+- One mutant of sign-off's draw survives. It holds engine 0's write register load in the increment pipeline on while no sample or clear is in that stage, which changes only the address and data pins of macros whose write enables are all low. No test can show it, and it is listed in the verification notes.
+- With three engines a burst takes 512 cycles, not 341, because a buffer word is never split across a cycle boundary. Only the product's four engines are held to the throughput target.
+- The timing models leave out exceptions that end at or pass through an inner point, so they can be tighter than the block.
+- In scan shift mode OpenSTA passes no rising edge through the kit's clock gate while its test enable is held, and the core_clk reference register of the shift view SDC lies behind one. A top that times the shift mode in OpenSTA leaves those port delays untimed.

@@ -30,3 +30,6 @@ sdc_report = $(if $(5),SELF_CONTAINED=1) LEF_FILES="$(VIEW_LEF_FILES)" NETLIST_F
 
 # repair on the routed database, stage results $(1), log $(2)
 eco_stage = $(call flow_stage,run RUN_SCRIPT=$(PROJECT)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(1),$(2))
+
+# target $(1) of the spare build in its own work folder, taking the results $(2) as they stand, log $(3)
+spare_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(SPARE_WORK) OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(SPARE_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }

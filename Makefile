@@ -18,7 +18,8 @@ include tools/checks.mk
 include tools/sim.mk
 include ci.mk
 
-.PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views clean
+.PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views spares spare-views \
+	spare-check spare-picture clean
 
 all: place check picture
 
@@ -172,7 +173,6 @@ final: eco
 # constraints of each mode without the sign-off helper, and the memory remap
 # the models take their SDC without set_driving_cell, which would count the clock port's driver into every arc
 VIEWS = build/views
-VIEWS_WORK = $(VIEWS)/work
 TYPICAL_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_TT_nldm_2*.lib*) $(MACRO_LIBS))
 LEF_DIR = build/platform/asap7/lef
 VIEW_LEF_FILES = $(abspath $(wildcard $(LEF_DIR)/asap7_tech_*.lef $(LEF_DIR)/asap7sc7p5t_28_[RL]_1x_*.lef) \
@@ -181,39 +181,90 @@ VIEWS_INPUTS = $(STAMPS)/final scripts/views.tcl scripts/view_sdc.tcl scripts/sd
 	scripts/check_abstract.py constraints/line_monitor.sdc constraints/line_monitor_shift.sdc flow/outline.mk \
 	memories/remap.py memories/histogram_map.tcl scripts/platform.py
 
-# view SDC of mode $(1) from the committed SDC $(2), timed on the view netlist beside the committed one in a session
-# that refuses source, and their port delays and worst slacks must agree
+# view SDC of mode $(1) from the committed SDC $(2) for layout $(3) into views folder $(4), timed on the view netlist
+# beside the committed one in a session that refuses source, and their port delays and worst slacks must agree
 define view_mode
-	$(call view_sdc,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(2),$(VIEWS)/line_monitor_$(1).sdc,$(VIEWS_WORK)/$(1)_sdc.log); \
-	mkdir -p $(VIEWS_WORK)/$(1)_committed $(VIEWS_WORK)/$(1)_view; \
-	$(call sdc_report,$(VIEWS)/line_monitor.v,$(VIEWS)/line_monitor.spef,$(2),$(VIEWS_WORK)/$(1)_committed,,$(VIEWS_WORK)/$(1)_committed.log); \
-	$(call sdc_report,$(VIEWS)/line_monitor.v,$(VIEWS)/line_monitor.spef,$(VIEWS)/line_monitor_$(1).sdc,$(VIEWS_WORK)/$(1)_view,alone,$(VIEWS_WORK)/$(1)_view.log); \
-	diff $(VIEWS_WORK)/$(1)_committed/port_delays.txt $(VIEWS_WORK)/$(1)_view/port_delays.txt; \
-	diff $(VIEWS_WORK)/$(1)_committed/slack.txt $(VIEWS_WORK)/$(1)_view/slack.txt; \
+	$(call view_sdc,$(abspath $(3).odb),$(abspath $(3).spef),$(2),$(4)/line_monitor_$(1).sdc,$(4)/work/$(1)_sdc.log); \
+	mkdir -p $(4)/work/$(1)_committed $(4)/work/$(1)_view; \
+	$(call sdc_report,$(4)/line_monitor.v,$(4)/line_monitor.spef,$(2),$(4)/work/$(1)_committed,,$(4)/work/$(1)_committed.log); \
+	$(call sdc_report,$(4)/line_monitor.v,$(4)/line_monitor.spef,$(4)/line_monitor_$(1).sdc,$(4)/work/$(1)_view,alone,$(4)/work/$(1)_view.log); \
+	diff $(4)/work/$(1)_committed/port_delays.txt $(4)/work/$(1)_view/port_delays.txt; \
+	diff $(4)/work/$(1)_committed/slack.txt $(4)/work/$(1)_view/slack.txt; \
 	echo "views: $(1) SDC stands alone, with the port delays and worst slacks of the committed one"
+endef
+
+# every view of layout $(1) into folder $(2)
+define write_views
+	rm -rf $(2); \
+	mkdir -p $(2)/work $(2)/remap; \
+	cp $(1).gds $(2)/line_monitor.gds; \
+	$(PYTHON) scripts/check_views.py gds $(2)/line_monitor.gds --netlist $(1).v --allow-empty 'fake.*' \
+		--out $(2)/work/gds.rpt; \
+	grep -v set_driving_cell constraints/line_monitor.sdc > $(2)/work/model.sdc; \
+	$(call views,$(abspath $(1).odb),$(abspath $(1).spef),$(abspath $(2)/work/model.sdc),$(2),slow,$(SLOW_LIB_FILES),$(2)/work/slow.log); \
+	$(call views,$(abspath $(1).odb),$(abspath $(1).spef),$(abspath $(2)/work/model.sdc),$(2),fast,$(FAST_LIB_FILES),$(2)/work/fast.log); \
+	$(PYTHON) scripts/check_views.py models $(2)/line_monitor_slow.lib $(2)/line_monitor_fast.lib \
+		--out $(2)/work/models.rpt; \
+	for kind in v spef; do cp $(1).$$kind $(2)/line_monitor.$$kind; done; \
+	$(call view_mode,func,constraints/line_monitor.sdc,$(1),$(2)); \
+	$(call view_mode,shift,constraints/line_monitor_shift.sdc,$(1),$(2)); \
+	$(PYTHON) memories/remap.py --check; \
+	cp memories/remap.py memories/histogram_map.tcl scripts/platform.py $(2)/remap/; \
+	$(PYTHON) scripts/check_abstract.py --lef $(2)/line_monitor.lef --def $(1).def --outline flow/outline.mk \
+		--out $(2)/work/abstract.rpt
 endef
 
 views: final
 	@$(STAMP) check $(STAMPS)/views $(VIEWS_INPUTS) --outputs $(VIEWS)/line_monitor.lef || { \
 		set -e; \
-		rm -rf $(VIEWS); \
-		mkdir -p $(VIEWS_WORK) $(VIEWS)/remap; \
-		cp $(FINAL).gds $(VIEWS)/line_monitor.gds; \
-		$(PYTHON) scripts/check_views.py gds $(VIEWS)/line_monitor.gds --netlist $(FINAL).v --allow-empty 'fake.*' \
-			--out $(VIEWS_WORK)/gds.rpt; \
-		grep -v set_driving_cell constraints/line_monitor.sdc > $(VIEWS_WORK)/model.sdc; \
-		$(call views,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(abspath $(VIEWS_WORK)/model.sdc),$(VIEWS),slow,$(SLOW_LIB_FILES),$(VIEWS_WORK)/slow.log); \
-		$(call views,$(abspath $(FINAL).odb),$(abspath $(FINAL).spef),$(abspath $(VIEWS_WORK)/model.sdc),$(VIEWS),fast,$(FAST_LIB_FILES),$(VIEWS_WORK)/fast.log); \
-		$(PYTHON) scripts/check_views.py models $(VIEWS)/line_monitor_slow.lib $(VIEWS)/line_monitor_fast.lib \
-			--out $(VIEWS_WORK)/models.rpt; \
-		for kind in v spef; do cp $(FINAL).$$kind $(VIEWS)/line_monitor.$$kind; done; \
-		$(call view_mode,func,constraints/line_monitor.sdc); \
-		$(call view_mode,shift,constraints/line_monitor_shift.sdc); \
-		$(PYTHON) memories/remap.py --check; \
-		cp memories/remap.py memories/histogram_map.tcl scripts/platform.py $(VIEWS)/remap/; \
-		$(PYTHON) scripts/check_abstract.py --lef $(VIEWS)/line_monitor.lef --def $(FINAL).def --outline flow/outline.mk \
-			--out $(VIEWS_WORK)/abstract.rpt; \
+		$(call write_views,$(FINAL),$(VIEWS)); \
 		$(STAMP) write $(STAMPS)/views $(VIEWS_INPUTS); }
+
+# release 1.1: spare groups added by ECO on the routed 1.0 database, which keeps every cell, pin and wire it had
+# but the fillers under the groups and the wires that the router moves aside; its final report and GDS as for 1.0
+SPARES = build/spares
+SPARE_WORK = $(PROJECT)/$(SPARES)/flow
+SPARE_RESULTS = $(SPARE_WORK)/results/asap7/line_monitor/base
+SPARE_FINAL = $(SPARES)/final/line_monitor
+SPARE_VIEWS = $(SPARES)/views
+SPARES_INPUTS = $(STAMPS)/final flow/spares.cfg flow/spares.tcl scripts/spare_plan.py flow/final.tcl scripts/stage_timing.tcl
+
+spares: final
+	@$(STAMP) check $(STAMPS)/spares $(SPARES_INPUTS) --outputs $(SPARE_FINAL).def $(SPARE_FINAL).gds || { \
+		set -e; \
+		rm -rf $(SPARES); \
+		mkdir -p $(SPARE_RESULTS) $(SPARES)/final; \
+		$(PYTHON) scripts/spare_plan.py --def $(FINAL).def --lef build/platform/asap7/lef --config flow/spares.cfg \
+			--tcl $(SPARES)/plan.tcl --json $(SPARES)/plan.json; \
+		cp $(FINAL).odb $(SPARE_RESULTS)/1_0_final.odb; \
+		cp $(FINAL).sdc $(SPARE_RESULTS)/1_0_final.sdc; \
+		$(call spare_stage,run RUN_SCRIPT=$(PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=6_0_spares SPARE_PLAN=$(PROJECT)/$(SPARES)/plan.tcl,,$(SPARES)/spares.log); \
+		test -f $(SPARE_RESULTS)/5_route.odb || { tail -20 $(SPARES)/spares.log; exit 1; }; \
+		cp $(FINAL).sdc $(SPARE_RESULTS)/5_route.sdc; \
+		$(call spare_stage,finish,5_route.odb 5_route.sdc,$(SPARES)/final.log); \
+		for kind in gds v spef sdc odb; do cp $(SPARE_RESULTS)/6_final.$$kind $(SPARE_FINAL).$$kind; done; \
+		$(call odb_to_def,$(SPARE_FINAL).odb,$(SPARE_FINAL).def); \
+		$(call stage_timing,$(SPARE_FINAL).odb,$(SPARES)/final/timing.rpt,$(SPARE_FINAL).spef); \
+		$(STAMP) write $(STAMPS)/spares $(SPARES_INPUTS); }
+
+spare-views: spares
+	@$(STAMP) check $(STAMPS)/spare_views $(STAMPS)/spares $(VIEWS_INPUTS) --outputs $(SPARE_VIEWS)/line_monitor.lef || { \
+		set -e; \
+		$(call write_views,$(SPARE_FINAL),$(SPARE_VIEWS)); \
+		$(STAMP) write $(STAMPS)/spare_views $(STAMPS)/spares $(VIEWS_INPUTS); }
+
+# spare count, ties, open outputs and reach, and the check seen failing on bad copies
+spare-check: spares
+	mkdir -p build/checks
+	$(PYTHON) scripts/check_spares.py --netlist $(SPARE_FINAL).v --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
+		--config flow/spares.cfg --out build/checks/spares.rpt
+	$(PYTHON) tests/spare_faults.py --netlist $(SPARE_FINAL).v --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
+		--config flow/spares.cfg --work build/checks/spare_faults
+
+spare-picture: spares
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=$(SPARE_FINAL).def \
+		IMAGE_FILE=$(SPARES)/final/line_monitor.png IMAGE_RESOLUTION=0.3 \
+		openroad -no_init -exit scripts/route_picture.tcl > $(SPARES)/final/picture.log 2>&1
 
 clean:
 	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)

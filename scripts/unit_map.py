@@ -24,6 +24,7 @@ UNITS = [
 OTHER = (110, 110, 110)
 MACRO = (170, 170, 170)
 KEEPOUT = (90, 30, 50)
+SPARE = (0, 255, 255)
 
 
 def png(path, width, height, pixels):
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--pixel", type=float, default=0.5, help="um a pixel")
+    parser.add_argument("--spares", action="store_true", help="draw the spare groups over the units")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -75,6 +77,10 @@ def main():
     for index, cell in enumerate(area):
         if cell:
             pixels[index * 3:index * 3 + 3] = max(cell, key=cell.get)
+    if args.spares:
+        for name, (master, status, orient, box) in design["components"].items():
+            if box is not None and name.startswith("spare_g"):
+                paint((box[0] - 0.5, box[1] - 0.5, box[2] + 0.5, box[3] + 0.5), SPARE)
     png(args.out, width, height, pixels)
     print(f"unit map: {width} x {height} pixels of {args.pixel} um")
 

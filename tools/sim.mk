@@ -85,3 +85,57 @@ scan-shift: final
 		--out build/checks/scan_shift.log
 
 .PHONY: scan-shift
+
+# write pins of the histogram macros held between writes, checked by a bench that wraps the sign-off bench and
+# reaches inside the block; it must pass on the RTL and fail on a copy whose write register loads on every edge
+WRITE_HOLD_DIR ?= build/tb/write_hold
+WRITE_HOLD_TEST ?= workload
+WRITE_HOLD_MESSAGE := write address or data changed with no write enabled
+WRITE_HOLD_BENCH = memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+	tb/bench_pkg.sv tb/bench_harness.sv tb/line_monitor_tb.sv tb/write_hold_tb.sv
+WRITE_HOLD_MUTANT_FILES = $(addprefix $(WRITE_HOLD_DIR)/mutant/,$(RTL_FILES))
+
+# build and run in folder $(1) on the RTL files $(2)
+WRITE_HOLD_RUN = mkdir -p $(WRITE_HOLD_DIR)/$(1); \
+	$(POPPY) verilate --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--top-module write_hold_tb -Mdir $(WRITE_HOLD_DIR)/$(1)/obj -o write_hold_tb $(2) $(WRITE_HOLD_BENCH) \
+		> $(WRITE_HOLD_DIR)/$(1)/build.log 2>&1 \
+		|| { tail -20 $(WRITE_HOLD_DIR)/$(1)/build.log; echo "WRITE HOLD FAIL: the bench did not build on the $(1)"; exit 1; }; \
+	timeout 300 $(WRITE_HOLD_DIR)/$(1)/obj/write_hold_tb +test=$(WRITE_HOLD_TEST) +period_ns=0.714 \
+		> $(WRITE_HOLD_DIR)/$(1)/run.log 2>&1; \
+	echo "exit $$?" > $(WRITE_HOLD_DIR)/$(1)/status
+
+write-hold-mutant:
+	rm -rf $(WRITE_HOLD_DIR)
+
+	# unmodified RTL
+	@$(call WRITE_HOLD_RUN,rtl,$(RTL_FILES))
+	@log=$(WRITE_HOLD_DIR)/rtl/run.log; \
+	if ! grep -qx "exit 0" $(WRITE_HOLD_DIR)/rtl/status || ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error" $$log; then \
+		echo "WRITE HOLD FAIL: test=$(WRITE_HOLD_TEST) fails on the RTL, $$(cat $(WRITE_HOLD_DIR)/rtl/status): $$(grep -m1 -E '%Error| ns ERROR |BENCH FAIL' $$log)"; \
+		exit 1; \
+	fi
+
+	# copy with the load condition stuck at 1
+	mkdir -p $(WRITE_HOLD_DIR)/mutant/rtl
+	cp $(RTL_FILES) $(WRITE_HOLD_DIR)/mutant/rtl/
+	sed -i "s/end else if (word_valid) begin/end else if (1'b1) begin/" $(WRITE_HOLD_DIR)/mutant/rtl/histogram_update.sv
+	@for file in $(RTL_FILES); do diff $$file $(WRITE_HOLD_DIR)/mutant/$$file; done > $(WRITE_HOLD_DIR)/mutant/change.diff; \
+	if [ "$$(grep -c '^>' $(WRITE_HOLD_DIR)/mutant/change.diff)" != 1 ] || ! grep -q "^> *end else if (1'b1) begin$$" $(WRITE_HOLD_DIR)/mutant/change.diff; then \
+		cat $(WRITE_HOLD_DIR)/mutant/change.diff; \
+		echo "WRITE HOLD FAIL: the copy does not differ from the RTL in exactly the one load condition"; \
+		exit 1; \
+	fi
+	@$(call WRITE_HOLD_RUN,mutant,$(WRITE_HOLD_MUTANT_FILES))
+	@log=$(WRITE_HOLD_DIR)/mutant/run.log; \
+	if ! grep -q "$(WRITE_HOLD_MESSAGE)" $$log; then \
+		echo "WRITE HOLD FAIL: test=$(WRITE_HOLD_TEST) does not flag the mutant, $$(cat $(WRITE_HOLD_DIR)/mutant/status): $$(grep -m1 -E '%Error| ns ERROR |BENCH PASS|BENCH FAIL' $$log)"; \
+		exit 1; \
+	fi; \
+	if grep -qx "exit 0" $(WRITE_HOLD_DIR)/mutant/status && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+		echo "WRITE HOLD FAIL: the mutant run reports the hold error but still passes"; \
+		exit 1; \
+	fi; \
+	echo "WRITE HOLD PASS: test=$(WRITE_HOLD_TEST) passes on the RTL and fails on the mutant: $$(grep -m1 '$(WRITE_HOLD_MESSAGE)' $$log)"
+
+.PHONY: write-hold-mutant

@@ -450,3 +450,32 @@ The minimum lengths cover the two-stage reset synchronizers, the bridge handshak
 From the hclk side the core domain counts as in reset from at most 3 hclk cycles after ``core_rst_n`` falls until at most 2 core_clk cycles plus 3 hclk cycles after it rises. An access whose address phase falls in that window ends with ERROR. An access that starts in the first hclk cycle after ``core_rst_n`` rises therefore ends with ERROR, and one that starts 8 hclk cycles after it ends normally.
 
 ``hresetn`` may fall at any time and must rise synchronously to hclk, as AHB-Lite requires. The hclk domain leaves reset on the second hclk edge after ``hresetn`` rises. A transfer may start in the first cycle after the release. Its address phase is taken by flops that ``hresetn`` clears directly, and its data phase is extended with ``hreadyout`` low until the domain has left reset, after which it is served as usual. Core registers answer ERROR until CORE_STATE reads 1, at most 4 hclk cycles after the release, so a core register access in those cycles ends with ERROR and a write to it has no effect.
+
+Histogram memories
+==================
+
+Each engine writes its four ``fakeregfile_64x64`` macros through one write address (``waddr_in``) and one write data bus (``wdata_in``), which the four share, and a write enable (``wen_in``) for each macro. ``wmask_in`` is tied to all ones. In functional mode the write address and write data of an engine change only at a core_clk edge after which at least one of that engine's write enables is asserted. Between writes they hold their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Write address and write data after the edge
+     - Write enables after the edge
+   * - takes a sample's counter write
+     - the sample's word address and incremented word
+     - the sample's bank
+   * - takes a clear, in a sweep or in the clear pass after a core reset
+     - the cleared address and 0
+     - all four
+   * - takes neither
+     - held
+     - none
+   * - first edge of a core reset
+     - held, or the address and word of a sample or clear that was in flight
+     - none
+   * - later edges of a core reset
+     - held
+     - none
+
+The first edge of a core reset is the only edge at which the pins may change with no write enabled, and the word they then take is never written. The pins have no reset value. After power-up they are unknown until the first clear of the pass that follows the first core reset. A sweep never meets a sample in flight, so one edge never takes both. Scan shift moves every flop, so the rule does not hold in shift mode.

@@ -134,6 +134,47 @@ All 12 seeds pass. With the RTL as it was before the assertions waited for their
 
 The four-state reset check (``make reset-xcheck`` and ``reset-xcheck-netlist``) covers the block's outputs after reset from an unknown state.
 
+Write pin hold
+==============
+
+The write address and write data of each engine must hold between writes, as the Histogram memories section of the line monitor interface states. Nothing at the block's ports shows it. The sign-off bench may not reach inside the block, and the netlists that it also runs on keep no hierarchy, so the check is made by ``write_hold_tb``, which wraps the sign-off bench unchanged. At every core_clk edge it compares the write address and write data at the pins of all four macros of each engine with those at the edge before. When they have changed and none of that engine's write enables is asserted after the change, the bench reports an error naming the engine, which counts with the bench's other errors and ends the run with BENCH FAIL. The first edge of a core reset is exempt, and each engine's check waits for that engine's first reset, as the RTL assertions do.
+
+``make write-hold-mutant`` builds ``write_hold_tb`` in the simulator's build with Verilator's options and runs it with ``+test=workload``, first on the RTL and then on a copy of the RTL in which the write register loads on every edge (its load condition ``word_valid`` replaced by 1, and no other line changed). The RTL run must pass with no hold error, and the copy must fail with one. The target prints WRITE HOLD PASS or WRITE HOLD FAIL with the reason, and fails when a bench does not build or the copy differs from the RTL in anything but that line. It took 1.2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - RTL
+     - Runs
+     - Result
+   * - simulator, Verilator's options
+     - as is
+     - all twelve, then ``workload`` and ``resets`` from random starts, seeds 1 to 6
+     - pass
+   * - simulator, four states
+     - as is
+     - ``workload``, ``resets``, ``framing``
+     - pass
+   * - Verilator
+     - as is
+     - ``workload`` and ``resets`` from a random start
+     - pass
+   * - simulator, Verilator's options
+     - copy
+     - ``workload``
+     - fail, 24 hold errors: each engine after the clear pass that follows reset (engine 0 first, at 76.1 ns), and again after each sweep
+   * - simulator, four states
+     - copy
+     - ``workload``
+     - fail, 24 hold errors at the same times
+   * - Verilator
+     - copy
+     - ``workload`` from a random start
+     - fail, 26 hold errors, the first within the power-on reset
+
+The check itself was seen to need both of its exemptions. Without the one for the first edge of a core reset, the ``resets`` and ``framing`` runs on the RTL reported 9 and 4 hold errors at core resets in mid-traffic, where the write register takes a sample in flight. Without the wait for the engine's first reset, three of four random starts reported a hold error at the first clock edge.
+
 Model self-test
 ===============
 
@@ -185,7 +226,7 @@ A burst start therefore meets at most one beat of the burst before it, which is 
 
 The ``framing`` run breaks the framing in each way that the Symbol link section of the line monitor interface lists. A copy of the RTL instrumented in the skid saw, over all twelve runs, the skid at three entries in 44 cycles (``labels`` and ``framing``), a ``sym_start`` inside a burst stored in each of the three entries, and every burst start stored in entry 0 or passed straight on. ``make skid-proof`` proves it for the symbol input and the write control of the RTL, with all their other inputs free: a probe bound into ``symbol_input`` asserts that entries 1 and 2 never hold a burst start, and a cover task shows the skid at three entries with a start at its head within six cycles. The proof failed with a start in entry 1 after five cycles on a copy in which a ``sym_start`` inside a burst begins a burst. In the sign-off run of the bench with these cases, the mutant check itself proved that this mutant changes no output and drew another in its place. It stays listed here.
 
-The survivor of that draw is in engine 0's increment pipeline (``rtl/histogram_update.sv``, the condition ``word_valid`` of the write register's load stuck at 1). It loads the write address, bank and data with the stale word while neither a sample nor a clear is in that stage. In the next cycle the write valid and clear flags are both low, so no write enable of the four macros is high while the stale address and data are at their pins, and the next sample or clear loads the register again before it is used. The forwarding compare and the register of the written word take it only with the write valid flag. The mutant therefore changes only the pins of idle macros, which ignore them, and no test can show it. It stays listed.
+The survivor of that draw is in engine 0's increment pipeline (``rtl/histogram_update.sv``, the condition ``word_valid`` of the write register's load stuck at 1). It loads the write address, bank and data with the stale word while neither a sample nor a clear is in that stage. In the next cycle the write valid and clear flags are both low, so no write enable of the four macros is high while the stale address and data are at their pins, and the next sample or clear loads the register again before it is used. The forwarding compare and the register of the written word take it only with the write valid flag. The mutant therefore changes only the pins of idle macros, which ignore them, and no test at the block's ports can show it. It breaks the write pin hold rule, and the write pin hold check above fails on it (``make write-hold-mutant``). That check is not part of the sign-off bench.
 
 The checks that the ``framing`` run makes on the symbol link were seen to fail on a copy of the RTL in which a ``sym_start`` inside a burst begins a burst, and on one in which the tag table's timeout counts from the start of the capture. The bench before them passed both copies.
 

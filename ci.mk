@@ -2,13 +2,15 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/line_monitor.toml
+SPARE_CONFIG = signoff/line_monitor_spares.toml
 SIGNOFF_THREADS ?= 8
-# --record writes the run's figures to runs/signoff.csv
-SIGNOFF_FLAGS ?=
+# the release bars by default; --record as well writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --release
 CI_DIR = build/ci
 
 
-.PHONY: signoff ci model-check function-check early-check slvt withdrawn routed-check layout-signoff skid-proof
+.PHONY: signoff ci model-check function-check early-check slvt withdrawn routed-check layout-signoff skid-proof \
+	spare-routed-check spare-signoff
 
 model-check:
 	$(PYTHON) -m model.selftest
@@ -50,19 +52,34 @@ layout-signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
 		-j $(SIGNOFF_THREADS) --out build/signoff/layout
 
-# whole sign-off of the routed block and the project's own checks, outside CI
-signoff: views
+# release 1.1 layout against the same floorplan and scan targets, and its IR feed points
+spare-routed-check: spares
+	mkdir -p build/checks
+	$(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
+		--config flow/config.mk --pdn flow/pdn.tcl --out build/checks/floorplan_spares.rpt
+	$(PYTHON) scripts/check_slvt.py $(SPARE_FINAL).def
+	$(PYTHON) scripts/check_withdrawn.py $(SPARE_FINAL).v $(SPARE_FINAL).def $(SPARE_FINAL).gds
+	$(PYTHON) scripts/ir_sources.py $(SPARE_FINAL).def signoff/line_monitor.sources.toml --check
+	$(PYTHON) scripts/spare_table.py --def $(SPARE_FINAL).def --lef build/platform/asap7/lef --out doc/spare_groups.rst --check
+
+# the ECO against its start: nothing of release 1.0 moved, legal placement, clean routes
+spare-signoff: spares
+	$(SIGNOFF) run $(SPARE_CONFIG) --only frozen,placement,routing -j $(SIGNOFF_THREADS) --out build/signoff/spares_layout
+
+# whole sign-off of releases 1.0 and 1.1 and the project's own checks, outside CI
+signoff: views spare-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor_spares $(SIGNOFF_FLAGS) || status=1; \
 	for check in routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist \
-		reset-paths clock-insertion reset-random-start skid-proof; do \
+		reset-paths clock-insertion reset-random-start skid-proof write-hold-mutant spare-check spare-routed-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
 
 # every step runs; the summary line counts them
-CI_STEPS = model-check function-check engines-bench reset-random-start skid-proof place check early-check slvt withdrawn reset-xcheck equivalence \
-	route routed-check scan-shift equivalence-layout layout-signoff
+CI_STEPS = model-check function-check engines-bench reset-random-start write-hold-mutant skid-proof place check early-check slvt withdrawn reset-xcheck equivalence \
+	route routed-check scan-shift equivalence-layout layout-signoff spares spare-check spare-routed-check spare-signoff
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

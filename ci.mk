@@ -56,7 +56,7 @@ layout-signoff: final
 spare-routed-check: spares
 	mkdir -p build/checks
 	$(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
-		--config flow/config.mk --pdn flow/pdn.tcl --out build/checks/floorplan_spares.rpt
+		--config flow/config.mk --pdn flow/pdn.tcl --spares spare_g --out build/checks/floorplan_spares.rpt
 	$(PYTHON) scripts/check_slvt.py $(SPARE_FINAL).def
 	$(PYTHON) scripts/check_withdrawn.py $(SPARE_FINAL).v $(SPARE_FINAL).def $(SPARE_FINAL).gds
 	$(PYTHON) scripts/ir_sources.py $(SPARE_FINAL).def signoff/line_monitor.sources.toml --check

@@ -178,6 +178,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pdn", required=True)
+    parser.add_argument("--spares", help="name prefix of spare flops, which stay off the chains")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -281,7 +282,7 @@ def main():
                f"{settings.get('IO_PLACER_V')}, grid on {' '.join(sorted(pdn_layers))} with supply pins on {' '.join(pdn_pins)}")
 
     # scan
-    check_scan(check, design)
+    check_scan(check, design, args.spares)
 
     text = "\n".join(check.lines) + f"\n\n{len(check.lines) - check.failed} passed, {check.failed} failed\n"
     Path(args.out).write_text(text)
@@ -289,7 +290,7 @@ def main():
     sys.exit(1 if check.failed else 0)
 
 
-def check_scan(check, design):
+def check_scan(check, design, spare_prefix=None):
     components, nets, pins = design["components"], design["nets"], design["pins"]
     sinks = defaultdict(list)
     driver = {}
@@ -335,6 +336,8 @@ def check_scan(check, design):
         return None
 
     flops = {name for name, (master, *_) in components.items() if master.startswith("SDF")}
+    spares = {name for name in flops if spare_prefix and name.startswith(spare_prefix)}
+    flops -= spares
     others = [name for name, (master, *_) in components.items() if re.match(r"^(DFF|DHL|DLL)", master)]
     unlisted = [name for name in others if not any(re.match(pattern, name) for pattern in UNSCANNED)]
     check.item("every flop a scan flop but the listed ones", not unlisted,
@@ -371,6 +374,12 @@ def check_scan(check, design):
         problems.append("a flop sits on two chains")
     check.item("scan chains", not problems and len(chains) == CHAINS,
                f"{len(chains)} chains, {len(stitched)} of {len(flops)} flops" + (f"; {problems[0]}" if problems else ""))
+    if spare_prefix:
+        chained = sorted(spares & set(stitched))
+        enabled = sorted(flop for flop in spares if backward(net_of.get((flop, "SE"))) == "scan_en")
+        check.item("spare flops off the chains", spares and not chained and not enabled,
+                   f"{len(spares)} spare flops, {len(chained)} on a chain, {len(enabled)} enabled by scan_en"
+                   + (f"; {(chained + enabled)[0]}" if chained or enabled else ""))
 
     domain_problems = []
     lengths = defaultdict(list)

@@ -71,6 +71,9 @@ signoff: views spare-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor_spares $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p build/checks; \
+	$(PYTHON) scripts/slack_diff.py build/signoff/line_monitor build/signoff/line_monitor_spares \
+		--out build/checks/spare_slack.rpt || status=1; \
 	for check in routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist \
 		reset-paths clock-insertion reset-random-start skid-proof write-hold-mutant spare-check spare-routed-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \

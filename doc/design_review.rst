@@ -218,3 +218,33 @@ A reading of the hand-off views against what the top needs raised two findings.
      - serious
      - the view SDC of each mode is the committed text with the helper resolved on the final database into literal ``-clock`` and ``-reference_pin`` words, and reads no other file
      - ``make views`` times each view SDC in a session that refuses ``source``, beside the committed SDC, and fails unless port delays and worst slacks agree; it failed on the committed SDC alone and on a view with another reference pin
+
+Spare review
+============
+
+A reading of release 1.0 for the metal fixes that would follow it raised three findings, which release 1.1 closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - release 1.0 carries no spare cells, so any functional fix after it needs new base layers
+     - serious
+     - 82 spare groups of 29 cells over the standard-cell area, denser over the control logic, added by a scripted ECO on the routed 1.0 database with inputs tied low and outputs open (design specification, Spare cells); the RTL and the 1.0 flow are unchanged, and ``make`` still ends at release 1.0
+     - sign-off of release 1.1, whose frozen check holds ports, pins, pin order, outline, placement, clock tree and logic to release 1.0, and whose goals hold the spare count and area to the plan; ``make spare-check`` (count by kind, ties, open outputs, reach, placement), seen failing on a floating input, a removed group, a loaded output and a misplaced cell
+   * - S2
+     - the surviving mutant, engine 0's ``word_valid`` stuck at 1 in the write register's load condition, reloads the write address and data that an engine drives to its macros while no write is enabled; the design holds those pins between writes, but no document said so and no test looked
+     - moderate
+     - the rule is stated per engine in the interface's memory section and in the design specification's histogram pipeline, and the testbench asserts it at the macro pins of every engine; the RTL is unchanged
+     - the testbench assertion in every bench run; ``make write-hold-mutant``, in which it fails on a copy of the RTL with that mutant and passes on the RTL
+   * - S3
+     - the release 1.0 run used ``--record`` without the release bars of the sign-off command
+     - minor
+     - ``make signoff`` runs both configurations with ``--release`` by default; the release 1.1 run adds ``--record``
+     - the release 1.1 run (run record "Release 1.1 sign-off")

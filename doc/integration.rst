@@ -221,3 +221,14 @@ The committed SDCs count their port budgets from the clock pin of the register n
 OpenSTA passes no rising edge through the kit's ICG cell while its SE input is held at 1, as it is in the scan shift mode. There OpenSTA leaves every register behind a clock gate without a clock, while the layout tool times them. The core_clk reference pin of both view SDCs is such a register on this layout (a POINT result register of the fit, behind the fit's clock gate), so OpenSTA leaves the core_clk port delays of the shift mode untimed. A top that times the shift mode in OpenSTA must allow for this.
 
 The technology set-up makes a run-time copy of the kit without the views of the withdrawn ``fakeregfile_128x64``. A copy of the final netlist with one histogram macro renamed to ``fakeregfile_128x64`` failed to link against that copy, because the layout tool found no master of that name.
+
+Spare cells
+===========
+
+Release 1.1 is release 1.0 with 82 spare groups, added by ECO on its routed database (``make spares``). Ports, pins, outline, the placement of every release 1.0 cell, the clock tree and the logic are unchanged, as the sign-off command's frozen check confirms. The views of release 1.1 are written by ``make spare-views`` into ``build/spares/views``, with the same files and checks as above.
+
+Every group contains the same 29 cells: 4 INVx2, 2 BUFx2, 3 NAND2x1, 3 NOR2x1, 2 AOI22x1, 2 OAI22x1, 2 XOR2x1, 2 AO22x1, 2 SDFHx1, 1 ICGx1, 1 TIEHIx1 and 1 TIELOx1 as spares, and 4 TIELOx1 that tie the spare inputs. A spare cell in group NN is named ``spare_gNN_KIND_K`` (for example ``spare_g07_nand2_1``), and its inputs lie on the tie nets ``spare_gNN_lo_0`` to ``spare_gNN_lo_3``, driven by ``spare_gNN_tie_0`` to ``spare_gNN_tie_3``. The clock pins of the spare flops and clock gates are on those nets too. Every spare output is open. A metal fix disconnects the inputs that it needs from their tie net and routes them, and a spare flop used in a fix must be connected to the clock tree's nearest leaf net, which changes the tree. Spare cells and tie nets are marked don't-touch in the database, so that later repair steps leave them alone.
+
+The table gives each group's extent and tie nets.
+
+.. include:: spare_groups.rst

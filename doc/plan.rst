@@ -161,6 +161,8 @@ The path from burst-buffer read to counter write is therefore 7 cycles, the most
 
 A macro's read data is undefined when the same address is written on the same edge. The increment pipeline carries whole 64-bit words and writes a whole word into one bank. The forwarding select compares {bank, word address}, qualified by each stage's valid, with the three samples in flight: the one being incremented, the one in the write register, and the one written on the read edge. The newest match is taken. A run of identical samples, and samples that alternate between banks at one word address, count exactly.
 
+The write register drives the write address and write data that an engine's four macros share. It loads only for a counter write or a clear and has no reset. The write address and write data of an engine therefore change only at an edge after which at least one of its four write enables is asserted, and between writes they hold, which saves the macros' input power. The first edge of a core reset is the one exception. It may load the word of a sample or clear in flight while the reset clears the enables, so that word is never written.
+
 Sweep and moments
 =================
 
@@ -496,3 +498,83 @@ RTL freeze
 ==========
 
 The RTL and the outline are frozen. The frozen RTL is that of commit 26ad384, which synthesized to 94,887 cells under the constraints of the freeze and synthesizes to 95,027 under the synthesis constraints of the functional mode, and the outline is the die of 236.52 x 147.96 um above. A later change to the RTL or to the outline must name, in its commit message, the report, review item or failing test that calls for it. The one change since the freeze is commit 330e73b, which makes every RTL assertion wait for its domain's first reset (closure review, C2) and leaves the synthesized netlist unchanged byte for byte.
+
+Spare cells
+===========
+
+Release 1.1 carries spare groups over the standard-cell area, so that a later functional fix can be made in metal alone. They are added by a scripted ECO on the routed release 1.0 database (flow/spares.tcl), which moves no 1.0 cell. A group contains the cells below, all RVT, the flavour of most of the block (75,000 of its 107,600 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Use in a fix
+   * - ``inv``
+     - INVx2
+     - 4
+     - polarity of a reset value, an enable or a select
+   * - ``buf``
+     - BUFx2
+     - 2
+     - fanout of a changed net, or delay on a changed path that misses hold
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 3 each
+     - a term added to or taken out of an interrupt or status condition
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 2 each
+     - a product term of a sequencer's next-state or decode equation
+   * - ``xor2``
+     - XOR2x1
+     - 2
+     - a counter bit, or a compare
+   * - ``ao22``
+     - AO22x1
+     - 2
+     - a 2:1 select with one inverter, for a register field's load or read path
+   * - ``sdff``
+     - SDFHx1
+     - 2
+     - a register bit, the scan flop of the design
+   * - ``icg``
+     - ICGx1
+     - 1
+     - a clock gate for new register bits
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - a constant, for a reset value or a disabled term
+
+The mix follows the fixes that are expected in this block. A register field or reset value changes a flop's load condition, which takes an AO22 select and an inverter, and the synchronous reset value of a flop is a gate term ahead of its D pin. A new state-machine term, in the capture, readout or fit sequencer, takes an AOI22 or OAI22 with a NAND2 or NOR2. An interrupt condition adds a term to the OR of the status bits and, if it is sticky, a flop. A counter bit takes a flop, an XOR2 and a NAND2 with an inverter for the carry. Two flops and their gates in a group cover a 2-bit counter or two register bits at one place.
+
+Every input of a spare cell is tied low to one of four TIELOx1 cells of its own group, each driving at most 16 inputs (a group has 57), which keeps a tie's load at about 10 fF against its 46 fF limit at SS. The clock pins of the flops and of the clock gate are tied low too, so that the clock tree is unchanged, and the spare outputs are left open. Spare cells and tie nets are marked don't-touch.
+
+Groups are placed on a grid of 30 um over the standard-cell area, so that every standard cell lies within 21 um of a group. Where a 15 um square holds at least 40 cells of the control logic (the capture, the fit and readout sequencers, the core registers, the AHB-Lite slave and the reset synchronizers), a second grid of 15 um adds groups, and a group is then added at any cell still beyond 22 um, or a control cell beyond 12 um, of its nearest group. No group lies in the keep-out, within 3 um of a macro (its halo and the room for hold buffers at its pins), in the pin-side channels of the macros or the gaps under 12 um between them, or within 4 um of a buffer of the clock tree's trunk (every clock buffer but the leaves). The cells of a group take the sites of the fill and decap cells nearest its grid point, and the freed sites that are left over are filled again. The planner, scripts/spare_plan.py, reads the routed 1.0 DEF and flow/spares.cfg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - spare groups
+     - none
+     - 82 (39 on the grid, 24 over the control logic, 19 for reach)
+   * - spare and tie cells
+     - none
+     - 2,378 (2,050 spare, 328 tie)
+   * - spare and tie cell area
+     - none
+     - 275.0 um2
+   * - largest distance from a standard cell to a group
+     -
+     - 21.1 um (control logic 16.9 um)
+   * - utilization over the core less the keep-out
+     - 62.9%
+     - 63.7%
+   * - utilization over the whole core
+     - 60.5%
+     - 61.3%

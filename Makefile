@@ -265,6 +265,8 @@ spare-picture: spares
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=$(SPARE_FINAL).def \
 		IMAGE_FILE=$(SPARES)/final/line_monitor.png IMAGE_RESOLUTION=0.3 \
 		openroad -no_init -exit scripts/route_picture.tcl > $(SPARES)/final/picture.log 2>&1
+	$(PYTHON) scripts/unit_map.py --def $(SPARE_FINAL).def --lef build/platform/asap7/lef --spares \
+		--out $(SPARES)/final/spare_map.png
 
 clean:
 	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)

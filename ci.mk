@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/line_monitor.toml
 SPARE_CONFIG = signoff/line_monitor_spares.toml
 SIGNOFF_THREADS ?= 8
-# the release bars by default; --record as well writes the run's figures to runs/signoff.csv
+# the release bars by default, which hold the figures to runs/signoff.csv; a run of its own with --record writes them
 SIGNOFF_FLAGS ?= --release
 CI_DIR = build/ci
 

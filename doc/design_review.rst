@@ -246,5 +246,5 @@ A reading of release 1.0 for the metal fixes that would follow it raised three f
    * - S3
      - the release 1.0 run used ``--record`` without the release bars of the sign-off command
      - minor
-     - ``make signoff`` runs both configurations with ``--release`` by default; the release 1.1 run adds ``--record``
+     - ``make signoff`` runs both configurations with ``--release`` by default, which also holds the main figures to the record; release 1.1's figures were recorded first in a run of their own, since the sign-off command takes ``--record`` only without the release bars
      - the release 1.1 run (run record "Release 1.1 sign-off")

@@ -120,5 +120,15 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 0
      - 34,995
      - 62.9% of the core less the keep-out, hresetn at 1.1 ns, setup repairs at 10 ps
+   * - `spares_1 <spares_1.rst>`_
+     - 26ad384, assertions 330e73b
+     - spare ECO on route_8, GDS, views, whole sign-off (release 1.1 run)
+     - 15.6 (sign-off)
+     - 0.0
+     - 8.6 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - 63.7% of the core less the keep-out, 82 spare groups (275.0 um2) over route_8
 
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

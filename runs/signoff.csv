@@ -15,3 +15,21 @@ line_monitor,setup_slack_ns,0.015746
 line_monitor,synth_cells,95027
 line_monitor,timed_endpoints,74171
 line_monitor,wire_length_um,630784
+line_monitor-spares,bench_burst_interval_cycles,256
+line_monitor-spares,bench_cycles,18213
+line_monitor-spares,bench_update_latency_cycles,7
+line_monitor-spares,cell_area_um2,15619.2
+line_monitor-spares,core_area_um2,34169.7
+line_monitor-spares,die_area_um2,34995.5
+line_monitor-spares,excepted_endpoints,13242
+line_monitor-spares,exceptions,14
+line_monitor-spares,hold_slack_ns,0.008634
+line_monitor-spares,max_delays_ns,10.714
+line_monitor-spares,period_ns,0.714
+line_monitor-spares,power_mw,75.5985
+line_monitor-spares,setup_slack_ns,0.015618
+line_monitor-spares,spare_area_um2,274.979
+line_monitor-spares,spare_cells,2378
+line_monitor-spares,synth_cells,95027
+line_monitor-spares,timed_endpoints,74171
+line_monitor-spares,wire_length_um,635868

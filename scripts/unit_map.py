@@ -25,6 +25,7 @@ OTHER = (110, 110, 110)
 MACRO = (170, 170, 170)
 KEEPOUT = (90, 30, 50)
 SPARE = (0, 255, 255)
+BACKGROUND_CELL = (80, 80, 80)
 
 
 def png(path, width, height, pixels):
@@ -42,7 +43,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--pixel", type=float, default=0.5, help="um a pixel")
-    parser.add_argument("--spares", action="store_true", help="draw the spare groups over the units")
+    parser.add_argument("--spares", action="store_true", help="draw the spare groups over the cells in grey")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -70,6 +71,8 @@ def main():
             paint(box, MACRO)
             continue
         colour = next((colour for pattern, colour in UNITS if re.match(pattern, name)), OTHER)
+        if args.spares:
+            colour = BACKGROUND_CELL
         x = int(((box[0] + box[2]) / 2 - die[0]) / args.pixel)
         y = int(((box[1] + box[3]) / 2 - die[1]) / args.pixel)
         cell = area[(height - 1 - y) * width + x]

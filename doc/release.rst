@@ -2,6 +2,40 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with 82 spare groups for metal-only fixes, added by a scripted ECO on the routed release 1.0 database (run record spares_1). The RTL, the constraints and every script and setting of the release 1.0 flow are unchanged, so ``make`` still rebuilds release 1.0 exactly, and ``make spares`` builds release 1.1 from it. Ports, pins, pin order, outline, the placement of every release 1.0 cell, the clock tree and the logic are those of release 1.0, which the sign-off command's frozen check confirms against the release 1.0 DEF. The hand-off views of release 1.1 are written by ``make spare-views`` into ``build/spares/views`` with the same files and checks as those of release 1.0 below, and the integration notes list the spare groups.
+
+Release 1.1 is commit f1b9238. ``make signoff`` from a clean checkout of that commit rebuilt both releases and ran the whole sign-off command on each with the release bars, which also hold the main figures to runs/signoff.csv. It ended with SIGNOFF PASS for release 1.1 (30 passed) and for release 1.0 (29 passed), and every own check passed, the spare check and the write pin hold among them. The run record is "Release 1.1 sign-off" in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack at SS, func
+     - +15.7 ps
+     - +15.6 ps
+   * - hold slack at FF
+     - +8.6 ps
+     - +8.6 ps
+   * - power at TT on the workload
+     - 75.59 mW
+     - 75.60 mW
+   * - static IR drop, VDD
+     - 1.12%
+     - 1.12%
+   * - placed cells besides taps and fill
+     - 107,649
+     - 110,027, of which 2,050 spare cells and 328 ties
+   * - utilization over the core less the keep-out
+     - 62.9%
+     - 63.7%
+
+Closed in release 1.1: spare cells (spare review S1), the write pin hold of the histogram macros, stated in the interface and asserted by a bench around the sign-off bench (S2), and the release bars on both sign-off runs (S3). Still open: the items under Known limits, of which the mutant survivor remains a survivor of the sign-off command's own draw, because its bench may not look inside the block.
+
 Release 1.0
 ===========
 

@@ -252,3 +252,8 @@ The four other mutants that earlier draws left alive are caught by the tests bel
      - ``labels`` run, label pause before the last beats of a drain, which overfills the skid and loses a beat
 
 An overrun half-period receives only the samples drained while the fit reads the moments before it, about 500 words, so no test reaches a saturated counter in one. Clearing of the saturated flag is shown by the ``saturation`` run on an ordinary sweep, which runs the same way for an overrun half-period.
+
+Spare cells
+===========
+
+The spare cells of release 1.1 have no function until a fix uses them, so no run exercises them. ``make spare-check`` reads the release 1.1 netlist and DEF with flow/spares.cfg and checks that every planned group is complete, with each kind's count against the plan, that every spare input is on a tie net of its own group within the tie's fanout limit, that no spare output reaches another pin, that every spare cell lies in a row clear of the blockages and of the macros grown by 3 um, and how far the farthest standard cell lies from a spare cell (at most 22 um). ``tests/spare_faults.py`` then runs the check on bad copies of the netlist and DEF (an input left empty, a flop's clock pin removed, group 00 removed, an output joined to a loaded net, and a cell moved onto a macro) and passes only if each copy fails on its own message. The routed floorplan check of release 1.1 holds the spare flops off the scan chains and off ``scan_en``. Gate simulation in sign-off leaves the spare flops unknown, since their clocks are tied low.

@@ -73,42 +73,51 @@ endef
 
 comma := ,
 
+# synthesized netlist in folder $(1) against the RTL files $(2), in checker folder $(3)
+define equivalence_synth
+	@test -d $(1)/stages || { echo "equivalence: $(1)/stages is missing, so synthesis must write its stages"; exit 1; }
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(1)/line_monitor.v $(3)/in/net.v
+	cp -r $(1)/stages $(3)/in/stages
+	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(3)/in/ref.v \
+		--findings $(3)/in/ref.findings $(2) > $(3)/ref.log 2>&1 \
+		|| { tail -5 $(3)/ref.log; exit 1; }
+	$(call equivalence_job,$(3),)
+	$(call equivalence_run,$(3))
+endef
+
 equivalence: synth
-	@test -d $(SYNTH_DIR)/stages || { echo "equivalence: $(SYNTH_DIR)/stages is missing, so synthesis must write its stages"; exit 1; }
-	rm -rf $(EQUIVALENCE_DIR)/synth
-	mkdir -p $(EQUIVALENCE_DIR)/synth/in
-	cp $(SYNTH_DIR)/line_monitor.v $(EQUIVALENCE_DIR)/synth/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/synth/in/stages
-	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(EQUIVALENCE_DIR)/synth/in/ref.v \
-		--findings $(EQUIVALENCE_DIR)/synth/in/ref.findings $(RTL_FILES) > $(EQUIVALENCE_DIR)/synth/ref.log 2>&1 \
-		|| { tail -5 $(EQUIVALENCE_DIR)/synth/ref.log; exit 1; }
-	$(call equivalence_job,$(EQUIVALENCE_DIR)/synth,)
-	$(call equivalence_run,$(EQUIVALENCE_DIR)/synth)
+	$(call equivalence_synth,$(SYNTH_DIR),$(RTL_FILES),$(EQUIVALENCE_DIR)/synth)
 
 # the layout's netlist is proved equal to the synthesized netlist, which `equivalence` proves equal to the RTL,
 # so CI runs both on one synthesized netlist.
 # It carries stitched scan chains, so scan_en is held at 0 and scan_out is taken off both sides.
 # Proved straight against the RTL it ended undecided after 20 minutes; against the synthesized netlist it takes about two.
+# layout database $(1) against the synthesized netlist in folder $(2) of the RTL files $(3), in checker folder $(4)
+define equivalence_netlists
+	@test -f $(1) || { echo "equivalence-layout: no layout database $(1)"; exit 1; }
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(4)/layout.v > $(4)/write_netlist.tcl
+	$(LAYPNR) -exit $(4)/write_netlist.tcl > $(4)/write_netlist.log 2>&1 \
+		|| { tail -5 $(4)/write_netlist.log; exit 1; }
+	sed -e '/^ *scan_out,$$$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		$(4)/layout.v > $(4)/in/net.v
+	sed -e 's/, scan_out);$$$$/);/' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		$(2)/line_monitor.v > $(4)/in/ref.v
+	@for side in net ref; do grep -q '^ wire \[15:0\] scan_out;' $(4)/in/$$$$side.v \
+		|| { echo "equivalence-layout: scan_out is not a port of the $$$$side netlist"; exit 1; }; done
+	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(4)/rtl_ref.v \
+		$(3) > $(4)/ref.log 2>&1 || { tail -5 $(4)/ref.log; exit 1; }
+	cp $(4)/rtl_ref.v.boxes $(4)/in/ref.v.boxes
+	$(call equivalence_job,$(4),echo "constants: {scan_en: 0}"; echo "reset: {core_rst_n: 0$(comma) hresetn: 0}"; echo "reset_cycles: 32";)
+	sed -i '/^hints:/d' $(4)/job.yaml
+	$(call equivalence_run,$(4))
+endef
+
 equivalence-layout: synth
-	@test -f $(LAYOUT_DB) || { echo "equivalence-layout: no layout database $(LAYOUT_DB)"; exit 1; }
-	rm -rf $(EQUIVALENCE_DIR)/layout
-	mkdir -p $(EQUIVALENCE_DIR)/layout/in
-	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(LAYOUT_DB)) $(EQUIVALENCE_DIR)/layout/layout.v \
-		> $(EQUIVALENCE_DIR)/layout/write_netlist.tcl
-	$(LAYPNR) -exit $(EQUIVALENCE_DIR)/layout/write_netlist.tcl > $(EQUIVALENCE_DIR)/layout/write_netlist.log 2>&1 \
-		|| { tail -5 $(EQUIVALENCE_DIR)/layout/write_netlist.log; exit 1; }
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-		$(EQUIVALENCE_DIR)/layout/layout.v > $(EQUIVALENCE_DIR)/layout/in/net.v
-	sed -e 's/, scan_out);$$/);/' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-		$(SYNTH_DIR)/line_monitor.v > $(EQUIVALENCE_DIR)/layout/in/ref.v
-	@for side in net ref; do grep -q '^ wire \[15:0\] scan_out;' $(EQUIVALENCE_DIR)/layout/in/$$side.v \
-		|| { echo "equivalence-layout: scan_out is not a port of the $$side netlist"; exit 1; }; done
-	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(EQUIVALENCE_DIR)/layout/rtl_ref.v \
-		$(RTL_FILES) > $(EQUIVALENCE_DIR)/layout/ref.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/layout/ref.log; exit 1; }
-	cp $(EQUIVALENCE_DIR)/layout/rtl_ref.v.boxes $(EQUIVALENCE_DIR)/layout/in/ref.v.boxes
-	$(call equivalence_job,$(EQUIVALENCE_DIR)/layout,echo "constants: {scan_en: 0}"; echo "reset: {core_rst_n: 0$(comma) hresetn: 0}"; echo "reset_cycles: 32";)
-	sed -i '/^hints:/d' $(EQUIVALENCE_DIR)/layout/job.yaml
-	$(call equivalence_run,$(EQUIVALENCE_DIR)/layout)
+	$(call equivalence_netlists,$(LAYOUT_DB),$(SYNTH_DIR),$(RTL_FILES),$(EQUIVALENCE_DIR)/layout)
 
 # clock insertion delay and skew of the final layout, one session a corner, since a session with both corners mixes their latencies
 CLOCK_INSERTION_DIR = build/checks/clock_insertion

@@ -7,6 +7,9 @@ EQCHECK ?= eqcheck
 # synthesis of the design's RTL: netlist and reports into $(1)
 synthesize = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) constraints/line_monitor_synthesis.sdc $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
+# synthesis of the RTL files $(2) in place of the design's: netlist and reports into $(1)
+synthesize_files = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) constraints/line_monitor_synthesis.sdc $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
 # OpenROAD-flow-scripts target $(1) on the layout tool, taking the stage results $(2) as they stand, log $(3)
 flow_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(PROJECT)/build/flow OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(FLOW_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
@@ -33,3 +36,6 @@ eco_stage = $(call flow_stage,run RUN_SCRIPT=$(PROJECT)/tools/eco.tcl RUN_LOG_NA
 
 # target $(1) of the spare build in its own work folder, taking the results $(2) as they stand, log $(3)
 spare_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(SPARE_WORK) OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(SPARE_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+# target $(1) of the release 1.2 ECO in its own work folder, taking the results $(2) as they stand, log $(3)
+metal_eco_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(METAL_ECO_WORK) OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(METAL_ECO_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }

@@ -19,7 +19,7 @@ include tools/sim.mk
 include ci.mk
 
 .PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views spares spare-views \
-	spare-check spare-picture clean
+	spare-check spare-picture eco-src eco-synth metal-eco eco-equivalence clean
 
 all: place check picture
 
@@ -270,3 +270,63 @@ spare-picture: spares
 
 clean:
 	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)
+
+# release 1.2: interface revision 2 by a metal-only ECO on the routed release 1.1 database; the RTL, bench and model
+# changes are patches in eco/, applied to a copy, so that rtl/, tb/ and model/ keep building releases 1.0 and 1.1
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SRC_INPUTS = $(ECO_PATCHES) scripts/eco_source.py rtl tb model tests memories/models design.json
+
+eco-src:
+	@$(STAMP) check $(STAMPS)/eco_src $(ECO_SRC_INPUTS) --outputs $(ECO_SRC)/design.json || { \
+		set -e; \
+		$(PYTHON) scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SRC); \
+		$(STAMP) write $(STAMPS)/eco_src $(ECO_SRC_INPUTS); }
+
+ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) tools/synth.tcl constraints/line_monitor.sdc constraints/line_monitor_synthesis.sdc \
+	$(STAMPS)/platform scripts/cell_count.py
+
+eco-synth: eco-src platform
+	@$(STAMP) check $(STAMPS)/eco_synth $(ECO_SYNTH_INPUTS) --outputs $(ECO)/synth/line_monitor.v || { \
+		set -e; \
+		$(call synthesize_files,$(ECO)/synth,$(ECO_RTL_FILES)); \
+		$(PYTHON) scripts/cell_count.py $(ECO)/synth/line_monitor.v --lef build/platform/asap7/lef --out $(ECO)/synth/cell_count.rpt; \
+		$(STAMP) write $(STAMPS)/eco_synth $(ECO_SYNTH_INPUTS); }
+
+# the ECO on the routed release 1.1 database: used spares leave their ties and join the patch's nets, which are
+# routed again; no cell is added, removed or moved, and the fill stays; its final report and GDS as for 1.1
+METAL_ECO_WORK = $(PROJECT)/$(ECO)/flow
+METAL_ECO_RESULTS = $(METAL_ECO_WORK)/results/asap7/line_monitor/base
+ECO_FINAL = $(ECO)/final/line_monitor
+METAL_ECO_INPUTS = $(STAMPS)/spares eco/gates.txt scripts/eco_plan.py scripts/check_spares.py flow/spares.cfg \
+	flow/metal_eco.tcl flow/final.tcl scripts/stage_timing.tcl
+
+metal-eco: spares
+	@$(STAMP) check $(STAMPS)/metal_eco $(METAL_ECO_INPUTS) --outputs $(ECO_FINAL).def $(ECO_FINAL).gds || { \
+		set -e; \
+		rm -rf $(ECO)/flow $(ECO)/final; \
+		mkdir -p $(METAL_ECO_RESULTS) $(ECO)/final; \
+		$(PYTHON) scripts/eco_plan.py --netlist $(SPARE_FINAL).v --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
+			--config flow/spares.cfg --patch eco/gates.txt --tcl $(ECO)/plan.tcl --json $(ECO)/plan.json \
+			> $(ECO)/plan.rpt; \
+		tail -1 $(ECO)/plan.rpt; \
+		cp $(SPARE_FINAL).odb $(METAL_ECO_RESULTS)/1_1_final.odb; \
+		cp $(SPARE_FINAL).sdc $(METAL_ECO_RESULTS)/1_1_final.sdc; \
+		$(call metal_eco_stage,run RUN_SCRIPT=$(PROJECT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco ECO_PLAN=$(PROJECT)/$(ECO)/plan.tcl,,$(ECO)/metal_eco.log); \
+		test -f $(METAL_ECO_RESULTS)/5_route.odb || { tail -20 $(ECO)/metal_eco.log; exit 1; }; \
+		cp $(SPARE_FINAL).sdc $(METAL_ECO_RESULTS)/5_route.sdc; \
+		$(call metal_eco_stage,finish,5_route.odb 5_route.sdc,$(ECO)/final.log); \
+		for kind in gds v spef sdc odb; do cp $(METAL_ECO_RESULTS)/6_final.$$kind $(ECO_FINAL).$$kind; done; \
+		$(call odb_to_def,$(ECO_FINAL).odb,$(ECO_FINAL).def); \
+		$(call stage_timing,$(ECO_FINAL).odb,$(ECO)/final/timing.rpt,$(ECO_FINAL).spef); \
+		$(STAMP) write $(STAMPS)/metal_eco $(METAL_ECO_INPUTS); }
+
+# release 1.2 proved as release 1.0 is: the patched RTL's synthesized netlist against that RTL, and the ECO's layout
+# netlist against the synthesized one
+ECO_EQUIVALENCE_DIR = $(EQUIVALENCE_DIR)/eco
+
+eco-equivalence: eco-synth metal-eco
+	$(call equivalence_synth,$(ECO)/synth,$(ECO_RTL_FILES),$(ECO_EQUIVALENCE_DIR)/synth)
+	$(call equivalence_netlists,$(ECO_FINAL).odb,$(ECO)/synth,$(ECO_RTL_FILES),$(ECO_EQUIVALENCE_DIR)/layout)

@@ -191,6 +191,50 @@ hclk domain
 
 ``irq`` is high while any enabled IRQ_STATUS bit is set. PHASE_DONE is set when a half-period's results are posted (after its fit, or straight after its sweep when it is not valid). FIT_DONE is set when the recursive fit has been updated. OVERRUN, SATURATED and LABEL_ERROR are set with the events of the same names. CORE_RESET_DONE is set when the core domain comes out of reset and its histogram clear has ended.
 
+Interface revision 2
+--------------------
+
+Release 1.2 implements interface revision 2; releases 1.0 and 1.1 implement revision 1, which the table above describes. Revision 2 differs from revision 1 in two places and nowhere else:
+
+- ID reads version 2 in ``[15:8]``: 0x4C4D0204 with four engines (0x4C4D02nn).
+- Offset 0x010 is IRQ_TEST. In revision 1 it was unused and read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Type
+     - Reset
+     - Fields
+   * - 0x010
+     - IRQ_TEST
+     - W1S (reads 0)
+     - 0
+     - one bit for each IRQ_STATUS bit, [5:0]; [31:6] ignored
+
+A write to IRQ_TEST with bit i set (i = 0 to 5) sets IRQ_STATUS bit i at the end of the write's data phase, as the event of that bit would. ``irq`` then follows through IRQ_ENABLE as for an event: it is high from that same edge if the bit is enabled, and the write alone leaves it low if the bit is not. Bits written 0 and bits ``[31:6]`` have no effect. IRQ_TEST answers like the other hclk registers: OKAY with no wait state. It reads 0. It works while the core domain is in reset, since it and IRQ_STATUS are in the hclk domain. Offsets 0x014 to 0x03F still read 0, and writes to them have no effect.
+
+Where requests meet IRQ_TEST:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - IRQ_TEST write and an event of the same bit in one hclk cycle
+     - the bit is set
+   * - IRQ_TEST write of a bit in the data phase right after a W1C of the same bit
+     - the W1C clears the bit at the end of its own data phase, and IRQ_TEST sets it again at the end of the next one; the bit ends set
+   * - IRQ_TEST write while CORE_RESET_DONE's event arrives
+     - both bits that are named are set; CORE_RESET_DONE is set as in revision 1
+   * - IRQ_TEST write while the core domain is in reset
+     - the bits are set; the write needs no core clock
+   * - ``hresetn`` asserted during an IRQ_TEST write's data phase
+     - the reset wins: IRQ_STATUS, IRQ_ENABLE and ``irq`` are cleared and the write has no effect
+   * - IRQ_TEST write of 0, or of bits [31:6] only
+     - no effect; a read of IRQ_STATUS returns what it held
+
 Core domain: configuration
 --------------------------
 

@@ -102,12 +102,12 @@ define equivalence_netlists
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(4)/layout.v > $(4)/write_netlist.tcl
 	$(LAYPNR) -exit $(4)/write_netlist.tcl > $(4)/write_netlist.log 2>&1 \
 		|| { tail -5 $(4)/write_netlist.log; exit 1; }
-	sed -e '/^ *scan_out,$$$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
 		$(4)/layout.v > $(4)/in/net.v
-	sed -e 's/, scan_out);$$$$/);/' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+	sed -e 's/, scan_out);$$/);/' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
 		$(2)/line_monitor.v > $(4)/in/ref.v
-	@for side in net ref; do grep -q '^ wire \[15:0\] scan_out;' $(4)/in/$$$$side.v \
-		|| { echo "equivalence-layout: scan_out is not a port of the $$$$side netlist"; exit 1; }; done
+	@for side in net ref; do grep -q '^ wire \[15:0\] scan_out;' $(4)/in/$$side.v \
+		|| { echo "equivalence-layout: scan_out is not a port of the $$side netlist"; exit 1; }; done
 	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(4)/rtl_ref.v \
 		$(3) > $(4)/ref.log 2>&1 || { tail -5 $(4)/ref.log; exit 1; }
 	cp $(4)/rtl_ref.v.boxes $(4)/in/ref.v.boxes

@@ -39,3 +39,7 @@ spare_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 
 # target $(1) of the release 1.2 ECO in its own work folder, taking the results $(2) as they stand, log $(3)
 metal_eco_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(METAL_ECO_WORK) OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(METAL_ECO_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+# worst setup and hold path through each spare $(6) of the patch, mode $(1) with SDC $(2), corner $(3) alone from
+# libraries $(4), into $(5)
+eco_paths = MODE=$(1) SDC_FILE=$(2) CORNER=$(3) LIB_FILES="$(4)" REPORT_FILE=$(5) SPARES="$(6)" ODB_FILE=$(abspath $(ECO_FINAL).odb) SPEF_FILE=$(abspath $(ECO_FINAL).spef) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/eco_paths.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }

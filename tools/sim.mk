@@ -67,10 +67,11 @@ YOSYS ?= yosys
 SCAN_SHIFT_NETLIST ?= build/flow/final/line_monitor.v
 SCAN_SHIFT_DIR ?= build/checks/scan_shift
 SCAN_SHIFT_SEED ?= 1
+SCAN_SHIFT_LOG ?= build/checks/scan_shift.log
 SCAN_SHIFT_LIBS = $(filter-out $(abspath $(MACRO_LIBS)),$(SLOW_LIB_FILES))
 
 scan-shift: final
-	rm -rf $(SCAN_SHIFT_DIR) build/checks/scan_shift.log
+	rm -rf $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_LOG)
 	mkdir -p $(SCAN_SHIFT_DIR)
 	@test -n "$(SCAN_SHIFT_LIBS)" || { echo "SCAN SHIFT FAIL: no Liberty files under $(LIB_DIR)"; exit 1; }
 	# read_liberty skips the clock gates, whose state table has no function, so tb/models supplies ICGx1
@@ -82,7 +83,7 @@ scan-shift: final
 	cd $(SCAN_SHIFT_DIR) && { $(POPPY) sim -f files.f --top scan_shift --timescale 1ns/1ps -nospecify \
 		--threads 3 --build-threads 3 > simulation.log 2>&1; echo "simulator exit $$?" >> simulation.log; }
 	$(PYTHON) scripts/scan_shift.py judge --chains $(SCAN_SHIFT_DIR)/chains.json --log $(SCAN_SHIFT_DIR)/simulation.log \
-		--out build/checks/scan_shift.log
+		--out $(SCAN_SHIFT_LOG)
 
 .PHONY: scan-shift
 

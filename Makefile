@@ -19,7 +19,7 @@ include tools/sim.mk
 include ci.mk
 
 .PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views spares spare-views \
-	spare-check spare-picture eco-src eco-synth metal-eco eco-equivalence clean
+	spare-check spare-picture eco-src eco-synth metal-eco eco-equivalence eco-paths eco-check eco-views eco-signoff eco-function eco-difference clean
 
 all: place check picture
 
@@ -208,6 +208,9 @@ define write_views
 	for kind in v spef; do cp $(1).$$kind $(2)/line_monitor.$$kind; done; \
 	$(call view_mode,func,constraints/line_monitor.sdc,$(1),$(2)); \
 	$(call view_mode,shift,constraints/line_monitor_shift.sdc,$(1),$(2)); \
+	for mode in func shift; do grep -o -e '-clock [a-z_]* -reference_pin \[get_pins {[^}]*}\]' \
+		$(2)/line_monitor_$$mode.sdc | sort -u > $(2)/work/$${mode}_references.txt; done; \
+	diff $(2)/work/func_references.txt $(2)/work/shift_references.txt; \
 	$(PYTHON) memories/remap.py --check; \
 	cp memories/remap.py memories/histogram_map.tcl scripts/platform.py $(2)/remap/; \
 	$(PYTHON) scripts/check_abstract.py --lef $(2)/line_monitor.lef --def $(1).def --outline flow/outline.mk \
@@ -330,3 +333,63 @@ ECO_EQUIVALENCE_DIR = $(EQUIVALENCE_DIR)/eco
 eco-equivalence: eco-synth metal-eco
 	$(call equivalence_synth,$(ECO)/synth,$(ECO_RTL_FILES),$(ECO_EQUIVALENCE_DIR)/synth)
 	$(call equivalence_netlists,$(ECO_FINAL).odb,$(ECO)/synth,$(ECO_RTL_FILES),$(ECO_EQUIVALENCE_DIR)/layout)
+
+# slack of the paths through the patch's spares, each mode and corner in a session of its own
+ECO_SPARES = $(shell $(PYTHON) -c 'import json; print(" ".join(cell["spare"] for cell in json.load(open("$(ECO)/plan.json"))["cells"] if not cell["kind"].startswith("tie")))' 2>/dev/null)
+
+eco-paths: metal-eco
+	rm -rf $(ECO)/paths
+	mkdir -p $(ECO)/paths
+	$(call eco_paths,func,$(PROJECT)/constraints/line_monitor.sdc,slow,$(SLOW_LIB_FILES),$(ECO)/paths/func_slow.rpt,$(ECO_SPARES))
+	$(call eco_paths,func,$(PROJECT)/constraints/line_monitor.sdc,fast,$(FAST_LIB_FILES),$(ECO)/paths/func_fast.rpt,$(ECO_SPARES))
+	$(call eco_paths,shift,$(PROJECT)/constraints/line_monitor_shift.sdc,slow,$(SLOW_LIB_FILES),$(ECO)/paths/shift_slow.rpt,$(ECO_SPARES))
+	$(call eco_paths,shift,$(PROJECT)/constraints/line_monitor_shift.sdc,fast,$(FAST_LIB_FILES),$(ECO)/paths/shift_fast.rpt,$(ECO_SPARES))
+	cat $(ECO)/paths/*.rpt > $(ECO)/paths.rpt
+	@! grep -w untimed $(ECO)/paths.rpt || { echo "eco paths: a spare output is untimed"; exit 1; }
+	@awk '$$5 + 0 < 0 { bad = 1 } END { exit bad }' $(ECO)/paths.rpt || { echo "eco paths: negative slack"; exit 1; }
+	@echo "eco paths: $$(wc -l < $(ECO)/paths.rpt) paths timed, none negative"
+
+
+# release 1.2 against the floorplan and scan targets, its spares against the patch, every chain flushed, and the
+# spare table of the integration notes
+ECO_CHECK_INPUTS = $(ECO_FINAL).def $(ECO)/plan.json
+
+eco-check: metal-eco
+	mkdir -p build/checks
+	$(PYTHON) scripts/check_spares.py --netlist $(ECO_FINAL).v --def $(ECO_FINAL).def --lef build/platform/asap7/lef \
+		--config flow/spares.cfg --used $(ECO)/plan.json --out build/checks/spares_eco.rpt
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL).def --lef build/platform/asap7/lef \
+		--config flow/config.mk --pdn flow/pdn.tcl --spares spare_g --out build/checks/floorplan_eco.rpt
+	$(PYTHON) scripts/check_slvt.py $(ECO_FINAL).def
+	$(PYTHON) scripts/check_withdrawn.py $(ECO_FINAL).v $(ECO_FINAL).def $(ECO_FINAL).gds
+	$(PYTHON) scripts/ir_sources.py $(ECO_FINAL).def signoff/line_monitor.sources.toml --check
+	$(PYTHON) scripts/spare_table.py --def $(ECO_FINAL).def --lef build/platform/asap7/lef --out doc/spare_groups.rst \
+		--check --used $(ECO)/plan.json
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_FINAL).v SCAN_SHIFT_DIR=build/checks/scan_shift_eco \
+		SCAN_SHIFT_LOG=build/checks/scan_shift_eco.log
+
+ECO_VIEWS = $(ECO)/views
+
+eco-views: metal-eco
+	@$(STAMP) check $(STAMPS)/eco_views $(STAMPS)/metal_eco $(VIEWS_INPUTS) --outputs $(ECO_VIEWS)/line_monitor.lef || { \
+		set -e; \
+		$(call write_views,$(ECO_FINAL),$(ECO_VIEWS)); \
+		$(STAMP) write $(STAMPS)/eco_views $(STAMPS)/metal_eco $(VIEWS_INPUTS); }
+
+# release 1.2 through sign-off's frozen, placement and routing checks, and the patched bench through its function
+# checks, on their own output folders
+ECO_CONFIG = signoff/line_monitor_eco.toml
+
+eco-signoff: metal-eco eco-src eco-synth
+	$(SIGNOFF) run $(ECO_CONFIG) --only frozen,placement,routing -j $(SIGNOFF_THREADS) --out build/signoff/eco_layout
+
+eco-function: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
+
+# the registers that the patch changes, from release 1.1's layout judged against the patched RTL: the equivalence
+# check must fail at those registers and at no other
+eco-difference: eco-src eco-synth spares
+	-$(SIGNOFF) run $(ECO_CONFIG) --only equiv -D layout=build/spares/final -j $(SIGNOFF_THREADS) \
+		--out build/signoff/eco_difference > $(ECO)/difference.log 2>&1
+	$(PYTHON) scripts/eco_difference.py --folder build/signoff/eco_difference --patch eco/gates.txt \
+		--out $(ECO)/difference.rpt

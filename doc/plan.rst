@@ -581,3 +581,69 @@ Groups are placed on a grid of 30 um over the standard-cell area, each at the ce
    * - utilization over the whole core
      - 60.5%
      - 61.3%
+
+Interface revision 2 by metal ECO
+=================================
+
+Release 1.2 implements interface revision 2 (IRQ_TEST at 0x010 and ID version 2, see the interface description, "Interface revision 2") on the routed release 1.1 database in metal alone. Every cell of release 1.1 keeps its master, its place and its fill, and the change is made from 22 of the spare cells. rtl/, tb/ and model/ stay at release 1.1, so that ``make`` and ``make spares`` rebuild releases 1.0 and 1.1 exactly. The change is kept as patches in eco/, which ``make eco-src`` applies to a copy under build/eco/src.
+
+RTL patch
+---------
+
+eco/rtl.patch changes ``ahb_slave`` only. ``ID_VALUE`` takes version 2. A register ``write_test`` is set in the address phase of a local write to index 4 (offset 0x010), as ``write_status`` and ``write_enable`` are for indexes 1 and 2, and it is cleared by the synchronized bus reset. In the data phase it ORs ``hwdata[5:0]`` into ``status_next``, which already feeds the status flops, ``irq`` and the IRQ_STATUS read. A read of index 4 falls to the default arm and returns 0.
+
+Gate patch
+----------
+
+The patched RTL synthesizes to a different netlist (97,185 cells against 95,027), so the gate patch is made on the release 1.1 netlist itself. The registers that the patch must change were found by judging the release 1.1 layout against the patched RTL with the sign-off command's equivalence check (``make eco-difference``): ``write_test`` is new, and ``irq_status[5:0]``, ``irq``, ``hrdata[5:0]`` (the IRQ_STATUS read) and ``hrdata[9:8]`` differ, 16 registers in all. Nine multiplier and converter registers far from the slave were left undecided in that run. The release 1.1 netlist holds the cones of the 16 as follows, and the patch joins them at the narrowest nets.
+
+- ``status_next[i]`` is one net for each bit, an inverter output that feeds the status flop's reset AND, the ``irq`` terms and the IRQ_STATUS read (for bits 0 and 1 the status flops take its complement through a NOR2 with the reset). An AO22 takes its place, ``status_next[i] | (write_test & hwdata[i])``, and every load of the old net moves to it. For bits 0 and 1 an AOI22 of the same inputs feeds the NOR2. ``hwdata[i]`` is taken from the net that the W1C term of the same bit uses.
+- The ID read term is one AND4 net, which reaches the bits of ID that are 1 through the C input of an AO221 each. Bit 8's input moves to a spare TIELO, and bit 9's flop takes an AO22 that ORs the term into its old next state.
+- ``write_test`` needs a new register. Its next state is ``rst_n & local write & local_index == 4``. The local write and ``local_index[1:0] == 0`` exist as nets (the local write AND of ``write_status``, and the two inverted index bits of the ID read). ``local_index[3:2] == 01`` does not: it is built from ``held_addr[5:4]`` or ``haddr[5:4]`` under ``transfer_held``, as the netlist selects the other index bits.
+
+eco/gates.txt holds the patch in these terms, and scripts/eco_plan.py maps it onto release 1.1. It checks that every net and pin it names exists, that each new net has one driver and a load, and that no pin is moved twice, then takes for each cell the nearest free spare of its kind to the mean position of the cells that its nets join.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Kinds
+     - Spares
+   * - ``write_test`` next state
+     - 3 INV, 4 NOR2, 2 NAND2, 1 AOI22
+     - group 43 (8), group 56 (2), which lies at the ``haddr`` input buffers
+   * - ``write_test`` and its true output
+     - 1 SDFH, 1 INV
+     - group 43
+   * - ``status_next[5:0]``
+     - 6 AO22, 2 AOI22
+     - groups 43 (4), 53 (3), 51 and 55
+   * - ID bit 8 and bit 9
+     - 1 TIELO, 1 AO22
+     - groups 30 and 36
+
+The groups are those nearest the cones: group 43 lies among the AHB-Lite slave's registers, 1.8 um from the leaf buffer of ``hclk`` that clocks them. The farthest pin of any used spare is 40.6 um away (the AOI22 of status bit 0, whose loads lie on both sides of the slave), which adds at most a few picoseconds at 2.5 ns.
+
+The spare flop takes its clock from the nearest leaf net of ``hclk`` (``clknet_leaf_6_hclk``, 16 loads before). It has no reset pin, so its reset is in its D logic, as in every synchronously reset register of the block. It does not join a scan chain: joining one would change a chain's length and order, and the test program and the chain flush of release 1.1 with it, for one flop. Its scan enable and scan input stay tied low, so in scan shift it captures its D logic, and the flops that it feeds are on chains.
+
+Layers and timing
+-----------------
+
+The router may use M2 to M7, as in the flow. The nets that gain or lose a pin are routed again whole, and some of them (the ``hwdata`` and ``haddr`` nets, the ID term and the ``hclk`` leaf) run up to M7 today, so confining the router below M7 would still change those layers. The masks that change are therefore M1 to M7 and V0 to V6. M8, M9, V7 and V8 carry only the supply straps and are held by the sign-off command's frozen check.
+
+The new paths are in the hclk domain, with 2.5 ns in the functional mode and 10 ns in scan shift. Their slack on the routed release 1.2, each mode and corner in a session of its own (``make eco-paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+   * - functional
+     - +455.1 ps (ID term to ``hrdata[9]``)
+     - +37.6 ps (``hwdata[0]`` to ``irq_status[0]``)
+   * - scan shift
+     - +7352.1 ps
+     - +37.6 ps
+
+The shortest new path runs from ``hwdata`` through an AOI22 and the reset NOR2 to a status flop, two cells where the W1C path has four, so hold was the path to watch. It met without a delay cell.

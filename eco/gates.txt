@@ -4,6 +4,9 @@
 #   loads NET NEW                every existing load of NET moves to NEW
 # NET is a release 1.1 net, a new net (any other name, written as eco_NAME), @low (left on its tie)
 # or @clock:CLOCK (the nearest leaf net of that clock's tree)
+#   registers NAME ...           the registers whose next state the patch changes, or that it adds
+
+registers u_ahb.write_test u_ahb.irq_status[0..5] u_ahb.irq u_ahb.hrdata[0..5] u_ahb.hrdata[8..9]
 
 # IRQ_TEST write in its address phase: local write with local_index == 4
 cell held_a5 inv A=u_ahb._0080_ Y=held_a5

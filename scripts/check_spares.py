@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import re
 import sys
@@ -445,9 +446,10 @@ def nearest(points, bucket):
 # checks
 
 class Context:
-    def __init__(self, config, masters, sites, netlist, layout):
+    def __init__(self, config, masters, sites, netlist, layout, used=None):
         self.config, self.masters, self.sites = config, masters, sites
         self.netlist, self.layout = netlist, layout
+        self.used = used or {}
         self.expected = {}
         tie_master, tie_pin, fanout = config["tie"]
         inputs = sum(count * len(masters[master]["inputs"]) for kind, master, count in config["cells"])
@@ -465,7 +467,7 @@ class Context:
 
     def spares(self):
         for name, (label, kind, master) in self.expected.items():
-            if kind != "tie" and name in self.netlist.instances:
+            if kind != "tie" and name in self.netlist.instances and name not in self.used:
                 yield name, label, self.netlist.instances[name]
 
 
@@ -759,6 +761,29 @@ def check_placement(report, context):
     report.item("spare placement", not problems, faults(problems) if problems else detail)
 
 
+def check_used(report, context):
+    netlist = context.netlist
+    tie_master, tie_pin, fanout = context.config["tie"]
+    problems = []
+    for name, pins in context.used.items():
+        if name not in context.expected or name not in netlist.instances:
+            problems.append(f"{name} is no spare cell of the netlist")
+            continue
+        label = context.expected[name][0]
+        master, connections = netlist.instances[name]
+        for pin in context.pins(master, "inputs") + context.pins(master, "outputs"):
+            wanted = pins.get(pin)
+            bits = connections.get(pin) or []
+            found = netlist.identity(bits[0]) if len(bits) == 1 and bits[0] is not None else None
+            if wanted in (None, "@low"):
+                if pin in context.pins(master, "inputs") and (found is None or not found.startswith(f"{SPARE}{label}_lo_")):
+                    problems.append(f"{name}.{pin} on {found}, not on a tie of group {label}")
+            elif found != netlist.identity(wanted):
+                problems.append(f"{name}.{pin} on {found}, not on {wanted}")
+    detail = f"{len(context.used)} spares used, every pin on the net of the patch and the rest on their group's ties"
+    report.item("used spares", not problems and bool(context.used), faults(problems) if problems else detail)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -766,6 +791,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="ECO plan whose spares are connected, held to its pins")
     args = parser.parse_args()
     report = Report()
 
@@ -798,15 +824,22 @@ def main():
             report.item("read config", False, f"{config['tie'][0]} has no output {config['tie'][1]}")
             config = None
 
+    used = {}
+    if args.used:
+        plan = attempt("read ECO plan", lambda: json.loads(Path(args.used).read_text()))
+        used = {cell["spare"]: cell["pins"] for cell in plan["cells"]} if plan else {"": {}}
+
     checks = [("spare count", check_count, netlist and layout), ("spare inputs tied", check_ties, netlist),
               ("spare outputs open", check_outputs, netlist), ("spare reach", check_reach, layout),
               ("spare placement", check_placement, layout)]
+    if args.used:
+        checks.append(("used spares", check_used, netlist))
     for name, check, needed in checks:
         if not (config and library and needed):
             report.item(name, False, "not run, an input was not read")
             continue
         try:
-            check(report, Context(config, library[0], library[1], netlist, layout))
+            check(report, Context(config, library[0], library[1], netlist, layout, used))
         except Exception as error:
             report.item(name, False, f"stopped on {type(error).__name__}: {error}")
 

@@ -36,6 +36,8 @@ def read_patch(path):
             moves.append({"instance": words[1], "pin": words[2], "net": words[3], "where": where})
         elif words[0] == "loads" and len(words) == 3:
             reloads.append({"net": words[1], "to": words[2], "where": where})
+        elif words[0] == "registers" and len(words) >= 2:
+            continue
         else:
             raise PatchError(f"{where}: cannot read '{line.strip()}'")
     names = [cell["name"] for cell in cells]

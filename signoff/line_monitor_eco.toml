@@ -3,11 +3,15 @@ name = "line_monitor-eco"
 design = "build/eco/src/design.json"
 patience = 3
 
+# the layout judged; make eco-difference sets it to release 1.1's to list the registers that the patch must change
+[vars]
+layout = "build/eco/final"
+
 # release 1.2: interface revision 2 in metal on release 1.1; the patched copy is written by make eco-src
 [files]
 synth = "build/eco/synth/line_monitor.v"
-def = "build/eco/final/line_monitor.def"
-gds = "build/eco/final/line_monitor.gds"
+def = "$layout/line_monitor.def"
+gds = "$layout/line_monitor.gds"
 
 [frozen]
 start = "build/spares/final/line_monitor.def"

@@ -125,6 +125,33 @@ When the next half-period is expected to overrun, its posting replaces only the 
 
 A second bench of the project's own runs the ``bins`` and ``three_level`` cases with ENGINES at 2 and 3 (``make engines-bench``), since the sign-off bench may not override parameters.
 
+Interface revision 2
+--------------------
+
+Release 1.2's bench is the bench above with eco/tb.patch applied (``make eco-src``). It expects ID version 2, and its ``ahb`` run goes on, after the register access rules and the FIT settings, into the IRQ_TEST checks below. They sit in ``ahb`` rather than a run of their own, because the sign-off command takes at most twelve runs. ``+test=irq_test`` runs them alone. Every IRQ_TEST write must end OKAY with no wait state, and ``irq`` is sampled every hclk cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Content
+   * - ID and the hclk offsets
+     - ID reads 0x4C4D0204, and 0x010, 0x014 and 0x03C read 0 with OKAY and no wait, back to back with an ID read; every offset below 0x040 answers with no wait
+   * - each bit, enable on and off
+     - a write of each bit alone raises ``irq`` at the edge that ends its data phase when the bit is enabled, and leaves it low when only the other bits are; IRQ_STATUS then reads that bit, IRQ_TEST reads 0, and a W1C clears the bit and ``irq``
+   * - writes with no effect
+     - 0, bits [31:6] alone, and IDLE, BUSY, unselected and errored transfers at 0x010 set nothing; writes of all ones to 0x014 to 0x03C and to the aliases 0x090 to 0x810 set nothing
+   * - W1C and IRQ_TEST back to back
+     - for every bit, a W1C then an IRQ_TEST of the same bit in the next data phase, with ``irq`` checked at each edge, and a 14-step sequence of IRQ_ENABLE, IRQ_TEST, W1C and reads, and an IRQ_TEST write inside a burst
+   * - core domain in reset
+     - IRQ_TEST sets its bits while CORE_STATE reads 0; after the release CORE_RESET_DONE joins them
+   * - IRQ_TEST and an event in one cycle
+     - the clocks repeat their phase every 357 hclk cycles, so a core reset at the same phase sets CORE_RESET_DONE at the same edge; a first trial finds that edge, and IRQ_TEST writes of bit 0, bit 5 and all bits then end on it and one edge either side; ``irq`` rising at the write's edge with only bit 5 enabled shows that the two met, and a last trial measures the edge again
+   * - ``hresetn`` during the data phase
+     - asserted 0.15, 1.25 and 2.40 ns into an IRQ_TEST data phase; IRQ_STATUS, IRQ_ENABLE and ``irq`` stay 0, also after all bits are enabled; a write whose address phase ends at the first edge after ``hresetn`` rises ends OKAY and sets its bits
+
+On the revision 1 RTL the ``irq_test`` run fails with 153 errors, the first on the ID (``0x000 read 0x4c4d0104, expected 0x4c4d0204``). It also failed on each of 11 faulty copies of the patched slave (``irq`` a cycle late, the enable ignored, an event lost beside a test write, wrong or all data bits, an aliased address, reads setting bits, the flag kept through ``hresetn``, ``hready`` ignored, the set a cycle late). The unpatched bench keeps passing on releases 1.0 and 1.1, and their model is unchanged, since the model holds only the core registers and the data path.
+
 Random-start reset runs
 =======================
 

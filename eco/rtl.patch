@@ -5,7 +5,7 @@
  );
  
 -    localparam logic [31:0] ID_VALUE = {16'h4C4D, 8'h01, 8'(ENGINES)};
-+    // interface revision 2: the version field reads 2
++    // interface revision 2
 +    localparam logic [31:0] ID_VALUE = {16'h4C4D, 8'h02, 8'(ENGINES)};
  
      // crossings from the core domain
@@ -15,7 +15,7 @@
      assign event_pulse = armed ? (toggle_delayed ^ toggle_delayed2) : 6'd0;
  
 -    // interrupt registers
-+    // interrupt registers; IRQ_TEST (index 4) sets status bits as their events would, in its data phase
++    // interrupt registers, IRQ_TEST at index 4
      logic       write_status;
      logic       write_enable;
 +    logic       write_test;

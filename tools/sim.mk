@@ -79,7 +79,7 @@ scan-shift: final
 		-p "$(foreach lib,$(SCAN_SHIFT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_SHIFT_DIR)/cells.v" \
 		> /dev/null || { tail -5 $(SCAN_SHIFT_DIR)/cells.log; echo "SCAN SHIFT FAIL: cell models"; exit 1; }
 	$(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_SHIFT_NETLIST) --cells $(SCAN_SHIFT_DIR)/cells.v \
-		--out $(SCAN_SHIFT_DIR) --seed $(SCAN_SHIFT_SEED)
+		--out $(SCAN_SHIFT_DIR) --seed $(SCAN_SHIFT_SEED) $(if $(SCAN_SHIFT_SPARES),--spares $(SCAN_SHIFT_SPARES))
 	cd $(SCAN_SHIFT_DIR) && { $(POPPY) sim -f files.f --top scan_shift --timescale 1ns/1ps -nospecify \
 		--threads 3 --build-threads 3 > simulation.log 2>&1; echo "simulator exit $$?" >> simulation.log; }
 	$(PYTHON) scripts/scan_shift.py judge --chains $(SCAN_SHIFT_DIR)/chains.json --log $(SCAN_SHIFT_DIR)/simulation.log \

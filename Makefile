@@ -179,18 +179,35 @@ VIEW_LEF_FILES = $(abspath $(wildcard $(LEF_DIR)/asap7_tech_*.lef $(LEF_DIR)/asa
 	$(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram_256x64.lef)
 VIEWS_INPUTS = $(STAMPS)/final scripts/views.tcl scripts/view_sdc.tcl scripts/sdc_report.tcl scripts/check_views.py \
 	scripts/check_abstract.py constraints/line_monitor.sdc constraints/line_monitor_shift.sdc flow/outline.mk \
-	memories/remap.py memories/histogram_map.tcl scripts/platform.py
+	memories/remap.py memories/histogram_map.tcl scripts/platform.py scripts/compare_sdc_reports.py \
+	scripts/check_port_delays.tcl
 
-# view SDC of mode $(1) from the committed SDC $(2) for layout $(3) into views folder $(4), timed on the view netlist
-# beside the committed one in a session that refuses source, and their port delays and worst slacks must agree
+# the view SDCs count port delays from a register behind no clock gate, at most this many ps from the helper's register
+# at every corner. Gated and free branches of the tree scale differently over the corners, so no free register came
+# closer than 3.5 ps in release 1.0. 5 ps leaves room for the ECO releases and stays a sixth of the 30 ps that
+# sign-off allows port registers around the mean.
+REFERENCE_TOLERANCE = 5
+
+# view SDC of mode $(1) from the committed SDC $(2) for layout $(3) into views folder $(4), timed on the view netlist in
+# sessions that refuse source: a copy on the helper's own registers must give the port delays and worst slacks of the
+# committed SDC, and the view must differ from that copy in the reference pins alone. OpenSTA then reads the view
+# alone and must apply every port delay at every corner.
 define view_mode
-	$(call view_sdc,$(abspath $(3).odb),$(abspath $(3).spef),$(2),$(4)/line_monitor_$(1).sdc,$(4)/work/$(1)_sdc.log); \
-	mkdir -p $(4)/work/$(1)_committed $(4)/work/$(1)_view; \
+	REFERENCE_TOLERANCE=$(REFERENCE_TOLERANCE) HELPER_SDC=$(4)/work/$(1)_helper.sdc \
+		$(call view_sdc,$(abspath $(3).odb),$(abspath $(3).spef),$(2),$(4)/line_monitor_$(1).sdc,$(4)/work/$(1)_sdc.log); \
+	mkdir -p $(4)/work/$(1)_committed $(4)/work/$(1)_helper $(4)/work/$(1)_view; \
 	$(call sdc_report,$(4)/line_monitor.v,$(4)/line_monitor.spef,$(2),$(4)/work/$(1)_committed,,$(4)/work/$(1)_committed.log); \
+	$(call sdc_report,$(4)/line_monitor.v,$(4)/line_monitor.spef,$(4)/work/$(1)_helper.sdc,$(4)/work/$(1)_helper,alone,$(4)/work/$(1)_helper.log); \
+	diff $(4)/work/$(1)_committed/port_delays.txt $(4)/work/$(1)_helper/port_delays.txt; \
+	diff $(4)/work/$(1)_committed/slack.txt $(4)/work/$(1)_helper/slack.txt; \
 	$(call sdc_report,$(4)/line_monitor.v,$(4)/line_monitor.spef,$(4)/line_monitor_$(1).sdc,$(4)/work/$(1)_view,alone,$(4)/work/$(1)_view.log); \
-	diff $(4)/work/$(1)_committed/port_delays.txt $(4)/work/$(1)_view/port_delays.txt; \
-	diff $(4)/work/$(1)_committed/slack.txt $(4)/work/$(1)_view/slack.txt; \
-	echo "views: $(1) SDC stands alone, with the port delays and worst slacks of the committed one"
+	$(PYTHON) scripts/compare_sdc_reports.py $(4)/work/$(1)_helper $(4)/work/$(1)_view --out $(4)/work/$(1)_compare.rpt; \
+	NETLIST_FILE=$(4)/line_monitor.v SPEF_FILE=$(4)/line_monitor.spef SDC_FILE=$(4)/line_monitor_$(1).sdc \
+		REPORT_DIR=$(4)/work/$(1)_sta SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+		FAST_LIB_FILES="$(FAST_LIB_FILES)" sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_port_delays.tcl \
+		> $(4)/work/$(1)_port_delays.log 2>&1 || { grep -e '^FAIL' -e '^Error' $(4)/work/$(1)_port_delays.log | tail -5; exit 1; }; \
+	grep '^PASS  port delays' $(4)/work/$(1)_port_delays.log; \
+	echo "views: $(1) SDC stands alone, matches the committed one but for its reference pins, and OpenSTA applies its port delays"
 endef
 
 # every view of layout $(1) into folder $(2)

@@ -216,9 +216,33 @@ Every arc through a macro rests on the kit's typical-only macro views with the 1
 
 ASAP7 has one set of extraction rules. The one SPEF therefore serves the SS, TT and FF corners, as in sign-off, which times all three on a single extraction.
 
-The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. The view SDCs are the committed text with that helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded. Each ``set_input_delay`` and ``set_output_delay`` carries the literal ``-clock CLOCK -reference_pin [get_pins {PIN}]`` that it gave, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Each view SDC is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session. The committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree between the two.
+The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. The view SDCs are the committed text with that helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top.
 
-OpenSTA passes no rising edge through the kit's ICG cell while its SE input is held at 1, as it is in the scan shift mode. There OpenSTA leaves every register behind a clock gate without a clock, while the layout tool times them. The core_clk reference pin of both view SDCs is such a register on this layout (a POINT result register of the fit, behind the fit's clock gate), so OpenSTA leaves the core_clk port delays of the shift mode untimed. A top that times the shift mode in OpenSTA must allow for this.
+OpenSTA passes no rising edge through the kit's ICG cell while its SE input is held at 1, as it is in the scan shift mode, so a reference register behind a clock gate has no clock there and the port delays that count from it are not timed. The helper's ``core_clk`` register on this layout is such a register (a POINT result register of the fit, behind the fit's clock gate). Each view SDC therefore counts from the register nearest the helper's among those whose clock pin the clock port reaches through buffers and inverters alone, and that register must lie within 5 ps of the helper's at the slow, typical and fast corners, or the target fails. Gated and ungated branches of the tree scale differently over the corners, and no ungated register of release 1.0 came closer than 3.5 ps. Both modes use the same reference registers. The ``hclk`` tree has no clock gate, so its reference is the helper's register itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Clock
+     - Helper's register, SS / TT / FF
+     - View reference, SS / TT / FF
+   * - 1.0
+     - ``core_clk``
+     - ``u_fit.point_results[9][111]$_SDFFE_PP0P_``, 271.3 / 204.1 / 166.1 ps
+     - ``u_core_regs.llr_scale[4]$_SDFFE_PP0P_``, 267.9 / 204.9 / 169.5 ps
+   * - 1.1
+     - ``core_clk``
+     - ``u_fit.point_results[8][120]$_SDFFE_PP0P_``, 271.4 / 204.2 / 166.1 ps
+     - ``u_core_regs.llr_scale[4]$_SDFFE_PP0P_``, 268.0 / 205.0 / 169.6 ps
+   * - 1.0, 1.1
+     - ``hclk``
+     - ``u_ahb.hrdata[0]$_SDFFE_PP0P_``, 117.3 / 89.1 / 73.1 ps
+     - the same register
+
+Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's own registers is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two. The view SDC itself, read the same way, must give the same port delays as the copy but for the reference pin. Its port-path slacks move by more than the difference in arrival, because OpenSTA credits the clock reconvergence between the reference and each port register along their common branch of the tree, and the largest move is written to ``work/MODE_compare.rpt`` (13.5 ps in both releases). Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+
+OpenSTA still leaves every register behind a clock gate without a clock in the scan shift mode, while the layout tool and sign-off time them. The first and last flops of chains 0 to 14 are such registers, so in that mode OpenSTA applies the delays of ``scan_in[14:0]`` and ``scan_out[14:0]`` but times no path through those ports. A top that times the shift mode in OpenSTA must allow for this.
 
 The technology set-up makes a run-time copy of the kit without the views of the withdrawn ``fakeregfile_128x64``. A copy of the final netlist with one histogram macro renamed to ``fakeregfile_128x64`` failed to link against that copy, because the layout tool found no master of that name.
 

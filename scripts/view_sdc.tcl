@@ -14,24 +14,99 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 
+# ungated reference registers
+# OpenSTA passes no rising edge through the kit's ICG while SE is held at 1, so a reference register behind a clock
+# gate leaves the port delays of the shift mode untimed there. Each reference moves to the nearest register that the
+# clock port reaches through buffers and inverters alone, within the tolerance of the helper's register at every corner.
+set tolerance $::env(REFERENCE_TOLERANCE)
+
+proc rise_arrivals {clock pin corners} {
+    set arrivals {}
+    foreach corner $corners {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+            || ![string is double -strict $early] || ![string is double -strict $late]} {
+            error "view sdc: [get_full_name $pin] has no rising edge of $clock at the $corner corner"
+        }
+        dict set arrivals $corner [expr {($early + $late) / 2}]
+    }
+    return $arrivals
+}
+
+proc ungated_reference {clock reference corners tolerance} {
+    set registers {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![get_property [$pin instance] is_macro]} {
+            dict set registers [get_full_name $pin] 1
+        }
+    }
+
+    # clock pins behind buffers and an even number of inverters
+    set ungated {}
+    set seen {}
+    set queue [lmap source [get_property [get_clocks $clock] sources] { list [get_nets -of_objects $source] 0 }]
+    while {[llength $queue]} {
+        set queue [lassign $queue next]
+        lassign $next net inverted
+        if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -of_objects $net] {
+            if {![$pin is_load]} continue
+            set cell [[$pin instance] liberty_cell]
+            if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+                foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+                    lappend queue [list [get_nets -of_objects $output] [expr {$inverted ^ [$cell is_inverter]}]]
+                }
+            } elseif {!$inverted && [dict exists $registers [get_full_name $pin]]} {
+                lappend ungated $pin
+            }
+        }
+    }
+    puts "view sdc: $clock clocks [dict size $registers] registers, [llength $ungated] of them through no clock gate"
+
+    # nearest at the worst corner
+    set target [rise_arrivals $clock $reference $corners]
+    set ranked {}
+    foreach pin $ungated {
+        set arrivals [rise_arrivals $clock $pin $corners]
+        set off 0.0
+        dict for {corner time} $arrivals {
+            set off [expr {max($off, abs($time - [dict get $target $corner]))}]
+        }
+        lappend ranked [list $off [get_full_name $pin] $arrivals]
+    }
+    set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
+    puts "view sdc: $clock helper register [get_full_name $reference] at [join [lmap {corner time} $target { format "%s %.3f" $corner $time }] {, }] ps"
+    foreach candidate [lrange $ranked 0 4] {
+        lassign $candidate off name arrivals
+        puts [format "view sdc: %s candidate %s at %s ps, %.3f ps off" $clock $name \
+            [join [lmap {corner time} $arrivals { format "%s %.3f" $corner $time }] {, }] $off]
+    }
+    lassign [lindex $ranked 0] off name
+    if {![llength $ranked] || $off > $tolerance} {
+        error "view sdc: no register of $clock behind no clock gate lies within $tolerance ps of [get_full_name $reference] at every corner"
+    }
+    return $name
+}
+
 # resolved port references
 set input [open $::env(SDC_FILE)]
 set lines [split [read -nonewline $input] \n]
 close $input
 set words {}
+set helper_words {}
 foreach line $lines {
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
-        set resolved {}
-        foreach {option value} [set ::$name] {
-            if {$option eq "-reference_pin"} {
-                set value "\[get_pins {[get_full_name $value]}\]"
-            }
-            lappend resolved $option $value
-        }
-        if {[lsearch -exact $resolved -reference_pin] < 0} {
+        set helper [set ::$name]
+        if {![dict exists $helper -reference_pin]} {
             error "view sdc: at_mean_arrival $clock gave no reference pin, so the clock tree is not seen"
         }
-        dict set words $name [join $resolved]
+        set pin [dict get $helper -reference_pin]
+        set reference [ungated_reference $clock $pin $corners $tolerance]
+        dict set helper -reference_pin "\[get_pins {[get_full_name $pin]}\]"
+        dict set helper_words $name [join $helper]
+        dict set helper -reference_pin "\[get_pins {$reference}\]"
+        dict set words $name [join $helper]
         puts "view sdc: $name = [dict get $words $name]"
     }
 }
@@ -40,37 +115,48 @@ if {![dict size $words]} {
 }
 
 # committed text with the words in place
-set text {}
-set noted 0
-foreach line $lines {
-    if {[regexp {^\s*source\s} $line]} {
-        if {![regexp {/opt/signoff/sdc\.tcl\s*$} $line]} {
-            error "view sdc: $line would read a file outside the view"
+proc write_view {lines words comment path} {
+    set text {}
+    set noted 0
+    foreach line $lines {
+        if {[regexp {^\s*source\s} $line]} {
+            if {![regexp {/opt/signoff/sdc\.tcl\s*$} $line]} {
+                error "view sdc: $line would read a file outside the view"
+            }
+            continue
         }
-        continue
-    }
-    if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival} $line]} {
-        if {!$noted} {
-            lappend text "# port delays count from the clock pin of the register nearest the mean arrival of its clock in the routed block"
-            set noted 1
+        if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival} $line]} {
+            if {!$noted} {
+                lappend text {*}$comment
+                set noted 1
+            }
+            continue
         }
-        continue
-    }
-    dict for {name resolved} $words {
-        if {[regexp "\\\$${name}\\w" $line]} {
-            error "view sdc: a name longer than $name in: $line"
+        dict for {name resolved} $words {
+            if {[regexp "\\\$${name}\\w" $line]} {
+                error "view sdc: a name longer than $name in: $line"
+            }
+            set line [string map [list "{*}\$$name" $resolved] $line]
+            if {[string first "\$$name" $line] >= 0} {
+                error "view sdc: $name used other than as {*}\$$name in: $line"
+            }
         }
-        set line [string map [list "{*}\$$name" $resolved] $line]
-        if {[string first "\$$name" $line] >= 0} {
-            error "view sdc: $name used other than as {*}\$$name in: $line"
+        if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::} $line]} {
+            error "view sdc: unresolved line: $line"
         }
+        lappend text $line
     }
-    if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::} $line]} {
-        error "view sdc: unresolved line: $line"
-    }
-    lappend text $line
+    set output [open $path w]
+    puts $output [join $text \n]
+    close $output
+    puts "view sdc: wrote $path"
 }
-set output [open $::env(VIEW_SDC) w]
-puts $output [join $text \n]
-close $output
-puts "view sdc: wrote $::env(VIEW_SDC)"
+
+write_view $lines $words [list \
+    "# port delays count from the clock pin of a register behind no clock gate, within $tolerance ps at every corner of the" \
+    "# register nearest the mean arrival of its clock in the routed block"] $::env(VIEW_SDC)
+
+# the same text on the helper's own registers, which the view check times against the committed SDC
+write_view $lines $helper_words [list \
+    "# port delays count from the clock pin of the register nearest the mean arrival of its clock in the routed block"] \
+    $::env(HELPER_SDC)

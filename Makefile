@@ -19,7 +19,7 @@ include tools/sim.mk
 include ci.mk
 
 .PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views spares spare-views \
-	spare-check spare-picture eco-src eco-synth metal-eco eco-equivalence eco-paths eco-check eco-views eco-signoff eco-function eco-difference clean
+	spare-check spare-picture eco-src eco-synth metal-eco eco-equivalence eco-paths eco-check eco-views eco-signoff eco-function eco-difference eco-picture clean
 
 all: place check picture
 
@@ -376,14 +376,14 @@ eco-check: metal-eco
 	$(PYTHON) scripts/check_spares.py --netlist $(ECO_FINAL).v --def $(ECO_FINAL).def --lef build/platform/asap7/lef \
 		--config flow/spares.cfg --used $(ECO)/plan.json --out build/checks/spares_eco.rpt
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL).def --lef build/platform/asap7/lef \
-		--config flow/config.mk --pdn flow/pdn.tcl --spares spare_g --out build/checks/floorplan_eco.rpt
+		--config flow/config.mk --pdn flow/pdn.tcl --spares spare_g --used $(ECO)/plan.json --out build/checks/floorplan_eco.rpt
 	$(PYTHON) scripts/check_slvt.py $(ECO_FINAL).def
 	$(PYTHON) scripts/check_withdrawn.py $(ECO_FINAL).v $(ECO_FINAL).def $(ECO_FINAL).gds
 	$(PYTHON) scripts/ir_sources.py $(ECO_FINAL).def signoff/line_monitor.sources.toml --check
 	$(PYTHON) scripts/spare_table.py --def $(ECO_FINAL).def --lef build/platform/asap7/lef --out doc/spare_groups.rst \
 		--check --used $(ECO)/plan.json
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_FINAL).v SCAN_SHIFT_DIR=build/checks/scan_shift_eco \
-		SCAN_SHIFT_LOG=build/checks/scan_shift_eco.log
+		SCAN_SHIFT_LOG=build/checks/scan_shift_eco.log SCAN_SHIFT_SPARES=spare_g
 
 ECO_VIEWS = $(ECO)/views
 
@@ -410,3 +410,11 @@ eco-difference: eco-src eco-synth spares
 		--out build/signoff/eco_difference > $(ECO)/difference.log 2>&1
 	$(PYTHON) scripts/eco_difference.py --folder build/signoff/eco_difference --patch eco/gates.txt \
 		--out $(ECO)/difference.rpt
+
+# release 1.2's layout, and its spare map with the used spares in red and the cells they join in black
+eco-picture: metal-eco
+	$(PYTHON) scripts/unit_map.py --def $(ECO_FINAL).def --lef build/platform/asap7/lef --spares --used $(ECO)/plan.json \
+		--out $(ECO)/final/eco_map.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=$(ECO_FINAL).def \
+		IMAGE_FILE=$(ECO)/final/line_monitor.png IMAGE_RESOLUTION=0.3 \
+		openroad -no_init -exit scripts/route_picture.tcl > $(ECO)/final/picture.log 2>&1

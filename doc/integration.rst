@@ -253,6 +253,15 @@ Release 1.1 is release 1.0 with 82 spare groups, added by ECO on its routed data
 
 Every group contains the same 29 cells: 4 INVx2, 2 BUFx2, 3 NAND2x1, 3 NOR2x1, 2 AOI22x1, 2 OAI22x1, 2 XOR2x1, 2 AO22x1, 2 SDFHx1, 1 ICGx1, 1 TIEHIx1 and 1 TIELOx1 as spares, and 4 TIELOx1 that tie the spare inputs. A spare cell in group NN is named ``spare_gNN_KIND_K`` (for example ``spare_g07_nand2_1``), and its inputs lie on the tie nets ``spare_gNN_lo_0`` to ``spare_gNN_lo_3``, driven by ``spare_gNN_tie_0`` to ``spare_gNN_tie_3``. The clock pins of the spare flops and clock gates are on those nets too. Every spare output is open. A metal fix disconnects the inputs that it needs from their tie net and routes them, and a spare flop used in a fix must be connected to the clock tree's nearest leaf net, which changes the tree. Spare cells and tie nets are marked don't-touch in the database, so that later repair steps leave them alone.
 
-The table gives each group's extent and tie nets.
+The table gives each group's extent and tie nets, and the spares that release 1.2 uses.
 
 .. include:: spare_groups.rst
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with interface revision 2 (interface description, "Interface revision 2"), made in metal on 22 spare cells of groups 30, 36, 43, 51, 53, 55 and 56 (design specification, "Interface revision 2 by metal ECO"). Its ports, pins, outline, cells, placement and fill are those of release 1.1, so it drops into the same place of the top, with the same abstract and keep-out. The masks of M1 to M7 and of the cuts V0 to V6 change, while M8, M9, V7 and V8 do not. ``make eco-views`` writes its views into ``build/eco/views``, with the same files and checks as above.
+
+The spare flop that holds the new ``write_test`` register is clocked from ``clknet_leaf_6_hclk`` and sits on scan chain 15 ahead of ``write_status``. That chain is therefore 140 flops long and its output is true through the whole chain, where release 1.1 has 139 flops and an inverted output, and the test program of release 1.1 must be generated again for release 1.2. The chain order of every other chain is unchanged.
+
+Firmware tells the revisions apart by ID, whose version field reads 1 in releases 1.0 and 1.1 and 2 in release 1.2. A write to IRQ_TEST on releases 1.0 and 1.1 is accepted and has no effect.

@@ -20,9 +20,10 @@ cell write_low nor2 A=index_low_n B=write_n Y=write_low
 cell write_low_n inv A=write_low Y=write_low_n
 cell test_next nor2 A=write_low_n B=index4_n Y=test_next
 
-# write_test, for the data phase
-cell test_flop sdff D=test_next CLK=@clock:hclk SE=@low SI=@low QN=test_n
+# write_test, for the data phase, joins the hclk chain ahead of write_status
+cell test_flop sdff D=test_next CLK=@clock:hclk SE=net2647 SI=u_ahb._0074_ QN=test_n
 cell test inv A=test_n Y=test
+move u_ahb.write_status$_SDFF_PP0_ SI test_n
 
 # status_next gains the test set, for the status flops, irq and the read path
 cell status_0 ao22 A1=test A2=net144 B1=u_ahb._0265_ B2=u_ahb._0265_ Y=status_0

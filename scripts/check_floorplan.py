@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict
@@ -179,6 +180,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--spares", help="name prefix of spare flops, which stay off the chains")
+    parser.add_argument("--used", help="ECO plan whose spare flops hold registers and belong on the chains")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -282,7 +284,10 @@ def main():
                f"{settings.get('IO_PLACER_V')}, grid on {' '.join(sorted(pdn_layers))} with supply pins on {' '.join(pdn_pins)}")
 
     # scan
-    check_scan(check, design, args.spares)
+    used = set()
+    if args.used:
+        used = {cell["spare"] for cell in json.loads(Path(args.used).read_text())["cells"]}
+    check_scan(check, design, args.spares, used)
 
     text = "\n".join(check.lines) + f"\n\n{len(check.lines) - check.failed} passed, {check.failed} failed\n"
     Path(args.out).write_text(text)
@@ -290,7 +295,7 @@ def main():
     sys.exit(1 if check.failed else 0)
 
 
-def check_scan(check, design, spare_prefix=None):
+def check_scan(check, design, spare_prefix=None, used=frozenset()):
     components, nets, pins = design["components"], design["nets"], design["pins"]
     sinks = defaultdict(list)
     driver = {}
@@ -336,7 +341,7 @@ def check_scan(check, design, spare_prefix=None):
         return None
 
     flops = {name for name, (master, *_) in components.items() if master.startswith("SDF")}
-    spares = {name for name in flops if spare_prefix and name.startswith(spare_prefix)}
+    spares = {name for name in flops if spare_prefix and name.startswith(spare_prefix) and name not in used}
     flops -= spares
     others = [name for name, (master, *_) in components.items() if re.match(r"^(DFF|DHL|DLL)", master)]
     unlisted = [name for name in others if not any(re.match(pattern, name) for pattern in UNSCANNED)]

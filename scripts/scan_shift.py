@@ -129,10 +129,15 @@ def prepare(args):
     except ValueError:
         print(f"SCAN SHIFT FAIL: no module in {args.netlist}")
         return 1
+    # spare flops need not be on a chain, and those that are, such as one holding an ECO's register, are flushed
     chains, flops, stitched, visits = trace(ports, cells)
+    chained = {flop for chain in chains for flop in chain.get("flops", [])}
+    spares = sorted(instance for instance, (master, pins) in cells.items() if args.spares and
+                    instance.startswith(args.spares) and SCAN_FLOP.match(master) and instance not in chained)
+    flops -= len(spares)
     longest = max(chain["length"] for chain in chains)
     cycles = 3 * longest + 64
-    record = {"netlist": args.netlist, "cells": len(cells), "scan_flops": flops,
+    record = {"netlist": args.netlist, "cells": len(cells), "scan_flops": flops, "spare_flops": len(spares),
               "stitched": stitched, "visits": visits, "cycles": cycles, "chains": chains}
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -147,7 +152,8 @@ def prepare(args):
         state = chain["problem"] or "traced"
         print(f"chain {chain['chain']:2d}: {chain['length']} flops, {chain['inverters']} inverters, "
               f"{' '.join(chain['clocks']) or '-'}: {state}")
-    print(f"scan_shift: {len(cells)} cells, {flops} scan flops, {stitched} on the chains, {cycles} cycles to run")
+    print(f"scan_shift: {len(cells)} cells, {flops} scan flops, {stitched} on the chains, {len(spares)} spare flops "
+          f"off them, {cycles} cycles to run")
     return 0
 
 
@@ -183,7 +189,8 @@ def judge(args):
         failed.append(f"{record['stitched']} of {record['scan_flops']} scan flops on the chains, {record['visits']} visits")
     longest = max(chain["length"] for chain in record["chains"])
 
-    lines.append(f"netlist {record['netlist']}, {record['cells']} cells, {record['scan_flops']} scan flops")
+    lines.append(f"netlist {record['netlist']}, {record['cells']} cells, {record['scan_flops']} scan flops, "
+                 f"{record.get('spare_flops', 0)} spare flops off them")
     lines.append(f"{cycles} shift cycles, each chain compared after its own length")
     lines.append("")
     lines.append(f"{'chain':>5}  {'clock':<8} {'length':>6}  {'parity':<8} {'compared':>8} {'mismatches':>10} {'unknown':>7}")
@@ -236,6 +243,7 @@ def main():
     chains.add_argument("--cells", required=True, help="simulation models of the netlist's cells")
     chains.add_argument("--out", required=True)
     chains.add_argument("--seed", type=int, default=1)
+    chains.add_argument("--spares", help="name prefix of spare flops, which may stay off the chains")
     verdict = commands.add_parser("judge", help="compare every scan_out with its own scan_in")
     verdict.add_argument("--chains", required=True)
     verdict.add_argument("--log", required=True)

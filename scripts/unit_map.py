@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import struct
 import sys
@@ -25,6 +26,8 @@ OTHER = (110, 110, 110)
 MACRO = (170, 170, 170)
 KEEPOUT = (90, 30, 50)
 SPARE = (0, 255, 255)
+USED = (255, 0, 0)
+JOINED = (0, 0, 0)
 BACKGROUND_CELL = (80, 80, 80)
 
 
@@ -44,6 +47,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--pixel", type=float, default=0.5, help="um a pixel")
     parser.add_argument("--spares", action="store_true", help="draw the spare groups over the cells in grey")
+    parser.add_argument("--used", help="ECO plan whose spares are drawn in red, with the cells they join in black")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -84,6 +88,16 @@ def main():
         for name, (master, status, orient, box) in design["components"].items():
             if box is not None and name.startswith("spare_g"):
                 paint((box[0] - 0.5, box[1] - 0.5, box[2] + 0.5, box[3] + 0.5), SPARE)
+    if args.used:
+        plan = json.loads(Path(args.used).read_text())
+        joined = {move["instance"] for move in plan["moves"]}
+        for name in sorted(joined):
+            box = design["components"].get(name, (None, None, None, None))[3]
+            if box is not None:
+                paint((box[0] - 0.5, box[1] - 0.5, box[2] + 0.5, box[3] + 0.5), JOINED)
+        for cell in plan["cells"]:
+            box = design["components"][cell["spare"]][3]
+            paint((box[0] - 1.0, box[1] - 1.0, box[2] + 1.0, box[3] + 1.0), USED)
     png(args.out, width, height, pixels)
     print(f"unit map: {width} x {height} pixels of {args.pixel} um")
 

@@ -1,11 +1,12 @@
 include = ["signoff/line_monitor.limits.toml", "signoff/line_monitor.sources.toml", "signoff/line_monitor.common.toml"]
 name = "line_monitor-eco"
-design = "build/eco/src/design.json"
+design = "$source/design.json"
 patience = 3
 
 # the layout judged; make eco-difference sets it to release 1.1's to list the registers that the patch must change
 [vars]
 layout = "build/eco/final"
+source = "build/eco/src"
 
 # release 1.2: interface revision 2 in metal on release 1.1; the patched copy is written by make eco-src
 [files]

@@ -248,3 +248,73 @@ A reading of release 1.0 for the metal fixes that would follow it raised three f
      - minor
      - ``make signoff`` runs both configurations with ``--release`` by default, which also holds the main figures to the record; release 1.1's figures were recorded first in a run of their own, since the sign-off command takes ``--record`` only without the release bars
      - the release 1.1 run (run record "Release 1.1 sign-off")
+
+Revision 2 review
+=================
+
+Release 1.2 was read twice before its release run. A reading of release 1.1 raised E1 and E2. The planned ECO was then given, with only the change and its plan section, to a reviewer who had no part in the plan and tried to break it, which raised V1 to V9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - the shift-mode view SDC counts its core_clk port delays from a register behind the fit's clock gate, which OpenSTA leaves without a clock while SE is held, so a top that times the shift mode in OpenSTA leaves those port delays untimed
+     - serious
+     - the view SDCs take the reference from a register behind no clock gate within 5 ps of the helper's register at every corner (``u_core_regs.llr_scale[4]``, 3.5 ps off), and a stand-alone OpenSTA session reads each view SDC alone in both modes and fails on a port delay whose reference or register has no clock
+     - ``make views``, ``make spare-views`` and ``make eco-views``, which run the OpenSTA check on every release; on release 1.0's old shift SDC it failed with 135 of 232 ports untimed
+   * - E2
+     - the release 1.1 CI trial took 47 minutes against the aim of 30, its steps run one after another
+     - moderate
+     - ``make ci`` runs four lanes side by side, 15 threads at most, each step with a pinned thread count, and a step waits for the steps that build what it needs; the summary line is kept
+     - the CI trial of the release commit, whose time the README gives
+   * - V1
+     - the gate patch might not match the patched RTL: the polarity of QN, the ``local_index`` mux under ``transfer_held`` rather than ``held_serve``, the ID term of bits 8 and 9
+     - serious if wrong
+     - none needed: the reviewer applied the plan to the 1.1 netlist, got the 1.2 netlist, and compared the next state of all 143 slave flops with the patched RTL on 32,000 random vectors; ``transfer_held`` and ``held_serve`` differ only while the reset gates the result
+     - sign-off's equivalence check of release 1.2 against the patched RTL's netlist, and ``make eco-equivalence``, both register by register from reset
+   * - V2
+     - ordering at the register: a W1C then an IRQ_TEST of the same bit back to back, an event in the same cycle, a read of IRQ_STATUS in the next transfer, and the edge that ``irq`` follows
+     - moderate
+     - none needed: the bit ends set, the read returns ``status_next``, and ``irq`` rises at the status edge
+     - the ``ahb`` run's IRQ_TEST checks (verification notes, "Interface revision 2")
+   * - V3
+     - ``write_test`` can stay 1 for the rest of the cycle in which ``hresetn`` falls
+     - minor
+     - none needed: every load is gated by the synchronized reset, which falls with ``hresetn``, and the flop clears at the next edge
+     - the ``hresetn`` checks of the ``ahb`` run, at three points of the data phase
+   * - V4
+     - the spare flop, left off the chains with SE and SI tied low, holds an unknown value at every capture, which reaches the status flops, ``irq`` and ``hrdata[5:0]`` and hides faults of the W1C and enable logic; the plan's reason for leaving it off (keeping the 1.1 test program) does not hold, since the ID change alters bits 8 and 9 at capture
+     - serious
+     - the flop joins chain 15 ahead of ``write_status``, taking that flop's scan enable net and scan input, and ``write_status`` takes its output; chain 15 becomes 140 flops with a true output, and the test program is generated again
+     - ``make eco-check`` (the routed scan check and the flush of every chain of release 1.2, 16 chains and 17,810 flops)
+   * - V5
+     - the new path from ``hwdata`` to the status flops has two cells where the W1C path has four, so it may miss hold
+     - moderate
+     - none needed: +37.8 ps at FF
+     - ``make eco-paths`` and sign-off's slack check of release 1.2
+   * - V6
+     - the path report was older than the final database, covered only paths through the spares, and named the wrong start of the worst setup path
+     - moderate
+     - the report is written again by every release 1.2 build with each path's start and end; the worst functional setup path starts at ``br_rdata[9]`` of the bridge, not at the ID term; every other endpoint is held to its 1.1 slack by the slack comparison
+     - ``make eco-paths``; ``scripts/slack_diff.py`` with the patch's cone in ``make signoff``
+   * - V7
+     - the INVxp33 that drives status bit 0 now drives four pins on two spares, one 40.6 um away
+     - minor
+     - none needed if the limits hold
+     - sign-off's electrical check of release 1.2 (slew, capacitance and fanout at every corner)
+   * - V8
+     - the change might move a cell or touch the straps
+     - serious if wrong
+     - none needed: COMPONENTS and special nets of the two DEFs are identical, and signal wiring stays on M1 to M7
+     - sign-off's frozen check (base layers, placement, and the layers M8, M9, V7 and V8)
+   * - V9
+     - two comments of the RTL patch explained rather than labelled
+     - minor
+     - shortened to labels
+     - reading eco/rtl.patch

@@ -612,7 +612,7 @@ eco/gates.txt holds the patch in these terms, and scripts/eco_plan.py maps it on
    * - ``write_test`` next state
      - 3 INV, 4 NOR2, 2 NAND2, 1 AOI22
      - group 43 (8), group 56 (2), which lies at the ``haddr`` input buffers
-   * - ``write_test`` and its true output
+   * - ``write_test`` and its true output, on chain 15
      - 1 SDFH, 1 INV
      - group 43
    * - ``status_next[5:0]``
@@ -624,14 +624,14 @@ eco/gates.txt holds the patch in these terms, and scripts/eco_plan.py maps it on
 
 The groups are those nearest the cones: group 43 lies among the AHB-Lite slave's registers, 1.8 um from the leaf buffer of ``hclk`` that clocks them. The farthest pin of any used spare is 40.6 um away (the AOI22 of status bit 0, whose loads lie on both sides of the slave), which adds at most a few picoseconds at 2.5 ns.
 
-The spare flop takes its clock from the nearest leaf net of ``hclk`` (``clknet_leaf_6_hclk``, 16 loads before). It has no reset pin, so its reset is in its D logic, as in every synchronously reset register of the block. It does not join a scan chain: joining one would change a chain's length and order, and the test program and the chain flush of release 1.1 with it, for one flop. Its scan enable and scan input stay tied low, so in scan shift it captures its D logic, and the flops that it feeds are on chains.
+The spare flop takes its clock from the nearest leaf net of ``hclk`` (``clknet_leaf_6_hclk``, 16 loads before). It has no reset pin, so its reset is in its D logic, as in every synchronously reset register of the block. It joins the hclk chain (chain 15) ahead of ``write_status``, whose scan input it takes over, and its scan enable is the net that enables ``write_status``. Off the chains it would hold an unknown value at every capture, which would reach the status flops, ``irq`` and ``hrdata[5:0]`` wherever ``hwdata`` is 1 and hide faults of the W1C and enable logic. Chain 15 then has 140 flops and a true output. The test program of release 1.1 must be generated again in any case, since the ID read changes what bits 8 and 9 capture.
 
 Layers and timing
 -----------------
 
 The router may use M2 to M7, as in the flow. The nets that gain or lose a pin are routed again whole, and some of them (the ``hwdata`` and ``haddr`` nets, the ID term and the ``hclk`` leaf) run up to M7 today, so confining the router below M7 would still change those layers. The masks that change are therefore M1 to M7 and V0 to V6. M8, M9, V7 and V8 carry only the supply straps and are held by the sign-off command's frozen check.
 
-The new paths are in the hclk domain, with 2.5 ns in the functional mode and 10 ns in scan shift. Their slack on the routed release 1.2, each mode and corner in a session of its own (``make eco-paths``):
+The new paths are in the hclk domain, with 2.5 ns in the functional mode and 10 ns in scan shift. Their worst slack on the routed release 1.2, through any used spare, each mode and corner in a session of its own (``make eco-paths``):
 
 .. list-table::
    :header-rows: 1
@@ -640,10 +640,10 @@ The new paths are in the hclk domain, with 2.5 ns in the functional mode and 10 
      - Setup at SS
      - Hold at FF
    * - functional
-     - +455.1 ps (ID term to ``hrdata[9]``)
-     - +37.6 ps (``hwdata[0]`` to ``irq_status[0]``)
+     - +455.0 ps (``br_rdata[9]`` of the bridge through the ID term's AO22 to ``hrdata[9]``)
+     - +27.7 ps (``write_test`` to the scan input of ``write_status``), +37.8 ps from ``hwdata[0]`` to ``irq_status[0]``
    * - scan shift
-     - +7352.1 ps
-     - +37.6 ps
+     - +7344.5 ps (``hwdata[0]`` to ``hrdata[0]``)
+     - +27.7 ps (the same chain link)
 
-The shortest new path runs from ``hwdata`` through an AOI22 and the reset NOR2 to a status flop, two cells where the W1C path has four, so hold was the path to watch. It met without a delay cell.
+The shortest new paths were the ones to watch: the chain link from the spare flop to its neighbour on the same leaf net, and ``hwdata`` through an AOI22 and the reset NOR2 to a status flop, two cells where the W1C path has four. Both met without a delay cell.

@@ -15,13 +15,15 @@ foreach spare $::env(SPARES) {
     foreach check {max min} {
         set paths [find_timing_paths -through $pins -path_delay $check -corner $::env(CORNER)]
         if { [llength $paths] == 0 } {
-            puts $out [format "%-6s %-6s %-4s %-22s %10s  %s" $::env(MODE) $::env(CORNER) $check $spare untimed -]
+            puts $out [format "%-6s %-6s %-4s %-22s %10s  %s  %s" $::env(MODE) $::env(CORNER) $check $spare untimed - -]
             continue
         }
         set path [lindex $paths 0]
         set slack [get_property $path slack]
+        set startpoint [get_full_name [get_property $path startpoint]]
         set endpoint [get_full_name [get_property $path endpoint]]
-        puts $out [format "%-6s %-6s %-4s %-22s %10.1f  %s" $::env(MODE) $::env(CORNER) $check $spare $slack $endpoint]
+        puts $out [format "%-6s %-6s %-4s %-22s %10.1f  %s  %s" $::env(MODE) $::env(CORNER) $check $spare $slack \
+            $startpoint $endpoint]
     }
 }
 close $out

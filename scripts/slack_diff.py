@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import json
+import re
 import sys
 from pathlib import Path
 
@@ -27,13 +29,41 @@ def endpoints(folder, mode, corner):
     return worst
 
 
+def cone(patch, plan):
+    # registers that the patch declares, the spares it uses and the flops whose pins it moves
+    names = set()
+    for line in Path(patch).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if words[:1] == ["registers"]:
+            for word in words[1:]:
+                match = re.fullmatch(r"(\S+)\[(\d+)\.\.(\d+)\]", word)
+                if match:
+                    names |= {f"{match.group(1)}[{index}]" for index in range(int(match.group(2)), int(match.group(3)) + 1)}
+                else:
+                    names.add(word)
+    used = json.loads(Path(plan).read_text())
+    names |= {cell["spare"] for cell in used["cells"]}
+    names |= {move["instance"] for move in used["moves"]}
+    return names
+
+
+def inside(endpoint, names):
+    instance = endpoint.rsplit("/", 1)[0]
+    return instance in names or instance.split("$")[0] in names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="sign-off run folder of the start layout")
     parser.add_argument("new", help="sign-off run folder of the changed layout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--patch", help="gate patch whose registers, with the plan's spares and moved pins, form its cone")
+    parser.add_argument("--plan", help="ECO plan of the patch")
+    parser.add_argument("--tolerance-ns", type=float, help="largest change allowed outside the cone")
     args = parser.parse_args()
 
+    names = cone(args.patch, args.plan) if args.patch else None
+    faults = []
     lines = []
     for mode, corner in VIEWS:
         base = endpoints(args.base, mode, corner)
@@ -48,10 +78,32 @@ def main():
             for change, key in rows:
                 lines.append(f"  {title}: {change * 1000:+.1f} ps, {key[0]} {key[1]} {key[2]} "
                              f"({base[key] * 1000:+.1f} to {new[key] * 1000:+.1f} ps)")
+        if names is None:
+            continue
+        outside = [(abs(change), change, key) for change, key in changes if not inside(key[2], names)]
+        moved = sorted(item for item in outside if item[0] > args.tolerance_ns)
+        cone_keys = [key for key in new if inside(key[2], names)]
+        largest = max(outside)[1:] if outside else (0.0, None)
+        lines.append(f"  outside the cone: {len(outside)} endpoints, largest change {largest[0] * 1000:+.1f} ps"
+                     + (f" at {largest[1][2]}" if largest[1] else "") + f"; inside it: {len(cone_keys)} endpoints, "
+                     f"worst {min(new[key] for key in cone_keys) * 1000:+.1f} ps" if cone_keys else "")
+        faults += [f"{mode} {corner}: {key[2]} moved {change * 1000:+.1f} ps" for size, change, key in moved]
+        checked = "max" if corner == "SS" else "min" if corner == "FF" else None
+        if checked:
+            worst = min((value for key, value in new.items() if key[0] == checked), default=None)
+            if worst is None or worst < 0:
+                faults.append(f"{mode} {corner}: worst {checked} slack {worst}")
+    if names is not None:
+        if faults:
+            lines.append(f"SLACK DIFF FAIL: {len(faults)} faults: " + "; ".join(faults[:5]))
+        else:
+            lines.append(f"SLACK DIFF PASS: setup at SS and hold at FF at least 0 in both modes, every endpoint outside "
+                         f"the patch's cone ({len(names)} cells) within {args.tolerance_ns * 1000:.1f} ps of its start")
     text = "\n".join(lines) + "\n"
     Path(args.out).write_text(text)
     print(text, end="")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

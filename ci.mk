@@ -67,7 +67,8 @@ spare-signoff: spares
 	$(SIGNOFF) run $(SPARE_CONFIG) --only frozen,placement,routing -j $(SIGNOFF_THREADS) --out build/signoff/spares_layout
 
 # whole sign-off of releases 1.0, 1.1 and 1.2 and the project's own checks, outside CI; release 1.2's slacks must
-# stay within the record's tolerance of release 1.1's outside the patch's cone, 2% of the 714 ps period
+# stay within the record's tolerance of release 1.1's, 2% of the 714 ps period, outside the patch's cone: its
+# registers, its spares, and all that a net it touched reaches through logic
 RECORD_TOLERANCE_NS = 0.014
 
 signoff: views spare-views eco-views eco-src eco-synth
@@ -79,7 +80,8 @@ signoff: views spare-views eco-views eco-src eco-synth
 	$(PYTHON) scripts/slack_diff.py build/signoff/line_monitor build/signoff/line_monitor_spares \
 		--out build/checks/spare_slack.rpt || status=1; \
 	$(PYTHON) scripts/slack_diff.py build/signoff/line_monitor_spares build/signoff/line_monitor_eco \
-		--patch eco/gates.txt --plan $(ECO)/plan.json --tolerance-ns $(RECORD_TOLERANCE_NS) \
+		--patch eco/gates.txt --plan $(ECO)/plan.json --netlist $(ECO_FINAL).v --lef build/platform/asap7/lef \
+		--tolerance-ns $(RECORD_TOLERANCE_NS) \
 		--out build/checks/eco_slack.rpt || status=1; \
 	for check in routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist \
 		reset-paths clock-insertion reset-random-start skid-proof write-hold-mutant spare-check spare-routed-check \

@@ -29,8 +29,12 @@ def endpoints(folder, mode, corner):
     return worst
 
 
-def cone(patch, plan):
-    # registers that the patch declares, the spares it uses and the flops whose pins it moves
+def cone(patch, plan, netlist_path, lef):
+    # the registers that the patch declares, its spares, and every register or port that a net it touched reaches
+    # through logic, since a rerouted net moves the slack of all that it feeds
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from check_spares import Netlist, read_lef
+
     names = set()
     for line in Path(patch).read_text().splitlines():
         words = line.split("#")[0].split()
@@ -43,13 +47,41 @@ def cone(patch, plan):
                     names.add(word)
     used = json.loads(Path(plan).read_text())
     names |= {cell["spare"] for cell in used["cells"]}
-    names |= {move["instance"] for move in used["moves"]}
+
+    masters = read_lef(lef)[0]
+    netlist = Netlist(netlist_path)
+    loads, outputs = {}, {}
+    for instance, (master, pins) in netlist.instances.items():
+        out_pins = set(masters.get(master, {}).get("outputs", []))
+        for pin, bits in pins.items():
+            if len(bits) != 1 or bits[0] is None:
+                continue
+            net = netlist.identity(bits[0])
+            if pin in out_pins:
+                outputs.setdefault(instance, []).append(net)
+            else:
+                loads.setdefault(net, []).append(instance)
+    sequential = re.compile(r"^(SDF|DFF|ICG|fake)")
+    nets = list(used["touched_nets"])
+    seen = set(nets)
+    while nets:
+        net = nets.pop()
+        for instance in loads.get(net, []):
+            names.add(instance)
+            if sequential.match(netlist.instances[instance][0]):
+                continue
+            for output in outputs.get(instance, []):
+                if output not in seen:
+                    seen.add(output)
+                    nets.append(output)
+        if net in netlist.ports:
+            names.add(net)
     return names
 
 
 def inside(endpoint, names):
     instance = endpoint.rsplit("/", 1)[0]
-    return instance in names or instance.split("$")[0] in names
+    return endpoint in names or instance in names or instance.split("$")[0] in names
 
 
 def main():
@@ -59,10 +91,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--patch", help="gate patch whose registers, with the plan's spares and moved pins, form its cone")
     parser.add_argument("--plan", help="ECO plan of the patch")
+    parser.add_argument("--netlist", help="netlist of the changed layout, for the cone")
+    parser.add_argument("--lef", help="LEF folder, for the cells' pin directions")
     parser.add_argument("--tolerance-ns", type=float, help="largest change allowed outside the cone")
     args = parser.parse_args()
 
-    names = cone(args.patch, args.plan) if args.patch else None
+    names = cone(args.patch, args.plan, args.netlist, args.lef) if args.patch else None
     faults = []
     lines = []
     for mode, corner in VIEWS:
@@ -98,7 +132,7 @@ def main():
             lines.append(f"SLACK DIFF FAIL: {len(faults)} faults: " + "; ".join(faults[:5]))
         else:
             lines.append(f"SLACK DIFF PASS: setup at SS and hold at FF at least 0 in both modes, every endpoint outside "
-                         f"the patch's cone ({len(names)} cells) within {args.tolerance_ns * 1000:.1f} ps of its start")
+                         f"the patch's cone ({len(names)} cells and ports) within {args.tolerance_ns * 1000:.1f} ps of its start")
     text = "\n".join(lines) + "\n"
     Path(args.out).write_text(text)
     print(text, end="")

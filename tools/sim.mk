@@ -1,4 +1,3 @@
-VERILATOR ?= verilator
 POPPY ?= poppy
 ENGINES_TB_FILES := $(RTL_FILES) memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv tb/bench_pkg.sv tb/bench_harness.sv tb/engines_tb.sv
@@ -7,7 +6,7 @@ ENGINES_TB_CASES := bins three_level
 build/tb/engines%/engines_tb: $(ENGINES_TB_FILES)
 	rm -rf build/tb/engines$*
 	mkdir -p build/tb/engines$*
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --output-split-cfuncs 1000 \
+	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --output-split-cfuncs 1000 \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 		--top-module engines_tb -GENGINES=$* -Mdir build/tb/engines$* -o engines_tb $(ENGINES_TB_FILES)
 

@@ -191,7 +191,8 @@ REFERENCE_TOLERANCE = 5
 # view SDC of mode $(1) from the committed SDC $(2) for layout $(3) into views folder $(4), timed on the view netlist in
 # sessions that refuse source: a copy on the helper's own registers must give the port delays and worst slacks of the
 # committed SDC, and the view must differ from that copy in the reference pins alone. OpenSTA then reads the view
-# alone and must apply every port delay at every corner.
+# alone and must time every port with a delay at every corner, unless no register reads the port or case analysis
+# holds it.
 define view_mode
 	REFERENCE_TOLERANCE=$(REFERENCE_TOLERANCE) HELPER_SDC=$(4)/work/$(1)_helper.sdc \
 		$(call view_sdc,$(abspath $(3).odb),$(abspath $(3).spef),$(2),$(4)/line_monitor_$(1).sdc,$(4)/work/$(1)_sdc.log); \
@@ -207,7 +208,7 @@ define view_mode
 		FAST_LIB_FILES="$(FAST_LIB_FILES)" sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_port_delays.tcl \
 		> $(4)/work/$(1)_port_delays.log 2>&1 || { grep -e '^FAIL' -e '^Error' $(4)/work/$(1)_port_delays.log | tail -5; exit 1; }; \
 	grep '^PASS  port delays' $(4)/work/$(1)_port_delays.log; \
-	echo "views: $(1) SDC stands alone, matches the committed one but for its reference pins, and OpenSTA applies its port delays"
+	echo "views: $(1) SDC stands alone, matches the committed one but for its reference pins, and OpenSTA times its ports"
 endef
 
 # every view of layout $(1) into folder $(2)

@@ -57,6 +57,36 @@ dict for {reference clock} $references {
     }
 }
 
+# registers behind each port, found once
+set register_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clock_pins [get_full_name [$pin instance]] $pin
+}
+
+proc port_registers {port kind} {
+    set pins {}
+    set seen {}
+    set queue [list [get_nets -quiet $port]]
+    while {[llength $queue] && [dict size $seen] < 1000} {
+        set queue [lassign $queue net]
+        if {$net in {"" NULL} || [dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -of_objects $net] {
+            if {[$pin instance] eq "NULL" || ($kind eq "input" ? ![$pin is_load] : ![$pin is_driver])} continue
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $::register_clock_pins $name]} {
+                lappend pins [dict get $::register_clock_pins $name]
+                continue
+            }
+            set next [expr {$kind eq "input" ? "output" : "input"}]
+            foreach other [get_pins -of_objects [$pin instance] -filter "direction == $next"] {
+                lappend queue [get_nets -of_objects $other]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 # each port at each corner, early and late
 set failed 0
 set timed 0
@@ -98,17 +128,36 @@ dict for {port entries} $delays {
             }
         }
     }
+
+    # a port whose registers have no clock is untimed, not unused
+    set held [expr {[sta::pin_case_logic_value [sta::find_pin $port]] in {0 1}}]
+    if {!$constrained && !$held} {
+        foreach pin [port_registers $port $kind] {
+            set missing {}
+            foreach corner $corners {
+                with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+                if {![regexp "\\(\\S+ \\^\\) r \[0-9.-\]+:\[0-9.-\]+" $text]} {
+                    lappend missing $corner
+                }
+            }
+            if {[llength $missing]} {
+                lappend problems "its register [get_full_name [$pin instance]] has no rising clock edge at [join $missing {, }]"
+            }
+        }
+        if {$paths && ![llength $problems]} {
+            lappend problems "its paths at the slow, typical and fast corners are all unconstrained"
+        }
+    }
+
     if {[llength $problems]} {
         incr failed
         puts "FAIL  $port: [join [lsort -unique $problems] {; }]"
     } elseif {$constrained} {
         incr timed
-    } elseif {$paths} {
-        lappend notes "$port: the delay is applied, but no register behind the port is clocked in OpenSTA"
-    } elseif {[sta::pin_case_logic_value [sta::find_pin $port]] in {0 1}} {
+    } elseif {$held} {
         lappend notes "$port: held constant by case analysis"
     } else {
-        lappend notes "$port: no path through the port in OpenSTA, so only its reference is checked"
+        lappend notes "$port: no register behind the port in OpenSTA, so only its reference is checked"
     }
 }
 

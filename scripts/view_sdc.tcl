@@ -19,6 +19,7 @@ source $::env(SDC_FILE)
 # gate leaves the port delays of the shift mode untimed there. Each reference moves to the nearest register that the
 # clock port reaches through buffers and inverters alone, within the tolerance of the helper's register at every corner.
 set tolerance $::env(REFERENCE_TOLERANCE)
+set clock_gates {}
 
 proc rise_arrivals {clock pin corners} {
     set arrivals {}
@@ -41,6 +42,11 @@ proc ungated_reference {clock reference corners tolerance} {
         }
     }
 
+    set sequential {}
+    foreach cell [all_registers -cells] {
+        dict set sequential [get_full_name $cell] 1
+    }
+
     # clock pins behind buffers and an even number of inverters
     set ungated {}
     set seen {}
@@ -59,6 +65,9 @@ proc ungated_reference {clock reference corners tolerance} {
                 }
             } elseif {!$inverted && [dict exists $registers [get_full_name $pin]]} {
                 lappend ungated $pin
+            } elseif {$cell ne "NULL" && ![get_property [$pin instance] is_macro]
+                      && ![dict exists $sequential [get_full_name [$pin instance]]]} {
+                dict set ::clock_gates [get_full_name [$pin instance]] [get_full_name $pin]
             }
         }
     }
@@ -114,8 +123,20 @@ if {![dict size $words]} {
     error "view sdc: $::env(SDC_FILE) has no at_mean_arrival"
 }
 
+# clock gates held open by a test pin
+set gate_lines {}
+dict for {gate clock_pin} $::clock_gates {
+    foreach pin [get_pins -of_objects [get_cells $gate] -filter "direction == input"] {
+        if {[get_full_name $pin] ne $clock_pin && [sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend gate_lines "set_case_analysis 0 \[get_pins {[get_full_name $pin]}\]"
+        }
+    }
+}
+set gate_lines [lsort $gate_lines]
+puts "view sdc: [dict size $::clock_gates] clock gates on the tree, [llength $gate_lines] of them held open by a test pin"
+
 # committed text with the words in place
-proc write_view {lines words comment path} {
+proc write_view {lines words comment path {tail {}}} {
     set text {}
     set noted 0
     foreach line $lines {
@@ -146,6 +167,7 @@ proc write_view {lines words comment path} {
         }
         lappend text $line
     }
+    lappend text {*}$tail
     set output [open $path w]
     puts $output [join $text \n]
     close $output
@@ -154,7 +176,13 @@ proc write_view {lines words comment path} {
 
 write_view $lines $words [list \
     "# port delays count from the clock pin of a register behind no clock gate, within $tolerance ps at every corner of the" \
-    "# register nearest the mean arrival of its clock in the routed block"] $::env(VIEW_SDC)
+    "# register nearest the mean arrival of its clock in the routed block"] $::env(VIEW_SDC) \
+    [expr {[llength $gate_lines] ? [list "" \
+        "# clock gates in OpenSTA" \
+        "# OpenSTA ignores the ICG's unconditional CLK to GCLK arc while the condition of another of its arcs holds, and" \
+        "# with SE at 1 only a falling arc is left, so no rising edge reaches the registers behind the gate. SE is set to 0" \
+        "# here with ENA free, so that no condition is known and the clock passes with the delay of the routed block." \
+        {*}$gate_lines] : {}}]
 
 # the same text on the helper's own registers, which the view check times against the committed SDC
 write_view $lines $helper_words [list \

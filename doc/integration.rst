@@ -240,7 +240,7 @@ OpenSTA passes no rising edge through the kit's ICG cell while its SE input is h
      - ``u_ahb.hrdata[0]$_SDFFE_PP0P_``, 117.3 / 89.1 / 73.1 ps
      - the same register
 
-Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's own registers is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two. The view SDC itself, read the same way, must give the same port delays as the copy but for the reference pin. Its port-path slacks move by more than the difference in arrival, because OpenSTA credits the clock reconvergence between the reference and each port register along their common branch of the tree, and the largest move is written to ``work/MODE_compare.rpt`` (13.5 ps in both releases). Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's own registers is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two. The view SDC itself, read the same way, must give the same port delays as the copy but for the reference pin. Its port-path slacks move by more than the difference in arrival, because OpenSTA credits the clock reconvergence between the reference and each port register along their common branch of the tree, and the largest move is written to ``work/MODE_compare.rpt`` (13.5 ps in the functional mode and 7.1 ps in scan shift, in releases 1.0 and 1.1). Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
 
 OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the first and last flops of chains 0 to 14, although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block, within 0.1 ps of the layout tool at every corner. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
 

@@ -130,5 +130,15 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 0
      - 34,995
      - 63.7% of the core less the keep-out, 82 spare groups (275.0 um2) over route_8
+   * - `eco_1 <eco_1.rst>`_
+     - 26ad384 and eco/rtl.patch
+     - metal ECO on spares_1, GDS, views, whole sign-off (release 1.2 record run)
+     - 15.6 (sign-off)
+     - 0.0
+     - 8.6 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - as spares_1, 22 spares in use for interface revision 2
 
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

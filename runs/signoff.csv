@@ -15,6 +15,24 @@ line_monitor,setup_slack_ns,0.015746
 line_monitor,synth_cells,95027
 line_monitor,timed_endpoints,74171
 line_monitor,wire_length_um,630784
+line_monitor-eco,bench_burst_interval_cycles,256
+line_monitor-eco,bench_cycles,18213
+line_monitor-eco,bench_update_latency_cycles,7
+line_monitor-eco,cell_area_um2,15619.2
+line_monitor-eco,core_area_um2,34169.7
+line_monitor-eco,die_area_um2,34995.5
+line_monitor-eco,excepted_endpoints,13242
+line_monitor-eco,exceptions,14
+line_monitor-eco,hold_slack_ns,0.008643
+line_monitor-eco,max_delays_ns,10.714
+line_monitor-eco,period_ns,0.714
+line_monitor-eco,power_mw,75.5996
+line_monitor-eco,setup_slack_ns,0.01561
+line_monitor-eco,spare_area_um2,274.979
+line_monitor-eco,spare_cells,2378
+line_monitor-eco,synth_cells,97185
+line_monitor-eco,timed_endpoints,74175
+line_monitor-eco,wire_length_um,636285
 line_monitor-spares,bench_burst_interval_cycles,256
 line_monitor-spares,bench_cycles,18213
 line_monitor-spares,bench_update_latency_cycles,7

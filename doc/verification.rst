@@ -284,3 +284,32 @@ Spare cells
 ===========
 
 The spare cells of release 1.1 have no function until a fix uses them, so no run exercises them. ``make spare-check`` reads the release 1.1 netlist and DEF with flow/spares.cfg and checks that every planned group is complete, with each kind's count against the plan, that every spare input is on a tie net of its own group within the tie's fanout limit, that no spare output reaches another pin, that every spare cell lies in a row clear of the blockages and of the macros grown by 3 um, and how far the farthest standard cell lies from a spare cell (at most 22 um). ``tests/spare_faults.py`` then runs the check on bad copies of the netlist and DEF (an input left empty, a flop's clock pin removed, group 00 removed, an output joined to a loaded net, and a cell moved onto a macro) and passes only if each copy fails on its own message. The routed floorplan check of release 1.1 holds the spare flops off the scan chains and off ``scan_en``. Gate simulation in sign-off leaves the spare flops unknown, since their clocks are tied low.
+
+Release 1.2 checks
+==================
+
+Release 1.2 is judged by its own sign-off configuration, whose design is the patched copy, and by the project's checks below. Each was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Seen failing
+   * - ``make eco-difference``
+     - the sign-off command's equivalence check of release 1.1 against the patched RTL's netlist must fail at exactly the registers that eco/gates.txt declares (16, with ``write_test`` new)
+     - on a copy of eco/gates.txt without ``hrdata[5:0]``, which the check then named as different but not declared
+   * - ``make eco-equivalence``
+     - the patched RTL's netlist is equal to the patched RTL, and release 1.2's layout netlist to that netlist, with scan held off
+     - the same layout proof of release 1.1 ended NOT-EQUIVALENT
+   * - ``make eco-check``
+     - the used spares are on the plan's nets and every other spare pin on its group's tie; floorplan and scan targets with the used spare flop on its chain; every chain flushed; the spare table marks the used spares
+     - the used-spare item on the release 1.1 netlist (80 faults); the flush before it took a spare prefix (17,809 of 17,973 flops on the chains)
+   * - ``make eco-paths``
+     - every output of a used spare is timed in both modes at SS and FF, each in a session of its own, and no slack is negative
+     - with the TIELO of the ID change in its list, whose output no path can pass
+   * - slack comparison in ``make signoff``
+     - release 1.2 keeps setup at SS and hold at FF at least 0 in both modes, and every endpoint outside the patch's cone within 14 ps of release 1.1
+     - at a tolerance of 2 ps (16 endpoints)
+
+The patched bench also runs in CI through the sign-off command (``make eco-function``), and the unpatched bench keeps running on releases 1.0 and 1.1. The sign-off command's mutants and coverage of the patched copy are those of the release 1.2 record run: 30 of 30 mutants and 19 of 20 in control logic, the survivor being the known one of engine 0, and 100% of lines and branches.

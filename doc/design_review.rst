@@ -272,7 +272,7 @@ Release 1.2 was read twice before its release run. A reading of release 1.1 rais
      - the release 1.1 CI trial took 47 minutes against the aim of 30, its steps run one after another
      - moderate
      - ``make ci`` runs four lanes side by side, 15 threads at most, each step with a pinned thread count, and a step waits for the steps that build what it needs; the summary line is kept
-     - the CI trial of the release commit, whose time the README gives
+     - a CI trial from a clean checkout of commit 802b344 with an empty HOME: 33 steps passed in 31 minutes, with a sign-off run sharing the machine; the engines bench, then its longest step after the sign-off subsets (18.7 minutes), now builds with the simulator's own build and takes well under a minute
    * - V1
      - the gate patch might not match the patched RTL: the polarity of QN, the ``local_index`` mux under ``transfer_held`` rather than ``held_serve``, the ID term of bits 8 and 9
      - serious if wrong

@@ -617,7 +617,7 @@ eco/gates.txt holds the patch in these terms, and scripts/eco_plan.py maps it on
      - group 43
    * - ``status_next[5:0]``
      - 6 AO22, 2 AOI22
-     - groups 43 (4), 53 (3), 51 and 55
+     - groups 43 (3), 53 (3), 51 and 55
    * - ID bit 8 and bit 9
      - 1 TIELO, 1 AO22
      - groups 30 and 36

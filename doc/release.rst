@@ -7,6 +7,8 @@ Release 1.2
 
 Release 1.2 is release 1.1 with interface revision 2: IRQ_TEST at 0x010, which sets interrupt status bits from software, and ID version 2 (interface description, "Interface revision 2"). It is made in metal alone on 22 of release 1.1's spare cells by a scripted ECO on the routed release 1.1 database (run record eco_1, and the design specification's "Interface revision 2 by metal ECO"). Every cell of release 1.1 keeps its master, its place and its fill, and the masks of M8, M9, V7 and V8 are unchanged. The RTL, bench and model changes are patches in eco/, applied to a copy by ``make eco-src``, so rtl/, tb/, model/ and the scripts of releases 1.0 and 1.1 are unchanged, and ``make`` and ``make spares`` still rebuild those releases exactly. ``make metal-eco`` builds release 1.2 and ``make eco-views`` writes its views into ``build/eco/views``, with the same files and checks as those of release 1.0 below. Scan chain 15 holds the new register and is one flop longer, so the test program must be generated again.
 
+Release 1.2 is commit 32221d8. ``make signoff`` from a clean checkout of that commit rebuilt the three releases and ran the whole sign-off command on each with the release bars. It ended with SIGNOFF PASS for release 1.2 (30 passed), release 1.1 (30 passed) and release 1.0 (29 passed), the slack comparison of releases 1.1 and 1.2 passed, and every own check passed. The run record is "Release 1.2 sign-off" in runs/.
+
 Release 1.2's figures were recorded by a sign-off run of its own (``--record``). That run passed 28 checks and failed one goal: ``cells_added`` was 1 against at most 0, because the frozen check counts the spare flop that joins the hclk tree as a cell added to the tree, while its base-layer and placement items found no cell added, moved or removed. The goal now allows that one flop, with its reason in the configuration.
 
 .. list-table::

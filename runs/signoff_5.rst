@@ -59,4 +59,4 @@ Every own check passed in the same run, which took 156 minutes and ended with st
 Not run
 =======
 
-The reset-paths and clock-insertion reports ran on release 1.0 only. No CI trial ran at the release commit. The last one ran at commit 802b344 and passed 33 steps in 31 minutes, and the later changes to CI are the engines bench's faster build and the path report of the used spares.
+The reset-paths and clock-insertion reports ran on release 1.0 only. No CI trial ran at the release commit. The last one ran at commit 802b344 and passed 33 steps in 31 minutes, and the one later change to what CI runs is the engines bench's faster build, which passed on its own.

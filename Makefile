@@ -13,10 +13,16 @@ MACRO_LIBS = build/platform/lib/fakeregfile_64x64.lib build/platform/lib/fakeram
 SLOW_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) $(MACRO_LIBS))
 FAST_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_FF_nldm_2[12]*.lib*) $(MACRO_LIBS))
 
+.DEFAULT_GOAL := all
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
 include ci.mk
+include e3/source.mk
+include e3/flow.mk
+include e3/bench.mk
+include rebuild.mk
 
 .PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views spares spare-views \
 	spare-check spare-picture eco-src eco-synth metal-eco eco-equivalence eco-paths eco-check eco-views eco-signoff eco-function eco-difference eco-picture clean

@@ -116,6 +116,8 @@ module capture #(
     logic [1:0][63:0] read_data;
     logic        distributor_busy;
     logic        first_read_seen;
+    logic [3:0]  worst_latency;
+    logic [3:0]  first_latency;
 
     dither_tracker u_dither (
         .clk         (clk),
@@ -131,7 +133,28 @@ module capture #(
     );
 
     // a new burst needs a buffer that is free or about to be
-    assign start_allowed = (buffer_free != 2'b00) || drain_near_done || guard_ahead;
+    if (ENGINES == 3) begin : g_guard_waits
+        // A guard burst takes no buffer, so one free buffer would let guard bursts follow each other every 256
+        // cycles while the label link drains the last bursts of the phase at 341. Guard bursts therefore wait for
+        // a buffer and keep the kept bursts' pace, so that the label link catches up before the first kept burst.
+        localparam logic [8:0] GUARD_PACE = 9'd338;
+
+        logic [8:0] since_start;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                since_start <= 9'd511;
+            end else if (start_seen) begin
+                since_start <= 9'd0;
+            end else if (since_start != 9'd511) begin
+                since_start <= since_start + 9'd1;
+            end
+        end
+
+        assign start_allowed = ((buffer_free != 2'b00) || drain_near_done) && (!guard_ahead || (since_start >= GUARD_PACE));
+    end else begin : g_guard_free
+        assign start_allowed = (buffer_free != 2'b00) || drain_near_done || guard_ahead;
+    end
 
     symbol_input u_symbol_input (
         .clk            (clk),
@@ -324,7 +347,8 @@ module capture #(
         .smp_data   (smp_data),
         .smp_label  (smp_label),
         .busy       (distributor_busy),
-        .first_read_seen(first_read_seen)
+        .first_read_seen(first_read_seen),
+        .worst_latency(worst_latency)
     );
 
     latency_meter u_latency (
@@ -332,8 +356,15 @@ module capture #(
         .rst_n      (rst_n),
         .first_read_seen(first_read_seen),
         .first_write(first_write),
-        .latency    (latency)
+        .latency    (first_latency)
     );
+
+    // three engines report the worst sample, four the first of the last burst
+    if (ENGINES == 3) begin : g_worst_latency
+        assign latency = worst_latency;
+    end else begin : g_first_latency
+        assign latency = first_latency;
+    end
 
     // status and events
     always_ff @(posedge clk) begin

@@ -197,6 +197,20 @@ module drain_sequencer #(
     // word cadence for fewer engines
     if (WORD_CYCLES == 1) begin : g_every_cycle
         assign slot_free = 1'b1;
+    end else if (ENGINES == 3) begin : g_three_of_four
+        // each read leaves one more sample held than it found, and the engines take at most three held ones, so a
+        // fourth read in a row must wait; reads run on across a burst boundary
+        logic [1:0] run;
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                run <= 2'd0;
+            end else if (!drain_read) begin
+                run <= 2'd0;
+            end else if (run != 2'd3) begin
+                run <= run + 2'd1;
+            end
+        end
+        assign slot_free = run != 2'd3;
     end else begin : g_every_other
         logic read_last;
         always_ff @(posedge clk) begin

@@ -1,0 +1,79 @@
+=========================================
+Three-engine line monitor specification
+=========================================
+
+``line_monitor_e3`` is the line monitor with three histogram engines, for line ports that need fewer samples a second. It has the ports, clocks, modes, registers and interface of ``line_monitor`` at interface revision 2, and the same targets: ``core_clk`` at 714 ps at SS, hold at FF, the port budgets, full scan with 16 chains, clock gating, the north-west keep-out, signal routing on M1 to M7, SLVT at most 28% of instances and static IR drop at most 3% per rail. Its throughput is that of three engines, one burst every 1,024 / 3 cycles while the labels keep up. It holds 14 macros: 12 ``fakeregfile_64x64`` histogram memories, four for each engine, and the two ``fakeram_256x64`` burst buffers.
+
+Everything not stated here is as in the line monitor design specification and the interface description, including "Interface revision 2".
+
+Source
+======
+
+The derivative is built from the release 1.2 source, the RTL with the interface revision 2 patch, at ``ENGINES = 3``. ``make e3-src`` writes it to a copy: ``rtl/``, the bench and the model with the patches applied, and the top ``rtl/line_monitor_e3.sv``, which is ``rtl/line_monitor.sv`` with its module renamed and ``ENGINES`` set to 3. Every instance below the top therefore has the four-engine block's name. The ID register reads 0x4C4D0203.
+
+The three-engine logic is written only in generate branches that ``ENGINES = 4`` does not elaborate: the three-of-four read cadence of the drain sequencer, the split distributor and its latency meter, and the pacing of guard bursts. The four-engine netlist and layouts of releases 1.0 to 1.2 are unchanged by it, which the release rebuild comparison checks.
+
+Sample distribution
+===================
+
+A buffer word holds four samples and three engines take three a cycle, so the drain reads three words in every four cycles. A read is allowed unless each of the three cycles before it had a read. The cadence runs on across a burst boundary: the first word of the next burst follows the last word of the one before with no idle cycle, and the two bursts may share a cycle at the engines.
+
+Each cycle the distributor hands the engines up to three samples in stream order. The samples held back from the previous cycle go first, then those of the word read in the previous cycle, which come straight from the buffer's read data. The samples of that word that find no engine are held for one cycle. A word read with *h* samples held leaves *h* + 1 held, so at most three are held and the read rule above keeps it so. Within a word the order is sample 0 to 3, with the labels of the same beat.
+
+.. list-table:: Steady state, with words W0, W1 and W2 read back to back
+   :header-rows: 1
+
+   * - Cycle
+     - Word arriving from the buffer
+     - Samples taken by the engines
+     - Held for the next cycle
+   * - 1
+     - W0
+     - W0.0, W0.1, W0.2
+     - W0.3
+   * - 2
+     - W1
+     - W0.3, W1.0, W1.1
+     - W1.2, W1.3
+   * - 3
+     - W2
+     - W1.2, W1.3, W2.0
+     - W2.1, W2.2, W2.3
+   * - 4
+     - none
+     - W2.1, W2.2, W2.3
+     - none
+
+The histogrammed samples form one stream from the last core reset, and stream sample *n* is counted by engine *n* mod 3. A turn pointer keeps this when a cycle carries fewer than three samples, after a gap in the labels or at the end of a drain. Only the sums over the engines reach the readout, but each engine's counters saturate on their own at 65,535, so this rule decides when a half-period saturates.
+
+Latency
+=======
+
+Every sample is written to its counter at most 7 cycles after its word is read from the burst buffer. The edges are those of the four-engine pipeline, counted from the edge at which the buffer takes the read address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - Enters the engine's transport register
+     - Counter write
+     - Latency
+   * - taken in the cycle after its read
+     - edge 1
+     - edge 6
+     - 6 cycles
+   * - held for one cycle
+     - edge 2
+     - edge 7
+     - 7 cycles
+
+The four-engine block registers every sample at the drain and enters the engines at edge 2, 7 cycles in all. At three engines the samples taken at once bypass that register, so the held ones still meet 7.
+
+The latency meter stamps each word with its read cycle and carries the stamp with every sample of the word, held ones included, through a delay line of the engine's depth (5 cycles from the transport register to the counter write). At three engines the LATENCY register holds the worst latency of any sample since the last core reset, and an RTL assertion holds each sample to 7 cycles. The four-engine block keeps its meter of the first sample of each burst.
+
+Guard and throughput
+====================
+
+A burst whose first beat is accepted within the guard after a dither edge is discarded without a buffer write, as at four engines. At three engines such a burst also waits for a free buffer, or one about to be freed, as a kept burst does, and it starts no sooner than 341 cycles after the first beat of the burst before it. The pacing is needed because a guard burst takes no buffer. With the buffer wait alone, the guard bursts would follow one another every 256 cycles while the label link still drains the last kept bursts of the ending phase at 341 cycles a burst, and the label link would reach the first kept burst of the new phase about 85 cycles late, so that the third kept burst would wait about 426 cycles. At the kept bursts' pace the label link skips each guard burst's 256 label beats in less time than the next one takes to arrive, and it is idle again when the first kept burst's labels are due. Guard bursts accepted 341 cycles apart keep the three-interval span at 1,023 cycles.
+
+While the labels keep up, the interval between the first beats of accepted bursts is 341 or 342 cycles, and any three consecutive intervals span at most 1,024 cycles, across dither edges too. The testbench reports the worst interval as ``burst_interval_cycles`` (limit 342), the worst span of three consecutive intervals as ``three_burst_interval_cycles`` (limit 1,024) and the LATENCY register as ``update_latency_cycles`` (limit 7).

@@ -8,6 +8,7 @@ CHECK_THREADS ?= 3
 EQUIVALENCE_WALL_S ?= 1800
 LAYOUT_DB ?= build/flow/final/line_monitor.odb
 SYNTH_DIR ?= build/synth
+EQUIVALENCE_TOP ?= line_monitor
 
 CHECK_LIB_DIR = $(shell readlink -f build)/platform/asap7/lib/NLDM
 CHECK_LIBS = $(foreach vt,RVT LVT,$(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
@@ -19,19 +20,20 @@ CHECK_LIBS = $(foreach vt,RVT LVT,$(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t
 XCHECK_RUNS := together:1 bus_first:2 core_first:3
 XCHECK_DIR := build/checks/reset_xcheck
 
+# runs of source list $(1) with simulator options $(2) in folder $(3)
 define xcheck_runs
-	cd $(XCHECK_DIR) && for run in $(XCHECK_RUNS); do \
+	cd $(3) && for run in $(XCHECK_RUNS); do \
 		$(POPPY) sim -f $(1).f --top reset_xcheck --threads 1 $(2) +order=$${run%:*} +seed=$${run#*:} \
 			> $(1)_$${run%:*}.log 2>&1; \
 		echo "simulator exit $$?" >> $(1)_$${run%:*}.log; \
 	done
-	$(PYTHON) scripts/reset_xcheck.py judge $(foreach run,$(XCHECK_RUNS),$(XCHECK_DIR)/$(1)_$(firstword $(subst :, ,$(run))).log)
+	$(PYTHON) scripts/reset_xcheck.py judge $(foreach run,$(XCHECK_RUNS),$(3)/$(1)_$(firstword $(subst :, ,$(run))).log)
 endef
 
 reset-xcheck:
 	mkdir -p $(XCHECK_DIR)
 	$(PYTHON) scripts/reset_xcheck.py files --out $(XCHECK_DIR)/rtl.f
-	$(call xcheck_runs,rtl,)
+	$(call xcheck_runs,rtl,,$(XCHECK_DIR))
 
 reset-xcheck-netlist: synth
 	mkdir -p $(XCHECK_DIR)
@@ -39,7 +41,7 @@ reset-xcheck-netlist: synth
 		|| { tail -5 $(XCHECK_DIR)/cells.log; exit 1; }
 	$(PYTHON) scripts/reset_xcheck.py files --out $(XCHECK_DIR)/netlist.f \
 		--netlist $(abspath $(SYNTH_DIR))/line_monitor.v --cells $(PROJECT)/$(XCHECK_DIR)/cells.v
-	$(call xcheck_runs,netlist,-nospecify)
+	$(call xcheck_runs,netlist,-nospecify,$(XCHECK_DIR))
 
 # equivalence of a netlist and the RTL; the checker refuses links and inputs in its own folder
 EQUIVALENCE_DIR = $(shell readlink -f build)/checks/equivalence
@@ -49,8 +51,8 @@ define equivalence_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'line_monitor'"; \
-	  echo "verilog_design2_top: 'line_monitor'"; \
+	  echo "verilog_design1_top: '$(EQUIVALENCE_TOP)'"; \
+	  echo "verilog_design2_top: '$(EQUIVALENCE_TOP)'"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(CHECK_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
@@ -78,9 +80,9 @@ define equivalence_synth
 	@test -d $(1)/stages || { echo "equivalence: $(1)/stages is missing, so synthesis must write its stages"; exit 1; }
 	rm -rf $(3)
 	mkdir -p $(3)/in
-	cp $(1)/line_monitor.v $(3)/in/net.v
+	cp $(1)/$(EQUIVALENCE_TOP).v $(3)/in/net.v
 	cp -r $(1)/stages $(3)/in/stages
-	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(3)/in/ref.v \
+	$(GATESYN) ref --top $(EQUIVALENCE_TOP) $(addprefix --lib ,$(CHECK_LIBS)) -o $(3)/in/ref.v \
 		--findings $(3)/in/ref.findings $(2) > $(3)/ref.log 2>&1 \
 		|| { tail -5 $(3)/ref.log; exit 1; }
 	$(call equivalence_job,$(3),)
@@ -105,10 +107,10 @@ define equivalence_netlists
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
 		$(4)/layout.v > $(4)/in/net.v
 	sed -e 's/, scan_out);$$/);/' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-		$(2)/line_monitor.v > $(4)/in/ref.v
+		$(2)/$(EQUIVALENCE_TOP).v > $(4)/in/ref.v
 	@for side in net ref; do grep -q '^ wire \[15:0\] scan_out;' $(4)/in/$$side.v \
 		|| { echo "equivalence-layout: scan_out is not a port of the $$side netlist"; exit 1; }; done
-	$(GATESYN) ref --top line_monitor $(addprefix --lib ,$(CHECK_LIBS)) -o $(4)/rtl_ref.v \
+	$(GATESYN) ref --top $(EQUIVALENCE_TOP) $(addprefix --lib ,$(CHECK_LIBS)) -o $(4)/rtl_ref.v \
 		$(3) > $(4)/ref.log 2>&1 || { tail -5 $(4)/ref.log; exit 1; }
 	cp $(4)/rtl_ref.v.boxes $(4)/in/ref.v.boxes
 	$(call equivalence_job,$(4),echo "constants: {scan_en: 0}"; echo "reset: {core_rst_n: 0$(comma) hresetn: 0}"; echo "reset_cycles: 32";)

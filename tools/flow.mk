@@ -10,6 +10,16 @@ synthesize = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH
 # synthesis of the RTL files $(2) in place of the design's: netlist and reports into $(1)
 synthesize_files = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) constraints/line_monitor_synthesis.sdc $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
+# synthesis of top module $(3) from the RTL files $(2): netlist $(1)/$(3).v and reports into $(1)
+synthesize_top = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(3) $(GATESYN) tools/synth.tcl $(1) constraints/line_monitor_synthesis.sdc $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
+# OpenROAD-flow-scripts target $(1) of design configuration $(2) in work folder $(3) on the layout tool, taking the
+# stage results $(4) in results folder $(5) as they stand, log $(6)
+config_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) WORK_HOME=$(3) OPENROAD_EXE=$(LAYPNR) $(foreach result,$(4),-o $(5)/$(result)) $(1) > $(6) 2>&1 || { tail -30 $(6); exit 1; }
+
+# repair on the routed database of design configuration $(1) in work folder $(2), results $(3) in folder $(4), log $(5)
+config_eco_stage = $(call config_stage,run RUN_SCRIPT=$(PROJECT)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(1),$(2),$(3),$(4),$(5))
+
 # OpenROAD-flow-scripts target $(1) on the layout tool, taking the stage results $(2) as they stand, log $(3)
 flow_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(PROJECT)/build/flow OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(FLOW_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 

@@ -36,18 +36,19 @@ RANDOM_START_DIR ?= build/tb/random_start
 RANDOM_START_FILES = $(RTL_FILES) memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv tb/bench_pkg.sv tb/bench_harness.sv tb/line_monitor_tb.sv
 
-reset-random-start:
+# the runs of bench top $(2) built from files $(1), in folder $(3)
+define random_start_runs
 	@test $(words $(RANDOM_START_SEEDS)) -ge 8 || { echo "RANDOM START FAIL: $(words $(RANDOM_START_SEEDS)) seeds, at least 8 needed"; exit 1; }
-	rm -rf $(RANDOM_START_DIR)
-	mkdir -p $(RANDOM_START_DIR)
+	rm -rf $(3)
+	mkdir -p $(3)
 	$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-		--top-module line_monitor_tb -Mdir $(RANDOM_START_DIR)/obj -o line_monitor_tb $(RANDOM_START_FILES) \
-		> $(RANDOM_START_DIR)/build.log 2>&1 \
-		|| { tail -20 $(RANDOM_START_DIR)/build.log; echo "RANDOM START FAIL: the bench did not build"; exit 1; }
+		--top-module $(2) -Mdir $(3)/obj -o $(2) $(1) \
+		> $(3)/build.log 2>&1 \
+		|| { tail -20 $(3)/build.log; echo "RANDOM START FAIL: the bench did not build"; exit 1; }
 	@failed=""; \
 	for seed in $(RANDOM_START_SEEDS); do \
-		log=$(RANDOM_START_DIR)/seed_$$seed.log; \
-		timeout 300 $(RANDOM_START_DIR)/obj/line_monitor_tb +test=resets +verilator+seed+$$seed +verilator+rand+reset+2 \
+		log=$(3)/seed_$$seed.log; \
+		timeout 300 $(3)/obj/$(2) +test=resets +verilator+seed+$$seed +verilator+rand+reset+2 \
 			+period_ns=0.714 > $$log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
 			echo "seed $$seed: pass, $$(grep -m1 '^simulated' $$log)"; \
@@ -58,6 +59,10 @@ reset-random-start:
 	done; \
 	if [ -n "$$failed" ]; then echo "RANDOM START FAIL: seeds$$failed of $(RANDOM_START_SEEDS)"; exit 1; fi; \
 	echo "RANDOM START PASS: $(words $(RANDOM_START_SEEDS)) seeds"
+endef
+
+reset-random-start:
+	$(call random_start_runs,$(RANDOM_START_FILES),line_monitor_tb,$(RANDOM_START_DIR))
 
 .PHONY: reset-random-start
 
@@ -69,20 +74,25 @@ SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT_LOG ?= build/checks/scan_shift.log
 SCAN_SHIFT_LIBS = $(filter-out $(abspath $(MACRO_LIBS)),$(SLOW_LIB_FILES))
 
-scan-shift: final
-	rm -rf $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_LOG)
-	mkdir -p $(SCAN_SHIFT_DIR)
+# chains of netlist $(1) in folder $(2), spare flops named by prefix $(3) off them, report $(4)
+define scan_shift_run
+	rm -rf $(2) $(4)
+	mkdir -p $(2)
 	@test -n "$(SCAN_SHIFT_LIBS)" || { echo "SCAN SHIFT FAIL: no Liberty files under $(LIB_DIR)"; exit 1; }
 	# read_liberty skips the clock gates, whose state table has no function, so tb/models supplies ICGx1
-	$(YOSYS) -q -l $(SCAN_SHIFT_DIR)/cells.log \
-		-p "$(foreach lib,$(SCAN_SHIFT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_SHIFT_DIR)/cells.v" \
-		> /dev/null || { tail -5 $(SCAN_SHIFT_DIR)/cells.log; echo "SCAN SHIFT FAIL: cell models"; exit 1; }
-	$(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_SHIFT_NETLIST) --cells $(SCAN_SHIFT_DIR)/cells.v \
-		--out $(SCAN_SHIFT_DIR) --seed $(SCAN_SHIFT_SEED) $(if $(SCAN_SHIFT_SPARES),--spares $(SCAN_SHIFT_SPARES))
-	cd $(SCAN_SHIFT_DIR) && { $(POPPY) sim -f files.f --top scan_shift --timescale 1ns/1ps -nospecify \
+	$(YOSYS) -q -l $(2)/cells.log \
+		-p "$(foreach lib,$(SCAN_SHIFT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(2)/cells.v" \
+		> /dev/null || { tail -5 $(2)/cells.log; echo "SCAN SHIFT FAIL: cell models"; exit 1; }
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(1) --cells $(2)/cells.v \
+		--out $(2) --seed $(SCAN_SHIFT_SEED) $(if $(3),--spares $(3))
+	cd $(2) && { $(POPPY) sim -f files.f --top scan_shift --timescale 1ns/1ps -nospecify \
 		--threads 3 --build-threads 3 > simulation.log 2>&1; echo "simulator exit $$?" >> simulation.log; }
-	$(PYTHON) scripts/scan_shift.py judge --chains $(SCAN_SHIFT_DIR)/chains.json --log $(SCAN_SHIFT_DIR)/simulation.log \
-		--out $(SCAN_SHIFT_LOG)
+	$(PYTHON) scripts/scan_shift.py judge --chains $(2)/chains.json --log $(2)/simulation.log \
+		--out $(4)
+endef
+
+scan-shift: final
+	$(call scan_shift_run,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_DIR),$(SCAN_SHIFT_SPARES),$(SCAN_SHIFT_LOG))
 
 .PHONY: scan-shift
 

@@ -1,6 +1,10 @@
 lassign $argv out_dir sdc
 set rtl_files [lrange $argv 2 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set top line_monitor
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+}
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -29,7 +33,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top line_monitor {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort medium -stages $out_dir/stages
@@ -39,4 +43,4 @@ report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -path_count 20 > $out_dir/checks.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 write_register_record -flat $out_dir/registers.tsv
-write_netlist -flat -paths $out_dir/line_monitor.v
+write_netlist -flat -paths $out_dir/$top.v

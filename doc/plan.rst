@@ -130,7 +130,7 @@ One burst every 256 cycles needs the labels of each burst from the cycle its cap
 Sample distribution
 -------------------
 
-Each buffer word gives four samples. With four engines, engine *k* takes sample *k* of every word, one a cycle. With fewer engines the distributor hands the samples out in turn (sample *k* of the word to engine ``k mod ENGINES``, over ``4 / ENGINES`` cycles, rounded up) and the drain reads a word every ``ceil(4 / ENGINES)`` cycles. With two engines this gives the specification's 1,024 / N cycles a burst (512). With three it gives 512 cycles, not 341, because a word is never split across a cycle boundary. This shortfall is open and only the product's four engines are held to the throughput target.
+Each buffer word gives four samples. With four engines, engine *k* takes sample *k* of every word, one a cycle. With two engines the distributor hands the samples out in turn (sample *k* of the word to engine ``k mod 2``, over two cycles) and the drain reads a word every other cycle. With two engines this gives the specification's 1,024 / N cycles a burst (512). Three engines split words across cycles and reach 1,024 / 3 cycles a burst, as the three-engine line monitor specification describes.
 
 Histogram pipeline
 ==================

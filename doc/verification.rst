@@ -313,3 +313,26 @@ Release 1.2 is judged by its own sign-off configuration, whose design is the pat
      - at a tolerance of 2 ps (16 endpoints)
 
 The patched bench also runs in CI through the sign-off command (``make eco-function``), and the unpatched bench keeps running on releases 1.0 and 1.1. The sign-off command's mutants and coverage of the patched copy are those of the release 1.2 record run: 30 of 30 mutants and 19 of 20 in control logic, the survivor being the known one of engine 0, and 100% of lines and branches.
+
+Release rebuild comparison
+==========================
+
+Releases 1.0 and 1.1 must rebuild exactly, because the release 1.2 gate patch names nets that only the layout creates (``net131``, ``net2647``, ``clknet_leaf_6_hclk`` and others) and its spares were chosen by position. ``make rebuild-check`` compares the synthesized netlist of release 1.0 and the routed DEF of releases 1.0 and 1.1 with records written from the release builds of commit 32221d8 (runs/rebuild). A record holds the digest of the whole file and, for every section, the item count, a SHA-256 digest of the sorted items and a small invertible Bloom lookup table, from which the check can name up to about 20 changed items of a section without the record holding the items. The netlist sections are the port declarations, the wires and the instances with their cells and connections. The netlist's first line gives the synthesis tool's version and build sum, and it stands as a section of its own. A scratch synthesis of release 1.2's RTL with a comment line added gave the release netlist byte for byte, so that line does not follow the source and no line is left out. The DEF sections are the floorplan (die area, rows, tracks and routing grid), vias, non-default rules, instances (master, placement status, location and orientation), pins with their shapes, blockages, the power nets with their stripes, and for every net its name and use, its connections and its wiring. Pins, stripes and wires are compared too, because the metal ECO of release 1.2 routes its nets around the existing wires and would come out differently on moved ones. The check exits with 1 and names the first differing items of each section, and with 2 on a missing or unreadable file. The layout database, GDS, SPEF and layout netlist are not compared.
+
+On the release outputs the check finds every section the same in all three records. ``make rebuild-check-faults`` runs the check on the bad copies below and passes only if each fails with exit 1 and names its change. Both targets run in CI after the release 1.1 checks, on the stages that the run has just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad copy
+     - Named by the check
+   * - release 1.0 netlist, the first AND2 made an OR2
+     - instance ``\g_engine[0].u_engine._07785_`` changed
+   * - release 1.0 layout, ``input131`` moved by one site
+     - instance ``input131`` changed
+   * - release 1.0 layout, ``net131`` renamed
+     - net, connections and wiring of ``net131_renamed`` added, one net of the record missing
+   * - release 1.1 layout, the names of ``net131`` and ``net2647`` swapped, which keeps the set of net names
+     - connections and wiring of ``net131`` and ``net2647`` changed
+   * - release 1.1 layout, one wire of ``clknet_leaf_6_hclk`` moved by one M3 track
+     - wiring of ``clknet_leaf_6_hclk`` changed

@@ -10,12 +10,21 @@ build/tb/engines%/engines_tb: $(ENGINES_TB_FILES)
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 		--top-module engines_tb -GENGINES=$* -Mdir build/tb/engines$* -o engines_tb $(ENGINES_TB_FILES)
 
+# each run also holds its worst burst interval to 1,024 / ENGINES cycles, rounded up, and three intervals to 3,072 / ENGINES
 engines-bench: build/tb/engines2/engines_tb build/tb/engines3/engines_tb
 	for engines in 2 3; do \
 		for name in $(ENGINES_TB_CASES); do \
-			build/tb/engines$$engines/engines_tb +case=$$name +period_ns=0.714 > build/tb/engines$$engines/$$name.log; \
-			grep -qx "BENCH PASS" build/tb/engines$$engines/$$name.log && ! grep -q "BENCH FAIL" build/tb/engines$$engines/$$name.log \
+			log=build/tb/engines$$engines/$$name.log; \
+			build/tb/engines$$engines/engines_tb +case=$$name +period_ns=0.714 > $$log; \
+			grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
 				|| { echo "engines $$engines case $$name failed"; exit 1; }; \
+			interval=$$(awk '$$1 == "FIGURE" && $$2 == "burst_interval_cycles" { print $$3 }' $$log); \
+			span=$$(awk '$$1 == "FIGURE" && $$2 == "three_burst_interval_cycles" { print $$3 }' $$log); \
+			test -n "$$interval" && test "$$interval" -gt 0 \
+				|| { echo "engines $$engines case $$name: no burst interval measured"; exit 1; }; \
+			echo "engines $$engines case $$name: worst burst interval $$interval cycles, three intervals $$span cycles"; \
+			test "$$interval" -le $$(( (1024 + engines - 1) / engines )) && test "$$span" -le $$(( 3072 / engines )) \
+				|| { echo "engines $$engines case $$name: throughput below 1,024 / $$engines cycles a burst"; exit 1; }; \
 		done; \
 	done
 
@@ -28,6 +37,35 @@ engines-bench-four-state:
 	done
 
 .PHONY: engines-bench engines-bench-four-state
+
+# short runs of the three-engine sign-off bench on the derivative's source copy, one build and the runs named in
+# E3_TESTS, each of which must end with BENCH PASS
+E3_TESTS ?= workload
+E3_BENCH_RUN = build/e3/bench/run
+
+e3-bench-run: e3-cases
+	rm -rf $(E3_BENCH_RUN)
+	mkdir -p $(E3_BENCH_RUN)
+	$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+		--top-module line_monitor_e3_tb -Mdir $(E3_BENCH_RUN)/obj -o line_monitor_e3_tb \
+		memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+		$$($(PYTHON) -c 'import json; d = json.load(open("$(E3_SRC)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+		> $(E3_BENCH_RUN)/build.log 2>&1 || { tail -20 $(E3_BENCH_RUN)/build.log; echo "e3 bench: the bench did not build"; exit 1; }
+	@failed=""; \
+	for name in $(E3_TESTS); do \
+		log=$(E3_BENCH_RUN)/$$name.log; \
+		timeout 300 $(E3_BENCH_RUN)/obj/line_monitor_e3_tb +test=$$name +period_ns=0.714 > $$log 2>&1; status=$$?; \
+		grep -E "^FIGURE (burst|three|update)" $$log; \
+		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+			echo "e3 bench $$name: pass, $$(grep -m1 '^simulated' $$log)"; \
+		else \
+			echo "e3 bench $$name: FAIL, exit $$status: $$(grep -m1 -E '%Error| ns ERROR |BENCH FAIL' $$log)"; \
+			failed="$$failed $$name"; \
+		fi; \
+	done; \
+	test -z "$$failed" || { echo "e3 bench failed:$$failed"; exit 1; }
+
+.PHONY: e3-bench-run
 
 # the sign-off bench's resets run from random start states, a run for each seed, built with Verilator's options;
 # a seed that fails stays in the list

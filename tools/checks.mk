@@ -121,30 +121,47 @@ endef
 equivalence-layout: synth
 	$(call equivalence_netlists,$(LAYOUT_DB),$(SYNTH_DIR),$(RTL_FILES),$(EQUIVALENCE_DIR)/layout)
 
-# clock insertion delay and skew of the final layout, one session a corner, since a session with both corners mixes their latencies
-CLOCK_INSERTION_DIR = build/checks/clock_insertion
+# clock insertion delay and skew of layout $(3) (database and SPEF), corner $(1) from libraries $(2), report into
+# folder $(4), one session a corner, since a session with both corners mixes their latencies
+clock_insertion = PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PROJECT)/build/platform/asap7 CORNER=$(1) LIB_FILES="$(2)" ODB_FILE=$(3).odb SPEF_FILE=$(3).spef REPORT_FILE=$(4)/$(1).rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/clock_insertion.tcl > $(4)/$(1).log 2>&1 || { tail -5 $(4)/$(1).log; exit 1; }
 
-clock_insertion = PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PROJECT)/build/platform/asap7 CORNER=$(1) LIB_FILES="$(2)" ODB_FILE=$(FINAL).odb SPEF_FILE=$(FINAL).spef REPORT_FILE=$(CLOCK_INSERTION_DIR)/$(1).rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/clock_insertion.tcl > $(CLOCK_INSERTION_DIR)/$(1).log 2>&1 || { tail -5 $(CLOCK_INSERTION_DIR)/$(1).log; exit 1; }
+# both corners of layout $(1) into folder $(2) and report $(3); the layout is read as it stands, so a missing one
+# fails here instead of being built
+define clock_insertion_report
+	@for kind in odb spef; do test -f $(1).$$kind || { echo "clock insertion: no layout $(1).$$kind"; exit 1; }; done
+	rm -rf $(2) $(3)
+	mkdir -p $(2)
+	$(call clock_insertion,slow,$(SLOW_LIB_FILES),$(1),$(2))
+	$(call clock_insertion,fast,$(FAST_LIB_FILES),$(1),$(2))
+	cat $(2)/slow.rpt $(2)/fast.rpt > $(3)
+endef
 
-.PHONY: clock-insertion
+.PHONY: clock-insertion eco-clock-insertion
 
 clock-insertion: final
-	rm -rf $(CLOCK_INSERTION_DIR) build/checks/clock_insertion.rpt
-	mkdir -p $(CLOCK_INSERTION_DIR)
-	$(call clock_insertion,slow,$(SLOW_LIB_FILES))
-	$(call clock_insertion,fast,$(FAST_LIB_FILES))
-	cat $(CLOCK_INSERTION_DIR)/slow.rpt $(CLOCK_INSERTION_DIR)/fast.rpt > build/checks/clock_insertion.rpt
+	$(call clock_insertion_report,$(FINAL),build/checks/clock_insertion,build/checks/clock_insertion.rpt)
 
-# timing of every path that the reset pins start, on the final layout, one session a corner
-RESET_PATHS_DIR = build/checks/reset_paths
+eco-clock-insertion:
+	$(call clock_insertion_report,$(ECO_FINAL),build/checks/h2_eco_clock_insertion,build/checks/h2_eco_clock_insertion.rpt)
 
-reset_paths = CORNER=$(1) LIB_FILES="$(2)" ODB_FILE=$(abspath $(FINAL).odb) SPEF_FILE=$(abspath $(FINAL).spef) SDC_FILE=$(PROJECT)/constraints/line_monitor.sdc RESET_PORTS="hresetn core_rst_n" REPORT_FILE=$(RESET_PATHS_DIR)/$(1).rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/reset_paths.tcl > $(RESET_PATHS_DIR)/$(1).log 2>&1 || { tail -5 $(RESET_PATHS_DIR)/$(1).log; exit 1; }
+# timing of every path that the reset pins start on layout $(3), corner $(1) from libraries $(2), report into folder
+# $(4), one session a corner
+reset_paths = CORNER=$(1) LIB_FILES="$(2)" ODB_FILE=$(abspath $(3).odb) SPEF_FILE=$(abspath $(3).spef) SDC_FILE=$(PROJECT)/constraints/line_monitor.sdc RESET_PORTS="hresetn core_rst_n" REPORT_FILE=$(4)/$(1).rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/reset_paths.tcl > $(4)/$(1).log 2>&1 || { tail -5 $(4)/$(1).log; exit 1; }
 
-.PHONY: reset-paths
+# both corners of layout $(1) into folder $(2) and report $(3)
+define reset_paths_report
+	@for kind in odb spef; do test -f $(1).$$kind || { echo "reset paths: no layout $(1).$$kind"; exit 1; }; done
+	rm -rf $(2) $(3)
+	mkdir -p $(2)
+	$(call reset_paths,slow,$(SLOW_LIB_FILES),$(1),$(2))
+	$(call reset_paths,fast,$(FAST_LIB_FILES),$(1),$(2))
+	cat $(2)/slow.rpt $(2)/fast.rpt > $(3)
+endef
+
+.PHONY: reset-paths eco-reset-paths
 
 reset-paths: final
-	rm -rf $(RESET_PATHS_DIR) build/checks/reset_paths.rpt
-	mkdir -p $(RESET_PATHS_DIR)
-	$(call reset_paths,slow,$(SLOW_LIB_FILES))
-	$(call reset_paths,fast,$(FAST_LIB_FILES))
-	cat $(RESET_PATHS_DIR)/slow.rpt $(RESET_PATHS_DIR)/fast.rpt > build/checks/reset_paths.rpt
+	$(call reset_paths_report,$(FINAL),build/checks/reset_paths,build/checks/reset_paths.rpt)
+
+eco-reset-paths:
+	$(call reset_paths_report,$(ECO_FINAL),build/checks/h2_eco_reset_paths,build/checks/h2_eco_reset_paths.rpt)

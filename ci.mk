@@ -84,7 +84,8 @@ signoff: views spare-views eco-views eco-src eco-synth
 		--tolerance-ns $(RECORD_TOLERANCE_NS) \
 		--out build/checks/eco_slack.rpt || status=1; \
 	for check in routed-check scan-shift equivalence equivalence-layout engines-bench reset-xcheck reset-xcheck-netlist \
-		reset-paths clock-insertion reset-random-start skid-proof write-hold-mutant spare-check spare-routed-check \
+		reset-paths clock-insertion eco-reset-paths eco-clock-insertion reset-random-start skid-proof write-hold-mutant \
+		spare-check spare-routed-check \
 		eco-check eco-equivalence eco-paths eco-difference eco-picture; do \
 		$(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \

@@ -38,7 +38,7 @@ Carrier recovery abuts the west edge and the FEC decoder's label link arrives fr
 Clocks
 ======
 
-Port budgets count from the mean clock arrival at the block's registers, so the top must add the block's insertion delay to its own clock arrival at the clock pin when it balances the links. The table gives the latency of the rising edge from the clock port to each sink, midway between its early and late arrival, on the routed and extracted block (clock-insertion report, one corner a session). The registers' mean is the figure that the port budgets count from.
+Port budgets count from the mean clock arrival at the block's registers, so the top must add the block's insertion delay to its own clock arrival at the clock pin when it balances the links. The table gives the latency of the rising edge from the clock port to each sink, midway between its early and late arrival, on the routed and extracted block of release 1.2, the hand-off (``make eco-clock-insertion``, one corner a session, report ``build/checks/h2_eco_clock_insertion.rpt``). The registers' mean is the figure that the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -53,31 +53,33 @@ Port budgets count from the mean clock arrival at the block's registers, so the 
    * - ``core_clk``
      - SS
      - 17,674
-     - 271.2 ps
-     - 263.5 to 283.2 ps
+     - 271.3 ps
+     - 263.6 to 283.3 ps
      - 19.7 ps
      - 196.0 ps
    * - ``core_clk``
      - FF
      - 17,674
      - 166.2 ps
-     - 158.9 to 178.0 ps
+     - 158.9 to 178.1 ps
      - 19.2 ps
-     - 121.6 ps
+     - 121.7 ps
    * - ``hclk``
      - SS
-     - 144
-     - 117.0 ps
-     - 115.4 to 118.8 ps
+     - 145
+     - 117.4 ps
+     - 115.6 to 119.0 ps
      - 3.4 ps
      - 3.4 ps
    * - ``hclk``
      - FF
-     - 144
-     - 73.1 ps
-     - 70.5 to 74.8 ps
+     - 145
+     - 73.2 ps
+     - 70.6 to 74.9 ps
      - 4.3 ps
      - 4.3 ps
+
+Release 1.2 has one ``hclk`` register more than releases 1.0 and 1.1, the spare flop that holds ``write_test``. Every mean above lies within 0.4 ps of release 1.0's (``make clock-insertion``), and every skew within 0.1 ps.
 
 ``core_clk`` also reaches 34 SRAM clock pins and 6 clock gates (one for each engine, the readout and the fit). The clock gates sit early in the tree, at 87.2 to 136.5 ps at SS, and they account for the skew over all sinks. The two clocks are asynchronous and every crossing between them goes through a two-flop synchronizer. In scan shift both clocks run at 100 MHz.
 
@@ -100,7 +102,7 @@ Resets
      - synchronous to hclk, within the AHB-Lite input budget of 1.1 ns after the clock edge
      - 8 hclk cycles and 8 core_clk cycles
 
-``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block its recovery slack is +1,053.4 ps at SS and its removal slack +77.6 ps at SS and +31.8 ps at FF (reset-paths report, on the flow's extraction; sign-off's own extraction gives +78.1 and +32.2 ps). What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
+``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block of release 1.2 its recovery slack is +1,052.3 ps at SS and its removal slack +77.3 ps at SS and +31.7 ps at FF (``make eco-reset-paths`` on the flow's extraction, report ``build/checks/h2_eco_reset_paths.rpt``). Sign-off's own extraction gives +1,052.7, +77.5 and +31.8 ps. ``core_rst_n`` meets its bound of one ``core_clk`` period with +92.3 ps at SS. What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
 
 Port budgets
 ============

@@ -1,4 +1,3 @@
-// bench top of the three-engine derivative: the derivative's top and the bench harness at three engines
 module line_monitor_e3_tb;
 
     logic        core_clk;

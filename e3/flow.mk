@@ -1,11 +1,11 @@
 # three-engine derivative line_monitor_e3: synthesis, layout and checks in build/e3, on flow files of its own in
 # e3/flow and the four-engine block's stage scripts, which read the design from the flow's variables
-E3_THREADS = 8
+E3_FLOW_THREADS = 8
 E3_TOP = line_monitor_e3
 E3_LEF = build/platform/asap7/lef
 E3_SYNTH = $(E3)/synth
 E3_NETLIST = $(E3_SYNTH)/$(E3_TOP).v
-E3_CONFIG = $(PROJECT)/e3/flow/config.mk
+E3_FLOW_CONFIG = $(PROJECT)/e3/flow/config.mk
 E3_WORK = $(PROJECT)/$(E3)/flow
 E3_RESULTS = $(E3_WORK)/results/asap7/$(E3_TOP)/base
 E3_REPORTS = $(E3_WORK)/reports/asap7/$(E3_TOP)/base
@@ -17,7 +17,7 @@ E3_STAMPS = $(STAMPS)/e3_
 E3_SYNTH_INPUTS = $(E3_RTL_FILES) tools/synth.tcl constraints/line_monitor.sdc constraints/line_monitor_synthesis.sdc \
 	$(STAMPS)/platform e3/flow/cell_count.py scripts/cell_count.py
 
-e3-synth e3-floorplan e3-place e3-cts e3-grt e3-route e3-eco e3-spares e3-final: THREADS = $(E3_THREADS)
+e3-synth e3-floorplan e3-place e3-cts e3-grt e3-route e3-eco e3-spares e3-final: THREADS = $(E3_FLOW_THREADS)
 e3-synth: e3-src platform
 	@$(STAMP) check $(E3_STAMPS)synth $(E3_SYNTH_INPUTS) --outputs $(E3_NETLIST) || { \
 		set -e; \
@@ -28,8 +28,10 @@ e3-synth: e3-src platform
 
 # outline from the synthesized area, written once into e3/flow/outline.mk at RTL freeze
 e3-outline: e3-synth
+	mkdir -p $(E3)
 	$(PYTHON) scripts/outline.py --netlist $(E3_NETLIST) --platform build/platform/asap7 --config e3/flow/config.mk \
 		--out e3/flow/outline.mk
+	mv e3/flow/outline.rpt $(E3)/outline_derived.rpt
 
 # floorplan: the outline measured against the netlist, keep-out, macros, taps, power grid, scan flops
 E3_FLOORPLAN_INPUTS = $(E3_NETLIST) e3/flow/config.mk e3/flow/outline.mk e3/flow/macro_place.tcl flow/line_monitor.sdc \
@@ -46,7 +48,7 @@ e3-floorplan: e3-synth
 			--config e3/flow/config.mk --frozen e3/flow/outline.mk --out $(E3)/flow/outline.rpt; \
 		cp $(E3_NETLIST) $(E3_RESULTS)/1_2_yosys.v; \
 		cp flow/line_monitor.sdc $(E3_RESULTS)/1_2_yosys.sdc; \
-		$(call config_stage,floorplan,$(E3_CONFIG),$(E3_WORK),1_2_yosys.v 1_2_yosys.sdc,$(E3_RESULTS),$(E3)/flow/floorplan/flow.log); \
+		$(call config_stage,floorplan,$(E3_FLOW_CONFIG),$(E3_WORK),1_2_yosys.v 1_2_yosys.sdc,$(E3_RESULTS),$(E3)/flow/floorplan/flow.log); \
 		cp $(E3_RESULTS)/2_floorplan.odb $(E3)/flow/floorplan/$(E3_TOP).odb; \
 		$(call odb_to_def,$(E3)/flow/floorplan/$(E3_TOP).odb,$(E3)/flow/floorplan/$(E3_TOP).def); \
 		$(STAMP) write $(E3_STAMPS)floorplan $(E3_FLOORPLAN_INPUTS); }
@@ -62,7 +64,7 @@ e3-place: e3-floorplan
 		rm -rf $(E3)/flow/place; \
 		mkdir -p $(E3)/flow/place; \
 		rm -f $(E3_RESULTS)/3_* $(E3_RESULTS)/4_* $(E3_RESULTS)/5_* $(E3_RESULTS)/6_*; \
-		$(call config_stage,place,$(E3_CONFIG),$(E3_WORK),1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc,$(E3_RESULTS),$(E3)/flow/place/flow.log); \
+		$(call config_stage,place,$(E3_FLOW_CONFIG),$(E3_WORK),1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc,$(E3_RESULTS),$(E3)/flow/place/flow.log); \
 		cp $(E3_RESULTS)/3_place.odb $(E3_PLACE).odb; \
 		$(call odb_to_def,$(E3_PLACE).odb,$(E3_PLACE).def); \
 		$(call timing_report,$(E3_PLACE).odb,$(E3)/flow/place/timing.rpt); \
@@ -89,7 +91,7 @@ e3-cts: e3-place
 		rm -rf $(E3)/flow/cts; \
 		mkdir -p $(E3)/flow/cts; \
 		rm -f $(E3_RESULTS)/4_* $(E3_RESULTS)/5_* $(E3_RESULTS)/6_* $(E3_RESULTS)/1_0_*; \
-		$(call config_stage,cts,$(E3_CONFIG),$(E3_WORK),$(E3_KEPT),$(E3_RESULTS),$(E3)/flow/cts/flow.log); \
+		$(call config_stage,cts,$(E3_FLOW_CONFIG),$(E3_WORK),$(E3_KEPT),$(E3_RESULTS),$(E3)/flow/cts/flow.log); \
 		cp $(E3_RESULTS)/4_cts.odb $(E3)/flow/cts/$(E3_TOP).odb; \
 		$(call stage_timing,$(E3)/flow/cts/$(E3_TOP).odb,$(E3)/flow/cts/timing.rpt); \
 		$(STAMP) write $(E3_STAMPS)cts $(E3_CTS_INPUTS); }
@@ -103,7 +105,7 @@ e3-grt: e3-cts
 		rm -rf $(E3)/flow/grt; \
 		mkdir -p $(E3)/flow/grt; \
 		rm -f $(E3_RESULTS)/5_* $(E3_RESULTS)/6_* $(E3_RESULTS)/1_0_*; \
-		$(call config_stage,grt,$(E3_CONFIG),$(E3_WORK),$(E3_KEPT) 4_cts.odb 4_cts.sdc,$(E3_RESULTS),$(E3)/flow/grt/flow.log); \
+		$(call config_stage,grt,$(E3_FLOW_CONFIG),$(E3_WORK),$(E3_KEPT) 4_cts.odb 4_cts.sdc,$(E3_RESULTS),$(E3)/flow/grt/flow.log); \
 		if [ -f $(E3_REPORTS)/congestion.rpt ]; then \
 			cp $(E3_REPORTS)/congestion.rpt $(E3)/flow/grt/; \
 		else \
@@ -122,7 +124,7 @@ e3-route: e3-grt
 		rm -rf $(E3)/flow/route; \
 		mkdir -p $(E3)/flow/route; \
 		rm -f $(E3_RESULTS)/5_2_* $(E3_RESULTS)/5_3_* $(E3_RESULTS)/5_4_* $(E3_RESULTS)/5_route.* $(E3_RESULTS)/6_* $(E3_RESULTS)/1_0_*; \
-		$(call config_stage,route,$(E3_CONFIG),$(E3_WORK),$(E3_KEPT) 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,$(E3_RESULTS),$(E3)/flow/route/flow.log); \
+		$(call config_stage,route,$(E3_FLOW_CONFIG),$(E3_WORK),$(E3_KEPT) 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,$(E3_RESULTS),$(E3)/flow/route/flow.log); \
 		cp $(E3_REPORTS)/5_route_drc.rpt $(E3)/flow/route/drc.rpt; \
 		$(STAMP) write $(E3_STAMPS)route $(E3_ROUTE_INPUTS); }
 
@@ -135,7 +137,7 @@ e3-eco: e3-route
 		rm -rf $(E3)/flow/eco; \
 		mkdir -p $(E3)/flow/eco; \
 		rm -f $(E3_RESULTS)/5_4_* $(E3_RESULTS)/6_* $(E3_RESULTS)/1_0_*; \
-		$(call config_eco_stage,$(E3_CONFIG),$(E3_WORK),$(E3_KEPT) 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_3_fillcell.odb 5_route.sdc,$(E3_RESULTS),$(E3)/flow/eco/flow.log); \
+		$(call config_eco_stage,$(E3_FLOW_CONFIG),$(E3_WORK),$(E3_KEPT) 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_3_fillcell.odb 5_route.sdc,$(E3_RESULTS),$(E3)/flow/eco/flow.log); \
 		cp $(E3_RESULTS)/5_4_eco.odb $(E3_RESULTS)/5_route.odb; \
 		cp $(E3_RESULTS)/5_4_eco.sdc $(E3_RESULTS)/5_route.sdc; \
 		$(STAMP) write $(E3_STAMPS)eco $(E3_ECO_INPUTS); }
@@ -156,7 +158,7 @@ e3-spares: e3-eco
 		$(call odb_to_def,$(E3_RESULTS)/1_0_final.odb,$(E3_SPARES)/routed.def); \
 		$(PYTHON) scripts/spare_plan.py --def $(E3_SPARES)/routed.def --lef $(E3_LEF) --config e3/flow/spares.cfg \
 			--tcl $(E3_SPARES)/plan.tcl --json $(E3_SPARES)/plan.json | tee $(E3_SPARES)/plan.rpt; \
-		$(call config_stage,run RUN_SCRIPT=$(PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=6_0_spares SPARE_PLAN=$(PROJECT)/$(E3_SPARES)/plan.tcl,$(E3_CONFIG),$(E3_WORK),,$(E3_RESULTS),$(E3_SPARES)/flow.log); \
+		$(call config_stage,run RUN_SCRIPT=$(PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=6_0_spares SPARE_PLAN=$(PROJECT)/$(E3_SPARES)/plan.tcl,$(E3_FLOW_CONFIG),$(E3_WORK),,$(E3_RESULTS),$(E3_SPARES)/flow.log); \
 		test -f $(E3_RESULTS)/5_route.odb; \
 		cp $(E3_RESULTS)/5_route.odb $(E3_RESULTS)/6_0_spares.odb; \
 		cp $(E3_RESULTS)/1_0_final.sdc $(E3_RESULTS)/5_route.sdc; \
@@ -172,7 +174,7 @@ e3-final: e3-spares
 		rm -rf $(E3)/flow/final; \
 		mkdir -p $(E3)/flow/final; \
 		rm -f $(E3_RESULTS)/6_1_* $(E3_RESULTS)/6_final.* $(E3_RESULTS)/6_report.*; \
-		$(call config_stage,finish,$(E3_CONFIG),$(E3_WORK),$(E3_KEPT) 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,$(E3_RESULTS),$(E3)/flow/final/flow.log); \
+		$(call config_stage,finish,$(E3_FLOW_CONFIG),$(E3_WORK),$(E3_KEPT) 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,$(E3_RESULTS),$(E3)/flow/final/flow.log); \
 		for kind in gds v spef sdc odb; do cp $(E3_RESULTS)/6_final.$$kind $(E3_FINAL).$$kind; done; \
 		$(call odb_to_def,$(E3_FINAL).odb,$(E3_FINAL).def); \
 		$(call stage_timing,$(E3_FINAL).odb,$(E3)/flow/final/timing.rpt,$(E3_FINAL).spef); \
@@ -192,6 +194,71 @@ e3-check: e3-place
 E3_SIGNOFF_CONFIG = signoff/line_monitor_e3.toml
 
 e3-early: e3-place
-	$(SIGNOFF) run $(E3_SIGNOFF_CONFIG) --early $(E3_PLACE).def -j $(E3_THREADS) --out build/signoff/e3_early
+	$(SIGNOFF) run $(E3_SIGNOFF_CONFIG) --early $(E3_PLACE).def -j $(E3_FLOW_THREADS) --out build/signoff/e3_early
 
 .PHONY: e3-early
+
+# the routed layout against the floorplan and scan targets, SLVT share, withdrawn macro and IR feed points
+E3_SOURCES = signoff/line_monitor_e3.sources.toml
+
+e3-routed-check: e3-final
+	mkdir -p $(E3)/checks
+	$(PYTHON) e3/flow/check_floorplan.py --def $(E3_FINAL).def --lef $(E3_LEF) --config e3/flow/config.mk \
+		--pdn flow/pdn.tcl --spares spare_g --out $(E3)/checks/floorplan_routed.rpt
+	$(PYTHON) scripts/check_slvt.py $(E3_FINAL).def
+	$(PYTHON) scripts/check_withdrawn.py $(E3_FINAL).v $(E3_FINAL).def $(E3_FINAL).gds
+	$(PYTHON) scripts/ir_sources.py $(E3_FINAL).def $(E3_SOURCES) --check
+
+# spare count, ties, open outputs and reach
+e3-spare-check: e3-final
+	mkdir -p $(E3)/checks
+	$(PYTHON) scripts/check_spares.py --netlist $(E3_FINAL).v --def $(E3_FINAL).def --lef $(E3_LEF) \
+		--config e3/flow/spares.cfg --out $(E3)/checks/spares.rpt
+
+# every chain of the routed netlist flushed; the shift bench instantiates line_monitor, so it reads a copy of the
+# netlist under that module name
+E3_SCAN_SHIFT = $(E3)/checks/scan_shift
+
+e3-scan-shift: e3-final
+	mkdir -p $(E3_SCAN_SHIFT)
+	sed '0,/^module $(E3_TOP) (/s//module line_monitor (/' $(E3_FINAL).v > $(E3)/checks/scan_shift_netlist.v
+	grep -q '^module line_monitor (' $(E3)/checks/scan_shift_netlist.v
+	$(call scan_shift_run,$(E3)/checks/scan_shift_netlist.v,$(E3_SCAN_SHIFT)/work,spare_g,$(E3_SCAN_SHIFT).log)
+
+# synthesized netlist against the RTL, and the routed netlist against the synthesized one
+E3_EQUIVALENCE_DIR = $(shell readlink -f build)/e3/checks/equivalence
+
+e3-equivalence e3-equivalence-layout: EQUIVALENCE_TOP = $(E3_TOP)
+e3-equivalence e3-equivalence-layout e3-reset-xcheck e3-reset-random-start e3-scan-shift: CHECK_THREADS = $(E3_FLOW_THREADS)
+
+e3-equivalence: e3-synth
+	$(call equivalence_synth,$(E3_SYNTH),$(E3_RTL_FILES),$(E3_EQUIVALENCE_DIR)/synth)
+
+e3-equivalence-layout: e3-synth e3-final
+	$(call equivalence_netlists,$(E3_FINAL).odb,$(E3_SYNTH),$(E3_RTL_FILES),$(E3_EQUIVALENCE_DIR)/layout)
+
+# four-state reset check on the derivative's RTL; the check's bench instantiates line_monitor and expects its ID, so
+# a copy names the derivative's top and its ID, interface revision 2 with three engines
+E3_XCHECK_DIR = $(E3)/checks/reset_xcheck
+E3_MODELS = $(E3_SRC)/memories/models/fakeram_256x64.sv $(E3_SRC)/memories/models/fakeregfile_64x64.sv \
+	$(E3_SRC)/tb/models/ICGx1_ASAP7_75t_R.sv
+
+e3-reset-xcheck: e3-src
+	rm -rf $(E3_XCHECK_DIR)
+	mkdir -p $(E3_XCHECK_DIR)
+	sed -e 's/^\( *\)line_monitor dut (/\1$(E3_TOP) dut (/' -e "s/{16'h4C4D, 8'h01, 8'd4}/{16'h4C4D, 8'h02, 8'd3}/" \
+		$(E3_SRC)/tests/reset_xcheck.sv > $(E3_XCHECK_DIR)/reset_xcheck.sv
+	grep -q '^ *$(E3_TOP) dut (' $(E3_XCHECK_DIR)/reset_xcheck.sv
+	grep -q "{16'h4C4D, 8'h02, 8'd3}" $(E3_XCHECK_DIR)/reset_xcheck.sv
+	for file in $(E3_RTL_FILES) $(E3_MODELS) $(E3_XCHECK_DIR)/reset_xcheck.sv; do echo $(PROJECT)/$$file; done \
+		> $(E3_XCHECK_DIR)/rtl.f
+	$(call xcheck_runs,rtl,,$(E3_XCHECK_DIR))
+
+# the derivative's bench resets from random start states
+E3_BENCH_FILES = $(addprefix $(E3_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("e3/design.json"))["bench"]["files"]))'))
+
+e3-reset-random-start: e3-src
+	$(call random_start_runs,$(E3_RTL_FILES) $(E3_MODELS) $(E3_BENCH_FILES),$(E3_TOP)_tb,$(E3)/checks/random_start)
+
+.PHONY: e3-routed-check e3-spare-check e3-scan-shift e3-equivalence e3-equivalence-layout e3-reset-xcheck \
+	e3-reset-random-start

@@ -1,4 +1,4 @@
-include = ["signoff/line_monitor_e3.limits.toml", "signoff/line_monitor.common.toml"]
+include = ["signoff/line_monitor_e3.limits.toml", "signoff/line_monitor_e3.sources.toml", "signoff/line_monitor.common.toml"]
 name = "line_monitor_e3"
 design = "$source/design.json"
 patience = 3

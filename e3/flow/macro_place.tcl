@@ -83,13 +83,15 @@ set ram [[dict get $buffers 0] getMaster]
 set ram_width [expr {[$ram getWidth] / double($dbu)}]
 set ram_height [expr {[$ram getHeight] / double($dbu)}]
 set ram_channel [pin_channel $ram]
-# east-west nets, the sum chain among them, cross a column of macros on M6 alone, so the gap
-# between its two macros is wide enough to carry some of them on M2 and M4
-set stack_gap [expr {24 * $row}]
+# east-west nets cross a column of macros on M6 alone, so the gap between its two macros carries some of them on M2
+# and M4. The sum chain from engine 1 and engine 2's own nets cross the backs of two columns through one gap, which
+# overflowed at 24 rows.
+set stack_gap [expr {32 * $row}]
 
 # engine columns east of the keep-out and its label channel, increment logic between the two macro columns
 set keepout $::env(KEEPOUT_SIDE)
-set label_channel 5.4
+# the capture's nets turn round the keep-out's south-east corner here, which overflowed at 5.4 um
+set label_channel 8.1
 set array_x [snap [expr {$keepout + $label_channel}] $site]
 set stack_height [expr {2 * $regfile_height + $stack_gap}]
 set stack_step [above [expr {$regfile_height + $stack_gap}] $macro_grid]

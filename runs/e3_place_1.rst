@@ -77,9 +77,9 @@ Every failing path at placement and at global route in run 4 lies inside one uni
 
 The path from a burst buffer's read data through the buffer select and the distributor into an engine's transport registers has +68.9 ps at global route (engine 2, ``sample_data[3]``), and the worst histogram read path +16.0 ps (engine 1 bank 3 into ``u_sweep.sum_out_count``).
 
-The floorplan and scan check passes all 19 items on the placed DEF (61.2% over the core less the keep-out in run 1). Sign-off's early run on the placed DEF of run 1 (``make e3-early``) passed lock, placement, constrained, exceptions and sdc in 3 minutes 33 seconds on 8 threads.
+The floorplan and scan check (``make e3-check``) passes all 19 items on the placed DEF of run 4, at 61.2% over the core less the keep-out and 58.9% over the whole core. Sign-off's early run on it (``make e3-early``) passed lock, placement, constrained, exceptions and sdc in 3 minutes 10 seconds on 8 threads.
 
 Not checked
 ===========
 
-Runs 1 to 3 were not routed. Sign-off's early run was not repeated on run 4, whose constraints are the same.
+Runs 1 to 3 were not routed.

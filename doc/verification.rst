@@ -336,3 +336,101 @@ On the release outputs the check finds every section the same in all three recor
      - connections and wiring of ``net131`` and ``net2647`` changed
    * - release 1.1 layout, one wire of ``clknet_leaf_6_hclk`` moved by one M3 track
      - wiring of ``clknet_leaf_6_hclk`` changed
+
+Three-engine derivative
+=======================
+
+The bench of ``line_monitor_e3`` is the release 1.2 bench with e3/tb.patch, and the derivative's model is the model with e3/model.patch, both applied in the source copy that ``make e3-src`` writes. At full rate a burst starts every 1,024/N cycles, so a guard of 1,024 cycles discards N bursts after a dither edge: three at three engines, where the four-engine cases have four. ``make e3-cases`` therefore writes the copy's cases again from the copy's model, and the bench reads them there. Of the twelve cases only ``workload`` and ``pilot`` change. The model also counts each engine's samples by the stream rule of the three-engine line monitor specification ("Sample distribution"). Its self-test brings one bin to 3 x 65,535 samples, which must saturate every engine exactly, and to 3 x 65,534, which must saturate none.
+
+Two rules hold in every run. A burst that the plan keeps is not presented before GUARD + 2 cycles after the last dither edge, whatever the pace of the guard bursts before it, and after each plan every burst that the plan discards must have started less than GUARD cycles after the last edge (unless decimation is on). A burst interval counts only when the bench kept ``sym_valid`` high since the start before it, so the bench's own pauses never enter the figures. The runs keep their names, and what changes at three engines is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content at three engines
+   * - ``workload``
+     - the ``workload`` case at full rate, with the worst interval between burst starts, the worst span of three consecutive intervals and LATENCY, which must read 7, the latency of a held sample. Each dither edge is placed in the cadence by the number of bursts since the last interval of 342 cycles, and all three places must occur (the case gives 0, 2, 1 and 0, and 2 at the final edge). Then, from a core reset, 12 bursts with label pauses of 1 to 4 cycles at beats 40 to 247, at beat 0 and before the last beat, compared record by record, with ID (0x4C4D0203) and an IRQ_TEST write of an enabled bit in mid-traffic (``irq`` high, IRQ_STATUS set, IRQ_TEST read as 0 while the bit is set, ``irq`` low after the W1C). Last, four core resets in mid-traffic at successive cycles of the drain's read pattern, the last with ``hresetn`` too and the revision 2 checks after it. LATENCY must read 0 after each reset and 7 after the two bursts that follow, and their sweep must hold only them
+   * - ``saturation``
+     - 192 bursts of one bin, with the first three samples of the last burst on another point, bring every engine's counter to 65,535 exactly: the half-period must be saturated with a count of 196,605. With six such samples every engine stays at 65,534, and the half-period must be valid with a count of 196,602. Label pauses of 1 to 3 cycles in every sixteenth burst give cycles with fewer than three samples. The saturated half-period must change no result, and the one below the limit must change them
+   * - ``labels``
+     - four bursts with labels 100 cycles late must take 2 x (256 + 100) + 2,048/N cycles, 1,395 at three engines. The label pause of 12 cycles comes before a drain's last beat, because at three engines a waiting start is let in only when the drain reaches its last word
+   * - ``framing``
+     - the label pauses that keep a start waiting come before the last beat, as in ``labels``, so that the skid holds one, two and three entries
+   * - ``dither``
+     - N bursts after the edge in a capture, and after the edge with late labels, are discarded
+   * - ``resets``
+     - LATENCY must read 0 after a core reset
+
+The figures come from ``make e3-bench-run`` (build/e3/bench/run/workload.log) and from the sign-off command's bench in ``make e3-function`` (build/signoff/e3_function/report.json), both on the RTL of commit 70397eb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - ``burst_interval_cycles``
+     - 342
+     - 342
+   * - ``three_burst_interval_cycles``
+     - 1,024
+     - 1,024
+   * - ``update_latency_cycles``
+     - 7
+     - 7
+
+``make engines-bench`` also holds each run's worst burst interval to 1,024/N cycles, rounded up, and three intervals to 3,072/N. On the ``bins`` case it measures 512 and 1,535 cycles at two engines and 342 and 1,024 at three.
+
+Each new check was seen to fail on a bad input. "RTL before the change" is the derivative built from commit 47fd6b9, the two-cycle split at 512 cycles a burst. The faulty copies differ from the RTL of commit 70397eb in one statement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - worst burst interval, span of three, cadence places
+     - RTL before the change
+     - 766 and 1,790 cycles, no dither edge at any place of the cadence
+   * - saturation at 3 x 65,535 and 3 x 65,534
+     - RTL before the change, samples by position in the word
+     - counts of 163,837 and 163,836, both half-periods saturated
+   * - the same
+     - RTL of commit 70397eb
+     - count of 196,603, and the half-period below the limit saturated
+   * - LATENCY reads 7
+     - copy whose held samples carry the cycle they were held in as their read stamp
+     - LATENCY 6 after the case, the label stalls and the resets
+   * - LATENCY reads 0 after a core reset
+     - copy whose worst-latency register has no reset
+     - 7 after every reset of ``workload`` and ``resets``
+   * - discarded bursts start inside the guard
+     - the four-engine cases
+     - the fourth burst after each edge of ``workload`` at 1,024 and 1,025 cycles, and of ``pilot`` at 1,025
+   * - revision 2 in mid-traffic and after both resets
+     - copy without the interface revision 2 patch
+     - ID 0x4C4D0103, ``irq`` low and IRQ_STATUS 0 after the IRQ_TEST write
+   * - the same
+     - copy whose IRQ_TEST flag stays set, and copy that reads IRQ_STATUS at 0x010
+     - ``irq`` high after the W1C, and IRQ_TEST read as 0x8
+   * - enough intervals for the figures
+     - the ``three_level`` case in place of ``workload``
+     - 20 intervals and no span of three
+   * - core resets in mid-traffic
+     - copy whose count of held samples has no reset
+     - an engine's RTL assertion at the first of the four resets
+   * - late labels at three engines
+     - RTL before the change
+     - 2,048 cycles against at most 1,395
+   * - label pause before a drain's last beat
+     - RTL with the room rule's two-entry term of the symbol skid stuck at 1 (a survivor of the mutant draw with the pause before the last two beats)
+     - record errors in ``labels`` and ``framing``
+   * - engines bench at three engines
+     - RTL before the change
+     - 512 cycles a burst
+   * - model self-test of the stream rule
+     - model with samples by position in the word
+     - counts of 163,837 and 163,836
+
+The ``saturation`` run fails on the RTL of commit 70397eb, and it stays in. The half-period at the limit counts 196,603 samples of the bin instead of 196,605, and the half-period below the limit is flagged saturated, so samples went to the wrong engines. A probe at the engine inputs saw a cycle of two samples after a label pause go to engines 0 and 1 while engine 2 was next in turn. The distributor adds the samples taken in a cycle to its turn pointer in a two-bit sum, which wraps above 3. The other eleven runs pass. Until every run passes, the sign-off command judges neither coverage nor mutants of the derivative (``make e3-function``).

@@ -118,6 +118,7 @@ module capture #(
     logic        first_read_seen;
     logic [3:0]  worst_latency;
     logic [3:0]  first_latency;
+    logic        meter_first_write;
 
     dither_tracker u_dither (
         .clk         (clk),
@@ -351,11 +352,19 @@ module capture #(
         .worst_latency(worst_latency)
     );
 
+    // Engine 0 need not take a burst's first sample at three engines, so the first-sample meter sees no write
+    // there and the distributor's meter reports.
+    if (ENGINES == 3) begin : g_no_first_write
+        assign meter_first_write = 1'b0;
+    end else begin : g_first_write
+        assign meter_first_write = first_write;
+    end
+
     latency_meter u_latency (
         .clk        (clk),
         .rst_n      (rst_n),
         .first_read_seen(first_read_seen),
-        .first_write(first_write),
+        .first_write(meter_first_write),
         .latency    (first_latency)
     );
 

@@ -95,7 +95,7 @@ module sample_distributor #(
         logic [3:0]       now;
         logic [3:0]       stage_stamp;
         logic [1:0]       taken;
-        logic [1:0]       turn_sum;
+        logic [2:0]       turn_sum;
 
         logic [2:0]       slot_valid;
         logic [2:0][15:0] slot_data;
@@ -151,7 +151,7 @@ module sample_distributor #(
 
         // the word's last samples wait one cycle
         assign taken = stage_valid ? 2'd3 : hold_count;
-        assign turn_sum = turn + taken;
+        assign turn_sum = {1'b0, turn} + {1'b0, taken};
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -159,7 +159,7 @@ module sample_distributor #(
                 turn <= 2'd0;
             end else begin
                 hold_count <= stage_valid ? hold_count + 2'd1 : 2'd0;
-                turn <= (turn_sum >= 2'd3) ? turn_sum - 2'd3 : turn_sum;
+                turn <= (turn_sum >= 3'd3) ? 2'(turn_sum - 3'd3) : turn_sum[1:0];
             end
         end
 

@@ -218,33 +218,96 @@ Every arc through a macro rests on the kit's typical-only macro views with the 1
 
 ASAP7 has one set of extraction rules. The one SPEF therefore serves the SS, TT and FF corners, as in sign-off, which times all three on a single extraction.
 
-The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. The view SDCs are the committed text with that helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top.
+The SPEF is the layout tool's own extraction, while sign-off extracts the layout again with OpenROAD. With sign-off's layout, Liberty files and committed SDC, one corner a session, the hand-off SPEF times single port paths of release 1.2 from 8.4 ps better to 13.8 ps worse than sign-off's extraction in setup at SS, and from 5.4 ps better to 3.2 ps worse in hold at FF, the largest on the AHB-Lite inputs (``scripts/port_slack.tcl`` on both extractions). A top that times the block on the hand-off SPEF should leave that margin. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
 
-OpenSTA passes no rising edge through the kit's ICG cell while its SE input is held at 1, as it is in the scan shift mode, so a reference register behind a clock gate has no clock there and the port delays that count from it are not timed. The helper's ``core_clk`` register on this layout is such a register (a POINT result register of the fit, behind the fit's clock gate). Each view SDC therefore counts from the register nearest the helper's among those whose clock pin the clock port reaches through buffers and inverters alone, and that register must lie within 5 ps of the helper's at the slow, typical and fast corners, or the target fails. Gated and ungated branches of the tree scale differently over the corners, and no ungated register of release 1.0 came closer than 3.5 ps. Both modes use the same reference registers. The ``hclk`` tree has no clock gate, so its reference is the helper's register itself.
+The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. Sign-off times each corner in a session of its own, so it takes the register nearest the mean at that corner. The view SDCs are the committed text with the helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded, which gives the register nearest the mean at all three corners. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Both modes use the same reference registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - Clock
-     - Helper's register, SS / TT / FF
      - View reference, SS / TT / FF
+     - Sign-off's register at SS, TT and FF
    * - 1.0
      - ``core_clk``
      - ``u_fit.point_results[9][111]$_SDFFE_PP0P_``, 271.3 / 204.1 / 166.1 ps
-     - ``u_core_regs.llr_scale[4]$_SDFFE_PP0P_``, 267.9 / 204.9 / 169.5 ps
+     - ``u_fit.u_sequencer.u_registers.registers[31][4]``, ``u_fit.u_sequencer.slot_unit[15][1]``, ``g_engine[0].u_engine.u_sweep.sum_out_count[67]``
    * - 1.1
      - ``core_clk``
      - ``u_fit.point_results[8][120]$_SDFFE_PP0P_``, 271.4 / 204.2 / 166.1 ps
-     - ``u_core_regs.llr_scale[4]$_SDFFE_PP0P_``, 268.0 / 205.0 / 169.6 ps
+     - ``u_fit.point_results[12][56]``, ``u_fit.point_results[12][19]``, ``u_fit.staged[0][19]``
+   * - 1.2
+     - ``core_clk``
+     - ``u_fit.point_results[8][120]$_SDFFE_PP0P_``, 271.4 / 204.2 / 166.2 ps
+     - ``u_fit.point_results[13][64]``, ``u_fit.posted[11][28]``, ``u_fit.point_results[7][100]``
    * - 1.0, 1.1
      - ``hclk``
      - ``u_ahb.hrdata[0]$_SDFFE_PP0P_``, 117.3 / 89.1 / 73.1 ps
-     - the same register
+     - 1.0: ``u_ahb.held_addr[0]``, ``u_ahb.held_addr[6]``, ``u_ahb.hrdata[14]``; 1.1: ``u_ahb.br_wdata[2]``, ``u_ahb.held_addr[6]``, ``u_ahb.hrdata[0]``
+   * - 1.2
+     - ``hclk``
+     - ``u_ahb.held_addr[11]$_DFFE_PP_``, 117.3 / 89.0 / 73.1 ps
+     - ``u_ahb.held_size[0]``, ``u_ahb.held_addr[6]``, ``u_ahb.hrdata[0]``
 
-Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's own registers is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two. The view SDC itself, read the same way, must give the same port delays as the copy but for the reference pin. Its port-path slacks move by more than the difference in arrival, because OpenSTA credits the clock reconvergence between the reference and each port register along their common branch of the tree, and the largest move is written to ``work/MODE_compare.rpt`` (13.5 ps in the functional mode and 7.1 ps in scan shift, in releases 1.0 and 1.1). Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+OpenSTA gives a port path no clock reconvergence credit between the reference register and the port register, so a port path's setup slack moves one for one with the late arrival at the reference register and its hold slack with the early arrival. An input times better when the reference's late arrival is earlier (setup) or its early arrival later (hold), and an output the other way round. The view's ``core_clk`` register and sign-off's registers all lie behind a clock gate, and their early and late arrivals agree within 0.6 ps at SS and FF.
 
-OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the first and last flops of chains 0 to 14, although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block, within 0.1 ps of the layout tool at every corner. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
+View SDCs against sign-off
+--------------------------
+
+Releases 1.0 to 1.2 were first handed off with view SDCs that counted the ``core_clk`` port delays from a register behind no clock gate, because OpenSTA then passed no rising edge to the registers behind the gates in scan shift (``u_core_regs.llr_scale[4]$_SDFFE_PP0P_`` in releases 1.0 and 1.1, ``u_core_regs.event_pending[5]$_SDFF_PP0_`` in release 1.2). Its mean arrival lay within 5 ps of the helper's register, as the views target required, but its early and late arrivals did not. On sign-off's own layout and extraction of release 1.2, the register that sign-off takes at SS arrives at 247.7 ps early and 297.9 ps late, and ``u_core_regs.event_pending[5]`` at 249.8 and 293.5 ps, because the gated branch, whose ICG alone takes 60 ps at SS, spreads more between its early and late arrival. At FF the two arrive at 153.8 and 181.6 ps against 159.6 and 185.2 ps. The ungated register therefore made every ``core_clk`` input optimistic by 4.46 ps in setup at SS and by 5.72 ps in hold at FF, and every ``core_clk`` output pessimistic by the same amounts. The ``hclk`` reference was the helper's own register, and its arrivals lie within 0.3 ps of sign-off's at SS and FF. The view SDCs now count from the helper's register for both clocks, and the clock gate lines of the scan shift view (below) give that register its clock in OpenSTA.
+
+The table gives sign-off's slack less the view SDC's for the port paths of each release, by port group, so that a negative figure marks a view that is optimistic against sign-off. Each cell holds the figure for setup at SS and for hold at FF, and a range where a group holds ports of both clocks. Each view SDC was timed by ``scripts/port_slack.tcl`` on sign-off's own layout, extraction and Liberty files, one corner a session as in sign-off, and release 1.2's committed SDC timed so gave sign-off's slack at every one of the 572 port path ends that sign-off reports, within 0.001 ps. Sign-off's slacks are those of ``build/signoff/line_monitor_eco`` for release 1.2 and of ``signoff run --only slack`` for releases 1.0 (``build/signoff/h1_slack_10``) and 1.1 (``build/signoff/h1_slack_11``), where only the functional mode was timed. In release 1.2 the scan shift mode gives the same figures as the functional mode, and ``core_rst_n`` carries a port delay in scan shift alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - 1.0 as first handed off
+     - 1.1 as first handed off
+     - 1.2 as first handed off
+     - 1.2 now
+   * - ``sym_`` and ``lbl_`` inputs, ``dither_phase``
+     - -4.48 / -5.24 ps
+     - -4.53 / -5.70 ps
+     - -4.46 / -5.72 ps
+     - +0.20 / +0.18 ps
+   * - ``sym_ready``, ``lbl_ready``
+     - +4.48 / +5.24 ps
+     - +4.53 / +5.70 ps
+     - +4.46 / +5.72 ps
+     - -0.20 / -0.18 ps
+   * - AHB-Lite inputs and ``hresetn``
+     - +0.39 / +0.07 ps
+     - +0.48 / 0.00 ps
+     - +0.16 / +0.09 ps
+     - +0.16 / +0.09 ps
+   * - AHB-Lite outputs and ``irq``
+     - -0.39 / -0.07 ps
+     - -0.48 / 0.00 ps
+     - -0.16 / -0.09 ps
+     - -0.16 / -0.09 ps
+   * - ``scan_in[15:0]``
+     - -4.48 to +0.39 / -5.24 to +0.07 ps
+     - -4.53 to +0.48 / -5.70 to 0.00 ps
+     - -4.46 to +0.16 / -5.72 to +0.09 ps
+     - +0.16 to +0.20 / +0.09 to +0.18 ps
+   * - ``scan_out[15:0]``
+     - -0.39 to +4.48 / -0.07 to +5.24 ps
+     - -0.48 to +4.53 / 0.00 to +5.70 ps
+     - -0.16 to +4.46 / -0.09 to +5.72 ps
+     - -0.20 to -0.16 / -0.18 to -0.09 ps
+   * - ``core_rst_n``, scan shift
+     - not timed
+     - not timed
+     - -4.46 / -5.72 ps
+     - +0.20 / +0.18 ps
+
+Hold at SS and setup at FF moved the same way before the correction, with ``core_clk`` inputs optimistic by up to 2.05 ps in hold at SS and outputs by up to 3.93 ps in setup at FF. Counted from the helper's register, as ``make views`` and ``make spare-views`` now write them, the view SDCs of releases 1.0 and 1.1 time at most 0.60 ps and 0.48 ps better than sign-off on the same inputs, in any of the four checks. A view SDC of release 1.2 now times at most 0.39 ps better than sign-off, because one register stands for the three that sign-off takes. On the flow's own extraction, which the hand-off SPEF carries, the view SDC checks of ``make eco-views`` measured up to 0.61 ps, in setup at the typical corner (run on the release 1.2 layout into ``build/h1_views_eco``, report ``work/func_compare.rpt``).
+
+Each view SDC is checked in four ways, and the target fails if any check fails. A copy of the view SDC without its clock gate lines is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC must give the same port delays as the copy. Then the committed SDC and the view SDC are each timed as sign-off times them, on the final DEF and SPEF, one corner a session, with the SE pins of the clock gates held at 0 ahead of the committed SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On the functional view SDC of release 1.2 as first handed off this check failed, with 115 of 2,286 port path ends more than 1 ps optimistic at SS (6.58 ps at most, ``sym_data[22]``), 115 at TT and 132 at FF, and on the view SDC that counts from the helper's register it passed. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+
+OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the ``core_clk`` reference register and the first and last flops of chains 0 to 14, although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block, within 0.1 ps of the layout tool at every corner. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
 
 The technology set-up makes a run-time copy of the kit without the views of the withdrawn ``fakeregfile_128x64``. A copy of the final netlist with one histogram macro renamed to ``fakeregfile_128x64`` failed to link against that copy, because the layout tool found no master of that name.
 

@@ -10,6 +10,16 @@ REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
 CLOCK = re.compile(r"-clock \[get_clocks \{([^}]*)\}\]")
 ENDPOINT = re.compile(r"^(.*\S)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
 WORST = re.compile(r"^(\S+ \S+ all) (-?[\d.]+)$")
+GROUPS = (
+    ("sym_", re.compile(r"^sym_")),
+    ("lbl_", re.compile(r"^lbl_")),
+    ("dither_", re.compile(r"^dither_")),
+    ("AHB inputs", re.compile(r"^(hsel|haddr|htrans|hwrite|hsize|hburst|hprot|hwdata|hready|hresetn)(\[|$)")),
+    ("AHB outputs", re.compile(r"^(hreadyout|hrdata|hresp|irq)(\[|$)")),
+    ("scan", re.compile(r"^(scan_in|scan_out|scan_en|test_mode)(\[|$)")),
+    ("core_rst_n", re.compile(r"^core_rst_n$")),
+)
+CHECKS = {"max": "setup", "min": "hold"}
 
 
 def read(folder, name):
@@ -44,47 +54,94 @@ def slacks(lines):
     return rows
 
 
+# {(side, check, end, start): slack in ps} of one corner
+def port_paths(folder, corner):
+    paths = {}
+    for line in read(folder, f"{corner}.tsv"):
+        side, check, slack, end, start = line.split("\t")
+        paths[(side, check, end, start)] = float(slack)
+    return paths
+
+
+def group(path, ports):
+    side, check, end, start = path
+    port = end if end in ports else start
+    for name, pattern in GROUPS:
+        if pattern.match(port):
+            return name
+    return "other"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("helper", help="report folder of the view SDC on the helper's reference registers")
+    parser.add_argument("helper", help="report folder of the view SDC without its clock gate lines")
     parser.add_argument("view", help="report folder of the view SDC")
+    parser.add_argument("--committed-ports", required=True,
+                        help="port path slacks of the committed SDC, each corner timed in a session of its own")
+    parser.add_argument("--view-ports", required=True, help="port path slacks of the view SDC")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--optimism-ps", type=float, required=True,
+                        help="how much better than the committed SDC a port path of the view may time")
     parser.add_argument("--out")
     args = parser.parse_args()
     check = Check()
 
-    # port delays, the reference pin aside
+    # port delays and references
     helper = read(args.helper, "port_delays.txt")
     view = read(args.view, "port_delays.txt")
-    plain = [REFERENCE.sub("-reference_pin PIN", line) for line in helper]
-    same = plain == [REFERENCE.sub("-reference_pin PIN", line) for line in view]
-    check.item("port delays", same and len(helper) > 0,
-               f"{len(helper)} on the helper's registers, {len(view)} in the view, "
-               + ("alike but for the reference pin" if same else "they differ in more than the reference pin"))
+    check.item("port delays", helper == view and len(helper) > 0,
+               f"{len(helper)} in the copy, {len(view)} in the view, " + ("alike" if helper == view else "they differ"))
     before, after = references(helper), references(view)
     for clock in sorted(set(before) | set(after)):
         old, new = sorted(before.get(clock, ())), sorted(after.get(clock, ()))
-        check.item(f"{clock} reference", len(old) == 1 and len(new) == 1,
-                   f"{', '.join(old) or 'none'} for the helper, {', '.join(new) or 'none'} in the view")
+        check.item(f"{clock} reference", len(new) == 1 and old == new,
+                   f"{', '.join(new) or 'none'} in the view, {', '.join(old) or 'none'} in the copy")
 
-    # the same report, with slacks moved by the reference alone
+    # the same report with the clock gate lines
     rows = slacks(read(args.helper, "slack.txt"))
     other = slacks(read(args.view, "slack.txt"))
     alike = len(rows) == len(other) and all(a[0] == b[0] and (a[2] is None) == (b[2] is None)
                                              for a, b in zip(rows, other))
     figures = sum(row[2] is not None for row in rows)
     check.item("slack report", alike and figures > 0,
-               f"{len(rows)} lines with {figures} slacks for the helper, {len(other)} lines in the view's")
-    check.finish(args.out, f"{args.view} against {args.helper}")
+               f"{len(rows)} lines with {figures} slacks for the copy, {len(other)} lines in the view's")
 
-    # what the reference moved, for the record
-    moves = [(abs(a[2] - b[2]), a[1], b[1]) for a, b in zip(rows, other) if a[2] is not None]
-    move, label, moved = max(moves)
-    where = label if label == moved else f"{label} for the helper, {moved} in the view"
-    note = f"largest slack move: {move:.2f} ps ({where})\n"
-    print(note, end="")
-    if args.out:
-        with open(args.out, "a") as out:
-            out.write(note)
+    # each port path against the committed SDC at each corner, as committed minus view
+    ports = {match.group(1) for line in view for match in [re.search(r"\[get_ports \{([^}]*)\}\]$", line)] if match}
+    table = {}
+    for corner in args.corners:
+        committed = port_paths(args.committed_ports, corner)
+        timed = port_paths(args.view_ports, corner)
+        unmatched = sorted(set(committed) ^ set(timed))
+        check.item(f"{corner} port paths", committed and not unmatched,
+                   f"{len(committed)} path ends of the committed SDC, {len(timed)} of the view"
+                   + (f", {len(unmatched)} in one alone, first {' '.join(unmatched[0])}" if unmatched else ", the same"))
+        margins = {path: committed[path] - timed[path] for path in set(committed) & set(timed)}
+        optimistic = sorted((margin, path) for path, margin in margins.items() if margin < -args.optimism_ps)
+        worst = min(margins.items(), key=lambda item: item[1], default=None)
+        detail = f"{len(optimistic)} of {len(margins)} path ends time more than {args.optimism_ps:g} ps better in the view"
+        if worst:
+            side, kind, end, start = worst[0]
+            detail += f"; least margin {worst[1]:+.2f} ps ({kind}, {start} to {end})"
+        check.item(f"{corner} port paths no better than committed", margins and not optimistic, detail)
+        for path, margin in margins.items():
+            key = (group(path, ports), corner, CHECKS[path[0]])
+            low, high = table.get(key, (margin, margin))
+            table[key] = (min(low, margin), max(high, margin))
+
+    lines = ["", "committed minus view slack of the port paths in ps, negative where the view is optimistic:"]
+    names = [name for name, _ in GROUPS] + ["other"]
+    order = lambda key: (names.index(key[0]), args.corners.index(key[1]), list(CHECKS.values()).index(key[2]))
+    for key in sorted(table, key=order):
+        lines.append(f"  {key[0]:12s} {key[1]:8s} {key[2]:6s} {table[key][0]:+7.2f} to {table[key][1]:+7.2f}")
+    text = "\n".join(lines) + "\n"
+    try:
+        check.finish(args.out, f"{args.view} against the committed SDC")
+    finally:
+        print(text, end="")
+        if args.out:
+            with open(args.out, "a") as out:
+                out.write(text)
 
 
 if __name__ == "__main__":

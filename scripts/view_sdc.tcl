@@ -14,12 +14,35 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 
-# ungated reference registers
-# OpenSTA passes no rising edge through the kit's ICG while SE is held at 1, so a reference register behind a clock
-# gate leaves the port delays of the shift mode untimed there. Each reference moves to the nearest register that the
-# clock port reaches through buffers and inverters alone, within the tolerance of the helper's register at every corner.
-set tolerance $::env(REFERENCE_TOLERANCE)
-set clock_gates {}
+# clock gates on the tree
+proc clock_gates {clock} {
+    set sequential {}
+    foreach cell [all_registers -cells] {
+        dict set sequential [get_full_name $cell] 1
+    }
+    set gates {}
+    set seen {}
+    set queue [lmap source [get_property [get_clocks $clock] sources] { get_nets -of_objects $source }]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -of_objects $net] {
+            if {![$pin is_load]} continue
+            set cell [[$pin instance] liberty_cell]
+            if {$cell eq "NULL" || [get_property [$pin instance] is_macro]
+                || [dict exists $sequential [get_full_name [$pin instance]]]} continue
+            if {![$cell is_buffer] && ![$cell is_inverter]} {
+                dict set gates [get_full_name [$pin instance]] [get_full_name $pin]
+                continue
+            }
+            foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+                lappend queue [get_nets -of_objects $output]
+            }
+        }
+    }
+    return $gates
+}
 
 proc rise_arrivals {clock pin corners} {
     set arrivals {}
@@ -34,76 +57,11 @@ proc rise_arrivals {clock pin corners} {
     return $arrivals
 }
 
-proc ungated_reference {clock reference corners tolerance} {
-    set registers {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {![get_property [$pin instance] is_macro]} {
-            dict set registers [get_full_name $pin] 1
-        }
-    }
-
-    set sequential {}
-    foreach cell [all_registers -cells] {
-        dict set sequential [get_full_name $cell] 1
-    }
-
-    # clock pins behind buffers and an even number of inverters
-    set ungated {}
-    set seen {}
-    set queue [lmap source [get_property [get_clocks $clock] sources] { list [get_nets -of_objects $source] 0 }]
-    while {[llength $queue]} {
-        set queue [lassign $queue next]
-        lassign $next net inverted
-        if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
-        dict set seen [get_full_name $net] 1
-        foreach pin [get_pins -of_objects $net] {
-            if {![$pin is_load]} continue
-            set cell [[$pin instance] liberty_cell]
-            if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
-                foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
-                    lappend queue [list [get_nets -of_objects $output] [expr {$inverted ^ [$cell is_inverter]}]]
-                }
-            } elseif {!$inverted && [dict exists $registers [get_full_name $pin]]} {
-                lappend ungated $pin
-            } elseif {$cell ne "NULL" && ![get_property [$pin instance] is_macro]
-                      && ![dict exists $sequential [get_full_name [$pin instance]]]} {
-                dict set ::clock_gates [get_full_name [$pin instance]] [get_full_name $pin]
-            }
-        }
-    }
-    puts "view sdc: $clock clocks [dict size $registers] registers, [llength $ungated] of them through no clock gate"
-
-    # nearest at the worst corner
-    set target [rise_arrivals $clock $reference $corners]
-    set ranked {}
-    foreach pin $ungated {
-        set arrivals [rise_arrivals $clock $pin $corners]
-        set off 0.0
-        dict for {corner time} $arrivals {
-            set off [expr {max($off, abs($time - [dict get $target $corner]))}]
-        }
-        lappend ranked [list $off [get_full_name $pin] $arrivals]
-    }
-    set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
-    puts "view sdc: $clock helper register [get_full_name $reference] at [join [lmap {corner time} $target { format "%s %.3f" $corner $time }] {, }] ps"
-    foreach candidate [lrange $ranked 0 4] {
-        lassign $candidate off name arrivals
-        puts [format "view sdc: %s candidate %s at %s ps, %.3f ps off" $clock $name \
-            [join [lmap {corner time} $arrivals { format "%s %.3f" $corner $time }] {, }] $off]
-    }
-    lassign [lindex $ranked 0] off name
-    if {![llength $ranked] || $off > $tolerance} {
-        error "view sdc: no register of $clock behind no clock gate lies within $tolerance ps of [get_full_name $reference] at every corner"
-    }
-    return $name
-}
-
 # resolved port references
 set input [open $::env(SDC_FILE)]
 set lines [split [read -nonewline $input] \n]
 close $input
 set words {}
-set helper_words {}
 foreach line $lines {
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
         set helper [set ::$name]
@@ -111,10 +69,9 @@ foreach line $lines {
             error "view sdc: at_mean_arrival $clock gave no reference pin, so the clock tree is not seen"
         }
         set pin [dict get $helper -reference_pin]
-        set reference [ungated_reference $clock $pin $corners $tolerance]
+        set arrivals [rise_arrivals $clock $pin $corners]
+        puts "view sdc: $clock reference [get_full_name $pin] at [join [lmap {corner time} $arrivals { format "%s %.3f" $corner $time }] {, }] ps"
         dict set helper -reference_pin "\[get_pins {[get_full_name $pin]}\]"
-        dict set helper_words $name [join $helper]
-        dict set helper -reference_pin "\[get_pins {$reference}\]"
         dict set words $name [join $helper]
         puts "view sdc: $name = [dict get $words $name]"
     }
@@ -124,8 +81,12 @@ if {![dict size $words]} {
 }
 
 # clock gates held open by a test pin
+set gates {}
+foreach clock [all_clocks] {
+    set gates [dict merge $gates [clock_gates [get_name $clock]]]
+}
 set gate_lines {}
-dict for {gate clock_pin} $::clock_gates {
+dict for {gate clock_pin} $gates {
     foreach pin [get_pins -of_objects [get_cells $gate] -filter "direction == input"] {
         if {[get_full_name $pin] ne $clock_pin && [sta::pin_sim_logic_value $pin] eq "1"} {
             lappend gate_lines "set_case_analysis 0 \[get_pins {[get_full_name $pin]}\]"
@@ -133,7 +94,7 @@ dict for {gate clock_pin} $::clock_gates {
     }
 }
 set gate_lines [lsort $gate_lines]
-puts "view sdc: [dict size $::clock_gates] clock gates on the tree, [llength $gate_lines] of them held open by a test pin"
+puts "view sdc: [dict size $gates] clock gates on the tree, [llength $gate_lines] of them held open by a test pin"
 
 # committed text with the words in place
 proc write_view {lines words comment path {tail {}}} {
@@ -174,9 +135,9 @@ proc write_view {lines words comment path {tail {}}} {
     puts "view sdc: wrote $path"
 }
 
-write_view $lines $words [list \
-    "# port delays count from the clock pin of a register behind no clock gate, within $tolerance ps at every corner of the" \
-    "# register nearest the mean arrival of its clock in the routed block"] $::env(VIEW_SDC) \
+set comment [list "# port delays count from the clock pin of the register nearest the mean arrival of its clock at every corner" \
+    "# of the routed block"]
+write_view $lines $words $comment $::env(VIEW_SDC) \
     [expr {[llength $gate_lines] ? [list "" \
         "# clock gates in OpenSTA" \
         "# OpenSTA ignores the ICG's unconditional CLK to GCLK arc while the condition of another of its arcs holds, and" \
@@ -184,7 +145,5 @@ write_view $lines $words [list \
         "# here with ENA free, so that no condition is known and the clock passes with the delay of the routed block." \
         {*}$gate_lines] : {}}]
 
-# the same text on the helper's own registers, which the view check times against the committed SDC
-write_view $lines $helper_words [list \
-    "# port delays count from the clock pin of the register nearest the mean arrival of its clock in the routed block"] \
-    $::env(HELPER_SDC)
+# the same text without the clock gate lines, which must time exactly as the committed SDC in the same session
+write_view $lines $words $comment $::env(HELPER_SDC)

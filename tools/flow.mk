@@ -36,7 +36,7 @@ stage_timing = PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PROJECT)/build/platform/asa
 views = PROJECT_DIR=$(PROJECT) CORNER=$(5) LIB_FILES="$(6)" ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=$(3) OUT_DIR=$(4) $(if $(filter slow,$(5)),WRITE_LEF=1) $(LAYPNR) -threads $(THREADS) -exit scripts/views.tcl > $(7) 2>&1 || { tail -5 $(7); exit 1; }
 
 # view SDC $(4) of the committed SDC $(3), resolved on database $(1) with SPEF $(2) at the slow, typical and fast corners; log $(5);
-# REFERENCE_TOLERANCE and HELPER_SDC, set in front of it, bound the reference move and name the helper's own copy
+# HELPER_SDC, set in front of it, names a copy without the clock gate lines
 view_sdc = ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=$(3) VIEW_SDC=$(4) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" $(LAYPNR) -threads $(THREADS) -exit scripts/view_sdc.tcl > $(5) 2>&1 || { tail -5 $(5); exit 1; }
 
 # timing of netlist $(1) with SPEF $(2) and SDC $(3) at the slow, typical and fast corners into $(4), libraries only, the SDC alone if $(5) is set; log $(6)

@@ -165,3 +165,21 @@ reset-paths: final
 
 eco-reset-paths:
 	$(call reset_paths_report,$(ECO_FINAL),build/checks/h2_eco_reset_paths,build/checks/h2_eco_reset_paths.rpt)
+
+# the same reports on the derivative's routed layout, whose cells include SLVT; its paths come from the derivative's
+# flow include
+.PHONY: e3-clock-insertion e3-reset-paths
+
+e3-clock-insertion: SLOW_LIB_FILES += $(E3_SLVT_SLOW)
+e3-clock-insertion: FAST_LIB_FILES += $(E3_SLVT_FAST)
+e3-clock-insertion:
+	@test -n "$(E3_FINAL)" -a -n "$(E3_SLVT_SLOW)" -a -n "$(E3_SLVT_FAST)" \
+		|| { echo "clock insertion: the derivative's flow names no final layout or SLVT libraries"; exit 1; }
+	$(call clock_insertion_report,$(E3_FINAL),build/checks/h2_e3_clock_insertion,build/checks/h2_e3_clock_insertion.rpt)
+
+e3-reset-paths: SLOW_LIB_FILES += $(E3_SLVT_SLOW)
+e3-reset-paths: FAST_LIB_FILES += $(E3_SLVT_FAST)
+e3-reset-paths:
+	@test -n "$(E3_FINAL)" -a -n "$(E3_SLVT_SLOW)" -a -n "$(E3_SLVT_FAST)" \
+		|| { echo "reset paths: the derivative's flow names no final layout or SLVT libraries"; exit 1; }
+	$(call reset_paths_report,$(E3_FINAL),build/checks/h2_e3_reset_paths,build/checks/h2_e3_reset_paths.rpt)

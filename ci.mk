@@ -94,18 +94,18 @@ signoff: views spare-views eco-views eco-src eco-synth
 # landing run
 # lanes run side by side and the steps of a lane one after another. A step also waits for the steps that build what
 # it needs, so that no two steps build one stage at the same time, and fails without running when one of them failed.
-CI_STAGES = platform synth place route final spares eco-synth metal-eco
+CI_STAGES = platform e3-src synth place route final spares eco-synth metal-eco e3-synth e3-place
 CI_LANES = flow eco function checks
 CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout
-CI_LANE.eco = eco-signoff eco-check eco-equivalence eco-paths early-check spare-check
-CI_LANE.function = function-check spare-signoff spare-routed-check
+CI_LANE.eco = eco-signoff eco-check eco-equivalence eco-paths early-check spare-check e3-check e3-early
+CI_LANE.function = function-check e3-function spare-signoff spare-routed-check
 CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant eco-src equivalence \
 	check slvt withdrawn eco-function layout-signoff
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
 
 # threads of the lanes, 15 at any time
-# the stages run on the 8 cores that flow/config.mk gives the flow, as the releases were built, so the eco lane
-# starts after the last stage and takes 4 of them. The engines bench and the write pin hold build with 4 Verilator
+# the stages run on the 8 cores that flow/config.mk and e3/flow/config.mk give the flows, as the releases and the
+# derivative's full pass were built, so the eco lane starts after the last stage and takes 4 of them. The engines bench and the write pin hold build with 4 Verilator
 # jobs, and the scan shift simulates on 3 threads, whatever they are given.
 CI_STAGE_THREADS = 8
 CI_THREADS.flow = 4
@@ -128,6 +128,10 @@ $(call ci_result,metal-eco spare-check spare-routed-check spare-signoff): $(call
 $(call ci_result,eco-synth eco-function): $(call ci_result,eco-src)
 $(call ci_result,metal-eco eco-equivalence): $(call ci_result,eco-synth)
 $(call ci_result,eco-check eco-equivalence eco-signoff eco-paths): $(call ci_result,metal-eco)
+$(call ci_result,e3-synth e3-function): $(call ci_result,e3-src)
+$(call ci_result,e3-synth): $(call ci_result,platform)
+$(call ci_result,e3-place): $(call ci_result,e3-synth)
+$(call ci_result,e3-check e3-early): $(call ci_result,e3-place)
 
 # order within the lanes
 $(foreach lane,$(CI_LANES),$(call ci_chain,$(CI_LANE.$(lane))))

@@ -74,6 +74,72 @@ The latency meter stamps each word with its read cycle and carries the stamp wit
 Guard and throughput
 ====================
 
-A burst whose first beat is accepted within the guard after a dither edge is discarded without a buffer write, as at four engines. At three engines such a burst also waits for a free buffer, or one about to be freed, as a kept burst does, and it starts no sooner than 341 cycles after the first beat of the burst before it. The pacing is needed because a guard burst takes no buffer. With the buffer wait alone, the guard bursts would follow one another every 256 cycles while the label link still drains the last kept bursts of the ending phase at 341 cycles a burst, and the label link would reach the first kept burst of the new phase about 85 cycles late, so that the third kept burst would wait about 426 cycles. At the kept bursts' pace the label link skips each guard burst's 256 label beats in less time than the next one takes to arrive, and it is idle again when the first kept burst's labels are due. Guard bursts accepted 341 cycles apart keep the three-interval span at 1,023 cycles.
+A burst whose first beat is accepted within the guard after a dither edge is discarded without a buffer write, as at four engines. At three engines such a burst also waits for a free buffer, or one about to be freed, as a kept burst does, and it starts no sooner than 341 cycles after the first beat of the burst before it. The pacing is needed because a guard burst takes no buffer. With the buffer wait alone, the guard bursts would follow one another every 256 cycles while the label link still drains the last kept bursts of the ending phase at 341 cycles a burst, and the label link would reach the first kept burst of the new phase about 85 cycles late, the 341 less 256 cycles of the last kept burst's drain, so that the third kept burst would wait that much longer than 341 cycles for its buffer. At the kept bursts' pace the label link skips each guard burst's 256 label beats in less time than the next one takes to arrive, and it is idle again when the first kept burst's labels are due. Guard bursts accepted 341 cycles apart keep the three-interval span at 1,023 cycles.
 
 While the labels keep up, the interval between the first beats of accepted bursts is 341 or 342 cycles, and any three consecutive intervals span at most 1,024 cycles, across dither edges too. The testbench reports the worst interval as ``burst_interval_cycles`` (limit 342), the worst span of three consecutive intervals as ``three_burst_interval_cycles`` (limit 1,024) and the LATENCY register as ``update_latency_cycles`` (limit 7).
+
+Size
+====
+
+The lock's ``cells`` is 147,000, twice the first estimate of 73,500 (the product's count less one engine), as in the four-engine lock. Sign-off reads it as the planned size and allows 1.5 times it, 220,500 cells, so it only stops a runaway netlist and is not a ceiling. The planned size is that of the first synthesis (``make e3-synth`` on commit 70397eb), 87,344 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Four-engine block
+     - Flops
+     - Area (um2)
+   * - capture
+     - 4,130
+     - 3,583
+     - 923
+     - 588.3
+   * - engine 0
+     - 7,407
+     - 7,426
+     - 1,058
+     - 951.3
+   * - engine 1
+     - 7,454
+     - 7,383
+     - 1,058
+     - 953.9
+   * - engine 2
+     - 7,340
+     - 7,434
+     - 1,058
+     - 945.3
+   * - readout
+     - 24,264
+     - 24,633
+     - 4,724
+     - 3,397.3
+   * - fit
+     - 32,663
+     - 33,066
+     - 7,110
+     - 4,601.4
+   * - core registers
+     - 3,537
+     - 3,575
+     - 797
+     - 470.9
+   * - AHB registers
+     - 513
+     - 503
+     - 143
+     - 72.5
+   * - all standard cells
+     - 87,344
+     - 87,639
+     - 16,875
+     - 11,984.7
+
+The four-engine column is that block's synthesis of the same unit, with engine 3 left out of the total. The capture grows by 547 cells for the split distributor, its latency meter and the read cadence. The macros add 4,213 um2.
+
+Outline
+=======
+
+The outline is derived as for the four-engine block: a rectangle 1.6 times as wide as it is high, sized for 63% utilization over the core less the keep-out, where utilization counts standard cells with their taps and the macros and leaves out fill and decap. With the core height *H*, the core less the keep-out is 1.5375 H^2. The first synthesis has 11,985 um2 of cells, 13,214 um2 with every flop at its scan-twin size, 163 um2 of taps and 4,213 um2 of macros. Clock tree, hold and repair buffers are taken to add 8%, the growth measured on the four-engine block, so the outline is sized for 1.08 times the synthesized area. This gives a core of 222.48 x 138.24 um and a die of 224.64 x 140.40 um (31,540 um2), with a keep-out of 35.10 um, a quarter of the die height on the placement grid. The first full pass measured a growth of 1.077 and 63.7% over the core less the keep-out, spare cells included. The outline is written to e3/flow/outline.mk by ``make e3-outline``.

@@ -122,8 +122,3 @@ reason = "ir_predicate is reset to 0 or loaded from the fit_program ROM alone, a
 module = "fit_sequencer"
 text = ["if ((slot_check[0] == 2'd1) && not_finite) begin"]
 reason = "check 1 is set only on gmi, avg_step and avg_next in the ROM; GMI = 4 - PENALTY / SAMPLES / 256 lies between 4 - 4 x 5909 / 256 and 4, since a sample adds at most four table entries of at most 5,909 and a valid half-period's accumulators do not wrap, and avg starts at 0 after a reset or FIT_CLEAR and moves by weights of 2^-AVG_SHIFT, so none of the three is ever infinite or NaN"
-
-[[coverage.exclude]]
-module = "latency_meter"
-text = ["end else if (count != 4'd15) begin"]
-reason = "engine 0's first counter write follows every first buffer read by exactly 6 cycles through the fixed pipeline (asserted in this module and in histogram_engine), so a measurement ends with count at 7 and the count never reaches 15; a core reset clears it"

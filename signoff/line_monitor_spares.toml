@@ -1,4 +1,4 @@
-include = ["signoff/line_monitor.limits.toml", "signoff/line_monitor.sources.toml", "signoff/line_monitor.common.toml"]
+include = ["signoff/line_monitor.limits.toml", "signoff/line_monitor.sources.toml", "signoff/line_monitor.common.toml", "signoff/line_monitor.four_engines.toml"]
 name = "line_monitor-spares"
 design = "design.json"
 patience = 3

@@ -12,3 +12,9 @@ layout = "build/e3/flow/final"
 synth = "build/e3/synth/line_monitor_e3.v"
 def = "$layout/line_monitor_e3.def"
 gds = "$layout/line_monitor_e3.gds"
+
+# coverage arms that no input reaches at three engines
+[[coverage.exclude]]
+module = "drain_sequencer"
+text = ["end else if (run != 2'd3) begin"]
+reason = "at three engines every read needs slot_free, which is run != 3, so drain_read and run = 3 never hold together and the arm that keeps run at 3 through a read is never taken"

@@ -352,7 +352,7 @@ Two rules hold in every run. A burst that the plan keeps is not presented before
    * - ``workload``
      - the ``workload`` case at full rate, with the worst interval between burst starts, the worst span of three consecutive intervals and LATENCY, which must read 7, the latency of a held sample. Each dither edge is placed in the cadence by the number of bursts since the last interval of 342 cycles, and all three places must occur (the case gives 0, 2, 1 and 0, and 2 at the final edge). Then, from a core reset, 12 bursts with label pauses of 1 to 4 cycles at beats 40 to 247, at beat 0 and before the last beat, compared record by record, with ID (0x4C4D0203) and an IRQ_TEST write of an enabled bit in mid-traffic (``irq`` high, IRQ_STATUS set, IRQ_TEST read as 0 while the bit is set, ``irq`` low after the W1C). Last, four core resets in mid-traffic at successive cycles of the drain's read pattern, the last with ``hresetn`` too and the revision 2 checks after it. LATENCY must read 0 after each reset and 7 after the two bursts that follow, and their sweep must hold only them
    * - ``saturation``
-     - 192 bursts of one bin, with the first three samples of the last burst on another point, bring every engine's counter to 65,535 exactly: the half-period must be saturated with a count of 196,605. With six such samples every engine stays at 65,534, and the half-period must be valid with a count of 196,602. Label pauses of 1 to 3 cycles in every sixteenth burst give cycles with fewer than three samples. The saturated half-period must change no result, and the one below the limit must change them
+     - 192 bursts of one bin, with the first three samples of the last burst on another point, bring every engine's counter to 65,535 exactly: the half-period must be saturated with a count of 196,605. With six such samples every engine stays at 65,534, and the half-period must be valid with a count of 196,602. In a third half-period 193 bursts of the bin, 197,632 samples, give every engine 342 or 343 samples after its counter has reached 65,535. Every counter must stay at the limit, so the half-period must be saturated with a count of 196,605 and SAMPLES of 197,632. Label pauses of 1 to 3 cycles in every sixteenth burst give cycles with fewer than three samples. The saturated half-periods must change no result, and the one below the limit must change them
    * - ``labels``
      - four bursts with labels 100 cycles late must take 2 x (256 + 100) + 2,048/N cycles, 1,395 at three engines. The label pause of 12 cycles comes before a drain's last beat, because at three engines a waiting start is let in only when the drain reaches its last word
    * - ``framing``
@@ -399,6 +399,9 @@ Each new check was seen to fail on a bad input. "RTL before the change" is the d
    * - the same
      - RTL of commit 70397eb
      - count of 196,603, and the half-period below the limit saturated
+   * - a full counter stays at 65,535
+     - copy of the RTL of commit 49b2bbe whose saturating increment wraps to 0
+     - count of 1,024 for 196,605 in the half-period past the limit (the ``saturation`` run without that half-period passes the copy)
    * - LATENCY reads 7
      - copy whose held samples carry the cycle they were held in as their read stamp
      - LATENCY 6 after the case, the label stalls and the resets
@@ -433,4 +436,6 @@ Each new check was seen to fail on a bad input. "RTL before the change" is the d
      - model with samples by position in the word
      - counts of 163,837 and 163,836
 
-The ``saturation`` run fails on the RTL of commit 70397eb, and it stays in. The half-period at the limit counts 196,603 samples of the bin instead of 196,605, and the half-period below the limit is flagged saturated, so samples went to the wrong engines. A probe at the engine inputs saw a cycle of two samples after a label pause go to engines 0 and 1 while engine 2 was next in turn. The distributor adds the samples taken in a cycle to its turn pointer in a two-bit sum, which wraps above 3. The other eleven runs pass. Until every run passes, the sign-off command judges neither coverage nor mutants of the derivative (``make e3-function``).
+The ``saturation`` run fails on the RTL of commit 70397eb, and it stays in. The half-period at the limit counts 196,603 samples of the bin instead of 196,605, and the half-period below the limit is flagged saturated, so samples went to the wrong engines. A probe at the engine inputs saw a cycle of two samples after a label pause go to engines 0 and 1 while engine 2 was next in turn. The distributor adds the samples taken in a cycle to its turn pointer in a two-bit sum, which wraps above 3. The other eleven runs pass. The turn pointer's sum has three bits since commit 49b2bbe, and all twelve runs pass on that RTL.
+
+Coverage and mutants of the derivative were taken with the checks of ``make e3-function``, run as ``signoff run signoff/line_monitor_e3.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 49b2bbe's RTL (build/signoff/e3_bench2/report.json). The twelve runs reach all 2,511 lines and all 1,449 branches that the derivative's sign-off configuration counts. Only the third half-period of the ``saturation`` run reaches the arm of the saturating increment that keeps a full counter at 65,535. The mutant draw catches 30 of 30, and 19 of 20 in control logic. The survivor holds ``word_valid`` of engine 0's histogram update at 1 as the load enable of its write register. The register then takes a stale word in cycles without a write, which moves only the address and data pins of idle macros, because the write enables and the forwarding compares follow ``write_valid``.

@@ -67,6 +67,37 @@ e3-bench-run: e3-cases
 
 .PHONY: e3-bench-run
 
+# the three-engine assertions on faulty copies of the derivative's source: a fourth read in a row overfills the
+# distributor's held samples, and held samples one cycle older than their word exceed 7 cycles; each copy must stop
+# the workload run on its assertion
+E3_ASSERT_FAULTS = build/e3/assert_faults
+
+e3-assert-faults: e3-cases
+	rm -rf $(E3_ASSERT_FAULTS)
+	@set -e; \
+	for fault in "hold_limit|rtl/drain_sequencer.sv|s/assign slot_free = run != 2'd3;/assign slot_free = 1'b1;/|u_distributor.g_three: " \
+		"late_held|rtl/sample_distributor.sv|s/hold_stamp\[r\] <= stage_stamp;/hold_stamp[r] <= stage_stamp - 4'd1;/|g_latency_check"; do \
+		set -f; IFS='|'; set -- $$fault; IFS=' '; set +f; name=$$1; file=$$2; edit=$$3; expected=$$4; \
+		copy=$(E3_ASSERT_FAULTS)/$$name; \
+		mkdir -p $$copy; cp -r $(E3_SRC) $$copy/src; \
+		sed -i "$$edit" $$copy/src/$$file; \
+		! cmp -s $(E3_SRC)/$$file $$copy/src/$$file || { echo "e3 assert faults: $$name left $$file unchanged"; exit 1; }; \
+		files=$$($(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(E3_SRC)/design.json \
+			| sed "s#$(E3_SRC)/#$$copy/src/#g"); \
+		$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+			--top-module line_monitor_e3_tb -Mdir $$copy/obj -o line_monitor_e3_tb \
+			memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv $$files \
+			> $$copy/build.log 2>&1 || { tail -20 $$copy/build.log; echo "e3 assert faults: $$name did not build"; exit 1; }; \
+		status=0; timeout 300 $$copy/obj/line_monitor_e3_tb +test=workload +period_ns=0.714 > $$copy/run.log 2>&1 || status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "Assertion failed in .*$$expected" $$copy/run.log; then \
+			echo "e3 assert faults: $$name stopped on its assertion: $$(grep -m1 'Assertion failed' $$copy/run.log)"; \
+		else \
+			echo "e3 assert faults: $$name was not caught (exit $$status)"; exit 1; \
+		fi; \
+	done
+
+.PHONY: e3-assert-faults
+
 # the sign-off bench's resets run from random start states, a run for each seed, built with Verilator's options;
 # a seed that fails stays in the list
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12

@@ -99,8 +99,8 @@ CI_LANES = flow eco function checks
 CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout
 CI_LANE.eco = eco-signoff eco-check eco-equivalence eco-paths early-check spare-check e3-check e3-early
 CI_LANE.function = function-check e3-function spare-signoff spare-routed-check
-CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant eco-src equivalence \
-	check slvt withdrawn eco-function layout-signoff
+CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant eco-src e3-assert-faults \
+	equivalence check slvt withdrawn eco-function layout-signoff
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
 
 # threads of the lanes, 15 at any time
@@ -128,7 +128,7 @@ $(call ci_result,metal-eco spare-check spare-routed-check spare-signoff): $(call
 $(call ci_result,eco-synth eco-function): $(call ci_result,eco-src)
 $(call ci_result,metal-eco eco-equivalence): $(call ci_result,eco-synth)
 $(call ci_result,eco-check eco-equivalence eco-signoff eco-paths): $(call ci_result,metal-eco)
-$(call ci_result,e3-synth e3-function): $(call ci_result,e3-src)
+$(call ci_result,e3-synth e3-function e3-assert-faults): $(call ci_result,e3-src)
 $(call ci_result,e3-synth): $(call ci_result,platform)
 $(call ci_result,e3-place): $(call ci_result,e3-synth)
 $(call ci_result,e3-check e3-early): $(call ci_result,e3-place)

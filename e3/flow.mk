@@ -128,8 +128,16 @@ e3-route: e3-grt
 		cp $(E3_REPORTS)/5_route_drc.rpt $(E3)/flow/route/drc.rpt; \
 		$(STAMP) write $(E3_STAMPS)route $(E3_ROUTE_INPUTS); }
 
-# repair on extracted wires of the routed database, which then stands in for the route stage's result
+# repair on extracted wires of the routed database, which then stands in for the route stage's result. SLVT cells
+# are open to this repair alone, and later stages and checks read their timing too: the fit's dB conversion misses
+# by a few ps on 22 cells that are LVT already, with under 3 ps of wire.
 E3_ECO_INPUTS = $(E3_STAMPS)route flow/eco.tcl tools/eco.tcl
+E3_SLVT_SLOW = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+E3_SLVT_FAST = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2[12]*.lib*))
+
+e3-eco e3-spares e3-final: private export SLVT_REPAIR = 1
+e3-final e3-scan-shift: private SLOW_LIB_FILES += $(E3_SLVT_SLOW)
+e3-final: private FAST_LIB_FILES += $(E3_SLVT_FAST)
 
 e3-eco: e3-route
 	@$(STAMP) check $(E3_STAMPS)eco $(E3_ECO_INPUTS) --outputs $(E3_RESULTS)/5_4_eco.odb || { \
@@ -234,6 +242,7 @@ e3-equivalence e3-equivalence-layout e3-reset-xcheck e3-reset-random-start e3-sc
 e3-equivalence: e3-synth
 	$(call equivalence_synth,$(E3_SYNTH),$(E3_RTL_FILES),$(E3_EQUIVALENCE_DIR)/synth)
 
+e3-equivalence-layout: private CHECK_LIBS += $(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))
 e3-equivalence-layout: e3-synth e3-final
 	$(call equivalence_netlists,$(E3_FINAL).odb,$(E3_SYNTH),$(E3_RTL_FILES),$(E3_EQUIVALENCE_DIR)/layout)
 

@@ -17,7 +17,8 @@ E3_STAMPS = $(STAMPS)/e3_
 E3_SYNTH_INPUTS = $(E3_RTL_FILES) tools/synth.tcl constraints/line_monitor.sdc constraints/line_monitor_synthesis.sdc \
 	$(STAMPS)/platform e3/flow/cell_count.py scripts/cell_count.py
 
-e3-synth e3-floorplan e3-place e3-cts e3-grt e3-route e3-eco e3-spares e3-final: THREADS = $(E3_FLOW_THREADS)
+# stages keep their thread count whatever a caller passes, so that they repeat exactly
+e3-synth e3-floorplan e3-place e3-cts e3-grt e3-route e3-eco e3-spares e3-final: override THREADS = $(E3_FLOW_THREADS)
 e3-synth: e3-src platform
 	@$(STAMP) check $(E3_STAMPS)synth $(E3_SYNTH_INPUTS) --outputs $(E3_NETLIST) || { \
 		set -e; \
@@ -198,11 +199,11 @@ e3-check: e3-place
 
 .PHONY: e3-check
 
-# sign-off's constraint and tap checks on the placed layout
+# sign-off's constraint and tap checks on the placed layout, on the threads of a sign-off run
 E3_SIGNOFF_CONFIG = signoff/line_monitor_e3.toml
 
 e3-early: e3-place
-	$(SIGNOFF) run $(E3_SIGNOFF_CONFIG) --early $(E3_PLACE).def -j $(E3_FLOW_THREADS) --out build/signoff/e3_early
+	$(SIGNOFF) run $(E3_SIGNOFF_CONFIG) --early $(E3_PLACE).def -j $(SIGNOFF_THREADS) --out build/signoff/e3_early
 
 .PHONY: e3-early
 

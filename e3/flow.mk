@@ -166,7 +166,8 @@ e3-spares: e3-eco
 		cp $(E3_RESULTS)/5_4_eco.sdc $(E3_RESULTS)/1_0_final.sdc; \
 		$(call odb_to_def,$(E3_RESULTS)/1_0_final.odb,$(E3_SPARES)/routed.def); \
 		$(PYTHON) scripts/spare_plan.py --def $(E3_SPARES)/routed.def --lef $(E3_LEF) --config e3/flow/spares.cfg \
-			--tcl $(E3_SPARES)/plan.tcl --json $(E3_SPARES)/plan.json | tee $(E3_SPARES)/plan.rpt; \
+			--tcl $(E3_SPARES)/plan.tcl --json $(E3_SPARES)/plan.json > $(E3_SPARES)/plan.rpt; \
+		cat $(E3_SPARES)/plan.rpt; \
 		$(call config_stage,run RUN_SCRIPT=$(PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=6_0_spares SPARE_PLAN=$(PROJECT)/$(E3_SPARES)/plan.tcl,$(E3_FLOW_CONFIG),$(E3_WORK),,$(E3_RESULTS),$(E3_SPARES)/flow.log); \
 		test -f $(E3_RESULTS)/5_route.odb; \
 		cp $(E3_RESULTS)/5_route.odb $(E3_RESULTS)/6_0_spares.odb; \
@@ -189,7 +190,14 @@ e3-final: e3-spares
 		$(call stage_timing,$(E3_FINAL).odb,$(E3)/flow/final/timing.rpt,$(E3_FINAL).spef); \
 		$(STAMP) write $(E3_STAMPS)final $(E3_FINAL_INPUTS); }
 
-.PHONY: e3-cts e3-grt e3-route e3-eco e3-spares e3-final
+# routed layout picture and unit map for the run records
+e3-route-picture: e3-final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=$(E3_FINAL).def \
+		IMAGE_FILE=$(E3)/flow/final/$(E3_TOP).png IMAGE_RESOLUTION=0.3 \
+		openroad -no_init -exit scripts/route_picture.tcl > $(E3)/flow/final/picture.log 2>&1
+	$(PYTHON) scripts/unit_map.py --def $(E3_FINAL).def --lef $(E3_LEF) --out $(E3)/flow/final/unit_map.png
+
+.PHONY: e3-cts e3-grt e3-route e3-eco e3-spares e3-final e3-route-picture
 
 # floorplan and scan targets held against the placed design
 e3-check: e3-place

@@ -85,8 +85,9 @@ set ram_height [expr {[$ram getHeight] / double($dbu)}]
 set ram_channel [pin_channel $ram]
 # east-west nets cross a column of macros on M6 alone, so the gap between its two macros carries some of them on M2
 # and M4. The sum chain from engine 1 and engine 2's own nets cross the backs of two columns through one gap, which
-# overflowed at 24 rows.
-set stack_gap [expr {32 * $row}]
+# overflowed at 24 rows. Once engine 2's logic was held between its columns, its nets to the readout crossed its east
+# column too, and 32 rows overflowed by one track. 40 rows is the most that two engine rows leave room for.
+set stack_gap [expr {40 * $row}]
 
 # engine columns east of the keep-out and its label channel, increment logic between the two macro columns
 set keepout $::env(KEEPOUT_SIDE)
@@ -112,7 +113,11 @@ proc soft_channel {x1 y1 x2 y2} {
     $blockage setSoft
 }
 
-# histogram macros: each engine's stacks at the quarter heights of the core, pins facing its increment logic
+# histogram macros: each engine's stacks at the quarter heights of the core, pins facing its increment logic.
+# An engine's logic may lie between the pin channels of its two columns, and in the west column also west of them,
+# up to the burst buffers' pin channel, where the transport from the capture pulls it.
+set buffer_x [snap [expr {$core_x + 5.4}] $site]
+set logic_boxes {}
 dict for {engine slot} $engine_slots {
     lassign $slot column engine_row
     set engine_x [expr {$array_x + $column * $engine_width}]
@@ -136,10 +141,11 @@ dict for {engine slot} $engine_slots {
         check_location $inst $x $y
         puts [format "macro: engine %d bank %d %s at %.3f %.3f %s" $engine $bank [$inst getName] $x $y $orient]
     }
+    set logic_west [expr {$column == 0 ? $buffer_x + $ram_width + $ram_channel : $west_x + $regfile_width + $regfile_channel}]
+    dict set logic_boxes $engine [list $logic_west $bottom [expr {$east_x - $regfile_channel}] [expr {$bottom + $stack_step + $regfile_height}]]
 }
 
 # burst buffers in the west below the keep-out, pins facing east
-set buffer_x [snap [expr {$core_x + 5.4}] $site]
 set span [expr {$core_height - ($keepout - $core_y)}]
 set buffer_bottom [snap [expr {$core_y + ($span - 2 * $ram_height - $stack_gap) / 2}] $macro_grid]
 foreach entry $burst_buffers {
@@ -153,3 +159,23 @@ foreach entry $burst_buffers {
 }
 
 puts [format "macro: pin channels %.3f um (%s) and %.3f um (%s), engine %.2f um wide" $regfile_channel [$regfile getName] $ram_channel [$ram getName] $engine_width]
+
+# engine regions: the logic of each listed engine held in its box
+foreach engine $::env(ENGINE_REGIONS) {
+    if {![dict exists $logic_boxes $engine]} {
+        utl::error FLW 725 "no engine $engine for a region"
+    }
+    lassign [dict get $logic_boxes $engine] x1 y1 x2 y2
+    set region [odb::dbRegion_create $block "engine_$engine"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region "engine_$engine"]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[regexp "^g_engine\\\\?\\\[$engine\\\\?\\\]\\." [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "region: engine %d, %d cells in %.2f %.2f %.2f %.2f" $engine $members $x1 $y1 $x2 $y2]
+}

@@ -115,8 +115,10 @@ proc soft_channel {x1 y1 x2 y2} {
 
 # histogram macros: each engine's stacks at the quarter heights of the core, pins facing its increment logic.
 # An engine's logic may lie between the pin channels of its two columns, and in the west column also west of them,
-# up to the burst buffers' pin channel, where the transport from the capture pulls it.
+# up to the burst buffers' pin channel, where the transport from the capture pulls it. Beside the keep-out it stays
+# out of the label channel.
 set buffer_x [snap [expr {$core_x + 5.4}] $site]
+set keepout_bottom [expr {[[$block getDieArea] yMax] / double($dbu) - $keepout}]
 set logic_boxes {}
 dict for {engine slot} $engine_slots {
     lassign $slot column engine_row
@@ -141,8 +143,16 @@ dict for {engine slot} $engine_slots {
         check_location $inst $x $y
         puts [format "macro: engine %d bank %d %s at %.3f %.3f %s" $engine $bank [$inst getName] $x $y $orient]
     }
-    set logic_west [expr {$column == 0 ? $buffer_x + $ram_width + $ram_channel : $west_x + $regfile_width + $regfile_channel}]
-    dict set logic_boxes $engine [list $logic_west $bottom [expr {$east_x - $regfile_channel}] [expr {$bottom + $stack_step + $regfile_height}]]
+    set logic_east [expr {$east_x - $regfile_channel}]
+    set top [expr {$bottom + $stack_step + $regfile_height}]
+    if {$column != 0} {
+        dict set logic_boxes $engine [list [list [expr {$west_x + $regfile_width + $regfile_channel}] $bottom $logic_east $top]]
+    } elseif {$top <= $keepout_bottom} {
+        dict set logic_boxes $engine [list [list [expr {$buffer_x + $ram_width + $ram_channel}] $bottom $logic_east $top]]
+    } else {
+        dict set logic_boxes $engine [list [list [expr {$buffer_x + $ram_width + $ram_channel}] $bottom $logic_east $keepout_bottom] \
+            [list $array_x $keepout_bottom $logic_east $top]]
+    }
 }
 
 # burst buffers in the west below the keep-out, pins facing east
@@ -165,10 +175,13 @@ foreach engine $::env(ENGINE_REGIONS) {
     if {![dict exists $logic_boxes $engine]} {
         utl::error FLW 725 "no engine $engine for a region"
     }
-    lassign [dict get $logic_boxes $engine] x1 y1 x2 y2
     set region [odb::dbRegion_create $block "engine_$engine"]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    foreach box [dict get $logic_boxes $engine] {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        puts [format "region: engine %d box %.2f %.2f %.2f %.2f" $engine $x1 $y1 $x2 $y2]
+    }
     set group [odb::dbGroup_create $region "engine_$engine"]
     set members 0
     foreach inst [$block getInsts] {
@@ -177,5 +190,5 @@ foreach engine $::env(ENGINE_REGIONS) {
             incr members
         }
     }
-    puts [format "region: engine %d, %d cells in %.2f %.2f %.2f %.2f" $engine $members $x1 $y1 $x2 $y2]
+    puts [format "region: engine %d, %d cells" $engine $members]
 }

@@ -186,11 +186,10 @@ VIEW_LEF_FILES = $(abspath $(wildcard $(LEF_DIR)/asap7_tech_*.lef $(LEF_DIR)/asa
 VIEWS_INPUTS = $(STAMPS)/final scripts/views.tcl scripts/view_sdc.tcl scripts/sdc_report.tcl scripts/check_views.py \
 	scripts/check_abstract.py constraints/line_monitor.sdc constraints/line_monitor_shift.sdc flow/outline.mk \
 	memories/remap.py memories/histogram_map.tcl scripts/platform.py scripts/compare_sdc_reports.py \
-	scripts/check_port_delays.tcl scripts/port_slack.tcl
+	scripts/check_port_delays.tcl scripts/port_slack.tcl scripts/view_margins.py
 
-# sign-off takes the register nearest the mean at each corner, each corner in a session of its own, while a view SDC
-# counts from one register at every corner, the one nearest the mean at all three. A view port path may therefore
-# time slightly better than sign-off's, by up to 0.61 ps in release 1.2, and the check allows this many ps.
+# no port path of a view SDC may time more than this many ps better than the committed SDC timed as sign-off times it,
+# a thirtieth of the 30 ps that sign-off allows port registers around the mean
 VIEW_OPTIMISM_PS = 1
 
 # port paths of layout $(1) (DEF and SPEF) under SDC $(2) at the corners $(3), timed as sign-off times them, slacks
@@ -200,14 +199,23 @@ port_slack = $(if $(5),SELF_CONTAINED=1,CLOCK_GATE_CELLS='ICG*') CORNERS="$(3)" 
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_slack.tcl > $(6) 2>&1 || { tail -5 $(6); exit 1; }
 
-# view SDC of mode $(1) from the committed SDC $(2) for layout $(3) into views folder $(4), timed on the view netlist in
-# sessions that refuse source: a copy without the clock gate lines must give the port delays and worst slacks of the
-# committed SDC. Both are then timed as sign-off times them, one corner a session, and no port path of the view may
-# time more than VIEW_OPTIMISM_PS better than that of the committed SDC. OpenSTA then reads the view alone and
-# must time every port with a delay at every corner, unless no register reads the port or case analysis holds it.
+# view SDC of mode $(1) from the committed SDC $(2) for layout $(3) into views folder $(4). The committed SDC is timed
+# as sign-off times it, one corner a session, and the view's delays take the margins that the registers of those
+# sessions give against the view's own. The view is then timed on the view netlist in sessions that refuse source:
+# a copy on the helper's own registers without margins must give the port delays and worst slacks of the committed
+# SDC, and the view must differ from it in margins the pessimistic way alone. Timed one corner a session, no port
+# path of the view may time more than VIEW_OPTIMISM_PS better than the committed SDC. OpenSTA then reads the view
+# alone and must time every port with a delay at every corner, unless no register reads the port or case analysis
+# holds it.
 define view_mode
 	HELPER_SDC=$(4)/work/$(1)_helper.sdc \
 		$(call view_sdc,$(abspath $(3).odb),$(abspath $(3).spef),$(2),$(4)/line_monitor_$(1).sdc,$(4)/work/$(1)_sdc.log); \
+	for corner in slow typical fast; do \
+		REGISTERS_SDC=$(4)/line_monitor_$(1).sdc \
+			$(call port_slack,$(3),$(2),$$corner,$(4)/work/$(1)_ports_committed,,$(4)/work/$(1)_ports_committed_$$corner.log); \
+	done; \
+	$(PYTHON) scripts/view_margins.py $(4)/line_monitor_$(1).sdc --arrivals $(4)/work/$(1)_ports_committed \
+		--corners slow typical fast --out $(4)/work/$(1)_margins.rpt; \
 	mkdir -p $(4)/work/$(1)_committed $(4)/work/$(1)_helper $(4)/work/$(1)_view; \
 	$(call sdc_report,$(4)/line_monitor.v,$(4)/line_monitor.spef,$(2),$(4)/work/$(1)_committed,,$(4)/work/$(1)_committed.log); \
 	$(call sdc_report,$(4)/line_monitor.v,$(4)/line_monitor.spef,$(4)/work/$(1)_helper.sdc,$(4)/work/$(1)_helper,alone,$(4)/work/$(1)_helper.log); \
@@ -215,7 +223,6 @@ define view_mode
 	diff $(4)/work/$(1)_committed/slack.txt $(4)/work/$(1)_helper/slack.txt; \
 	$(call sdc_report,$(4)/line_monitor.v,$(4)/line_monitor.spef,$(4)/line_monitor_$(1).sdc,$(4)/work/$(1)_view,alone,$(4)/work/$(1)_view.log); \
 	for corner in slow typical fast; do \
-		$(call port_slack,$(3),$(2),$$corner,$(4)/work/$(1)_ports_committed,,$(4)/work/$(1)_ports_committed_$$corner.log); \
 		$(call port_slack,$(3),$(4)/line_monitor_$(1).sdc,$$corner,$(4)/work/$(1)_ports_view,alone,$(4)/work/$(1)_ports_view_$$corner.log); \
 	done; \
 	$(PYTHON) scripts/compare_sdc_reports.py $(4)/work/$(1)_helper $(4)/work/$(1)_view \
@@ -226,7 +233,7 @@ define view_mode
 		FAST_LIB_FILES="$(FAST_LIB_FILES)" sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_port_delays.tcl \
 		> $(4)/work/$(1)_port_delays.log 2>&1 || { grep -e '^FAIL' -e '^Error' $(4)/work/$(1)_port_delays.log | tail -5; exit 1; }; \
 	grep '^PASS  port delays' $(4)/work/$(1)_port_delays.log; \
-	echo "views: $(1) SDC stands alone, matches the committed one, times no port path better than sign-off would, and OpenSTA times its ports"
+	echo "views: $(1) SDC stands alone, matches the committed one but for its margins, times no port path better than sign-off would, and OpenSTA times its ports"
 endef
 
 # every view of layout $(1) into folder $(2)

@@ -250,14 +250,50 @@ The committed SDCs count their port budgets from the clock pin of the register n
      - ``u_ahb.held_addr[11]$_DFFE_PP_``, 117.3 / 89.0 / 73.1 ps
      - ``u_ahb.held_size[0]``, ``u_ahb.held_addr[6]``, ``u_ahb.hrdata[0]``
 
-OpenSTA gives a port path no clock reconvergence credit between the reference register and the port register, so a port path's setup slack moves one for one with the late arrival at the reference register and its hold slack with the early arrival. An input times better when the reference's late arrival is earlier (setup) or its early arrival later (hold), and an output the other way round. The view's ``core_clk`` register and sign-off's registers all lie behind a clock gate, and their early and late arrivals agree within 0.6 ps at SS and FF.
+OpenSTA gives a port path no clock reconvergence credit between the reference register and the port register. A port path's setup slack therefore moves one for one with the late arrival at the reference register and its hold slack with the early arrival, for inputs and outputs alike, since a later reference delays an input's data and an output's required time. The register nearest the mean at all three corners can still arrive a little earlier or later than the one that sign-off takes at a corner, so the view SDCs carry margins. The views target times the committed SDC as sign-off times it, one corner a session, and reads the early and late arrival at the register of each such session and at the view's register. Each ``-max`` and ``-min`` delay of a clock then moves the pessimistic way by the largest gap at any corner that would otherwise make that kind of port path time better in the view, and a comment in the view SDC gives the margins, which ``work/MODE_margins.rpt`` derives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Clock
+     - Input ``-max``
+     - Output ``-max``
+     - Input ``-min``
+     - Output ``-min``
+   * - 1.0
+     - ``core_clk``
+     - +0.05 ps
+     - +1.47 ps
+     - -0.30 ps
+     - -1.21 ps
+   * - 1.0
+     - ``hclk``
+     - 0
+     - +0.42 ps
+     - -0.10 ps
+     - -0.02 ps
+   * - 1.2
+     - ``core_clk``
+     - 0
+     - +0.61 ps
+     - 0
+     - -0.32 ps
+   * - 1.2
+     - ``hclk``
+     - 0
+     - +0.20 ps
+     - 0
+     - -0.36 ps
+
+The margins are the same in both modes. Release 1.0's are the largest because its session at SS counts from a register behind the readout's clock gate, ``u_readout.u_store.word[1][35]``, whose early arrival lies 1.2 ps later and late arrival 1.5 ps earlier than those of the view's register behind the fit's gate.
 
 View SDCs against sign-off
 --------------------------
 
-Releases 1.0 to 1.2 were first handed off with view SDCs that counted the ``core_clk`` port delays from a register behind no clock gate, because OpenSTA then passed no rising edge to the registers behind the gates in scan shift (``u_core_regs.llr_scale[4]$_SDFFE_PP0P_`` in releases 1.0 and 1.1, ``u_core_regs.event_pending[5]$_SDFF_PP0_`` in release 1.2). Its mean arrival lay within 5 ps of the helper's register, as the views target required, but its early and late arrivals did not. On sign-off's own layout and extraction of release 1.2, the register that sign-off takes at SS arrives at 247.7 ps early and 297.9 ps late, and ``u_core_regs.event_pending[5]`` at 249.8 and 293.5 ps, because the gated branch, whose ICG alone takes 60 ps at SS, spreads more between its early and late arrival. At FF the two arrive at 153.8 and 181.6 ps against 159.6 and 185.2 ps. The ungated register therefore made every ``core_clk`` input optimistic by 4.46 ps in setup at SS and by 5.72 ps in hold at FF, and every ``core_clk`` output pessimistic by the same amounts. The ``hclk`` reference was the helper's own register, and its arrivals lie within 0.3 ps of sign-off's at SS and FF. The view SDCs now count from the helper's register for both clocks, and the clock gate lines of the scan shift view (below) give that register its clock in OpenSTA.
+Releases 1.0 to 1.2 were first handed off with view SDCs that counted the ``core_clk`` port delays from a register behind no clock gate, because OpenSTA then passed no rising edge to the registers behind the gates in scan shift (``u_core_regs.llr_scale[4]$_SDFFE_PP0P_`` in releases 1.0 and 1.1, ``u_core_regs.event_pending[5]$_SDFF_PP0_`` in release 1.2). Its mean arrival lay within 5 ps of the helper's register, as the views target required, but its early and late arrivals did not. On sign-off's own layout and extraction of release 1.2, the register that sign-off takes at SS arrives at 247.7 ps early and 297.9 ps late, and ``u_core_regs.event_pending[5]`` at 249.8 and 293.5 ps, because the gated branch, whose ICG alone takes 60 ps at SS, spreads more between its early and late arrival. At FF the two arrive at 153.8 and 181.6 ps against 159.6 and 185.2 ps. The ungated register therefore made every ``core_clk`` input optimistic by 4.46 ps in setup at SS and by 5.72 ps in hold at FF, and every ``core_clk`` output pessimistic by the same amounts. The ``hclk`` reference was the helper's own register, and its arrivals lie within 0.3 ps of sign-off's at SS and FF. The view SDCs now count from the helper's register for both clocks, with the margins above, and the clock gate lines of the scan shift view (below) give that register its clock in OpenSTA.
 
-The table gives sign-off's slack less the view SDC's for the port paths of each release, by port group, so that a negative figure marks a view that is optimistic against sign-off. Each cell holds the figure for setup at SS and for hold at FF, and a range where a group holds ports of both clocks. Each view SDC was timed by ``scripts/port_slack.tcl`` on sign-off's own layout, extraction and Liberty files, one corner a session as in sign-off, and release 1.2's committed SDC timed so gave sign-off's slack at every one of the 572 port path ends that sign-off reports, within 0.001 ps. Sign-off's slacks are those of ``build/signoff/line_monitor_eco`` for release 1.2 and of ``signoff run --only slack`` for releases 1.0 (``build/signoff/h1_slack_10``) and 1.1 (``build/signoff/h1_slack_11``), where only the functional mode was timed. In release 1.2 the scan shift mode gives the same figures as the functional mode, and ``core_rst_n`` carries a port delay in scan shift alone.
+The table gives sign-off's slack less the view SDC's for the port paths of each release, by port group, so that a negative figure marks a view that is optimistic against sign-off. Each cell holds the figure for setup at SS and for hold at FF, and a range where a group holds ports of both clocks. Each view SDC was timed by ``scripts/port_slack.tcl`` on sign-off's own layout, extraction and Liberty files, one corner a session as in sign-off, and release 1.2's committed SDC timed so gave sign-off's slack within 0.001 ps at every port path end that sign-off reports at SS and FF (572 and 571 in the functional mode, 7,026 and 7,028 in scan shift). Sign-off's slacks are those of ``build/signoff/line_monitor_eco`` for release 1.2 and of ``signoff run --only slack`` for releases 1.0 (``build/signoff/h1_slack_10``) and 1.1 (``build/signoff/h1_slack_11``), where only the functional mode was timed. In release 1.2 the scan shift mode gives the same figures as the functional mode, and ``core_rst_n`` carries a port delay in scan shift alone.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +312,7 @@ The table gives sign-off's slack less the view SDC's for the port paths of each 
      - +4.48 / +5.24 ps
      - +4.53 / +5.70 ps
      - +4.46 / +5.72 ps
-     - -0.20 / -0.18 ps
+     - +0.41 / +0.14 ps
    * - AHB-Lite inputs and ``hresetn``
      - +0.39 / +0.07 ps
      - +0.48 / 0.00 ps
@@ -286,7 +322,7 @@ The table gives sign-off's slack less the view SDC's for the port paths of each 
      - -0.39 / -0.07 ps
      - -0.48 / 0.00 ps
      - -0.16 / -0.09 ps
-     - -0.16 / -0.09 ps
+     - +0.04 / +0.27 ps
    * - ``scan_in[15:0]``
      - -4.48 to +0.39 / -5.24 to +0.07 ps
      - -4.53 to +0.48 / -5.70 to 0.00 ps
@@ -296,16 +332,16 @@ The table gives sign-off's slack less the view SDC's for the port paths of each 
      - -0.39 to +4.48 / -0.07 to +5.24 ps
      - -0.48 to +4.53 / 0.00 to +5.70 ps
      - -0.16 to +4.46 / -0.09 to +5.72 ps
-     - -0.20 to -0.16 / -0.18 to -0.09 ps
+     - +0.04 to +0.41 / +0.14 to +0.27 ps
    * - ``core_rst_n``, scan shift
      - not timed
      - not timed
      - -4.46 / -5.72 ps
      - +0.20 / +0.18 ps
 
-Hold at SS and setup at FF moved the same way before the correction, with ``core_clk`` inputs optimistic by up to 2.05 ps in hold at SS and outputs by up to 3.93 ps in setup at FF. Counted from the helper's register, as ``make views`` and ``make spare-views`` now write them, the view SDCs of releases 1.0 and 1.1 time at most 0.60 ps and 0.48 ps better than sign-off on the same inputs, in any of the four checks. A view SDC of release 1.2 now times at most 0.39 ps better than sign-off, because one register stands for the three that sign-off takes. On the flow's own extraction, which the hand-off SPEF carries, the view SDC checks of ``make eco-views`` measured up to 0.61 ps, in setup at the typical corner (run on the release 1.2 layout into ``build/h1_views_eco``, report ``work/func_compare.rpt``).
+Hold at SS and setup at FF moved the same way before the correction, with ``core_clk`` inputs optimistic by up to 2.05 ps in hold at SS and outputs by up to 3.93 ps in setup at FF. The margins come from the flow's extraction, and on sign-off's own extraction a view port path of release 1.2 now times at most 0.22 ps better than sign-off at SS and FF (``core_clk`` inputs in setup at FF), and one of release 1.0 at most 0.11 ps, against 4.5 to 5.7 ps before. The figures in the last column are the view without margins, timed as above, moved by the margins. Release 1.1's view SDCs are written by ``make spare-views`` in the same way and were not written again here.
 
-Each view SDC is checked in four ways, and the target fails if any check fails. A copy of the view SDC without its clock gate lines is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC must give the same port delays as the copy. Then the committed SDC and the view SDC are each timed as sign-off times them, on the final DEF and SPEF, one corner a session, with the SE pins of the clock gates held at 0 ahead of the committed SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On the functional view SDC of release 1.2 as first handed off this check failed, with 115 of 2,286 port path ends more than 1 ps optimistic at SS (6.58 ps at most, ``sym_data[22]``), 115 at TT and 132 at FF, and on the view SDC that counts from the helper's register it passed. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On the functional view SDC of release 1.2 as first handed off this check failed, with 115 of 2,286 port path ends more than 1 ps optimistic at SS (6.58 ps at most, ``sym_data[22]``), 115 at TT and 132 at FF. Counted from the helper's register without margins, release 1.0 still failed it at SS, with 34 path ends up to 1.46 ps optimistic, which is why the margins were added. With the margins no port path of release 1.2 (both modes) or of release 1.0 (functional mode) times better in the view than in the committed SDC at any corner (view SDC checks of ``make eco-views`` and ``make views`` run on those layouts into ``build/h1_views_eco`` and ``build/views``). Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
 
 OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the ``core_clk`` reference register and the first and last flops of chains 0 to 14, although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block, within 0.1 ps of the layout tool at every corner. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
 

@@ -10,6 +10,7 @@ REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
 CLOCK = re.compile(r"-clock \[get_clocks \{([^}]*)\}\]")
 ENDPOINT = re.compile(r"^(.*\S)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
 WORST = re.compile(r"^(\S+ \S+ all) (-?[\d.]+)$")
+DELAY = re.compile(r"^set_(?:input|output)_delay (-?[\d.]+) ")
 GROUPS = (
     ("sym_", re.compile(r"^sym_")),
     ("lbl_", re.compile(r"^lbl_")),
@@ -74,7 +75,7 @@ def group(path, ports):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("helper", help="report folder of the view SDC without its clock gate lines")
+    parser.add_argument("helper", help="report folder of the view SDC on the helper's reference registers")
     parser.add_argument("view", help="report folder of the view SDC")
     parser.add_argument("--committed-ports", required=True,
                         help="port path slacks of the committed SDC, each corner timed in a session of its own")
@@ -86,25 +87,35 @@ def main():
     args = parser.parse_args()
     check = Check()
 
-    # port delays and references
+    # port delays, the reference pin aside, each the same or moved the pessimistic way
     helper = read(args.helper, "port_delays.txt")
     view = read(args.view, "port_delays.txt")
-    check.item("port delays", helper == view and len(helper) > 0,
-               f"{len(helper)} in the copy, {len(view)} in the view, " + ("alike" if helper == view else "they differ"))
+    def keyed(lines):
+        return {DELAY.sub(" DELAY ", REFERENCE.sub("-reference_pin PIN", line)): float(DELAY.search(line).group(1))
+                for line in lines if DELAY.search(line)}
+    before_delays, after_delays = keyed(helper), keyed(view)
+    same = set(before_delays) == set(after_delays) and len(before_delays) == len(helper) == len(view)
+    moves = {key: after_delays[key] - before_delays[key] for key in before_delays} if same else {}
+    wrong = [key for key, move in moves.items() if (move < 0) == (" -max " in key) and move != 0]
+    check.item("port delays", same and len(helper) > 0 and not wrong,
+               f"{len(helper)} on the helper's registers, {len(view)} in the view, "
+               + ("alike but for the reference pin and the margins" if same else "they differ in more than the reference pin")
+               + (f", up to {max(abs(move) for move in moves.values()):.2f} ps apart" if moves else "")
+               + (f", {len(wrong)} moved the optimistic way" if wrong else ""))
     before, after = references(helper), references(view)
     for clock in sorted(set(before) | set(after)):
         old, new = sorted(before.get(clock, ())), sorted(after.get(clock, ()))
-        check.item(f"{clock} reference", len(new) == 1 and old == new,
-                   f"{', '.join(new) or 'none'} in the view, {', '.join(old) or 'none'} in the copy")
+        check.item(f"{clock} reference", len(old) == 1 and len(new) == 1,
+                   f"{', '.join(old) or 'none'} for the helper, {', '.join(new) or 'none'} in the view")
 
-    # the same report with the clock gate lines
+    # the same report with the view's references
     rows = slacks(read(args.helper, "slack.txt"))
     other = slacks(read(args.view, "slack.txt"))
     alike = len(rows) == len(other) and all(a[0] == b[0] and (a[2] is None) == (b[2] is None)
                                              for a, b in zip(rows, other))
     figures = sum(row[2] is not None for row in rows)
     check.item("slack report", alike and figures > 0,
-               f"{len(rows)} lines with {figures} slacks for the copy, {len(other)} lines in the view's")
+               f"{len(rows)} lines with {figures} slacks for the helper, {len(other)} lines in the view's")
 
     # each port path against the committed SDC at each corner, as committed minus view
     ports = {match.group(1) for line in view for match in [re.search(r"\[get_ports \{([^}]*)\}\]$", line)] if match}

@@ -60,6 +60,37 @@ if {![dict size $delayed]} {
     error "port slack: $::env(SDC_FILE) sets no port delay"
 }
 
+# early and late arrival of the rising edge at the reference registers, and at those of the SDC in REGISTERS_SDC
+set references {}
+set input [open $constraints]
+foreach line [split [read $input] \n] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        dict set references "$clock $pin" reference
+    }
+}
+close $input
+if {[info exists ::env(REGISTERS_SDC)]} {
+    set input [open $::env(REGISTERS_SDC)]
+    foreach {match clock pin} [regexp -all -inline {\-clock (\w+) -reference_pin \[get_pins \{([^\}]+)\}\]} [read $input]] {
+        if {![dict exists $references "$clock $pin"]} {
+            dict set references "$clock $pin" named
+        }
+    }
+    close $input
+}
+foreach corner $corners {
+    set output [open $out/$corner.arrivals w]
+    dict for {key role} $references {
+        lassign $key clock pin
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            error "port slack: $pin has no rising edge of $clock at the $corner corner"
+        }
+        puts $output [join [list $role $clock $pin $early $late] \t]
+    }
+    close $output
+}
+
 # worst path between each port and each register, early and late
 foreach corner $corners {
     set output [open $out/$corner.tsv w]

@@ -196,6 +196,47 @@ module line_monitor #(
     assign sum_saturated[0] = 1'b0;
 
     for (genvar k = 0; k < ENGINES; k++) begin : g_engine
+        logic [2:0] engine_shift;
+        logic [6:0] engine_level;
+        logic [7:0] engine_llr_scale;
+        logic       engine_apply;
+
+        if (ENGINES == 3) begin : g_settings_stage
+            // The engines stand west of the capture at three engines, far from the core registers, so the
+            // settings take one register next to each engine. They are applied one cycle after the sweep ends,
+            // while no sample of the new half-period has reached an engine's offset stage yet.
+            always_ff @(posedge core_clk) begin
+                if (!core_rst_sync_n) begin
+                    engine_apply <= 1'b0;
+                end else begin
+                    engine_apply <= cfg_apply;
+                end
+            end
+
+            always_ff @(posedge core_clk) begin
+                engine_shift <= cfg_shift;
+                engine_level <= cfg_level;
+                engine_llr_scale <= cfg_llr_scale;
+            end
+
+            // assertions wait for this domain's first reset, since a random start leaves every flop undefined before it
+            logic reset_seen = 1'b0;
+
+            always_ff @(posedge core_clk) begin
+                if (!core_rst_sync_n) begin
+                    reset_seen <= 1'b1;
+                end
+            end
+
+            // no sample at or past the transport register when the settings change
+            assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || !reset_seen) !(engine_apply && engine_busy[k]));
+        end else begin : g_settings
+            assign engine_shift = cfg_shift;
+            assign engine_level = cfg_level;
+            assign engine_llr_scale = cfg_llr_scale;
+            assign engine_apply = cfg_apply;
+        end
+
         histogram_engine #(
             .INDEX(k)
         ) u_engine (
@@ -206,10 +247,10 @@ module line_monitor #(
             .smp_first        (smp_first),
             .smp_data         (smp_data[k]),
             .smp_label        (smp_label[k]),
-            .cfg_shift        (cfg_shift),
-            .cfg_level        (cfg_level),
-            .cfg_llr_scale    (cfg_llr_scale),
-            .cfg_apply        (cfg_apply),
+            .cfg_shift        (engine_shift),
+            .cfg_level        (engine_level),
+            .cfg_llr_scale    (engine_llr_scale),
+            .cfg_apply        (engine_apply),
             .cmd_in_valid     (cmd_valid[k]),
             .cmd_in_read      (cmd_read[k]),
             .cmd_in_addr      (cmd_addr[k]),

@@ -68,16 +68,17 @@ e3-bench-run: e3-cases
 .PHONY: e3-bench-run
 
 # the three-engine assertions on faulty copies of the derivative's source: a fourth read in a row overfills the
-# distributor's held samples, and held samples one cycle older than their word exceed 7 cycles; each copy must stop
-# the workload run on its assertion
+# distributor's held samples, held samples one cycle older than their word exceed 7 cycles, and settings applied
+# while a sample is in an engine change under it; each copy must stop the workload run on its assertion
 E3_ASSERT_FAULTS = build/e3/assert_faults
 
 e3-assert-faults: e3-cases
 	rm -rf $(E3_ASSERT_FAULTS)
 	@set -e; \
-	for fault in "hold_limit|rtl/drain_sequencer.sv|s/assign slot_free = run != 2'd3;/assign slot_free = 1'b1;/|u_distributor.g_three: " \
-		"late_held|rtl/sample_distributor.sv|s/hold_stamp\[r\] <= stage_stamp;/hold_stamp[r] <= stage_stamp - 4'd1;/|g_latency_check"; do \
-		set -f; IFS='|'; set -- $$fault; IFS=' '; set +f; name=$$1; file=$$2; edit=$$3; expected=$$4; \
+	for fault in "hold_limit@rtl/drain_sequencer.sv@s/assign slot_free = run != 2'd3;/assign slot_free = 1'b1;/@u_distributor.g_three: " \
+		"late_held@rtl/sample_distributor.sv@s/hold_stamp\[r\] <= stage_stamp;/hold_stamp[r] <= stage_stamp - 4'd1;/@g_latency_check" \
+		"apply_under_sample@rtl/line_monitor_e3.sv@s/engine_apply <= cfg_apply;/engine_apply <= cfg_apply || (smp_valid[k] \&\& !engine_apply);/@g_settings_stage"; do \
+		set -f; IFS='@'; set -- $$fault; IFS=' '; set +f; name=$$1; file=$$2; edit=$$3; expected=$$4; \
 		copy=$(E3_ASSERT_FAULTS)/$$name; \
 		mkdir -p $$copy; cp -r $(E3_SRC) $$copy/src; \
 		sed -i "$$edit" $$copy/src/$$file; \

@@ -341,7 +341,7 @@ The table gives sign-off's slack less the view SDC's for the port paths of each 
 
 Hold at SS and setup at FF moved the same way before the correction, with ``core_clk`` inputs optimistic by up to 2.05 ps in hold at SS and outputs by up to 3.93 ps in setup at FF. The margins come from the flow's extraction, and on sign-off's own extraction a view port path of release 1.2 now times at most 0.22 ps better than sign-off at SS and FF (``core_clk`` inputs in setup at FF), and one of release 1.0 at most 0.11 ps, against 4.5 to 5.7 ps before. The figures in the last column are the view without margins, timed as above, moved by the margins. Release 1.1's view SDCs are written by ``make spare-views`` in the same way and were not written again here.
 
-Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On the functional view SDC of release 1.2 as first handed off this check failed, with 115 of 2,286 port path ends more than 1 ps optimistic at SS (6.58 ps at most, ``sym_data[22]``), 115 at TT and 132 at FF. Counted from the helper's register without margins, release 1.0 still failed it at SS, with 34 path ends up to 1.46 ps optimistic, which is why the margins were added. With the margins no port path of release 1.2 (both modes) or of release 1.0 (functional mode) times better in the view than in the committed SDC at any corner (view SDC checks of ``make eco-views`` and ``make views`` run on those layouts into ``build/h1_views_eco`` and ``build/views``). Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On the functional view SDC of release 1.2 as first handed off this check failed, with 115 of 2,286 port path ends more than 1 ps optimistic at SS (6.58 ps at most, ``sym_data[22]``), 115 at TT and 132 at FF. Counted from the helper's register without margins, release 1.0 still failed it at SS, with 34 path ends up to 1.46 ps optimistic, which is why the margins were added. With the margins no port path of release 1.2 or of release 1.0, in either mode, times better in the view than in the committed SDC at any corner (view SDC checks of ``make eco-views`` and ``make views`` run on those layouts into ``build/h1_views_eco`` and ``build/views``). Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
 
 OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the ``core_clk`` reference register and the first and last flops of chains 0 to 14, although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block, within 0.1 ps of the layout tool at every corner. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
 

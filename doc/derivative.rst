@@ -11,7 +11,7 @@ Source
 
 The derivative is built from the release 1.2 source, the RTL with the interface revision 2 patch, at ``ENGINES = 3``. ``make e3-src`` writes it to a copy: ``rtl/``, the bench and the model with the patches applied, and the top ``rtl/line_monitor_e3.sv``, which is ``rtl/line_monitor.sv`` with its module renamed and ``ENGINES`` set to 3. Every instance below the top therefore has the four-engine block's name. The ID register reads 0x4C4D0203.
 
-The three-engine logic is written only in generate branches that ``ENGINES = 4`` does not elaborate: the three-of-four read cadence of the drain sequencer, the split distributor and its latency meter, and the pacing of guard bursts. The four-engine netlist and layouts of releases 1.0 to 1.2 are unchanged by it, which the release rebuild comparison checks.
+The three-engine logic is written only in generate branches that ``ENGINES = 4`` does not elaborate: the three-of-four read cadence of the drain sequencer, the split distributor and its latency meter, the pacing of guard bursts, and a register stage for each engine's settings. The four-engine netlist and layouts of releases 1.0 to 1.2 are unchanged by it, which the release rebuild comparison checks.
 
 Sample distribution
 ===================
@@ -70,6 +70,11 @@ Every sample is written to its counter at most 7 cycles after its word is read f
 The four-engine block registers every sample at the drain and enters the engines at edge 2, 7 cycles in all. At three engines the samples taken at once bypass that register, so the held ones still meet 7.
 
 The latency meter stamps each word with its read cycle and carries the stamp with every sample of the word, held ones included, through a delay line of the engine's depth (5 cycles from the transport register to the counter write). At three engines the LATENCY register holds the worst latency of any sample since the last core reset, and an RTL assertion holds each sample to 7 cycles. The four-engine block keeps its meter of the first sample of each burst.
+
+Settings
+========
+
+The binning and LLR settings (BIN.SHIFT, BIN.LEVEL, LLR_SCALE) reach each engine through a register of its own, because the three engines stand in the west next to the capture, far from the core registers. An engine therefore applies new settings one cycle after the sweep ends, not in the same cycle. The first sample of the new half-period can reach an engine's transport register in that same cycle at the earliest, and its offset stage one cycle later, so every sample is binned with the settings of its own half-period. An RTL assertion holds that no sample is at or past an engine's transport register when the settings change.
 
 Guard and throughput
 ====================
@@ -143,3 +148,17 @@ Outline
 =======
 
 The outline is derived as for the four-engine block: a rectangle 1.6 times as wide as it is high, sized for 63% utilization over the core less the keep-out, where utilization counts standard cells with their taps and the macros and leaves out fill and decap. With the core height *H*, the core less the keep-out is 1.5375 H^2. The first synthesis has 11,985 um2 of cells, 13,214 um2 with every flop at its scan-twin size, 163 um2 of taps and 4,213 um2 of macros. Clock tree, hold and repair buffers are taken to add 8%, the growth measured on the four-engine block, so the outline is sized for 1.08 times the synthesized area. This gives a core of 222.48 x 138.24 um and a die of 224.64 x 140.40 um (31,540 um2), with a keep-out of 35.10 um, a quarter of the die height on the placement grid. The first full pass measured a growth of 1.077 and 63.7% over the core less the keep-out, spare cells included. The outline is written to e3/flow/outline.mk by ``make e3-outline``.
+
+Floorplan
+=========
+
+The outline is a rectangle of 224.64 x 140.40 um, 1.6 times as wide as it is high, with a core of 222.48 x 138.24 um and a square keep-out of 35.10 um at the north-west corner. The arrangement follows the data from west to east. The two burst buffers stand at the west edge below the keep-out with their pins facing east, behind a channel for the symbol input registers, and the capture and drain logic lies along their pin channel. An 8.1 um label channel runs south along the keep-out's east side, and the labels reach the drain through it.
+
+East of that channel the twelve histogram macros stand in two engine columns 53.95 um wide. Engines 0 and 1 take the west column, engine 0 to the north and engine 1 to the south, and engine 2 stands in the south of the east column. The sum chain therefore runs from engine 0 south to engine 1, east to engine 2 and on east into the readout. Each engine's four macros form two stacks of two, the west stack in MY and the east stack in R0, so that their pins face the engine's increment logic between them. The two macros of a stack stand 10.88 um apart, so east-west nets cross a column on M2 and M4 between them as well as on M6 over them. Each engine's logic is held in a placement region. Engine 2's region lies between the pin channels of its two stacks. Those of engines 0 and 1 reach from the pin channel of their east stack west to the burst buffers' pin channel, where the transport from the capture pulls them, and they leave the label channel free.
+
+The fit fills the north-east, east of engine 0 and above engine 2. The readout fills the south-east at the end of the sum chain, and the core registers and the bridge lie between the two, towards the AHB-Lite pins at the east edge. Macros are placed in R0 or MY on the placement grid by e3/flow/macro_place.tcl, which finds them by master and engine index, with pin channels sized to the pin density of their pin edge (6.53 um for the histogram macros and 4.37 um for the buffers). The power grid is that of the four-engine block: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7 straps at a 10.8 um pitch, which are the block's supply pins. Signals use M1 to M7, and M8 and M9 are left to the top. The derivative carries spare groups at the four-engine block's density, placed on the fill sites of the repaired routed database before the final stage (e3/flow/spares.cfg).
+
+RTL freeze
+==========
+
+The derivative's RTL is frozen at commit 9e5d681, the last change that its first full pass called for (the per-engine settings register, above). It synthesizes to 86,595 cells with 12,005 um2 of cells (``make e3-synth``), which the outline above holds at an expected 63.1% over the core less the keep-out. The outline is fixed in e3/flow/outline.mk, and its die area is 31,540 um2 (224.64 x 140.40 um). A later change to the derivative's RTL or outline must name the report, review item or failing test that calls for it.

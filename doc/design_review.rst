@@ -267,7 +267,7 @@ Release 1.2 was read twice before its release run. A reading of release 1.1 rais
      - the shift-mode view SDC counts its core_clk port delays from a register behind the fit's clock gate, which OpenSTA leaves without a clock while SE is held, so a top that times the shift mode in OpenSTA leaves those port delays untimed
      - serious
      - the view SDCs take the reference from a register behind no clock gate within 5 ps of the helper's register at every corner (``u_core_regs.llr_scale[4]``, 3.5 ps off), and a stand-alone OpenSTA session reads each view SDC alone in both modes and fails on a port delay whose reference or register has no clock
-     - ``make views``, ``make spare-views`` and ``make eco-views``, which run the OpenSTA check on every release; on release 1.0's old shift SDC it failed with 135 of 232 ports untimed
+     - ``make views``, ``make spare-views`` and ``make eco-views``, which run the OpenSTA check on every release; on release 1.0's old shift SDC it failed with 135 of 232 ports untimed; the reference register was replaced by sign-off's under H1
    * - E2
      - the release 1.1 CI trial took 47 minutes against the aim of 30, its steps run one after another
      - moderate
@@ -318,3 +318,58 @@ Release 1.2 was read twice before its release run. A reading of release 1.1 rais
      - minor
      - shortened to labels
      - reading eco/rtl.patch
+
+Derivative review
+=================
+
+The plan for the three-engine derivative was reviewed before design work (D1 to D6), and a reading of release 1.2 raised H1 and H2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - the label link falls behind after every dither edge: guard bursts take no buffer and follow one another every 256 cycles while the last kept bursts drain at 341, so the first kept burst of the new phase starts late and a later burst waits about 510 cycles
+     - serious
+     - at three engines a guard burst waits for a free buffer, or one about to be freed, and starts no sooner than 341 cycles after the burst before it, the kept bursts' pace ("Guard and throughput" in the three-engine specification); the buffer wait alone leaves the label link 85 cycles late after the last kept drain
+     - the ``workload`` run of the derivative's bench, with a dither edge at each of the three positions of the cadence: 342 and 1,024 cycles (``make e3-function``); the RTL before the change gave 766 and 1,790
+   * - D2
+     - samples held back by the word split are written 8 cycles after their read, and the latency figure sees only a burst's first sample
+     - serious
+     - samples taken in the cycle after the read go from the buffer's read data straight to the engines' transport registers (6 cycles), held ones one cycle later (7); every word carries its read cycle to the counter write, the LATENCY register holds the worst sample since the core reset, and an assertion holds each sample to 7
+     - ``update_latency_cycles`` 7 in the ``workload`` run; ``make e3-assert-faults`` (in CI) stops the run on the latency assertion when held samples are one cycle older and on the held-sample limit when a fourth read in a row is allowed; the bench failed on copies where LATENCY reads 6 or survives a reset
+   * - D3
+     - the plan read the lock's ``cells`` as a ceiling
+     - moderate
+     - the specification ("Size") states that sign-off reads ``cells`` as the planned size and allows 1.5 times it, and takes the planned size from the first synthesis, 87,344 cells
+     - sign-off's size check (run e3_signoff_1)
+   * - D4
+     - an unchanged four-engine netlist does not protect releases whose gate patch names nets that only the layout creates
+     - serious
+     - three-engine logic only in generate branches that four engines do not elaborate, and flow files of the derivative's own in e3/; a synthesis of the four-engine RTL after each change gave release 1.0's netlist byte for byte; records of release 1.0's synthesized netlist and the routed layouts of releases 1.0 and 1.1 (instances, places, net names, pins, special nets and wiring) are compared with every CI build
+     - ``make rebuild-check`` in CI; ``make rebuild-check-faults`` sees it fail on five bad copies (a changed cell, a moved instance, a renamed net, two swapped net names, a moved wire)
+   * - D5
+     - a derivative built from ``rtl/`` alone would implement interface revision 1
+     - serious
+     - the derivative is the release 1.2 source, the RTL with the interface revision 2 patch, at ``ENGINES = 3`` (``make e3-src``); ID reads 0x4C4D0203
+     - the derivative's ``ahb`` and ``workload`` runs check ID and IRQ_TEST; they failed on an interface revision 1 copy
+   * - D6
+     - a worst-interval bound of 342 passes 1,026 cycles for three bursts
+     - moderate
+     - a goal holds the worst span of three consecutive intervals to 1,024 cycles, and guard bursts keep 341 so that the span holds across an edge
+     - ``three_burst_interval_cycles`` 1,024 in the ``workload`` run; the RTL before the change gave 1,790
+   * - H1
+     - the view SDCs counted core_clk port delays from a register behind no clock gate, whose late arrival at SS was 4.5 ps earlier and early arrival at FF 5.7 ps later than those of sign-off's reference register; port paths get no reconvergence credit, so every core_clk input of releases 1.0 to 1.2 timed up to 4.53 ps optimistic in setup at SS and 5.72 ps in hold at FF, and no document gave the sign
+     - serious
+     - the view SDCs count from the helper's register, as sign-off does, with margins from one-corner sessions of the committed SDC so that no port delay times better than sign-off's register allows; the sign by port group, corner and release is in the integration notes
+     - the view SDC check of ``make views`` and ``make eco-views``, which fails where a view port path times more than 1 ps better than the committed SDC: it failed on release 1.2's old view (115 of 2,286 path ends, 6.58 ps) and on release 1.0 without the margins (1.46 ps), and passes on both in both modes; against sign-off's own extraction at most 0.22 ps optimistic
+   * - H2
+     - the reset-path and clock-insertion reports ran on release 1.0 only, while the hand-off is release 1.2, whose hclk tree gained a sink
+     - moderate
+     - ``make eco-reset-paths`` and ``make eco-clock-insertion`` read release 1.2's database and ``make signoff`` runs them; ``make e3-reset-paths`` and ``make e3-clock-insertion`` do the same on the derivative
+     - release 1.2: core_clk register mean 271.3 ps at SS and 166.2 ps at FF, 145 hclk registers at 117.4 and 73.2 ps, hresetn removal +77.3 and +31.7 ps (integration notes); derivative on the frozen RTL (run e3_route_3): core_clk 277.4 and 166.3 ps, register skew 50.9 and 24.6 ps, hresetn removal +82.5 and +35.1 ps

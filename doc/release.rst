@@ -144,8 +144,8 @@ Known limits
 - The SRAM macros have typical-only timing views and no characterized power. Every slack through a macro is an estimate with a 10% derate, and the power and IR figures count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW, as the specification assumes.
 - The GDS holds the macros as empty cells, so DRC and LVS see the block's wiring over them but not their contents.
 - One mutant of sign-off's draw survives. It holds engine 0's write register load in the increment pipeline on while no sample or clear is in that stage, which changes only the address and data pins of macros whose write enables are all low. No test can show it, and it is listed in the verification notes.
-- With three engines a burst takes 512 cycles, not 341, because a buffer word is never split across a cycle boundary. Only the product's four engines are held to the throughput target.
+- The releases are the four-engine block. The three-engine derivative ``line_monitor_e3``, with a burst every 1,024/3 cycles, is specified separately and has had its first full pass, not a release (README).
 - The timing models leave out exceptions that end at or pass through an inner point, so they can be tighter than the block.
-- The view SDCs count the core_clk port delays from a register behind no clock gate, 3.5 ps from the register that sign-off uses, so a top that times against them sees port-path slacks up to 13.5 ps (functional) and 7.1 ps (scan shift) from sign-off's. In scan shift they set the SE pins of the six clock gates to 0 for OpenSTA, which prints a warning for each.
-- The reset-paths and clock-insertion reports run on release 1.0 only. Releases 1.1 and 1.2 have the same tree, but for the spare flop of release 1.2 on one hclk leaf, and sign-off's timing and clock checks ran on each.
+- The view SDCs of the release runs counted the core_clk port delays from a register behind no clock gate, and timed every core_clk input up to 4.5 ps optimistic in setup at SS and 5.7 ps in hold at FF against sign-off (design review H1). Views written since count from sign-off's register with margins, and ``make views`` and ``make eco-views`` fail where a view port path times more than 1 ps better than the committed SDC. Views of release 1.1 written by the new method were not yet checked. In scan shift the view SDCs set the SE pins of the six clock gates to 0 for OpenSTA, which prints a warning for each. The hand-off SPEF, the layout tool's extraction, times some AHB input paths up to 8.4 ps better at SS and 5.4 ps at FF than sign-off's own extraction, which a top must allow for.
+- The reset-paths and clock-insertion reports run on releases 1.0 and 1.2 (H2), not on release 1.1, whose tree is that of release 1.0.
 - The release 1.2 spare flop is clocked from an existing leaf net of the hclk tree, which the tree builder did not balance for it; sign-off's clock checks passed with it.

@@ -2,7 +2,7 @@
 e3_route_2: three-engine block on the frozen RTL
 ================================================
 
-The second routed layout of ``line_monitor_e3``, on the RTL of commit 49b2bbe, the derivative's RTL freeze. That commit changes the distributor's turn pointer and the first-sample meter, and the netlist synthesized to 87,724 cells and 12,019 um2 (87,344 and 11,985 um2 before). The outline predicts 63.1% over the core less the keep-out for that area, so the die of 224.64 x 140.40 um stays as frozen in e3/flow/outline.mk. ``make e3-final`` took the netlist to GDS in about four minutes on 8 threads.
+The second routed layout of ``line_monitor_e3``, on the RTL of commit 49b2bbe, then meant as the derivative's RTL freeze (the freeze moved to 9e5d681, run e3_route_3). That commit changes the distributor's turn pointer and the first-sample meter, and the netlist synthesized to 87,724 cells and 12,019 um2 (87,344 and 11,985 um2 before). The outline predicts 63.1% over the core less the keep-out for that area, so the die of 224.64 x 140.40 um stays as frozen in e3/flow/outline.mk. ``make e3-final`` took the netlist to GDS in about four minutes on 8 threads.
 
 .. image:: e3_route_2.png
    :width: 640

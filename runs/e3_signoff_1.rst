@@ -51,3 +51,27 @@ Not checked
 ===========
 
 The run read the layout of commit 70397eb's RTL. The next whole run reads the layout of the fixed RTL.
+
+Second run
+==========
+
+The whole command ran again on e3_route_3, the layout of the frozen RTL (commit 9e5d681), from copies of its source and final layout, and recorded the derivative's figures in runs/signoff.csv::
+
+   signoff run signoff/line_monitor_e3.toml -j 8 -D source=build/e3/src_fp2 -D layout=build/e3/final_fp2 --record \
+       --out build/signoff/line_monitor_e3_2
+   SIGNOFF PASS line_monitor_e3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   figures: bench_burst_interval_cycles=342 bench_three_burst_interval_cycles=1024 bench_update_latency_cycles=7
+            synth_cells=86595 placed_cells=99616 die_area_um2=31539 cell_area_um2=14496 utilisation_pct=61.3
+            power_mw=58.36 (macros 46.05) ir_drop_pct=1.10 wire_length_um=637671 router_violations=0
+            setup_slack_func_SS_ns=0.015662 (TT 0.119, FF 0.172) hold_slack_func_FF_ns=0.00726
+            setup_slack_shift_SS_ns=7.286
+   coverage  lines 100 %, branches 100 %
+   mutants   30 of 30, control 19 of 20; survivor word_valid stuck at 1 in histogram_update (idle macro pins only)
+   gatesim   24 of 24
+   drc       32529 markers in 16 rules that stock blocks break too, not judged; deck on 69 of 345 windows
+   lvs       no LVS deck for asap7: metal and vias traced to the cells' pins, no device extracted
+
+Over the first run, the function class is closed by the distributor fix and the timing class by SLVT cells in the repair on the routed database (runs/e3_route_2.rst), which this layout did not need (0 SLVT cells).

@@ -141,4 +141,45 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 34,995
      - as spares_1, 22 spares in use for interface revision 2
 
+   * - `e3_place_1 <e3_place_1.rst>`_
+     - 70397eb (line_monitor_e3)
+     - placement and global route, four floorplans
+     - -14.4 (placed)
+     -
+     -
+     - 0 in run 4
+     - not routed
+     - 31,540
+     - 11,985 and 4,213 of macros (synthesized)
+   * - `e3_route_1 <e3_route_1.rst>`_
+     - 70397eb (line_monitor_e3)
+     - GDS with spares, whole sign-off (e3_signoff_1, first run)
+     - -2.2 (sign-off)
+     - -2.2
+     - 7.5 (sign-off, FF)
+     - 0
+     - 0
+     - 31,540
+     - 14,481 (sign-off)
+   * - `e3_route_2 <e3_route_2.rst>`_
+     - 49b2bbe (line_monitor_e3)
+     - GDS with spares, engine regions, SLVT in the routed repair
+     - +20.1 (sign-off slack run)
+     - 0
+     - 5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 31,540
+     - 64.0% of the core less the keep-out
+   * - `e3_route_3 <e3_route_3.rst>`_
+     - 9e5d681 (line_monitor_e3, frozen)
+     - GDS with spares, whole sign-off recorded (e3_signoff_1, second run)
+     - +15.7 (sign-off)
+     - 0.0
+     - 7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 31,540
+     - 14,496 (sign-off), placed WNS -17.4 ps
+
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.

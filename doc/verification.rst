@@ -340,7 +340,7 @@ On the release outputs the check finds every section the same in all three recor
 Three-engine derivative
 =======================
 
-The bench of ``line_monitor_e3`` is the release 1.2 bench with e3/tb.patch, and the derivative's model is the model with e3/model.patch, both applied in the source copy that ``make e3-src`` writes. At full rate a burst starts every 1,024/N cycles, so a guard of 1,024 cycles discards N bursts after a dither edge: three at three engines, where the four-engine cases have four. ``make e3-cases`` therefore writes the copy's cases again from the copy's model, and the bench reads them there. Of the twelve cases only ``workload`` and ``pilot`` change. The model also counts each engine's samples by the stream rule of the three-engine line monitor specification ("Sample distribution"). Its self-test brings one bin to 3 x 65,535 samples, which must saturate every engine exactly, and to 3 x 65,534, which must saturate none.
+The bench of ``line_monitor_e3`` is the release 1.2 bench with e3/tb.patch, and the derivative's model is the model with e3/model.patch, both applied in the source copy that ``make e3-src`` writes. At full rate a burst starts every 1,024/N cycles, so a guard of 1,024 cycles discards N bursts after a dither edge: three at three engines, where the four-engine cases have four. ``make e3-src`` therefore writes the copy's cases again from the copy's model, and the bench reads them there. Of the twelve cases only ``workload`` and ``pilot`` change. The model also counts each engine's samples by the stream rule of the three-engine line monitor specification ("Sample distribution"). Its self-test brings one bin to 3 x 65,535 samples, which must saturate every engine exactly, and to 3 x 65,534, which must saturate none.
 
 Two rules hold in every run. A burst that the plan keeps is not presented before GUARD + 2 cycles after the last dither edge, whatever the pace of the guard bursts before it, and after each plan every burst that the plan discards must have started less than GUARD cycles after the last edge (unless decimation is on). A burst interval counts only when the bench kept ``sym_valid`` high since the start before it, so the bench's own pauses never enter the figures. The runs keep their names, and what changes at three engines is listed below.
 

@@ -13,6 +13,11 @@ synthesize_files = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7
 # synthesis of top module $(3) from the RTL files $(2): netlist $(1)/$(3).v and reports into $(1)
 synthesize_top = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(3) $(GATESYN) tools/synth.tcl $(1) constraints/line_monitor_synthesis.sdc $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
+# synthesis of top module $(3) from the RTL files $(2) against SDC $(4) with the threshold voltages $(5) and, if
+# given, the layout estimate's figures $(6) as name and value pairs, at effort $(7) or medium: netlist $(1)/$(3).v and
+# reports into $(1)
+synthesize_vts = mkdir -p $(1) && PLATFORM_DIR=$(PROJECT)/build/platform/asap7 SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(3) SYNTH_VTS="$(5)" $(if $(6),SYNTH_FIGURES="$(6)") $(if $(7),SYNTH_EFFORT=$(7)) $(GATESYN) tools/synth.tcl $(1) $(4) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
 # OpenROAD-flow-scripts target $(1) of design configuration $(2) in work folder $(3) on the layout tool, taking the
 # stage results $(4) in results folder $(5) as they stand, log $(6)
 config_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) WORK_HOME=$(3) OPENROAD_EXE=$(LAYPNR) $(foreach result,$(4),-o $(5)/$(result)) $(1) > $(6) 2>&1 || { tail -30 $(6); exit 1; }

@@ -8,8 +8,12 @@ if {[info exists ::env(SYNTH_TOP)]} {
 
 set_thread_count $::env(SYNTH_THREADS)
 
-# slow corner, RVT and LVT, macros last for the time unit
-foreach vt {RVT LVT} {
+# slow corner, RVT and LVT unless SYNTH_VTS names others, macros last for the time unit
+set vts {RVT LVT}
+if {[info exists ::env(SYNTH_VTS)]} {
+    set vts $::env(SYNTH_VTS)
+}
+foreach vt $vts {
     read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
@@ -17,6 +21,9 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+if {"SLVT" in $vts} {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 read_lef $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
@@ -33,10 +40,20 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# figures of the layout estimate, as name and value pairs, where SYNTH_FIGURES gives them
+if {[info exists ::env(SYNTH_FIGURES)]} {
+    set_layout_estimate -figures $::env(SYNTH_FIGURES)
+}
+
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium -stages $out_dir/stages
+# medium effort unless SYNTH_EFFORT names another
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt

@@ -7,7 +7,12 @@ foreach corner {slow fast} {
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 set scan_enable_free 1
-source $::env(PROJECT_DIR)/constraints/line_monitor.sdc
+# the four-engine block's functional constraints unless TIMING_SDC names a product's own
+if {[info exists ::env(TIMING_SDC)]} {
+    source $::env(TIMING_SDC)
+} else {
+    source $::env(PROJECT_DIR)/constraints/line_monitor.sdc
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {

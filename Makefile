@@ -23,6 +23,8 @@ include e3/source.mk
 include e3/flow.mk
 include e3/bench.mk
 include e3/views.mk
+include 1g5/source.mk
+include 1g5/flow.mk
 include rebuild.mk
 
 .PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views spef-spread spares \

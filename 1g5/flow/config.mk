@@ -1,0 +1,76 @@
+# speed grade line_monitor_1g5: release 1.2's block at a core_clk period of 666 ps, a layout of its own from synthesis
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export BUILD_DIR := $(PROJECT_DIR)/build
+
+# design
+export DESIGN_NAME = line_monitor
+export DESIGN_NICKNAME = line_monitor_1g5
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/1g5/synth/line_monitor.v
+export SDC_FILE = $(PROJECT_DIR)/1g5/flow/line_monitor_1g5.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# platform, a run-time copy without the withdrawn macro
+export PLATFORM = asap7
+export PLATFORM_DIR = $(BUILD_DIR)/platform/asap7
+# SLVT is a lever of the grade, from synthesis on, at most 28% of instances as scripts/check_slvt.py counts them
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_LIBS = $(BUILD_DIR)/platform/lib/fakeregfile_64x64.lib $(BUILD_DIR)/platform/lib/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+# no flop without a scan twin, no latch; the platform's own list is replaced
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+export NUM_CORES = 8
+
+# floorplan
+# routed cell area over the synthesized area with scan flops, the four-engine block's route_6
+export CELL_GROWTH = 1.08
+# release 1.2's outline, keep-out and macro placement, each the grade's own copy
+include $(PROJECT_DIR)/1g5/flow/outline.mk
+export MACRO_MAP = $(PROJECT_DIR)/memories/histogram_map.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/1g5/flow/macro_place.tcl
+# fences around the engines expose the sum chain between engine slots; the placer meets timing without them
+export ENGINE_REGIONS = 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+# every signal pin at release 1.2's place
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/1g5/flow/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.70
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# clock tree
+# the SDC is read again once the tree stands, so that the port budgets follow it; the flow clears SDC_FILE by then
+export LAYOUT_SDC = $(PROJECT_DIR)/1g5/flow/line_monitor_1g5.sdc
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_wires.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# the SRAMs stay on the register tree, where the tree builder balances them as sinks
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 50
+export HOLD_SLACK_MARGIN = 5
+# every repair aims 10 ps past the clock at SS, so that the macro read paths, timed on typical-only views, keep
+# margin after extraction; repair at 0 and 3 ps left the routed block at +3.6 ps
+export SETUP_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+
+# repair on the routed database
+export ECO_SETUP_MARGIN = 10
+
+# final report
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -145,16 +145,16 @@ eco-clock-insertion:
 	$(call clock_insertion_report,$(ECO_FINAL),build/checks/h2_eco_clock_insertion,build/checks/h2_eco_clock_insertion.rpt)
 
 # timing of every path that the reset pins start on layout $(3), corner $(1) from libraries $(2), report into folder
-# $(4), one session a corner
-reset_paths = CORNER=$(1) LIB_FILES="$(2)" ODB_FILE=$(abspath $(3).odb) SPEF_FILE=$(abspath $(3).spef) SDC_FILE=$(PROJECT)/constraints/line_monitor.sdc RESET_PORTS="hresetn core_rst_n" REPORT_FILE=$(4)/$(1).rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/reset_paths.tcl > $(4)/$(1).log 2>&1 || { tail -5 $(4)/$(1).log; exit 1; }
+# $(4), one session a corner, under the functional SDC $(5) or the four-engine block's
+reset_paths = CORNER=$(1) LIB_FILES="$(2)" ODB_FILE=$(abspath $(3).odb) SPEF_FILE=$(abspath $(3).spef) SDC_FILE=$(or $(5),$(PROJECT)/constraints/line_monitor.sdc) RESET_PORTS="hresetn core_rst_n" REPORT_FILE=$(4)/$(1).rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/reset_paths.tcl > $(4)/$(1).log 2>&1 || { tail -5 $(4)/$(1).log; exit 1; }
 
-# both corners of layout $(1) into folder $(2) and report $(3)
+# both corners of layout $(1) into folder $(2) and report $(3), SDC $(4) if given
 define reset_paths_report
 	@for kind in odb spef; do test -f $(1).$$kind || { echo "reset paths: no layout $(1).$$kind"; exit 1; }; done
 	rm -rf $(2) $(3)
 	mkdir -p $(2)
-	$(call reset_paths,slow,$(SLOW_LIB_FILES),$(1),$(2))
-	$(call reset_paths,fast,$(FAST_LIB_FILES),$(1),$(2))
+	$(call reset_paths,slow,$(SLOW_LIB_FILES),$(1),$(2),$(4))
+	$(call reset_paths,fast,$(FAST_LIB_FILES),$(1),$(2),$(4))
 	cat $(2)/slow.rpt $(2)/fast.rpt > $(3)
 endef
 

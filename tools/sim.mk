@@ -104,6 +104,7 @@ e3-assert-faults: e3-cases
 # a seed that fails stays in the list
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 RANDOM_START_DIR ?= build/tb/random_start
+RANDOM_START_PERIOD_NS ?= 0.714
 RANDOM_START_FILES = $(RTL_FILES) memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv tb/bench_pkg.sv tb/bench_harness.sv tb/line_monitor_tb.sv
 
@@ -120,7 +121,7 @@ define random_start_runs
 	for seed in $(RANDOM_START_SEEDS); do \
 		log=$(3)/seed_$$seed.log; \
 		timeout 300 $(3)/obj/$(2) +test=resets +verilator+seed+$$seed +verilator+rand+reset+2 \
-			+period_ns=0.714 > $$log 2>&1; status=$$?; \
+			+period_ns=$(RANDOM_START_PERIOD_NS) > $$log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
 			echo "seed $$seed: pass, $$(grep -m1 '^simulated' $$log)"; \
 		else \

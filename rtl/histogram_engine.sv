@@ -1,5 +1,6 @@
 module histogram_engine #(
-    parameter int INDEX = 0
+    parameter int INDEX = 0,
+    parameter bit SWEEP_PREFIX_ADD = 1'b0
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -179,7 +180,8 @@ module histogram_engine #(
 
     // sweep: command chain, sums and clear
     histogram_sweep #(
-        .INDEX(INDEX)
+        .INDEX(INDEX),
+        .PREFIX_ADD(SWEEP_PREFIX_ADD)
     ) u_sweep (
         .clk              (engine_clk),
         .rst_n            (rst_n),

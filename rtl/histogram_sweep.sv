@@ -1,5 +1,7 @@
 module histogram_sweep #(
-    parameter int INDEX = 0
+    parameter int INDEX = 0,
+    // the speed grade's lane sums: a parallel-prefix carry in place of the adder that synthesis chooses
+    parameter bit PREFIX_ADD = 1'b0
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -58,12 +60,52 @@ module histogram_sweep #(
     end
 
     // count index {bank, lane}
-    always_ff @(posedge clk) begin
-        if (sum_beat) begin
-            sum_out_addr <= cmd_out_addr;
-            for (int bank = 0; bank < 4; bank++) begin
-                for (int lane = 0; lane < 4; lane++) begin
-                    sum_out_count[4 * bank + lane] <= sum_in_count[4 * bank + lane] + 18'(read_data[bank][16 * lane +: 16]);
+    if (PREFIX_ADD) begin : g_prefix_add
+        // The read data leaves the macro last, about 240 ps after the edge at SS, and the sum chain's count from the
+        // engine before is a register. Each lane's sum takes the carry by a Kogge-Stone prefix, so that the read data
+        // passes five levels of carry logic and one exclusive-or to the register, whatever adder synthesis would map.
+        function automatic logic [17:0] prefix_add(input logic [17:0] a, input logic [17:0] b);
+            logic [17:0] generate_bits, propagate_bits, group_generate, group_propagate, next_generate, next_propagate;
+            generate_bits = a & b;
+            propagate_bits = a ^ b;
+            group_generate = generate_bits;
+            group_propagate = propagate_bits;
+            for (int span = 1; span < 18; span = 2 * span) begin
+                for (int bit_index = 0; bit_index < 18; bit_index++) begin
+                    if (bit_index >= span) begin
+                        next_generate[bit_index] = group_generate[bit_index]
+                            | (group_propagate[bit_index] & group_generate[bit_index - span]);
+                        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+                    end else begin
+                        next_generate[bit_index] = group_generate[bit_index];
+                        next_propagate[bit_index] = group_propagate[bit_index];
+                    end
+                end
+                group_generate = next_generate;
+                group_propagate = next_propagate;
+            end
+            // the carry into each bit is the group generate of the bits below it
+            return propagate_bits ^ {group_generate[16:0], 1'b0};
+        endfunction
+
+        always_ff @(posedge clk) begin
+            if (sum_beat) begin
+                sum_out_addr <= cmd_out_addr;
+                for (int bank = 0; bank < 4; bank++) begin
+                    for (int lane = 0; lane < 4; lane++) begin
+                        sum_out_count[4 * bank + lane] <= prefix_add(sum_in_count[4 * bank + lane], 18'(read_data[bank][16 * lane +: 16]));
+                    end
+                end
+            end
+        end
+    end else begin : g_plain_add
+        always_ff @(posedge clk) begin
+            if (sum_beat) begin
+                sum_out_addr <= cmd_out_addr;
+                for (int bank = 0; bank < 4; bank++) begin
+                    for (int lane = 0; lane < 4; lane++) begin
+                        sum_out_count[4 * bank + lane] <= sum_in_count[4 * bank + lane] + 18'(read_data[bank][16 * lane +: 16]);
+                    end
                 end
             end
         end

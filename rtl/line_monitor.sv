@@ -1,5 +1,7 @@
 module line_monitor #(
-    parameter int ENGINES = 4
+    parameter int ENGINES = 4,
+    // set by the speed grade's source alone: the engines' sweep sums by a parallel-prefix carry
+    parameter bit SWEEP_PREFIX_ADD = 1'b0
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -238,7 +240,8 @@ module line_monitor #(
         end
 
         histogram_engine #(
-            .INDEX(k)
+            .INDEX(k),
+            .SWEEP_PREFIX_ADD(SWEEP_PREFIX_ADD)
         ) u_engine (
             .clk              (core_clk),
             .rst_n            (core_rst_sync_n),

@@ -33,14 +33,11 @@ def set_parameter(out, setting):
         sys.exit(f"grade source: --parameter {setting!r} is not NAME=VALUE")
     path = out / TOP_FILE
     text = path.read_text()
-    header = re.compile(rf"(\A(?:module line_monitor #\(\n)(?:    parameter [^\n]*\n)*?    parameter \w+(?: \w+)? {name} = )([^,\n]+)")
+    header = re.compile(rf"(\Amodule line_monitor #\(\n(?:    [^\n]*\n)*?    parameter \w+(?: \w+)? {name} = )([^,\n]+)")
     found = header.search(text)
     if not found:
         sys.exit(f"grade source: {TOP_FILE} has no top parameter {name} in its header")
-    text = text[:found.start(2)] + value + text[found.end(2):]
-    note = (f"// top of the speed grade line_monitor_1g5, written by scripts/grade_source.py: {TOP_FILE} with interface\n"
-            f"// revision 2 and {name} = {value}\n")
-    path.write_text(note + text)
+    path.write_text(text[:found.start(2)] + value + text[found.end(2):])
     print(f"grade source: {TOP_FILE} sets {name} = {value}")
 
 
@@ -61,6 +58,11 @@ def main():
         apply(patch, out)
     for setting in args.parameter:
         set_parameter(out, setting)
+    if args.parameter:
+        path = out / TOP_FILE
+        note = (f"// top of the speed grade line_monitor_1g5, written by scripts/grade_source.py: {TOP_FILE} with interface\n"
+                f"// revision 2 and {', '.join(args.parameter)}\n")
+        path.write_text(note + path.read_text())
 
     # the copy's own paths, from the project's root
     design = json.loads(Path(args.design).read_text())

@@ -7,10 +7,11 @@ patience = 3
 # the copy that make 1g5-src writes, fed at release 1.2's points (signoff/line_monitor.sources.toml)
 [vars]
 source = "build/1g5/src"
+synth = "build/1g5/synth"
 layout = "build/1g5/flow/final"
 
 [files]
-synth = "build/1g5/synth/line_monitor.v"
+synth = "$synth/line_monitor.v"
 def = "$layout/line_monitor_1g5.def"
 gds = "$layout/line_monitor_1g5.gds"
 

@@ -43,7 +43,7 @@ G15_REV1 = $(G15)/rev1
 G15_REV1_SRC ?= $(G15_REV1)/src
 G15_REV1_BENCH = $(G15_REV1)/bench
 G15_REV1_PATCHES = $(filter-out eco/rtl.patch,$(G15_PATCHES))
-G15_REV1_INPUTS = $(G15_REV1_PATCHES) 1g5/design.json 1g5/bench.mk scripts/grade_source.py rtl tb model tests memories/models
+G15_REV1_INPUTS = $(G15_REV1_PATCHES) 1g5/design.json 1g5/source.mk 1g5/bench.mk scripts/grade_source.py rtl tb model tests memories/models
 G15_REV1_TESTS = irq_test ahb
 G15_ID_ERROR = read 0x4c4d0104, expected 0x4c4d0204
 

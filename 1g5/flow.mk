@@ -51,7 +51,7 @@ G15_SYNTH_INPUTS = $(G15_RTL_FILES) tools/synth.tcl tools/flow.mk 1g5/constraint
 	mv 1g5/flow/outline.rpt $(G15)/outline_derived.rpt
 
 # floorplan: the outline measured against the netlist, keep-out, macros, taps, power grid, scan flops
-G15_FLOORPLAN_INPUTS = $(G15_NETLIST) 1g5/flow/config.mk 1g5/flow/outline.mk 1g5/flow/macro_place.tcl 1g5/flow/pins.tcl \
+G15_FLOORPLAN_INPUTS = $(G15_NETLIST) 1g5/flow/config.mk 1g5/flow/outline.mk 1g5/flow/macro_place.tcl 1g5/flow/macro_positions.tcl 1g5/flow/pins.tcl \
 	1g5/flow/line_monitor_1g5.sdc 1g5/constraints/line_monitor_1g5.sdc flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl memories/histogram_map.tcl \
 	scripts/outline.py $(STAMPS)/platform
 

@@ -1,0 +1,249 @@
+==================================
+1.50 GHz speed grade specification
+==================================
+
+``line_monitor_1g5`` is the line monitor of release 1.2 with ``core_clk`` at 1.50 GHz, for a DSP that runs its 96 symbols a cycle at 144 GBd. The function, interface revision 2, the ports, the register map and the ID (0x4C4D0204) are those of release 1.2, and so are the outline of 236.52 x 147.96 um, the 37.26 um keep-out at the north-west corner, every pin position and the 18 SRAM macros (16 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``). A top can therefore take the grade in the place of release 1.2 in its floorplan. Throughput and latency are the same in cycles: one burst every 256 cycles while the labels keep up, and at most 7 cycles from the burst-buffer read to the counter write.
+
+Everything not stated here is as in the line monitor design specification, the line monitor interface (including "Interface revision 2") and the integration notes.
+
+Scope
+=====
+
+The grade is a new layout from synthesis, not an ECO of release 1.2. Its source is release 1.2's, the RTL and bench with the interface revision 2 patch applied to a copy (``make 1g5-src`` writes build/1g5/src), and it is judged by release 1.2's testbench and cases. The top module stays ``line_monitor``, because the testbench instantiates it, while the level and the layout's files are named ``line_monitor_1g5``. Clocks, modes and port names are those of ``line_monitor``.
+
+The grade has its own functional SDC, flow configuration, copy of the outline, macro placement, spare plan, sign-off configuration and design file. It changes no file that releases 1.0 to 1.2 and e3 1.0 build from, because those releases must rebuild byte for byte and release 1.2's gate patch names nets of the release 1.1 layout. An edit to the shared SDC or flow configuration would move release 1.0's netlist or layout, and the patch would then wire the wrong nets. The scan shift constraints are shared, since they are unchanged.
+
+Clocks and budgets
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Uncertainty setup / hold
+   * - ``core_clk``
+     - 666 ps
+     - 10 ns
+     - 20 / 10 ps
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 / 10 ps
+
+The ``core_clk`` period is 1 / 1.50 GHz rounded down to the picosecond. The uncertainty is that of release 1.2 on both clocks, because it covers jitter, which does not scale with the period. Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV on cells and nets and 10% on the SRAM arcs, whose views are typical only.
+
+The neighbours on the symbol, label and dither links run at the same clock as the grade, so every ``core_clk`` port budget keeps its share of the period. The share at 714 ps is applied to 666 ps and rounded up to the picosecond, which keeps the neighbour's part at least as large as before. The budgets count from the mean clock arrival at the block's registers, as in release 1.2.
+
+.. list-table:: ``core_clk`` port budgets (constraints of release 1.2 and of the grade)
+   :header-rows: 1
+
+   * - Interface
+     - Direction
+     - At 714 ps
+     - Share
+     - Share of 666 ps
+     - At 666 ps
+     - Internal time, 714 / 666 ps
+   * - symbol link
+     - input
+     - 290 ps
+     - 40.62%
+     - 270.50 ps
+     - 271 ps
+     - 424 / 395 ps
+   * - symbol link (``sym_ready``)
+     - output
+     - 300 ps
+     - 42.02%
+     - 279.83 ps
+     - 280 ps
+     - 414 / 386 ps
+   * - label link
+     - input
+     - 390 ps
+     - 54.62%
+     - 363.78 ps
+     - 364 ps
+     - 324 / 302 ps
+   * - label link (``lbl_ready``)
+     - output
+     - 370 ps
+     - 51.82%
+     - 345.13 ps
+     - 346 ps
+     - 344 / 320 ps
+   * - ``dither_phase``
+     - input
+     - 320 ps
+     - 44.82%
+     - 298.49 ps
+     - 299 ps
+     - 394 / 367 ps
+
+The internal time is the period less the budget. Each port path loses 22 to 29 ps of it, more than the slack that the tightest of them had at 714 ps (``lbl_tag[2]``, +15.7 ps at SS in the release sign-off run of release 1.0, run record signoff_3, whose layout releases 1.1 and 1.2 keep). A register on a link would cost a cycle of the burst interval, so these paths must be closed in placement and in the clock tree. The label budgets assume that the top's long label wire from the FEC decoder, which arrives from the north, also fits its share of the shorter period.
+
+The other budgets are not tied to ``core_clk`` and stay as in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - AHB-Lite, ``hresetn`` and ``irq``
+     - ``hclk``
+     - 1.1 ns
+     - 1.1 ns
+   * - scan ports in functional mode
+     - ``core_clk``, ``hclk`` for chain 15
+     - 200 ps
+     - 200 ps
+   * - every port in scan shift
+     - 10 ns shift clocks
+     - 2 ns
+     - 2 ns
+
+The scan ports keep 200 ps in functional mode, because ``scan_en`` holds the chains still there. Every input has a hold budget of 0 ps. The bounds that count one ``core_clk`` period count 666 ps: the maximum delay of every path between ``hclk`` and ``core_clk`` in either direction, and that of ``core_rst_n`` to its synchronizer. Both are bounds without a hold check, as in release 1.2. The minimum reset low times are given in cycles in the line monitor interface ("Resets") and are unchanged.
+
+Synchronizers
+=============
+
+Every crossing between the two clocks goes through a two-flop synchronizer, and each reset pin reaches its domain through a two-stage reset synchronizer. The first stage of each has to resolve from metastability in the time that is left of the period after its own clock-to-output delay, the logic before the second stage (the synchronous reset gate, or an inverter in a reset synchronizer), the second stage's setup time and the clock skew between the two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - Bits
+     - Carries
+   * - ``u_core_regs.u_req_sync``
+     - ``core_clk``
+     - 1
+     - bridge request from the bus side
+   * - ``u_core_reset``
+     - ``core_clk``
+     - 1
+     - release of ``core_rst_n``
+   * - ``u_ahb.u_ack_sync``
+     - ``hclk``
+     - 1
+     - bridge acknowledge from the core side
+   * - ``u_ahb.u_event_sync``
+     - ``hclk``
+     - 6
+     - event toggles of the interrupt sources
+   * - ``u_ahb.u_core_active_sync``
+     - ``hclk``
+     - 1
+     - the core's synchronized reset
+   * - ``u_bus_reset``
+     - ``hclk``
+     - 1
+     - release of ``hresetn``
+
+``make 1g5-sync-resolution`` times the path from each first stage to its second stage at SS with 5% OCV and without clock uncertainty, so that the slack of the path is the resolution time, with the derate of the common clock path removed. It reads three designs: the grade's synthesized netlist with ideal clocks at a 50 ps clock slew, which gives the figures of the Liberty files for the flops that synthesis chose, the grade's routed layout with its SPEF, and release 1.2's routed layout at 714 ps. Its reports are in build/1g5/checks. For the six bits of ``u_event_sync`` the table gives the shortest.
+
+.. list-table:: Resolution time of the first stage at SS
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - Synthesized netlist, 666 ps
+     - Release 1.2 layout, 714 ps
+     - Grade layout, 666 ps
+   * - ``u_core_regs.u_req_sync``
+     - ``core_clk``
+     - 545.7 ps
+     - 562.0 ps
+     - 407.6 ps
+   * - ``u_core_reset``
+     - ``core_clk``
+     - 535.4 ps
+     - 574.4 ps
+     - 527.8 ps
+   * - ``u_ahb.u_ack_sync``
+     - ``hclk``
+     - 2,373.0 ps
+     - 2,335.8 ps
+     - 2,343.8 ps
+   * - ``u_ahb.u_event_sync``
+     - ``hclk``
+     - 2,373.0 ps
+     - 2,268.3 ps
+     - 2,297.0 ps
+   * - ``u_ahb.u_core_active_sync``
+     - ``hclk``
+     - 2,373.0 ps
+     - 2,263.6 ps
+     - 2,269.6 ps
+   * - ``u_bus_reset``
+     - ``hclk``
+     - 2,366.3 ps
+     - 2,358.0 ps
+     - 2,354.4 ps
+
+In the synthesized netlist the two-flop synchronizers use DFFHQNx1_ASAP7_75t_R, with a clock-to-output delay of 90.7 ps and a setup time of 8.8 to 15.7 ps at SS. The reset synchronizers use DFFASRHQNx1, with 98.4 ps and 14.1 to 17.6 ps. In the layout the two-flop synchronizers become scan flops (SDFHx1 to SDFHx3, with setup times of 26.5 to 41.5 ps), while the reset synchronizers keep their flops, which have an asynchronous reset and no scan twin.
+
+On ``core_clk`` the shortest resolution time is that of ``u_req_sync``, 407.6 ps at 666 ps against 562.0 ps on release 1.2 at 714 ps. The shorter period accounts for 48 ps of the difference. The rest comes from the grade's placement, which puts the two stages about 40 um apart, while the first stage's output also drives the scan input of the next flop on its chain. Its clock-to-output delay is therefore 127.3 ps and the wire and reset gate to the second stage take 85.5 ps, against 87.3 and 25.2 ps on release 1.2. The reset synchronizer of ``core_clk`` keeps 527.8 ps, and every ``hclk`` synchronizer keeps at least 2,269.6 ps. The kit's Liberty files carry no metastability data, so no failure rate is derived from these times.
+
+Threshold voltage
+=================
+
+SLVT cells are a lever of the grade from synthesis on, with RVT and LVT as the default. At most 28% of the instances may be SLVT, as scripts/check_slvt.py counts them on a netlist or DEF (taps and fillers are not counted). A swap to a faster threshold voltage keeps the cell's footprint and therefore the utilization, so it is used before upsizing or added buffers. Leakage rises with SLVT, so the grade's power is reported at TT on the workload.
+
+The first synthesis of the grade (``make 1g5-synth``, at high effort) has 7,154 SLVT of 88,629 instances, 8.07%. At the default medium effort it had 5,839 of 91,943, 6.35%.
+
+Utilization
+===========
+
+The grade stays within the project's utilization band of 63%, at most 65% over the core less the keep-out, counted as for every product: standard cells with their taps and spares, and the macros, without fill and decap. Release 1.2 reads 63.7% with its spares (``make eco-check``, the floorplan report of build/eco/final/line_monitor.def). On the same outline this leaves about 420 um2 of cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Area
+   * - core, 234.36 x 145.80 um
+     - 34,169.69 um2
+   * - keep-out over the core, 36.18 x 36.18 um
+     - 1,308.99 um2
+   * - core less the keep-out
+     - 32,860.70 um2
+   * - 65% of it
+     - 21,359.45 um2
+   * - macros, 16 x 64 x 64 and 2 x 256 x 64
+     - 5,149.76 um2
+   * - room for standard cells, taps and spares at 65%
+     - 16,209.69 um2
+   * - release 1.2: standard cells 15,344.21, taps 174.52, spares 274.98
+     - 15,793.71 um2
+   * - left over release 1.2
+     - 415.98 um2
+
+The keep-out is a 37.26 um square at the die corner, so 36.18 um of each side lies inside the core's 1.08 um margin. The release 1.2 areas are summed from its final DEF by the floorplan check's rule and give 20,943.47 um2 in all, 63.73%. The 416 um2 is 2.6% of release 1.2's standard cell area, which is why threshold voltage swaps come before upsizing.
+
+Power
+=====
+
+The macros' assumed power scales with their access rate, which rises with the clock. The release figures of 3 mW for each 64 x 64 macro and 5 mW for each 256 x 64 macro are multiplied by 1.50 / 1.40 and rounded up to 0.05 mW: 3.25 mW and 5.4 mW, 62.8 mW for the 18 macros against 58 mW in release 1.2. Both figures are estimates from the abstract model, as in release 1.2. The static IR drop stays at most 3% of the supply on each rail, with the block fed at release 1.2's points, where the top's M8 straps cross the block's M7 straps (146 for each net).
+
+Taking the grade in place of release 1.2
+========================================
+
+The pins, the outline, the keep-out, the macros, the power grid and its feed points are those of release 1.2, so the grade drops into the same place of the top's floorplan. The views carry the level's name (``line_monitor_1g5.*``) while the module inside stays ``line_monitor``. Because the layout is new, a top must do the following when it takes the grade in place of release 1.2.
+
+- Re-balance ``core_clk`` and ``hclk`` with the grade's own insertion delays. The port budgets count from the mean clock arrival at the grade's registers, and the new clock tree moves it.
+- Re-time the symbol, label and dither links against the budgets above.
+- Generate its scan patterns again. The chains are stitched by location on the new placement, so their order, and possibly their lengths and output polarity, differ from release 1.2's.
+- Take the grade's power figures into its power and IR drop analysis, since the macros' assumed power and the cells' leakage both rise.
+
+Each figure that a top needs comes from a report on the grade's final layout in build/1g5/flow/final:
+
+- The insertion delay of both clocks (register mean, minimum and maximum) and the register skew, in ps at SS and FF, come from the clock-insertion report (scripts/clock_insertion.tcl on the layout and its SPEF, one corner a session).
+- The flop count of each scan chain comes from the chain items of the floorplan check (scripts/check_floorplan.py) on the final DEF, and each chain's output polarity from the scan shift simulation of the final netlist (scripts/scan_shift.py).
+- The power at TT on the workload in mW, with the macros' assumed share, and the static IR drop of VDD and VSS in percent of the supply come from the grade's sign-off run (configuration ``line_monitor_1g5``).
+- The recovery and removal slack of ``hresetn`` and the slack of ``core_rst_n`` against its bound, in ps at SS and FF, come from the reset-paths report (scripts/reset_paths.tcl).

@@ -49,6 +49,8 @@ export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+# each synchronizer's second stage beside its first before legalization
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/1g5/flow/sync_pairs.tcl
 
 # clock tree
 # the SDC is read again once the tree stands, so that the port budgets follow it; the flow clears SDC_FILE by then

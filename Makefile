@@ -18,6 +18,7 @@ FAST_LIB_FILES = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_FF_nldm_2[
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
+include tools/bench.mk
 include ci.mk
 include e3/source.mk
 include e3/flow.mk

@@ -25,7 +25,8 @@ G15_CONFIG = signoff/line_monitor_1g5.toml
 	$(SIGNOFF) run $(G15_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/1g5_function
 
 # the engines' sweep with the grade's parallel-prefix lane sums against the released sweep, proved equal for all
-# inputs and states; the same proof must fail on a copy whose carries come one bit late
+# inputs and states; the same proof must fail on a copy whose carries come one bit late and on one whose group carry
+# term is held at 0
 G15_FORMAL = $(G15)/formal
 
 .PHONY: 1g5-sweep-proof
@@ -42,4 +43,12 @@ G15_FORMAL = $(G15)/formal
 	cp formal/sweep_prefix.ys $(G15_FORMAL)/late_carry/formal/
 	cd $(G15_FORMAL)/late_carry && ! yosys -q -l sweep_prefix.log formal/sweep_prefix.ys > /dev/null 2>&1
 	grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(G15_FORMAL)/late_carry/sweep_prefix.log
-	@echo "sweep proof: PREFIX_ADD = 1 equals PREFIX_ADD = 0; the late-carry copy fails: $$(grep -m1 'unproven' $(G15_FORMAL)/late_carry/sweep_prefix.log)"
+# the mutant that the bench's draw left alive in this code: a group carry term held at 0
+	mkdir -p $(G15_FORMAL)/dropped_carry/rtl $(G15_FORMAL)/dropped_carry/formal
+	sed -e 's/| (group_propagate\[bit_index\] & group_generate\[bit_index - span\]);/| 1{apos}b0;/' rtl/histogram_sweep.sv \
+		| sed -e "s/{apos}/'/" > $(G15_FORMAL)/dropped_carry/rtl/histogram_sweep.sv
+	! cmp -s rtl/histogram_sweep.sv $(G15_FORMAL)/dropped_carry/rtl/histogram_sweep.sv
+	cp formal/sweep_prefix.ys $(G15_FORMAL)/dropped_carry/formal/
+	cd $(G15_FORMAL)/dropped_carry && ! yosys -q -l sweep_prefix.log formal/sweep_prefix.ys > /dev/null 2>&1
+	grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(G15_FORMAL)/dropped_carry/sweep_prefix.log
+	@echo "sweep proof: PREFIX_ADD = 1 equals PREFIX_ADD = 0; the late-carry copy fails ($$(grep -c '^ *Unproven' $(G15_FORMAL)/late_carry/sweep_prefix.log) unproven), and so does the dropped-carry copy ($$(grep -c '^ *Unproven' $(G15_FORMAL)/dropped_carry/sweep_prefix.log) unproven)"

@@ -60,8 +60,9 @@ def main():
         set_parameter(out, setting)
     if args.parameter:
         path = out / TOP_FILE
-        note = (f"// top of the speed grade line_monitor_1g5, written by scripts/grade_source.py: {TOP_FILE} with interface\n"
-                f"// revision 2 and {', '.join(args.parameter)}\n")
+        patches = ", ".join(Path(patch).name for patch in args.patches) or "no patch"
+        note = (f"// top of the speed grade line_monitor_1g5, written by scripts/grade_source.py: {TOP_FILE} after\n"
+                f"// {patches}, with {', '.join(args.parameter)}\n")
         path.write_text(note + path.read_text())
 
     # the copy's own paths, from the project's root

@@ -211,6 +211,7 @@ $(call release_result,eco-synth eco-signoff-run eco-difference): $(call release_
 $(call release_result,metal-eco eco-signoff-run eco-difference eco-equivalence): $(call release_result,eco-synth)
 $(call release_result,metal-eco spare-signoff-run spare-views spare-check spare-routed-check eco-difference \
 	rebuild-check rebuild-check-faults): $(call release_result,spares)
+$(call release_result,rebuild-check): $(call release_result,metal-eco e3-synth)
 $(call release_result,eco-signoff-run eco-views eco-check eco-equivalence eco-paths eco-reset-paths \
 	eco-clock-insertion eco-picture eco-spef-spread eco-slack): $(call release_result,metal-eco)
 $(call release_result,e3-spef-spread): | $(call release_result,e3-signoff-run)

@@ -1,6 +1,7 @@
-# releases 1.0 and 1.1 rebuilt against their records: the synthesized netlist and both routed layouts must hold the
-# same items as when the releases were signed off, because the release 1.2 patch names nets that only the layout
-# creates
+# releases 1.0, 1.1, 1.2 and e3 1.0 rebuilt against their records: the synthesized netlists of releases 1.0 and e3 1.0
+# and the routed layouts of releases 1.0 to 1.2 must hold the same items as when the releases were signed off,
+# because the release 1.2 patch names nets that only the layout creates, and because the speed grade shares the RTL
+# files with all four
 
 REBUILD = build/rebuild
 REBUILD_RECORDS = runs/rebuild
@@ -8,11 +9,13 @@ REBUILD_RECORD = $(PYTHON) scripts/rebuild_record.py
 
 .PHONY: rebuild-check rebuild-check-faults
 
-rebuild-check: synth final spares
+rebuild-check: synth final spares metal-eco e3-synth
 	@status=0; \
 	$(REBUILD_RECORD) check $(REBUILD_RECORDS)/release_1.0_netlist.json build/synth/line_monitor.v || status=1; \
 	$(REBUILD_RECORD) check $(REBUILD_RECORDS)/release_1.0_layout.json $(FINAL).def || status=1; \
 	$(REBUILD_RECORD) check $(REBUILD_RECORDS)/release_1.1_layout.json $(SPARE_FINAL).def || status=1; \
+	$(REBUILD_RECORD) check $(REBUILD_RECORDS)/release_1.2_layout.json $(ECO_FINAL).def || status=1; \
+	$(REBUILD_RECORD) check $(REBUILD_RECORDS)/release_e3_1.0_netlist.json $(E3_NETLIST) || status=1; \
 	exit $$status
 
 # bad copy $(2) checked against record $(1) must fail with exit 1 and name $(3); the copy is removed after its check
@@ -60,5 +63,6 @@ rebuild-check-faults: synth final spares
 # landing run: after the release 1.1 checks of the function lane, once the stages they read have passed
 CI_LANE.function += rebuild-check rebuild-check-faults
 $(call ci_result,rebuild-check rebuild-check-faults): $(call ci_result,synth final spares)
+$(call ci_result,rebuild-check): $(call ci_result,metal-eco e3-synth)
 $(call ci_result,rebuild-check): | $(call ci_result,spare-routed-check)
 $(call ci_result,rebuild-check-faults): | $(call ci_result,rebuild-check)

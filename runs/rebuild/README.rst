@@ -2,7 +2,7 @@
 Release rebuild records
 =======================
 
-These records hold the synthesized netlist of release 1.0 and the routed layouts of releases 1.0 (route_8) and 1.1 (spares_1) as the release builds of commit 32221d8 left them in the build folder, before any three-engine change. ``make rebuild-check`` compares a fresh build with them, and the verification notes (Release rebuild comparison) say what each section holds.
+These records hold the synthesized netlist of release 1.0 and the routed layouts of releases 1.0 (route_8) and 1.1 (spares_1) as the release builds of commit 32221d8 left them in the build folder, before any three-engine change. Two more records were added for the speed grade, whose RTL change shares files with every release: the routed layout of release 1.2 and the synthesized netlist of release e3 1.0, as the release run of release e3 1.0 (run record signoff_6, a clean checkout of ce3917e) left them in its build folder. That run signed off both against their recorded figures. ``make rebuild-check`` compares a fresh build with all five, and the verification notes (Release rebuild comparison) say what each section holds.
 
 Commands
 ========
@@ -14,6 +14,8 @@ The records were written from the release outputs with these commands.
     scripts/rebuild_record.py write netlist build/synth/line_monitor.v runs/rebuild/release_1.0_netlist.json --title 'release 1.0 synthesized netlist'
     scripts/rebuild_record.py write layout build/flow/final/line_monitor.def runs/rebuild/release_1.0_layout.json --title 'release 1.0 routed layout'
     scripts/rebuild_record.py write layout build/spares/final/line_monitor.def runs/rebuild/release_1.1_layout.json --title 'release 1.1 routed layout'
+    scripts/rebuild_record.py write layout /var/cache/line_monitor/release_e3/build/eco/final/line_monitor.def runs/rebuild/release_1.2_layout.json --title 'release 1.2 routed layout'
+    scripts/rebuild_record.py write netlist /var/cache/line_monitor/release_e3/build/e3/synth/line_monitor_e3.v runs/rebuild/release_e3_1.0_netlist.json --title 'release e3 1.0 synthesized netlist'
 
 Each record also keeps its own command line, the file it was written from and the SHA-256 digest of the whole file.
 
@@ -32,6 +34,12 @@ Each record also keeps its own command line, the file it was written from and th
    * - release_1.1_layout.json
      - 2,524,575
      - cd4d74a6aa70
+   * - release_1.2_layout.json
+     - 2,525,061
+     - 27b3f927d7e5
+   * - release_e3_1.0_netlist.json
+     - 614,898
+     - 690dc4928a4c
 
 Items by section
 ================
@@ -111,3 +119,8 @@ Not checked
 ===========
 
 No flow stage was rerun for the records, so they have only been compared with the outputs they were written from. Whether the router rebuilds the same DEF from a clean checkout is first shown by the landing run, whose ``rebuild-check`` step compares the stages it has just built. The layout database, GDS, SPEF and layout netlist are not compared.
+
+Release 1.2 and e3 1.0 records
+==============================
+
+The release 1.2 layout record holds 214,973 instances, 236 pins and 112,182 nets, connections and wiring, with the same floorplan, vias, rules, blockages and power nets as release 1.1's. The e3 1.0 netlist record holds 31 port declarations, 90,310 wires and 86,609 instances. After the speed grade's RTL change (the sweep's prefix sums under a top parameter that only the grade sets), the netlists of releases 1.0 and e3 1.0 synthesized from the changed RTL each gave REBUILD SAME against their records, and release 1.2's synthesized netlist came out byte-identical to the one built before the change. The release 1.2 layout in the build folder, built before the change, also gave REBUILD SAME; its layout is rebuilt from release 1.0's netlist, which is unchanged. The landing run's ``rebuild-check`` step rebuilds and compares all five records on every change.

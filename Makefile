@@ -29,6 +29,7 @@ include 1g5/flow.mk
 include 1g5/bench.mk
 include 1g5/match.mk
 include 1g5/doc.mk
+include 1g5/checks.mk
 include rebuild.mk
 
 .PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views spef-spread spares \

@@ -226,13 +226,15 @@ signoff:
 	$(call run_lanes,RELEASE)
 
 # landing run
-CI_STAGES = platform e3-src synth place route final spares eco-synth metal-eco e3-synth e3-place
+CI_STAGES = platform e3-src synth place route final spares eco-synth metal-eco e3-synth e3-place 1g5-src 1g5-synth \
+	1g5-place
 CI_LANES = flow eco function checks
-CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout
-CI_LANE.eco = eco-signoff eco-check eco-equivalence eco-paths early-check spare-check e3-check e3-early
+CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout 1g5-function
+CI_LANE.eco = eco-signoff eco-check eco-equivalence eco-paths early-check spare-check e3-check e3-early 1g5-early \
+	1g5-floorplan-match 1g5-slvt 1g5-withdrawn
 CI_LANE.function = function-check e3-function spare-signoff spare-routed-check
 CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant eco-src e3-assert-faults \
-	equivalence check slvt withdrawn eco-function layout-signoff
+	1g5-sweep-proof 1g5-revision1-fails equivalence check slvt withdrawn 1g5-equivalence eco-function layout-signoff
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
 
 # threads of the lanes, 15 at any time
@@ -259,6 +261,11 @@ $(call ci_result,e3-synth e3-function e3-assert-faults): $(call ci_result,e3-src
 $(call ci_result,e3-synth): $(call ci_result,platform)
 $(call ci_result,e3-place): $(call ci_result,e3-synth)
 $(call ci_result,e3-check e3-early): $(call ci_result,e3-place)
+$(call ci_result,1g5-synth 1g5-function): $(call ci_result,1g5-src)
+$(call ci_result,1g5-synth): $(call ci_result,platform)
+$(call ci_result,1g5-place 1g5-equivalence): $(call ci_result,1g5-synth)
+$(call ci_result,1g5-early 1g5-floorplan-match 1g5-slvt 1g5-withdrawn): $(call ci_result,1g5-place)
+$(call ci_result,1g5-floorplan-match): $(call ci_result,metal-eco)
 
 # order within the lanes
 $(foreach lane,$(CI_LANES),$(call step_chain,CI,$(CI_LANE.$(lane))))

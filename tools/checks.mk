@@ -183,3 +183,8 @@ e3-reset-paths:
 	@test -n "$(E3_FINAL)" -a -n "$(E3_SLVT_SLOW)" -a -n "$(E3_SLVT_FAST)" \
 		|| { echo "reset paths: the derivative's flow names no final layout or SLVT libraries"; exit 1; }
 	$(call reset_paths_report,$(E3_FINAL),build/checks/h2_e3_reset_paths,build/checks/h2_e3_reset_paths.rpt)
+
+# synchronizer resolution time at SS: each first stage to its second with SDC $(1) into report $(2), on the design
+# that the settings $(3) name (a routed DEF with its SPEF, or a netlist and its top), LEF files $(4) and $(5)
+# synchronizer bits expected, one session
+sync_resolution = CORNER=slow LEF_FILES="$(4)" LIB_FILES="$(SLOW_LIB_FILES)" SDC_FILE=$(1) SYNCHRONIZER_BITS=$(5) REPORT_FILE=$(2) $(3) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/sync_resolution.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }

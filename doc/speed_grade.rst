@@ -159,36 +159,36 @@ Every crossing between the two clocks goes through a two-flop synchronizer, and 
      - ``core_clk``
      - 545.7 ps
      - 562.0 ps
-     - 407.6 ps
+     - 524.2 ps
    * - ``u_core_reset``
      - ``core_clk``
      - 535.4 ps
      - 574.4 ps
-     - 527.8 ps
+     - 526.2 ps
    * - ``u_ahb.u_ack_sync``
      - ``hclk``
      - 2,373.0 ps
      - 2,335.8 ps
-     - 2,343.8 ps
+     - 2,317.8 ps
    * - ``u_ahb.u_event_sync``
      - ``hclk``
      - 2,373.0 ps
      - 2,268.3 ps
-     - 2,297.0 ps
+     - 2,218.0 ps
    * - ``u_ahb.u_core_active_sync``
      - ``hclk``
      - 2,373.0 ps
      - 2,263.6 ps
-     - 2,269.6 ps
+     - 2,264.3 ps
    * - ``u_bus_reset``
      - ``hclk``
      - 2,366.3 ps
      - 2,358.0 ps
-     - 2,354.4 ps
+     - 2,353.2 ps
 
 In the synthesized netlist the two-flop synchronizers use DFFHQNx1_ASAP7_75t_R, with a clock-to-output delay of 90.7 ps and a setup time of 8.8 to 15.7 ps at SS. The reset synchronizers use DFFASRHQNx1, with 98.4 ps and 14.1 to 17.6 ps. In the layout the two-flop synchronizers become scan flops (SDFHx1 to SDFHx3, with setup times of 26.5 to 41.5 ps), while the reset synchronizers keep their flops, which have an asynchronous reset and no scan twin.
 
-On ``core_clk`` the shortest resolution time is that of ``u_req_sync``, 407.6 ps at 666 ps against 562.0 ps on release 1.2 at 714 ps. The shorter period accounts for 48 ps of the difference. The rest comes from the grade's placement, which puts the two stages about 40 um apart, while the first stage's output also drives the scan input of the next flop on its chain. Its clock-to-output delay is therefore 127.3 ps and the wire and reset gate to the second stage take 85.5 ps, against 87.3 and 25.2 ps on release 1.2. The reset synchronizer of ``core_clk`` keeps 527.8 ps, and every ``hclk`` synchronizer keeps at least 2,269.6 ps. The kit's Liberty files carry no metastability data, so no failure rate is derived from these times.
+On ``core_clk`` the shortest resolution time on the grade's layout is 524.2 ps (``u_req_sync``), against 562.0 ps on release 1.2 at 714 ps; the shorter period accounts for 48 ps of the difference. An earlier layout of the grade had put the two stages of ``u_req_sync`` about 40 um apart, and its first stage also drives the scan input of the next flop on its chain: its clock-to-output delay was 127.3 ps and the wire and reset gate to the second stage took 85.5 ps, which left 407.6 ps. The grade's placement therefore puts each synchronizer's second stage beside its first before legalization (1g5/flow/sync_pairs.tcl, eleven pairs), which gave 89.3 ps and 25.9 ps on the layout above. The reset synchronizer of ``core_clk`` keeps 526.2 ps, and every ``hclk`` synchronizer keeps at least 2,218.0 ps. The kit's Liberty files carry no metastability data, so no failure rate is derived from these times. The figures come from ``make 1g5-sync-resolution`` on the layout of the grade's first full pass (run record 1g5_route_1).
 
 Threshold voltage
 =================

@@ -397,3 +397,43 @@ The plan for the three-engine derivative was reviewed before design work (D1 to 
      - moderate
      - the views recipes take the top, outline and macro counts as parameters, so one method writes and checks the views of every product; ``make signoff`` writes all four sets
      - the same release run: ``views``, ``spare-views``, ``eco-views`` and ``e3-views`` passed with the H1 check in both modes; release 1.0's views written with the parameterised recipes equal the earlier ones byte for byte
+
+Speed grade review
+==================
+
+The plan for the 1.50 GHz speed grade ``line_monitor_1g5`` was reviewed before design work, which raised P1 to P5. Each row names the test or run of the grade's first full pass that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - the bench first named for the grade was the interface revision 1 bench, which fails on release 1.2's ID and has no IRQ_TEST checks, so a grade built without the revision 2 change could pass it
+     - serious
+     - the grade is judged by release 1.2's bench: ``tb/`` and its cases with the revision 2 bench patch, applied to the grade's source copy with the revision 2 RTL patch (``make 1g5-src``); the bench files stay equal to the locked copy
+     - ``make 1g5-revision1-fails``: on a copy without the revision 2 RTL, ``irq_test`` fails with 153 errors and ``ahb`` with 156, the first on the ID (read 0x4c4d0104, expected 0x4c4d0204); the target fails when pointed at the revision 2 source. ``make 1g5-bench-run``: ``ahb`` and ``workload`` pass on the grade at 0.666 ns. ``make 1g5-function``: bench 16 of 16, coverage 100% of lines and branches, mutants 29 of 30 and control 19 of 20
+   * - P2
+     - a keep-out of 36.99 um, as first planned, left a 0.27 um strip of release 1.2's keep-out open to cells and M1 to M7 wiring, which neither the lock nor the floorplan check would see
+     - serious
+     - the grade keeps release 1.2's 37.26 um keep-out, outline and pins: its pins are fixed at release 1.2's places (``1g5/flow/pins.tcl``) and its macros at release 1.2's places and orientations (``1g5/flow/macro_positions.tcl``), both generated from release 1.2's DEF; ``scripts/check_outline_match.py`` compares die, core, rows, blockages, keep-out contents, ports and pins, and macro places with release 1.2's DEF and abstract
+     - ``make 1g5-floorplan-match`` (in CI) and ``make 1g5-abstract-match``: MATCH PASS on the grade's placed and routed layouts (15 items against the DEF, 11 against the abstract); ``make 1g5-floorplan-match-faults``: each of 14 bad copies fails on its own item, among them a keep-out blocked at 36.99 um, a pin shifted by 0.096 um and a wire in the keep-out
+   * - P3
+     - utilization "whatever its cells need" contradicted the project's 63% band and its floorplan check
+     - serious
+     - the grade stays within the band, about 420 um2 of cells over release 1.2 (speed grade specification, "Utilization"), with threshold voltage swaps as the first lever; the floorplan check runs unchanged on the grade
+     - ``make 1g5-routed-check``: 62.8% over the core less the keep-out on the first full pass (run record 1g5_route_1), within 63% +- 2 and below release 1.2's 63.7%; SLVT 11.53% of instances. The same check on the placed layout (``make 1g5-check``) reads 60.5% and fails its band, which is listed open
+   * - P4
+     - "changes only its clock" misled the top, whose clock balancing, link timing, scan patterns and power change with a new layout
+     - serious
+     - the specification and the integration notes say what a top changes and give the grade's own insertion delays, skew, chains and power from its layout's reports
+     - integration notes, "Speed grade line_monitor_1g5": ``make 1g5-clock-insertion``, ``make 1g5-scan-shift``, ``make 1g5-reset-paths`` and the sign-off run of the first full pass (run record 1g5_signoff_1)
+   * - P5
+     - only RTL changes were fenced, while the grade would otherwise edit the SDC, flow configuration and design file that build the released products
+     - serious
+     - the grade's SDC, flow configuration, outline, macro placement, spare plan, design file and sign-off configuration are its own, under ``1g5/`` and ``signoff/line_monitor_1g5.toml``; its one RTL change (the sweep's prefix sums) is a generate branch under a top parameter that only the grade's source sets, and shared scripts took parameters whose defaults keep every earlier command line
+     - ``make rebuild-check`` (in CI) compares five records: the synthesized netlists of releases 1.0 and e3 1.0 and the routed layouts of releases 1.0, 1.1 and 1.2, all REBUILD SAME after the RTL change; release 1.2's synthesized netlist came out byte-identical

@@ -231,6 +231,38 @@ Power
 
 The macros' assumed power scales with their access rate, which rises with the clock. The release figures of 3 mW for each 64 x 64 macro and 5 mW for each 256 x 64 macro are multiplied by 1.50 / 1.40 and rounded up to 0.05 mW: 3.25 mW and 5.4 mW, 62.8 mW for the 18 macros against 58 mW in release 1.2. Both figures are estimates from the abstract model, as in release 1.2. The static IR drop stays at most 3% of the supply on each rail, with the block fed at release 1.2's points, where the top's M8 straps cross the block's M7 straps (146 for each net).
 
+RTL changes
+===========
+
+The grade's RTL is release 1.2's with one change for timing, in a generate branch that no earlier release elaborates. The top parameter ``SWEEP_PREFIX_ADD`` (default 0) passes through each ``histogram_engine`` to its ``histogram_sweep`` as ``PREFIX_ADD``; only the grade's source copy sets it to 1 (``G15_PARAMETERS`` in 1g5/source.mk, written into the copy's top by scripts/grade_source.py). Every cycle count stays: the sweep's registers, their enables and the sum chain between the engines are unchanged, and only the adder in front of ``sum_out_count`` is written another way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Path report that called for it
+     - Result
+   * - each of the 16 lanes of the sweep sum, ``sum_in_count + read_data``, by an 18-bit Kogge-Stone carry (``rtl/histogram_sweep.sv``, branch ``g_prefix_add``)
+     - the plan's binding path "histogram macro read into the sweep sum" (+18.5 ps at 714 ps): on the grade's first placements the worst path at SS ran from ``g_engine[3].u_engine.u_store.g_bank[0].u_macro`` (240 ps clock-to-output with the macro derate) through a ripple of full adders to ``u_sweep.sum_out_count[10]``, -36.9 ps at medium synthesis effort and -13.3 ps at high effort (run record 1g5_route_1, placement trials)
+     - placed WNS +9.9 ps at SS with no failing endpoint, the sweep sums at +11.0 ps and up; 1,724 more synthesized cells (90,353 against 88,629)
+
+``make 1g5-sweep-proof`` proves the sweep with ``PREFIX_ADD = 1`` equal to the released sweep (``PREFIX_ADD = 0``) for all inputs and states, registers paired by name (403 equivalence points), and fails on a copy whose carries come one bit late and on one whose group carry term is held at 0. The second copy is the mutant that the sign-off command's draw left alive in this code: release 1.2's bench does not show a dropped carry there, and the proof covers it. The synthesized netlist is proved equal to the grade's RTL by ``make 1g5-equivalence`` and sign-off's equivalence check. The released netlists are unchanged: ``make rebuild-check`` compares releases 1.0 and e3 1.0's netlists and releases 1.0 to 1.2's layouts with their records, and release 1.2's synthesized netlist came out byte-identical.
+
+The other binding paths of the plan needed no RTL change. The fit's dB conversion (+16.2 ps at 714 ps) placed at +13.9 ps at SS on the grade's first full pass (``u_fit.u_sequencer.u_db``, run record 1g5_route_1), and the label tag inputs (+15.7 ps at 714 ps) keep their pin registers at release 1.2's pins; sign-off's slack check times every port path within its budget (run record 1g5_signoff_1). The RTL is frozen at commit e59245f.
+
+Layout
+======
+
+The grade's layout is built by ``make 1g5-final`` from its own flow configuration (1g5/flow/config.mk) with the four-engine block's stage scripts. What differs from release 1.0's flow:
+
+- Synthesis offers RVT, LVT and SLVT at the grade's SDC and runs at high effort. At medium effort synthesis missed its estimate of the clock by 159 ps and built slow adders; at maximum effort the placed block came out worse (-68.0 ps), so high effort stands (run record 1g5_route_1).
+- Every signal pin is fixed at release 1.2's place before the pin placer runs (1g5/flow/pins.tcl, generated from release 1.2's DEF by scripts/pin_positions.py), and every macro at release 1.2's place and orientation (1g5/flow/macro_positions.tcl, by scripts/macro_positions.py), with the soft pin-edge channels of the four-engine placement. The four-engine placement script derives the engine width from the netlist's cell area, and on the grade's netlist it had moved 12 macros by 0.3 to 0.6 um.
+- Each synchronizer's second stage is placed beside its first before legalization (1g5/flow/sync_pairs.tcl).
+- The spare plan follows release 1.1's rules; on the grade's layout they give 83 groups.
+- Timing reports read the grade's SDC (``TIMING_SDC``).
+
+On the first full pass (run record 1g5_route_1) the block reads 62.8% over the core less the keep-out with its spares, under release 1.2's 63.7%, so the grade uses none of the 416 um2 above; 11.53% of its instances are SLVT. The placed layout reads 60.5%, below the band's 61%, which the placed floorplan check reports as a failure.
+
 Taking the grade in place of release 1.2
 ========================================
 

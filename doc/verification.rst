@@ -446,3 +446,50 @@ Derivative layout checks
 ``make e3-spare-check`` reads the derivative's final netlist and DEF with e3/flow/spares.cfg and makes the four-engine block's spare checks, with the derivative's reach of 23.4 um; on the release layout of e3_route_4 the farthest standard cell lies 19.43 um from a spare cell. The same target then runs ``tests/spare_faults.py`` on bad copies of that netlist and DEF (an input left empty, a flop's clock pin removed, group 00 removed, an output joined to a loaded net, a cell moved onto a macro), and each failed on its own message. On a DEF with a spare cell moved onto a macro the good case fails too, and the target exits non-zero. The check failed on e3_route_3's layout, 23.65 um against 23.4 um, which led to the planner's reach to spare cells (design review G1).
 
 ``make e3-spef-spread`` and the same targets of the four-engine releases report, by port group, how much better or worse the hand-off SPEF times each port path than the SPEF of the product's sign-off run; they report and judge nothing, and they fail where either SPEF is missing, where the sign-off run read another DEF, and where the layout is missing, each seen once. ``scripts/drc_rules.py`` tabulates the DRC markers by rule from sign-off run folders; it judges nothing either, and it failed on a run without a DRC result, on a folder without its report, on a marker line it could not read, on a marker file whose count disagreed with the report and on a marker file of another format.
+
+Speed grade
+===========
+
+The speed grade ``line_monitor_1g5`` is judged by release 1.2's bench unchanged: ``tb/`` and its cases with the revision 2 bench patch, on the grade's source copy (``make 1g5-src``), at a ``core_clk`` period of 0.666 ns. Its RTL differs from release 1.2's only in the sweep's prefix sums (speed grade specification, "RTL changes").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it reads
+     - Seen to fail on
+     - Result on the grade
+   * - ``make 1g5-function`` (the sign-off command's bench, coverage and mutants on the grade's source)
+     - the twelve runs of the bench at 0.666 ns and 2.5 ns
+     - (the sign-off command's own checks)
+     - bench 16 of 16, burst interval 256 cycles and update latency 7 cycles; lines 2,463 of 2,463 and branches 1,421 of 1,421; mutants 29 of 30 and control 19 of 20 (build/signoff/1g5_function/report.json)
+   * - ``make 1g5-bench-run``
+     - ``ahb`` and ``workload`` runs (``G15_TESTS``) built from the grade's design file
+     - the revision 1 copy: ``ahb`` failed on the ID
+     - BENCH PASS in both, the IRQ_TEST checks inside ``ahb``
+   * - ``make 1g5-revision1-fails``
+     - ``irq_test`` and ``ahb`` on a copy of the grade's source without the revision 2 RTL patch
+     - pointed at the revision 2 source, both runs passed and the target failed
+     - both runs fail: 153 and 156 errors, the first on the ID (read 0x4c4d0104, expected 0x4c4d0204). The bench exits 0 after BENCH FAIL, so the target counts a run as failed by its error count and its BENCH FAIL line
+   * - ``make 1g5-sweep-proof``
+     - the sweep with ``PREFIX_ADD = 1`` against ``PREFIX_ADD = 0``, registers paired by name
+     - a copy whose carries come one bit late (272 unproven points) and a copy with a group carry term held at 0 (256 unproven)
+     - proven, 403 of 403 points
+   * - ``make 1g5-floorplan-match``, ``make 1g5-abstract-match``, ``make 1g5-floorplan-match-faults``
+     - the grade's placed and routed DEF against release 1.2's DEF and abstract: die, core, rows, blockages, keep-out contents, ports and pins, macro places
+     - 14 bad copies, each failing on its own item: a pin shifted by 0.096 um, a pin on M6, a missing pin, the die shifted and made taller, a cell and a wire in the keep-out, a keep-out blocked at 36.99 um, a macro moved 10.044 um (with ``--fixed-macros``), and unreadable files
+     - MATCH PASS, 15 items against the DEF and 11 against the abstract, on both layouts
+   * - ``make 1g5-reset-xcheck``
+     - the four-state reset check on the grade's RTL, with release 1.2's ID and a 333 ps half period
+     - a copy still expecting release 1.0's ID fails on "ID reads 4c4d0204"
+     - passed, three runs
+   * - ``make 1g5-sync-resolution``
+     - each synchronizer's first stage to its second at SS, with 11 bits expected
+     - 10 bits expected: "11 synchronizer bits found, 10 expected"
+     - ``core_clk`` 524.2 and 526.2 ps, ``hclk`` at least 2,218.0 ps (speed grade specification, "Synchronizers")
+
+Known weaknesses of the grade's verification:
+
+- The sign-off command's draw left alive one mutant in the grade's new code, a group carry term of the prefix sum held at 0 in engine 1's ``sum_out_count``, because release 1.2's bench, which the grade may not change, does not exercise that carry. ``make 1g5-sweep-proof`` fails on that mutant, and the sweep is proved equal to the released one for all inputs.
+- The control mutant survivor of release 1.2 (``symbol_input``, ``count == 2'd3`` stuck at 0) survives on the grade too.
+- The placed floorplan check fails on the grade: its utilization is 60.5% at placement against 63% +- 2, where release 1.0 read 61.5%; the routed check reads 62.8% and passes. The check stays unchanged and failing, and the landing run leaves it out.

@@ -545,3 +545,104 @@ Latency of the rising edge from the clock port to each sink, midway between earl
      -
 
 ``core_clk`` also reaches five clock gates (one for each engine, the readout and the fit) at 105.3 to 153.2 ps at SS. ``hresetn``'s recovery slack is +1,055.1 ps at SS and its removal slack +98.9 ps at SS and +42.4 ps at FF; ``core_rst_n`` meets its bound of one ``core_clk`` period with +88.2 ps at SS (``make e3-reset-paths`` on the flow's extraction). The resets, their low times and the port budgets are those of release 1.2 in the tables above, which the derivative shares through the same committed SDCs.
+
+Speed grade line_monitor_1g5
+============================
+
+The speed grade ``line_monitor_1g5`` is release 1.2 at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). Its ports, their functions, the register map, ID (0x4C4D0204, as release 1.2), interrupts, resets and scan ports are release 1.2's, and so are its outline, keep-out, pins and macro places: it drops into release 1.2's place in the top's floorplan, and ``make 1g5-floorplan-match`` holds its DEF to release 1.2's DEF and abstract. Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's first full pass (run record 1g5_route_1) and its recorded sign-off run (1g5_signoff_1). The grade's views are not written yet.
+
+What differs from release 1.2
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Speed grade
+   * - ``core_clk``
+     - 714 ps
+     - 666 ps
+   * - symbol link budget, in / out
+     - 290 / 300 ps
+     - 271 / 280 ps
+   * - label link budget, in / out
+     - 390 / 370 ps
+     - 364 / 346 ps
+   * - dither input budget
+     - 320 ps
+     - 299 ps
+   * - crossing and ``core_rst_n`` bounds
+     - 714 ps
+     - 666 ps
+   * - ``core_clk`` register mean at SS / FF
+     - 271.3 / 166.2 ps
+     - 274.0 / 166.0 ps
+   * - ``hclk`` register mean at SS / FF
+     - 117.4 / 73.2 ps
+     - 114.8 / 71.3 ps
+   * - scan chains
+     - 15 of 1,178 flops on ``core_clk``, 140 on ``hclk``, all true at the output
+     - the same lengths on a new order, all true at the output
+   * - power at TT on the workload, of which the macros' assumed power
+     - 75.6 mW, 58.1 mW
+     - 81.5 mW, 62.9 mW
+   * - static IR drop at release 1.2's feed points
+     - 1.12%
+     - 1.22% (VDD), 1.13% (VSS)
+   * - SLVT share of instances
+     - 0%
+     - 11.53%
+
+The AHB-Lite, ``irq`` and ``hresetn`` budgets (1.1 ns on ``hclk``), the scan budgets, the uncertainty and the derates are release 1.2's. The budgets count from the mean arrival of each clock at the grade's registers, so the top balances its ``core_clk`` to the grade's 274.0 ps at SS and 166.0 ps at FF. The label link's budget assumes that the top's long wire from the FEC decoder fits its share of the shorter period as it did at 714 ps.
+
+Clocks and resets
+-----------------
+
+Latency of the rising edge from the clock port to each sink, midway between early and late arrival, on the routed and extracted block (``make 1g5-clock-insertion``, one corner a session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register sinks
+     - Register mean
+     - Registers, min to max
+     - Skew, registers
+     - SRAM clock pins
+   * - ``core_clk``
+     - SS
+     - 17,674
+     - 274.0 ps
+     - 267.6 to 280.9 ps
+     - 13.2 ps
+     - 272.9 to 283.2 ps
+   * - ``core_clk``
+     - FF
+     - 17,674
+     - 166.0 ps
+     - 160.8 to 175.8 ps
+     - 15.0 ps
+     - 163.4 to 174.3 ps
+   * - ``hclk``
+     - SS
+     - 145
+     - 114.8 ps
+     - 112.7 to 116.3 ps
+     - 3.6 ps
+     -
+   * - ``hclk``
+     - FF
+     - 145
+     - 71.3 ps
+     - 70.0 to 72.6 ps
+     - 2.6 ps
+     -
+
+``core_clk`` also reaches six clock gates at 98.1 to 127.8 ps at SS. ``hresetn``'s recovery slack is +1,056.1 ps at SS and its removal slack +78.9 ps at SS and +31.2 ps at FF; ``core_rst_n`` meets its bound of one ``core_clk`` period, 666 ps, with +100.8 ps at SS (``make 1g5-reset-paths`` on the flow's extraction). Every synchronizer's first stage keeps at least 524.2 ps at SS to resolve on ``core_clk`` and 2,218.0 ps on ``hclk`` (``make 1g5-sync-resolution``).
+
+Scan
+----
+
+The chains are stitched by location on the grade's own placement, so their order differs from release 1.2's while their lengths are the same: chains 0 to 14 of 1,178 flops each on ``core_clk`` and chain 15 of 140 flops on ``hclk``, each with a true output after a flush through the whole chain (``make 1g5-scan-shift``, 17,810 flops). The top generates its patterns again for the grade.

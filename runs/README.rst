@@ -191,5 +191,15 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 0
      - 31,540
      - 14,486 (sign-off), placed WNS -17.4 ps; register skew 13.1 ps at SS
+   * - `1g5_route_1 <1g5_route_1.rst>`_
+     - e59245f (line_monitor_1g5, frozen)
+     - GDS with spares, first full pass of the speed grade at 666 ps, whole sign-off recorded (1g5_signoff_1)
+     - +18.5 (sign-off)
+     - 0.0
+     - 4.9 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - 15,302 (sign-off), placed WNS +10.3 ps at 666 ps; register skew 13.2 ps at SS
 
-The allowed placed WNS is 5% of the 714 ps period, -35.7 ps.
+The allowed placed WNS is 5% of the 714 ps period, -35.7 ps, and for the speed grade 5% of 666 ps, -33.3 ps.

@@ -195,7 +195,7 @@ Threshold voltage
 
 SLVT cells are a lever of the grade from synthesis on, with RVT and LVT as the default. At most 28% of the instances may be SLVT, as scripts/check_slvt.py counts them on a netlist or DEF (taps and fillers are not counted). A swap to a faster threshold voltage keeps the cell's footprint and therefore the utilization, so it is used before upsizing or added buffers. Leakage rises with SLVT, so the grade's power is reported at TT on the workload.
 
-The first synthesis of the grade (``make 1g5-synth``, at high effort) has 7,154 SLVT of 88,629 instances, 8.07%. At the default medium effort it had 5,839 of 91,943, 6.35%.
+The first synthesis of the grade (``make 1g5-synth``, at high effort, release 1.2's RTL) has 88,629 instances, 7,154 of them SLVT (8.07%). At the default medium effort it had 91,943, 5,839 SLVT (6.35%). On the frozen RTL, with the sweep's prefix sums, synthesis gives 90,353 instances, 6,362 SLVT (7.04%); placement and repair raise the share to 8.94% and the routed block, after the clock tree and repairs, to 11.53% (12,085 of 104,822 instances, ``make 1g5-routed-check`` on run record 1g5_route_1).
 
 Utilization
 ===========

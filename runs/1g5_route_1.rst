@@ -2,7 +2,7 @@
 1g5_route_1: speed grade, first full pass at 666 ps
 =======================================================
 
-The first routed layout of the speed grade ``line_monitor_1g5``: release 1.2's block (interface revision 2) at a ``core_clk`` period of 666 ps, a new layout from synthesis on release 1.2's outline, keep-out, pins and macro places (speed grade specification). It was built by ``make 1g5-final`` at commit c9560d5, on the RTL of commit e59245f. A later commit changed only the comment that the source script writes at the top of the grade's copy; synthesis ran again on it and wrote the same netlist byte for byte, so every later stage stood, and the layout is that of commit 040e450 too. The sign-off runs on it are in run record 1g5_signoff_1.
+The first routed layout of the speed grade ``line_monitor_1g5``: release 1.2's block (interface revision 2) at a ``core_clk`` period of 666 ps, a new layout from synthesis on release 1.2's outline, keep-out, pins and macro places (speed grade specification). It was built by ``make 1g5-final`` at commit c9560d5, on the RTL of commit e59245f. A later commit changed only the comment that the source script writes at the top of the grade's copy; synthesis ran again on it and wrote the same netlist byte for byte, so every later stage stood, and the layout is that of commit 414247d too. The sign-off runs on it are in run record 1g5_signoff_1.
 
 .. image:: 1g5_place_1.png
    :width: 450

@@ -19,7 +19,7 @@ The whole sign-off command on the speed grade ``line_monitor_1g5`` (``signoff/li
      - 48:46
    * - recorded (build/signoff/1g5_run2), ``--record``
      - 1g5_route_1
-     - 040e450 (source, netlist and layout); figures committed in 3808b8f
+     - 414247d (source, netlist and layout); figures committed in c0dc37a
      - SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
      - 48:25
 

@@ -229,9 +229,9 @@ signoff:
 CI_STAGES = platform e3-src synth place route final spares eco-synth metal-eco e3-synth e3-place 1g5-src 1g5-synth \
 	1g5-place
 CI_LANES = flow eco function checks
-CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout 1g5-function
-CI_LANE.eco = eco-signoff eco-check eco-equivalence eco-paths early-check spare-check e3-check e3-early 1g5-early \
+CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout 1g5-function 1g5-early \
 	1g5-floorplan-match 1g5-slvt 1g5-withdrawn
+CI_LANE.eco = eco-signoff eco-check eco-equivalence eco-paths early-check spare-check e3-check e3-early
 CI_LANE.function = function-check e3-function spare-signoff spare-routed-check
 CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant eco-src e3-assert-faults \
 	1g5-sweep-proof 1g5-revision1-fails equivalence check slvt withdrawn 1g5-equivalence eco-function layout-signoff

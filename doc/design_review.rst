@@ -380,6 +380,7 @@ The plan for the three-engine derivative was reviewed before design work (D1 to 
      - ``make e3-spare-check`` on the release layout (run e3_route_4): 75 groups, farthest cell 19.43 um from a spare cell against 23.4 um; the same target runs the bad copies of the four-engine spare check on the derivative's layout, and each fails on its own fault (an open input, a removed clock tie, a missing group, a joined output, a cell on a macro)
    * - G2
      - the derivative's core_clk register skew was 50.9 ps at SS and 24.6 ps at FF (four-engine block 19.7 and 19.2 ps); the latest registers and SRAM pins were engine 0's, about 35 ps after the rest at SS, and engine 1's about 10 ps after. Each engine's gated branch had its buffers at the edges of the engine's placement region: clock buffers join no region, so the tree builder legalised them there, 20 to 50 um from the registers that they drive across the engine's macro column, with the engine 0 gate 42 um from the root of its branch. Levels were not the cause: engine 0's and engine 2's branches both had three buffers from the gate to the registers, and engine 2, whose region is 22 um wide, came on time
+     - serious
      - the engine regions hold the engines' logic through placement and are released before the tree (``e3/flow/release_regions.tcl``), so that the branch buffers stand among their registers; the placement is unchanged. Moving the clock gates to the centre of their sinks with the regions kept moved the lag from engine 0 to engine 1 (skew 56.0 ps after the tree); releasing the regions gave 14.0 ps after the tree on the same placement, with or without the gate move, which was therefore left out
      - ``make e3-clock-insertion`` on run e3_route_4: register skew 13.1 ps at SS and 14.0 ps at FF, registers' mean 286.3 and 170.0 ps; sign-off setup and hold before and after in the run record e3_signoff_2
    * - G3

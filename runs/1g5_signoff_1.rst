@@ -94,3 +94,9 @@ Figures of the recorded run
      - 0 router violations, 0 DRC violations
 
 The first run on the earlier layout gave setup +16.6 ps at SS and hold +5.4 ps at FF, 81.39 mW and 1.57% of IR drop. Its two mutant survivors are those of the recorded run: a group carry term of the grade's prefix sum in engine 1 (``histogram_sweep.sv``, which ``make 1g5-sweep-proof`` fails on) and release 1.2's control survivor in ``symbol_input``.
+
+Repeat by the first-pass target
+===============================
+
+``make 1g5-pass SIGNOFF_THREADS=8 CHECK_THREADS=4`` at commit 6d95202, on the build folder's layout of 1g5_route_1 (every stage up to date), ran the whole sign-off command without ``--record`` (build/signoff/line_monitor_1g5): SIGNOFF PASS, 29 passed, the record check among them with its 18 figures equal to the recorded ones (setup +18.5 ps, hold +4.9 ps, 81.53 mW). It then ran release 1.2's own checks on the grade one after another: 13 passed, and ``1g5-check``, the placed floorplan check, failed on its utilization band as listed, so the target ended with ``1g5-pass failed: 1g5-check``. The whole target took 59:45.
+

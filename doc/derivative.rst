@@ -79,7 +79,7 @@ The binning and LLR settings (BIN.SHIFT, BIN.LEVEL, LLR_SCALE) reach each engine
 Guard and throughput
 ====================
 
-A burst whose first beat is accepted within the guard after a dither edge is discarded without a buffer write, as at four engines. At three engines such a burst also waits for a free buffer, or one about to be freed, as a kept burst does, and it starts no sooner than 341 cycles after the first beat of the burst before it. The pacing is needed because a guard burst takes no buffer. With the buffer wait alone, the guard bursts would follow one another every 256 cycles while the label link still drains the last kept bursts of the ending phase at 341 cycles a burst, and the label link would reach the first kept burst of the new phase about 85 cycles late, the 341 less 256 cycles of the last kept burst's drain, so that the third kept burst would wait that much longer than 341 cycles for its buffer. At the kept bursts' pace the label link skips each guard burst's 256 label beats in less time than the next one takes to arrive, and it is idle again when the first kept burst's labels are due. Guard bursts accepted 341 cycles apart keep the three-interval span at 1,023 cycles.
+A burst whose first beat is accepted within the guard after a dither edge is discarded without a buffer write, as at four engines. At three engines such a burst also waits for a free buffer, or one about to be freed, as a kept burst does, and it starts no sooner than 341 cycles after the first beat of the burst before it, counted at the pins while beats arrive back to back. A first beat that follows a pause in the link, or comes in the first cycles after the edge, may start sooner. The pacing is needed because a guard burst takes no buffer. With the buffer wait alone, the guard bursts would follow one another every 256 cycles while the label link still drains the last kept bursts of the ending phase at 341 cycles a burst, and the label link would reach the first kept burst of the new phase about 85 cycles late, the 341 less 256 cycles of the last kept burst's drain, so that the third kept burst would wait that much longer than 341 cycles for its buffer. At the kept bursts' pace the label link skips each guard burst's 256 label beats in less time than the next one takes to arrive, and it is idle again when the first kept burst's labels are due. Guard bursts accepted 341 cycles apart keep the three-interval span at 1,023 cycles.
 
 While the labels keep up, the interval between the first beats of accepted bursts is 341 or 342 cycles, and any three consecutive intervals span at most 1,024 cycles, across dither edges too. The testbench reports the worst interval as ``burst_interval_cycles`` (limit 342), the worst span of three consecutive intervals as ``three_burst_interval_cycles`` (limit 1,024) and the LATENCY register as ``update_latency_cycles`` (limit 7).
 

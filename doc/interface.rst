@@ -155,7 +155,7 @@ Registers in the hclk domain answer with no wait state. Core registers go throug
 Registers
 =========
 
-Offsets are from the block's base. Type RW is read and write, RO read only, W1C write 1 to clear, W1S write 1 to trigger (reads 0).
+Offsets are from the block's base. Type RW is read and write, RO read only, W1C write 1 to clear, W1S write 1 to trigger (reads 0). Bits outside the listed fields read 0, and writes to them have no effect.
 
 hclk domain
 -----------
@@ -238,7 +238,7 @@ Where requests meet IRQ_TEST:
 Core domain: configuration
 --------------------------
 
-These registers are reset by the core reset. BIN and LLR_SCALE take effect at the end of the next sweep, so all samples of one half-period use one setting. The fit settings take effect at the start of the next fit run, POWER at the next dither edge, and the others at the next burst start.
+These registers are reset by the core reset. BIN and LLR_SCALE take effect at the end of the next sweep, so all samples of one half-period use one setting. The fit settings take effect at the start of the next fit run, POWER and GUARD at the next dither edge, and the others at the next burst start.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,7 @@ Counters are 32 bits, wrap, and are cleared by the core reset.
      - Fields
    * - 0x080
      - STATUS
-     - [0] PHASE (current dither phase), [1] FIT_BUSY, [2] THREE_LEVEL, [3] CLEAR_BUSY, [4] LAST_EMPTY, [5] LAST_SATURATED, [6] LAST_OVERRUN, [7] LAST_LOW_SIGNAL, [15:8] PHASE_SEQ (half-periods ended, mod 256), [23:16] RESULT_SEQ (half-periods posted, mod 256)
+     - [0] PHASE (current dither phase), [1] FIT_BUSY, [2] THREE_LEVEL, [3] CLEAR_BUSY (the histogram clear pass after a core reset runs), [4] LAST_EMPTY, [5] LAST_SATURATED, [6] LAST_OVERRUN, [7] LAST_LOW_SIGNAL, [15:8] PHASE_SEQ (half-periods ended, mod 256), [23:16] RESULT_SEQ (half-periods posted, mod 256)
    * - 0x084
      - LATENCY
      - [3:0] cycles from the first buffer read of the last histogrammed burst to the first counter write of its samples
@@ -372,7 +372,7 @@ Counters are 32 bits, wrap, and are cleared by the core reset.
 Core domain: results
 --------------------
 
-Results of the last posted half-period. FP32 unless noted. dB registers hold [15:0] the value in 0.1 dB steps, signed, and [16] LOW (value not valid). Every result register reads 0 after a core reset until a half-period posts it. FIT_A to FIT_TOTAL show the fit state as the last fit update left it, so they read 0 until the first valid half-period after a core reset, and after a FIT_CLEAR they keep their values until the next valid half-period updates the fit.
+Results of the last posted half-period. FP32 unless noted. dB registers hold [15:0] the value in 0.1 dB steps, signed, and [16] LOW (value not valid). Every result register reads 0 after a core reset until a half-period posts it. FIT_A to FIT_TOTAL are written only by a fit update that is kept, so they read 0 until the first such update after a core reset, and after a FIT_CLEAR they keep their values until the next one.
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +445,8 @@ Requests that meet
      - Outcome
    * - AHB write to IRQ_STATUS and an event setting the same bit in one hclk cycle
      - the bit is set; the event is never lost
-   * - AHB write of FIT_CLEAR while the fit runs
-     - the clear applies before the next fit run; the running one completes
+   * - AHB write of FIT_CLEAR, during a fit run or between runs
+     - the clear applies at once when no fit run is active, and otherwise when the running one completes; FIT_UPDATES and THREE_LEVEL read 0 from then
    * - AHB write of BIN or LLR_SCALE while bursts drain
      - the drained samples keep the old setting; the new one applies at the end of the next sweep
    * - AHB write of POWER
@@ -455,6 +455,8 @@ Requests that meet
      - the order is free: the read returns the old or the new word, each word consistent
    * - label beat during a sweep
      - a beat of the phase being swept cannot occur (the sweep starts after that phase's last drain); a newer-phase beat waits until the sweep ends
+   * - held burst whose timeout expires in the cycle its labels start or a newer-phase label releases it
+     - the drain starts, or the burst is counted in RELEASED_PHASE; it is not counted in RELEASED_TIMEOUT
    * - dither edge during a drain
      - the draining burst completes in its recorded phase; the sweep waits for it
    * - dither edge during a capture
@@ -484,7 +486,7 @@ Resets
      - every core_clk flop: configuration, counters, results, tag table, buffers' state, engines, fit. ``sym_ready`` and ``lbl_ready`` fall at once. After release the histograms are cleared in 64 cycles and the links stay not ready until then. The hclk domain keeps its registers and sets CORE_RESET_DONE when the core is ready.
    * - ``hresetn`` alone
      - 8 hclk cycles and 8 core_clk cycles
-     - every hclk flop. ``hreadyout`` is high, ``hresp`` OKAY and ``irq`` low during the reset, and no transfer is accepted. The core domain keeps running; a bridge request in flight is abandoned and its handshake returns to idle before the release.
+     - every hclk flop. ``hreadyout`` is high and ``hresp`` OKAY during the reset, and ``irq`` is low from the first hclk edge after ``hresetn`` falls. No transfer is accepted. The core domain keeps running; a bridge request in flight is abandoned and its handshake returns to idle before the release.
    * - both
      - the longer of the two
      - everything
@@ -493,7 +495,7 @@ The minimum lengths cover the two-stage reset synchronizers, the bridge handshak
 
 From the hclk side the core domain counts as in reset from at most 3 hclk cycles after ``core_rst_n`` falls until at most 2 core_clk cycles plus 3 hclk cycles after it rises. An access whose address phase falls in that window ends with ERROR. An access that starts in the first hclk cycle after ``core_rst_n`` rises therefore ends with ERROR, and one that starts 8 hclk cycles after it ends normally.
 
-``hresetn`` may fall at any time and must rise synchronously to hclk, as AHB-Lite requires. The hclk domain leaves reset on the second hclk edge after ``hresetn`` rises. A transfer may start in the first cycle after the release. Its address phase is taken by flops that ``hresetn`` clears directly, and its data phase is extended with ``hreadyout`` low until the domain has left reset, after which it is served as usual. Core registers answer ERROR until CORE_STATE reads 1, at most 4 hclk cycles after the release, so a core register access in those cycles ends with ERROR and a write to it has no effect.
+``hresetn`` may fall at any time and must rise synchronously to hclk, as AHB-Lite requires. The hclk domain leaves reset on the second hclk edge after ``hresetn`` rises. A transfer may start in the first cycle after the release. Its address phase is taken by flops that ``hresetn`` clears directly, and its data phase is extended with ``hreadyout`` low until the domain has left reset, after which it is served as usual. Core registers answer ERROR until CORE_STATE reads 1, at most 4 hclk cycles after the release, so a core register access in those cycles ends with ERROR and a write to it has no effect. An interrupt event of the core domain that occurs while ``hresetn`` is low or in the 4 hclk cycles after it rises may be lost.
 
 Histogram memories
 ==================

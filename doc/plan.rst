@@ -113,7 +113,7 @@ Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. 
 2. a tag that the table holds as discarded, or one that no buffer holds: the label burst is accepted at full rate without a buffer read; an unknown tag is counted once in UNKNOWN_TAGS and flags LABEL_ERROR;
 3. a burst still being captured, or a held burst of a newer phase than the histograms' while the sweep has not run: the beat waits.
 
-A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries a pilot burst's tag counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one.
+A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries the tag of a pilot burst, kept or discarded, counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one.
 
 A drain whose label burst ends before its 256th beat, because a beat with another tag arrives, stops at that beat. Its buffer is freed, the words already read stay in the histograms with their own labels, and the burst is counted in SHORT_BURSTS instead of BURSTS_HISTOGRAMMED and flags LABEL_ERROR. The beat with the new tag then begins the next label burst. A drain has no timeout: it ends at its 256th beat or at the first beat of another tag. After a reset of the core alone while the decoder is inside a burst, the rest of that burst carries a tag that no buffer holds, so it is accepted as one unknown label burst, and the next burst is aligned from its first beat. This relies on the tag rule of the interface, since a burst captured after the reset with the stale tag would drain against the stale beats.
 
@@ -125,7 +125,7 @@ The pilot generator is a 16-bit Fibonacci LFSR with the polynomial x^16 + x^14 +
 Throughput
 ----------
 
-One burst every 256 cycles needs the labels of each burst from the cycle its capture ends, one beat a cycle, and a buffer turnaround with no idle cycle. ``sym_ready`` for the next burst rises from the drain's word count before its last read, the capture writes a freed buffer in the cycle after its last read, and the drain starts on the capture's last write. With a label latency of *L* cycles beyond that, the interval becomes (512 + L) / 2 cycles. The interval is measured at the symbol link as the cycles between the first beats of accepted bursts, across dither edges.
+One burst every 256 cycles needs the labels of each burst from the cycle its capture ends, one beat a cycle, and a buffer turnaround with no idle cycle. ``sym_ready`` for the next burst rises from the drain's word count before its last read, the capture writes a freed buffer in the cycle after its last read, and the drain starts on the capture's last write. With a label latency of *L* cycles beyond that, intervals alternate between 256 and 256 + L cycles, (512 + L) / 2 on average. The interval is measured at the symbol link as the cycles between the first beats of accepted bursts, across dither edges.
 
 Sample distribution
 -------------------
@@ -166,7 +166,7 @@ The write register drives the write address and write data that an engine's four
 Sweep and moments
 =================
 
-``dither_phase`` is synchronous to core_clk and registered at its pin. Each change is a dither edge. The input register resets to 0, so a high input after reset counts as an edge. The half-period that starts at reset has PHASE_SEQ 0 and takes the POWER value in force at the end of the clear pass. A high input after reset ends it at once. It ends a half-period, increments PHASE_SEQ, and latches POWER as the relative launch power *p* of the new half-period. The sweep of the ending half-period starts once no burst of that phase is held or draining and the engine pipelines are empty. Bursts of the new phase that are complete wait for the sweep (rule 3). GUARD (1,024 cycles at least; smaller values act as 1,024) leaves time for the last bursts of the ending phase to drain and for the sweep, so neither link stalls at a dither edge in normal operation.
+``dither_phase`` is synchronous to core_clk and registered at its pin. Each change is a dither edge. The input register resets to 0, so a high input after reset counts as an edge. For the guard, that edge counts as presented in the cycle after the first core_clk edge that follows the rise of ``core_rst_n``. The half-period that starts at reset has PHASE_SEQ 0 and takes the POWER value in force at the end of the clear pass. A high input after reset ends it at once. It ends a half-period, increments PHASE_SEQ, and latches POWER as the relative launch power *p* of the new half-period. The sweep of the ending half-period starts once no burst of that phase is held or draining and the engine pipelines are empty. Bursts of the new phase that are complete wait for the sweep (rule 3). GUARD (1,024 cycles at least; smaller values act as 1,024) leaves time for the last bursts of the ending phase to drain and for the sweep, so neither link stalls at a dither edge in normal operation.
 
 The sweep reads addresses 0 to 63 of all histogram macros and clears each address one cycle after reading it. Forwarding sources are invalid across it. Engine *k* adds its 16 counters of the address to the partial sums from engine *k-1* and registers them, so only 16 sums of 18 bits reach the readout. The engines' sample counts, penalty sums and saturated flags travel down the same chain but are not added on the way. Engine *k* puts its own on the beat of address *k*, clears its accumulators and its flag on that beat, and passes the fields of every other beat on unchanged. The readout registers the fields of addresses 0 to ENGINES-1 as they arrive and adds them up one a cycle, with the flags ORed. No 48-bit adder therefore follows the long wire between two engines. BIN and LLR_SCALE settings are applied by the engines at the end of the clear pass after reset and at the end of each sweep, so a half-period uses the values written before it started.
 
@@ -222,14 +222,14 @@ NOISE_VAR is the noise in LSB squared per 2D sample. The leaky averages are ``d 
 Recursive fit
 -------------
 
-The model is ``1/SNR = a + b / p + c * p^2`` with the regressor ``x = [1, 1/p, p^2]`` (1/p by division, p^2 by one product) and the measurement ``y = 1 / SNR`` (by division). Its state is theta = [a, b, c] and the symmetric 3 x 3 covariance P. On reset or FIT_CLEAR, theta = [PRIOR_A, 0, 0] and P = diag(PRIOR_VAR_A, PRIOR_VAR_B, PRIOR_VAR_C).
+The model is ``1/SNR = a + b / p + c * p^2`` with the regressor ``x = [1, 1/p, p^2]`` (1/p by division, p^2 by one product) and the measurement ``y = 1 / SNR`` (by division). Its state is theta = [a, b, c] and the symmetric 3 x 3 covariance P. On reset or FIT_CLEAR the table of power levels is emptied, and the next fit update starts from theta = [PRIOR_A, 0, 0] and P = diag(PRIOR_VAR_A, PRIOR_VAR_B, PRIOR_VAR_C), with the values in force at the start of its run.
 
-The fit keeps a table of up to three distinct power levels (FP32 bit patterns). Each valid half-period first empties every entry not seen within the last LEVEL_MEMORY valid half-periods, the current one included, and then refreshes the entry of its *p*, or takes an empty entry, or replaces the entry seen longest ago. THREE_LEVEL is set while three entries are live.
+The fit keeps a table of up to three distinct power levels (FP32 bit patterns). Each valid half-period first empties every entry not seen within the last LEVEL_MEMORY valid half-periods, the current one included, and then refreshes the entry of its *p*, or takes an empty entry, or replaces the entry seen longest ago. THREE_LEVEL is set while three entries are live. The update of a half-period uses THREE_LEVEL as that half-period's table step leaves it.
 
 After each valid half-period one exponentially weighted update runs with the forgetting factor FORGET (lambda)::
 
     if not THREE_LEVEL:  x[0] = 0, y = y - a, and row and column 0 of P are held at diag(PRIOR_VAR_A)
-                         (before the update and again before the bound below)
+                         (before the update, again before the bound below, and again after it)
     u     = P x
     d     = lambda + x . u
     k     = u / d
@@ -244,7 +244,7 @@ Scaling the whole matrix, rather than clamping each diagonal, keeps P positive s
 Results in decibels
 -------------------
 
-The symbol rate is 134.4 GBd, so an SNR referred to 12.5 GHz is the SNR times 10.752. Each dB result is ``round(100 * log10(v))`` in 0.1 dB steps, signed 16 bits, with ``v`` = SNR for SNR_DB and ``v = 10.752 / t`` for OSNR_TOTAL_DB (t = a + b + c), OSNR_TRX_DB (t = a), OSNR_ASE_DB (t = b) and OSNR_NL_DB (t = c). A term that is not positive, or a half-period that is not valid, posts the value 0 with its LOW flag set. The hardware value may differ from the exactly rounded one by one step.
+The symbol rate is 134.4 GBd, so an SNR referred to 12.5 GHz is the SNR times 10.752. Each dB result is ``round(100 * log10(v))`` in 0.1 dB steps, signed 16 bits, with ``v`` = SNR for SNR_DB and ``v = 10.752 / t`` for OSNR_TOTAL_DB (t = a + b + c), OSNR_TRX_DB (t = a), OSNR_ASE_DB (t = b) and OSNR_NL_DB (t = c). A value ``v`` or term t that is not positive, or a half-period that is not valid, posts the value 0 with its LOW flag set. The hardware value may differ from the exactly rounded one by one step.
 
 Accuracy against the reference model
 ------------------------------------

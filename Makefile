@@ -362,7 +362,7 @@ clean:
 # changes are patches in eco/, applied to a copy, so that rtl/, tb/ and model/ keep building releases 1.0 and 1.1
 ECO = build/eco
 ECO_SRC = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/tb.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SRC_INPUTS = $(ECO_PATCHES) scripts/eco_source.py rtl tb model tests memories/models design.json
 

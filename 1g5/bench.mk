@@ -38,11 +38,11 @@ g15_build_command = $(if $(value build_bench),,$(error 1g5 bench: no bench build
 	done; \
 	test -z "$$failed" || { echo "1g5 bench failed:$$failed"; exit 1; }
 
-# the grade's source with every patch but the revision 2 RTL, so that the ID and IRQ_TEST are revision 1's
+# the grade's source with the RTL taken back to interface revision 1, so that the ID and IRQ_TEST are revision 1's
 G15_REV1 = $(G15)/rev1
 G15_REV1_SRC ?= $(G15_REV1)/src
 G15_REV1_BENCH = $(G15_REV1)/bench
-G15_REV1_PATCHES = $(filter-out eco/rtl.patch,$(G15_PATCHES))
+G15_REV1_PATCHES = eco/revision1.patch $(G15_PATCHES)
 G15_REV1_INPUTS = $(G15_REV1_PATCHES) 1g5/design.json 1g5/source.mk 1g5/bench.mk scripts/grade_source.py rtl tb model tests memories/models
 G15_REV1_TESTS = irq_test ahb
 G15_ID_ERROR = read 0x4c4d0104, expected 0x4c4d0204

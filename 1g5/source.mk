@@ -3,7 +3,7 @@
 # since release 1.2's bench instantiates it
 G15 = build/1g5
 G15_SRC = $(G15)/src
-G15_PATCHES = eco/rtl.patch eco/tb.patch $(sort $(wildcard 1g5/*.patch))
+G15_PATCHES = eco/tb.patch $(sort $(wildcard 1g5/*.patch))
 # top parameters that the grade's copy sets, for generate branches that no earlier release elaborates
 G15_PARAMETERS = SWEEP_PREFIX_ADD=1
 G15_RTL_FILES = $(addprefix $(G15_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("1g5/design.json"))["files"]))'))

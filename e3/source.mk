@@ -3,7 +3,7 @@
 # are made again by its own model, since the guard discards three bursts after an edge at three engines
 E3 = build/e3
 E3_SRC = $(E3)/src
-E3_PATCHES = eco/rtl.patch eco/tb.patch $(sort $(wildcard e3/*.patch))
+E3_PATCHES = eco/tb.patch $(sort $(wildcard e3/*.patch))
 E3_BENCH = $(sort $(wildcard e3/tb/*.sv))
 E3_RTL_FILES = $(addprefix $(E3_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("e3/design.json"))["files"]))'))
 E3_SRC_INPUTS = $(E3_PATCHES) $(E3_BENCH) e3/design.json scripts/e3_source.py rtl tb model tests memories/models

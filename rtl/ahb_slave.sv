@@ -25,7 +25,8 @@ module ahb_slave #(
     input  logic [5:0]  event_toggle
 );
 
-    localparam logic [31:0] ID_VALUE = {16'h4C4D, 8'h01, 8'(ENGINES)};
+    // interface revision 2
+    localparam logic [31:0] ID_VALUE = {16'h4C4D, 8'h02, 8'(ENGINES)};
 
     // crossings from the core domain
     logic       core_active;
@@ -203,27 +204,30 @@ module ahb_slave #(
     assign armed = core_active && (active_history == 3'b111);
     assign event_pulse = armed ? (toggle_delayed ^ toggle_delayed2) : 6'd0;
 
-    // interrupt registers
+    // interrupt registers, IRQ_TEST at index 4
     logic       write_status;
     logic       write_enable;
+    logic       write_test;
     logic [5:0] irq_status;
     logic [5:0] irq_enable;
     logic [5:0] status_next;
     logic [5:0] enable_next;
 
-    assign status_next = (irq_status & ~(write_status ? hwdata[5:0] : 6'd0)) | event_pulse;
+    assign status_next = (irq_status & ~(write_status ? hwdata[5:0] : 6'd0)) | event_pulse | (write_test ? hwdata[5:0] : 6'd0);
     assign enable_next = write_enable ? hwdata[5:0] : irq_enable;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_status <= 1'b0;
             write_enable <= 1'b0;
+            write_test <= 1'b0;
             irq_status <= '0;
             irq_enable <= '0;
             irq <= 1'b0;
         end else begin
             write_status <= local_access && local_write && (local_index == 4'd1);
             write_enable <= local_access && local_write && (local_index == 4'd2);
+            write_test <= local_access && local_write && (local_index == 4'd4);
             irq_status <= status_next;
             irq_enable <= enable_next;
             irq <= |(status_next & enable_next);

@@ -38,9 +38,6 @@ module capture #(
     output logic                      ev_short_burst
 );
 
-    localparam int RECORDS = 4;
-    localparam int RECORD_BITS = $clog2(RECORDS);
-
     // dither
     logic [7:0] stamp_seq;
     logic       stamp_guard;
@@ -80,8 +77,8 @@ module capture #(
     logic [1:0]              pilot_ready;
     logic [1:0][7:0]         buffer_tag;
     logic [1:0][7:0]         buffer_seq;
-    logic [RECORDS-1:0]      record_match;
-    logic [RECORDS-1:0][7:0] record_seq;
+    logic                    record_hit;
+    logic [1:0]              record_newer;
     logic                    table_current;
     logic                    timeout_release;
 
@@ -98,7 +95,6 @@ module capture #(
     logic        drain_near_done;
     logic [1:0]  release_phase;
     logic        record_consume;
-    logic [RECORD_BITS-1:0] record_consume_index;
     logic        pilot_load;
     logic [7:0]  pilot_seed_tag;
     logic        pilot_advance;
@@ -134,11 +130,12 @@ module capture #(
     );
 
     // a new burst needs a buffer that is free or about to be
-    if (ENGINES == 3) begin : g_guard_waits
+    if (ENGINES < 4) begin : g_guard_waits
         // A guard burst takes no buffer, so one free buffer would let guard bursts follow each other every 256
-        // cycles while the label link drains the last bursts of the phase at 341. Guard bursts therefore wait for
-        // a buffer and keep the kept bursts' pace, so that the label link catches up before the first kept burst.
-        localparam logic [8:0] GUARD_PACE = 9'd338;
+        // cycles while the label link drains the last bursts of the phase at 1,024 / ENGINES. Guard bursts
+        // therefore wait for a buffer and keep the kept bursts' pace, so that the label link catches up before the
+        // first kept burst.
+        localparam logic [8:0] GUARD_PACE = 9'(1024 / ENGINES - 3);
 
         logic [8:0] since_start;
 
@@ -207,9 +204,7 @@ module capture #(
         .write_data     (write_data)
     );
 
-    tag_table #(
-        .RECORDS(RECORDS)
-    ) u_tag_table (
+    tag_table u_tag_table (
         .clk                 (clk),
         .rst_n               (rst_n),
         .hist_seq            (hist_seq),
@@ -231,7 +226,6 @@ module capture #(
         .record_insert       (record_insert),
         .record_seq_in       (record_seq_in),
         .record_consume      (record_consume),
-        .record_consume_index(record_consume_index),
         .lookup_tag          (lookup_tag),
         .buffer_free         (buffer_free),
         .buffer_match        (buffer_match),
@@ -240,8 +234,8 @@ module capture #(
         .pilot_ready         (pilot_ready),
         .buffer_tag          (buffer_tag),
         .buffer_seq          (buffer_seq),
-        .record_match        (record_match),
-        .record_seq          (record_seq),
+        .record_hit          (record_hit),
+        .record_newer        (record_newer),
         .holds_current       (table_current),
         .timeout_release     (timeout_release)
     );
@@ -261,8 +255,7 @@ module capture #(
     );
 
     drain_sequencer #(
-        .ENGINES(ENGINES),
-        .RECORDS(RECORDS)
+        .ENGINES(ENGINES)
     ) u_drain (
         .clk                 (clk),
         .rst_n               (rst_n),
@@ -277,8 +270,8 @@ module capture #(
         .pilot_ready         (pilot_ready),
         .buffer_tag          (buffer_tag),
         .buffer_seq          (buffer_seq),
-        .record_match        (record_match),
-        .record_seq          (record_seq),
+        .record_hit          (record_hit),
+        .record_newer        (record_newer),
         .drain_start         (drain_start),
         .drain_start_buffer  (drain_start_buffer),
         .drain_done          (drain_done),
@@ -286,7 +279,6 @@ module capture #(
         .drain_near_done     (drain_near_done),
         .release_phase       (release_phase),
         .record_consume      (record_consume),
-        .record_consume_index(record_consume_index),
         .pilot_load          (pilot_load),
         .pilot_seed_tag      (pilot_seed_tag),
         .pilot_advance       (pilot_advance),

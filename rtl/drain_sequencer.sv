@@ -1,6 +1,5 @@
 module drain_sequencer #(
-    parameter int ENGINES = 4,
-    parameter int RECORDS = 4
+    parameter int ENGINES = 4
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
@@ -15,8 +14,8 @@ module drain_sequencer #(
     input  logic [1:0]                   pilot_ready,
     input  logic [1:0][7:0]              buffer_tag,
     input  logic [1:0][7:0]              buffer_seq,
-    input  logic [RECORDS-1:0]           record_match,
-    input  logic [RECORDS-1:0][7:0]      record_seq,
+    input  logic                         record_hit,
+    input  logic [1:0]                   record_newer,
     output logic                         drain_start,
     output logic                         drain_start_buffer,
     output logic                         drain_done,
@@ -24,7 +23,6 @@ module drain_sequencer #(
     output logic                         drain_near_done,
     output logic [1:0]                   release_phase,
     output logic                         record_consume,
-    output logic [$clog2(RECORDS)-1:0]   record_consume_index,
     output logic                         pilot_load,
     output logic [7:0]                   pilot_seed_tag,
     output logic                         pilot_advance,
@@ -40,7 +38,6 @@ module drain_sequencer #(
     output logic                         phase_released
 );
 
-    localparam int RECORD_BITS = $clog2(RECORDS);
     localparam int WORD_CYCLES = (4 + ENGINES - 1) / ENGINES;
 
     // the next burst may start two reads ahead of the last, since its first beat
@@ -63,7 +60,6 @@ module drain_sequencer #(
 
     logic       classify;
     logic [1:0] rule_drain;
-    logic       record_hit;
     logic       any_match;
     logic       want_skip;
     logic       link_start;
@@ -77,7 +73,6 @@ module drain_sequencer #(
     logic       link_read;
     logic       pilot_read;
     logic       drain_read;
-    logic [RECORD_BITS-1:0] record_index;
     logic [1:0] release_count;
     logic [1:0] release_found;
     logic [1:0] release_request;
@@ -87,7 +82,6 @@ module drain_sequencer #(
     // label head against the table
     assign classify = head_valid && (link_state == LINK_IDLE);
     assign rule_drain = buffer_match & buffer_waiting & buffer_current;
-    assign record_hit = |record_match;
     assign any_match = |buffer_match;
     assign want_skip = (rule_drain == 2'b00) && (record_hit || !any_match);
 
@@ -96,34 +90,20 @@ module drain_sequencer #(
     assign link_start = classify && (rule_drain != 2'b00) && !drain_busy && slot_free && !pilot_start;
     assign skip_start = classify && want_skip;
 
-    always_comb begin
-        record_index = '0;
-        for (int i = RECORDS - 1; i >= 0; i--) begin
-            if (record_match[i]) begin
-                record_index = i[RECORD_BITS-1:0];
-            end
-        end
-    end
-
     assign record_consume = skip_start && record_hit;
-    assign record_consume_index = record_index;
     assign unknown_tag = skip_start && !record_hit;
 
     // a newer-phase head releases older bursts that still wait for labels
     for (genvar y = 0; y < 2; y++) begin : g_release
-        logic [1:0]         older_buffer;
-        logic [RECORDS-1:0] older_record;
+        logic [1:0] older_buffer;
+        logic       older_record;
         for (genvar x = 0; x < 2; x++) begin : g_buffer
             logic [7:0] distance;
             assign distance = buffer_seq[x] - buffer_seq[y];
             assign older_buffer[x] = (x != y) && buffer_match[x] && (distance != 8'd0) && !distance[7];
         end
-        for (genvar i = 0; i < RECORDS; i++) begin : g_record
-            logic [7:0] distance;
-            assign distance = record_seq[i] - buffer_seq[y];
-            assign older_record[i] = record_match[i] && (distance != 8'd0) && !distance[7];
-        end
-        assign release_found[y] = classify && buffer_waiting[y] && !buffer_match[y] && ((older_buffer != 2'b00) || (older_record != '0));
+        assign older_record = record_hit && record_newer[y];
+        assign release_found[y] = classify && buffer_waiting[y] && !buffer_match[y] && ((older_buffer != 2'b00) || older_record);
     end
 
     // releases take effect one cycle after the head is seen

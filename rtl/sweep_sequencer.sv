@@ -60,6 +60,8 @@ module sweep_sequencer #(
     logic        claimed;
     logic        edge_delayed;
     logic        edge_claimed;
+    logic        edge_first;
+    logic        edge_phase;
     logic        done_delayed;
     logic        done_delayed2;
     logic        head_overrun;
@@ -169,6 +171,8 @@ module sweep_sequencer #(
         if (!rst_n) begin
             edge_delayed <= 1'b0;
             edge_claimed <= 1'b0;
+            edge_first <= 1'b0;
+            edge_phase <= 1'b0;
             done_delayed <= 1'b0;
             done_delayed2 <= 1'b0;
             head_overrun <= 1'b0;
@@ -178,13 +182,17 @@ module sweep_sequencer #(
             edge_delayed <= dither_edge;
             done_delayed <= phase_done;
             done_delayed2 <= done_delayed;
+            // The queue and the phase are taken at the edge, since a second edge in the next cycle moves both
+            // before the head is written. The power of the ending half-period is latched a cycle after its edge.
             if (dither_edge) begin
                 edge_claimed <= claimed;
+                edge_first <= (ahead - {7'd0, finish}) == 8'd1;
+                edge_phase <= !phase;
             end
             // a half-period that ends behind another unswept one always overruns
-            if (edge_delayed && (ahead == 8'd1)) begin
+            if (edge_delayed && edge_first) begin
                 head_overrun <= edge_claimed;
-                head_phase <= !phase;
+                head_phase <= edge_phase;
                 head_power <= power_latched;
             end else if (finish) begin
                 head_overrun <= 1'b1;

@@ -1,6 +1,4 @@
-module tag_table #(
-    parameter int RECORDS = 4
-) (
+module tag_table (
     input  logic                         clk,
     input  logic                         rst_n,
     input  logic [7:0]                   hist_seq,
@@ -22,7 +20,6 @@ module tag_table #(
     input  logic                         record_insert,
     input  logic [7:0]                   record_seq_in,
     input  logic                         record_consume,
-    input  logic [$clog2(RECORDS)-1:0]   record_consume_index,
     input  logic [7:0]                   lookup_tag,
     output logic [1:0]                   buffer_free,
     output logic [1:0]                   buffer_match,
@@ -31,13 +28,11 @@ module tag_table #(
     output logic [1:0]                   pilot_ready,
     output logic [1:0][7:0]              buffer_tag,
     output logic [1:0][7:0]              buffer_seq,
-    output logic [RECORDS-1:0]           record_match,
-    output logic [RECORDS-1:0][7:0]      record_seq,
+    output logic                         record_hit,
+    output logic [1:0]                   record_newer,
     output logic                         holds_current,
     output logic                         timeout_release
 );
-
-    localparam int RECORD_BITS = $clog2(RECORDS);
 
     localparam logic [1:0] FREE = 2'd0;
     localparam logic [1:0] CAPTURING = 2'd1;
@@ -52,9 +47,13 @@ module tag_table #(
     logic [1:0]       current;
     logic [1:0]       complete_seen;
 
-    logic [RECORDS-1:0]      record_valid;
-    logic [RECORDS-1:0][7:0] record_tag;
-    logic [RECORD_BITS-1:0]  record_next;
+    // one entry a tag: the tag rule keeps every waiting burst's tag distinct, so no count of waiting discarded
+    // bursts overflows the table
+    logic [255:0]      record_valid;
+    logic [1:0][255:0] newer_than_buffer;
+    logic [1:0]        insert_newer;
+    logic [255:0]      insert_select;
+    logic [255:0]      clear_select;
 
     // lookup of the label head
     for (genvar b = 0; b < 2; b++) begin : g_lookup
@@ -66,9 +65,8 @@ module tag_table #(
         assign expired[b] = buffer_waiting[b] && !complete_seen[b] && (timer[b] == 16'd0);
     end
 
-    for (genvar i = 0; i < RECORDS; i++) begin : g_record_lookup
-        assign record_match[i] = record_valid[i] && (record_tag[i] == lookup_tag);
-    end
+    assign record_hit = record_valid[lookup_tag];
+    assign record_newer = {newer_than_buffer[1][lookup_tag], newer_than_buffer[0][lookup_tag]};
 
     assign holds_current = ((state[0] != FREE) && current[0]) || ((state[1] != FREE) && current[1]);
 
@@ -146,30 +144,32 @@ module tag_table #(
         assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !release_phase[b] || buffer_waiting[b]);
     end
 
-    // records of discarded bursts, oldest overwritten first
-    for (genvar i = 0; i < RECORDS; i++) begin : g_record
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                record_valid[i] <= 1'b0;
-                record_tag[i] <= 8'd0;
-                record_seq[i] <= 8'd0;
-            end else if (record_insert && (record_next == i[RECORD_BITS-1:0])) begin
-                record_valid[i] <= 1'b1;
-                record_tag[i] <= start_tag;
-                record_seq[i] <= record_seq_in;
-            end else if (record_consume && (record_consume_index == i[RECORD_BITS-1:0])) begin
-                record_valid[i] <= 1'b0;
-            end else if (start_seen && (record_tag[i] == start_tag)) begin
-                record_valid[i] <= 1'b0;
-            end
-        end
+    // records of discarded bursts, each with whether its phase is newer than that of the burst in each buffer;
+    // a buffer that takes a new burst leaves every record no newer than it
+    for (genvar b = 0; b < 2; b++) begin : g_insert
+        logic [7:0] distance;
+        assign distance = record_seq_in - ((assign_valid && (assign_buffer == b[0])) ? assign_seq : buffer_seq[b]);
+        assign insert_newer[b] = (distance != 8'd0) && !distance[7];
     end
+
+    assign insert_select = record_insert ? (256'd1 << start_tag) : 256'd0;
+    assign clear_select = (record_consume ? (256'd1 << lookup_tag) : 256'd0) | (start_seen ? (256'd1 << start_tag) : 256'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            record_next <= '0;
-        end else if (record_insert) begin
-            record_next <= record_next + 1'b1;
+            record_valid <= '0;
+        end else begin
+            record_valid <= (record_valid & ~clear_select) | insert_select;
+        end
+    end
+
+    // read only while the record is valid, so these bits need no reset
+    for (genvar b = 0; b < 2; b++) begin : g_buffer_order
+        logic [255:0] kept;
+        assign kept = (assign_valid && (assign_buffer == b[0])) ? 256'd0 : newer_than_buffer[b];
+
+        always_ff @(posedge clk) begin
+            newer_than_buffer[b] <= (kept & ~insert_select) | (insert_newer[b] ? insert_select : 256'd0);
         end
     end
 

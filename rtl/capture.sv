@@ -38,6 +38,8 @@ module capture #(
     output logic                      ev_short_burst
 );
 
+    localparam int RECORDS = 4;
+
     // dither
     logic [7:0] stamp_seq;
     logic       stamp_guard;
@@ -78,7 +80,8 @@ module capture #(
     logic [1:0][7:0]         buffer_tag;
     logic [1:0][7:0]         buffer_seq;
     logic                    record_hit;
-    logic [1:0]              record_newer;
+    logic [RECORDS-1:0]      record_match;
+    logic [RECORDS-1:0][7:0] record_seq;
     logic                    table_current;
     logic                    timeout_release;
 
@@ -88,6 +91,9 @@ module capture #(
     logic [15:0] label_data;
     logic        label_take;
     logic [7:0]  lookup_tag;
+    logic        label_queue_used;
+    logic [7:0]  label_queue_tag;
+    logic [7:0]  label_bypass_tag;
     logic        drain_start;
     logic        drain_start_buffer;
     logic        drain_done;
@@ -204,7 +210,9 @@ module capture #(
         .write_data     (write_data)
     );
 
-    tag_table u_tag_table (
+    tag_table #(
+        .RECORDS(RECORDS)
+    ) u_tag_table (
         .clk                 (clk),
         .rst_n               (rst_n),
         .hist_seq            (hist_seq),
@@ -227,6 +235,9 @@ module capture #(
         .record_seq_in       (record_seq_in),
         .record_consume      (record_consume),
         .lookup_tag          (lookup_tag),
+        .lookup_queue_used   (label_queue_used),
+        .lookup_queue_tag    (label_queue_tag),
+        .lookup_bypass_tag   (label_bypass_tag),
         .buffer_free         (buffer_free),
         .buffer_match        (buffer_match),
         .buffer_waiting      (buffer_waiting),
@@ -235,7 +246,8 @@ module capture #(
         .buffer_tag          (buffer_tag),
         .buffer_seq          (buffer_seq),
         .record_hit          (record_hit),
-        .record_newer        (record_newer),
+        .record_match        (record_match),
+        .record_seq          (record_seq),
         .holds_current       (table_current),
         .timeout_release     (timeout_release)
     );
@@ -251,11 +263,15 @@ module capture #(
         .head_valid  (label_valid),
         .head_tag    (label_tag),
         .head_data   (label_data),
+        .queue_used  (label_queue_used),
+        .queue_tag   (label_queue_tag),
+        .bypass_tag  (label_bypass_tag),
         .head_take   (label_take)
     );
 
     drain_sequencer #(
-        .ENGINES(ENGINES)
+        .ENGINES(ENGINES),
+        .RECORDS(RECORDS)
     ) u_drain (
         .clk                 (clk),
         .rst_n               (rst_n),
@@ -271,7 +287,8 @@ module capture #(
         .buffer_tag          (buffer_tag),
         .buffer_seq          (buffer_seq),
         .record_hit          (record_hit),
-        .record_newer        (record_newer),
+        .record_match        (record_match),
+        .record_seq          (record_seq),
         .drain_start         (drain_start),
         .drain_start_buffer  (drain_start_buffer),
         .drain_done          (drain_done),

@@ -1,5 +1,6 @@
 module drain_sequencer #(
-    parameter int ENGINES = 4
+    parameter int ENGINES = 4,
+    parameter int RECORDS = 4
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
@@ -15,7 +16,8 @@ module drain_sequencer #(
     input  logic [1:0][7:0]              buffer_tag,
     input  logic [1:0][7:0]              buffer_seq,
     input  logic                         record_hit,
-    input  logic [1:0]                   record_newer,
+    input  logic [RECORDS-1:0]           record_match,
+    input  logic [RECORDS-1:0][7:0]      record_seq,
     output logic                         drain_start,
     output logic                         drain_start_buffer,
     output logic                         drain_done,
@@ -95,15 +97,19 @@ module drain_sequencer #(
 
     // a newer-phase head releases older bursts that still wait for labels
     for (genvar y = 0; y < 2; y++) begin : g_release
-        logic [1:0] older_buffer;
-        logic       older_record;
+        logic [1:0]         older_buffer;
+        logic [RECORDS-1:0] older_record;
         for (genvar x = 0; x < 2; x++) begin : g_buffer
             logic [7:0] distance;
             assign distance = buffer_seq[x] - buffer_seq[y];
             assign older_buffer[x] = (x != y) && buffer_match[x] && (distance != 8'd0) && !distance[7];
         end
-        assign older_record = record_hit && record_newer[y];
-        assign release_found[y] = classify && buffer_waiting[y] && !buffer_match[y] && ((older_buffer != 2'b00) || older_record);
+        for (genvar i = 0; i < RECORDS; i++) begin : g_record
+            logic [7:0] distance;
+            assign distance = record_seq[i] - buffer_seq[y];
+            assign older_record[i] = record_match[i] && (distance != 8'd0) && !distance[7];
+        end
+        assign release_found[y] = classify && buffer_waiting[y] && !buffer_match[y] && ((older_buffer != 2'b00) || (older_record != '0));
     end
 
     // releases take effect one cycle after the head is seen

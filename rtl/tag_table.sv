@@ -1,4 +1,6 @@
-module tag_table (
+module tag_table #(
+    parameter int RECORDS = 4
+) (
     input  logic                         clk,
     input  logic                         rst_n,
     input  logic [7:0]                   hist_seq,
@@ -21,6 +23,9 @@ module tag_table (
     input  logic [7:0]                   record_seq_in,
     input  logic                         record_consume,
     input  logic [7:0]                   lookup_tag,
+    input  logic                         lookup_queue_used,
+    input  logic [7:0]                   lookup_queue_tag,
+    input  logic [7:0]                   lookup_bypass_tag,
     output logic [1:0]                   buffer_free,
     output logic [1:0]                   buffer_match,
     output logic [1:0]                   buffer_waiting,
@@ -29,10 +34,12 @@ module tag_table (
     output logic [1:0][7:0]              buffer_tag,
     output logic [1:0][7:0]              buffer_seq,
     output logic                         record_hit,
-    output logic [1:0]                   record_newer,
+    output logic [RECORDS-1:0]           record_match,
+    output logic [RECORDS-1:0][7:0]      record_seq,
     output logic                         holds_current,
     output logic                         timeout_release
 );
+
 
     localparam logic [1:0] FREE = 2'd0;
     localparam logic [1:0] CAPTURING = 2'd1;
@@ -47,13 +54,20 @@ module tag_table (
     logic [1:0]       current;
     logic [1:0]       complete_seen;
 
-    // one entry a tag: the tag rule keeps every waiting burst's tag distinct, so no count of waiting discarded
-    // bursts overflows the table
-    logic [255:0]      record_valid;
-    logic [1:0][255:0] newer_than_buffer;
-    logic [1:0]        insert_newer;
-    logic [255:0]      insert_select;
-    logic [255:0]      clear_select;
+    // every discarded burst that waits for its labels, one bit a tag: the tag rule keeps the tags of waiting bursts
+    // distinct, so no number of them overflows the table
+    logic [255:0] discarded;
+    logic [255:0] insert_select;
+    logic [255:0] clear_select;
+
+    // the phases of the oldest discarded bursts that are newer than a held burst, for the release rule
+    logic [RECORDS-1:0]      record_valid;
+    logic [RECORDS-1:0][7:0] record_tag;
+    logic [RECORDS-1:0]      record_relevant;
+    logic [RECORDS-1:0]      record_free;
+    logic [RECORDS-1:0]      record_slot;
+    logic [1:0]              insert_newer;
+    logic                    insert_phase;
 
     // lookup of the label head
     for (genvar b = 0; b < 2; b++) begin : g_lookup
@@ -65,8 +79,12 @@ module tag_table (
         assign expired[b] = buffer_waiting[b] && !complete_seen[b] && (timer[b] == 16'd0);
     end
 
-    assign record_hit = record_valid[lookup_tag];
-    assign record_newer = {newer_than_buffer[1][lookup_tag], newer_than_buffer[0][lookup_tag]};
+    // the head tag is one of two registered tags, so each is looked up before the head's select
+    assign record_hit = lookup_queue_used ? discarded[lookup_queue_tag] : discarded[lookup_bypass_tag];
+
+    for (genvar i = 0; i < RECORDS; i++) begin : g_record_lookup
+        assign record_match[i] = record_valid[i] && (record_tag[i] == lookup_tag);
+    end
 
     assign holds_current = ((state[0] != FREE) && current[0]) || ((state[1] != FREE) && current[1]);
 
@@ -144,33 +162,67 @@ module tag_table (
         assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !release_phase[b] || buffer_waiting[b]);
     end
 
-    // records of discarded bursts, each with whether its phase is newer than that of the burst in each buffer;
-    // a buffer that takes a new burst leaves every record no newer than it
-    for (genvar b = 0; b < 2; b++) begin : g_insert
-        logic [7:0] distance;
-        assign distance = record_seq_in - ((assign_valid && (assign_buffer == b[0])) ? assign_seq : buffer_seq[b]);
-        assign insert_newer[b] = (distance != 8'd0) && !distance[7];
-    end
-
+    // discarded bursts by tag
     assign insert_select = record_insert ? (256'd1 << start_tag) : 256'd0;
     assign clear_select = (record_consume ? (256'd1 << lookup_tag) : 256'd0) | (start_seen ? (256'd1 << start_tag) : 256'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            record_valid <= '0;
+            discarded <= '0;
         end else begin
-            record_valid <= (record_valid & ~clear_select) | insert_select;
+            discarded <= (discarded & ~clear_select) | insert_select;
         end
     end
 
-    // read only while the record is valid, so these bits need no reset
-    for (genvar b = 0; b < 2; b++) begin : g_buffer_order
-        logic [255:0] kept;
-        assign kept = (assign_valid && (assign_buffer == b[0])) ? 256'd0 : newer_than_buffer[b];
+    // A discarded burst whose phase is no newer than every held burst can release none of them, nor any burst
+    // captured after it, so only the others take a record. A record is dropped once no held burst is older.
+    for (genvar b = 0; b < 2; b++) begin : g_insert_order
+        logic       assigned;
+        logic [7:0] distance;
+        assign assigned = assign_valid && (assign_buffer == b[0]);
+        assign distance = record_seq_in - (assigned ? assign_seq : buffer_seq[b]);
+        assign insert_newer[b] = (assigned || (state[b] != FREE)) && (distance != 8'd0) && !distance[7];
+    end
 
-        always_ff @(posedge clk) begin
-            newer_than_buffer[b] <= (kept & ~insert_select) | (insert_newer[b] ? insert_select : 256'd0);
+    assign insert_phase = record_insert && (insert_newer != 2'b00);
+
+    for (genvar i = 0; i < RECORDS; i++) begin : g_record_order
+        logic [1:0] newer;
+        for (genvar b = 0; b < 2; b++) begin : g_buffer
+            logic [7:0] distance;
+            assign distance = record_seq[i] - buffer_seq[b];
+            assign newer[b] = (state[b] != FREE) && (distance != 8'd0) && !distance[7];
         end
+        assign record_relevant[i] = newer != 2'b00;
+        assign record_free[i] = !record_valid[i];
+    end
+
+    // the lowest free slot; a burst that finds none keeps no record
+    assign record_slot = record_free & ~(record_free - 1'b1);
+
+    for (genvar i = 0; i < RECORDS; i++) begin : g_record
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                record_valid[i] <= 1'b0;
+                record_tag[i] <= 8'd0;
+                record_seq[i] <= 8'd0;
+            end else if (insert_phase && record_slot[i]) begin
+                record_valid[i] <= 1'b1;
+                record_tag[i] <= start_tag;
+                record_seq[i] <= record_seq_in;
+            end else if (record_consume && record_match[i]) begin
+                record_valid[i] <= 1'b0;
+            end else if (start_seen && (record_tag[i] == start_tag)) begin
+                record_valid[i] <= 1'b0;
+            end else if (!record_relevant[i]) begin
+                record_valid[i] <= 1'b0;
+            end
+        end
+    end
+
+    // a record stands for a discarded burst that still waits
+    for (genvar i = 0; i < RECORDS; i++) begin : g_record_check
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !record_valid[i] || discarded[record_tag[i]]);
     end
 
 endmodule

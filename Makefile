@@ -30,11 +30,9 @@ include 1g5/bench.mk
 include 1g5/match.mk
 include 1g5/doc.mk
 include 1g5/checks.mk
-include rebuild.mk
 
-.PHONY: all platform synth floorplan place check picture route-picture cts grt route eco final views spef-spread spares \
-	spare-views spare-check spare-spef-spread spare-picture eco-src eco-synth metal-eco eco-equivalence eco-paths eco-check \
-	eco-views eco-spef-spread eco-signoff eco-function eco-difference eco-picture clean
+.PHONY: all platform synth floorplan place check picture route-picture cts grt route eco spares final views spef-spread \
+	spare-check spare-picture bench-src clean
 
 all: place check picture
 
@@ -58,7 +56,8 @@ synth: platform
 
 # floorplan: the frozen outline measured against the netlist, keep-out, macros, taps, power grid, scan flops
 FLOORPLAN_INPUTS = build/synth/line_monitor.v flow/config.mk flow/line_monitor.sdc constraints/line_monitor.sdc \
-	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl memories/histogram_map.tcl \
+	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/macro_positions.tcl flow/pin_positions.tcl flow/pdn.tcl \
+	memories/histogram_map.tcl \
 	flow/outline.mk scripts/outline.py $(STAMPS)/platform
 
 floorplan: synth
@@ -78,7 +77,7 @@ floorplan: synth
 		$(STAMP) write $(STAMPS)/floorplan $(FLOORPLAN_INPUTS); }
 
 # placement: pins, scan chains, repair at the slow corner
-PLACE_INPUTS = $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan flow/pin_positions.tcl flow/sync_pairs.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
 	scripts/timing_report.tcl scripts/paths.py
 
 place: floorplan
@@ -169,15 +168,38 @@ eco: route
 		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
 		$(STAMP) write $(STAMPS)/eco $(ECO_INPUTS); }
 
+# spare groups on the fill sites of the repaired routed database, by the scripted ECO of flow/spares.tcl; the router
+# then joins their ties with the rest in place, and the final stage reads its result
+SPARES = build/flow/spares
+SPARES_INPUTS = $(STAMPS)/eco flow/spares.cfg flow/spares.tcl scripts/spare_plan.py
+
+spares: eco
+	@$(STAMP) check $(STAMPS)/spares $(SPARES_INPUTS) --outputs $(FLOW_RESULTS)/6_0_spares.odb || { \
+		set -e; \
+		rm -rf $(SPARES); \
+		mkdir -p $(SPARES); \
+		rm -f $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/1_0_*; \
+		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/1_0_final.odb; \
+		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/1_0_final.sdc; \
+		$(call odb_to_def,$(FLOW_RESULTS)/1_0_final.odb,$(SPARES)/routed.def); \
+		$(PYTHON) scripts/spare_plan.py --def $(SPARES)/routed.def --lef build/platform/asap7/lef --config flow/spares.cfg \
+			--tcl $(SPARES)/plan.tcl --json $(SPARES)/plan.json > $(SPARES)/plan.rpt; \
+		cat $(SPARES)/plan.rpt; \
+		$(call flow_stage,run RUN_SCRIPT=$(PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=6_0_spares SPARE_PLAN=$(PROJECT)/$(SPARES)/plan.tcl,,$(SPARES)/flow.log); \
+		test -f $(FLOW_RESULTS)/5_route.odb; \
+		cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_0_spares.odb; \
+		cp $(FLOW_RESULTS)/1_0_final.sdc $(FLOW_RESULTS)/5_route.sdc; \
+		$(STAMP) write $(STAMPS)/spares $(SPARES_INPUTS); }
+
 # extraction, timing at both corners on it, and the GDS; the DEF and database are written before extraction
-FINAL_INPUTS = $(STAMPS)/eco flow/final.tcl scripts/stage_timing.tcl
+FINAL_INPUTS = $(STAMPS)/spares flow/final.tcl scripts/stage_timing.tcl
 FINAL = build/flow/final/line_monitor
 
-final: eco
+final: spares
 	@$(STAMP) check $(STAMPS)/final $(FINAL_INPUTS) --outputs $(FINAL).def $(FINAL).gds || { \
 		set -e; \
 		mkdir -p build/flow/final; \
-		rm -f $(FLOW_RESULTS)/6_*; \
+		rm -f $(FLOW_RESULTS)/6_1_* $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/6_report.*; \
 		$(call flow_stage,finish,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,build/flow/final/flow.log); \
 		for kind in gds v spef sdc odb; do cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL).$$kind; done; \
 		$(call odb_to_def,$(FINAL).odb,$(FINAL).def); \
@@ -302,191 +324,30 @@ SIGNOFF_RUN ?= build/signoff/line_monitor
 spef-spread:
 	$(call spef_spread,$(FINAL),$(SIGNOFF_RUN),build/checks/spef_spread,build/checks/spef_spread.rpt)
 
-# release 1.1: spare groups added by ECO on the routed 1.0 database, which keeps every cell, pin and wire it had
-# but the fillers under the groups and the wires that the router moves aside; its final report and GDS as for 1.0
-SPARES = build/spares
-SPARE_WORK = $(PROJECT)/$(SPARES)/flow
-SPARE_RESULTS = $(SPARE_WORK)/results/asap7/line_monitor/base
-SPARE_FINAL = $(SPARES)/final/line_monitor
-SPARE_VIEWS = $(SPARES)/views
-SPARES_INPUTS = $(STAMPS)/final flow/spares.cfg flow/spares.tcl scripts/spare_plan.py flow/final.tcl scripts/stage_timing.tcl
-
-spares: final
-	@$(STAMP) check $(STAMPS)/spares $(SPARES_INPUTS) --outputs $(SPARE_FINAL).def $(SPARE_FINAL).gds || { \
-		set -e; \
-		rm -rf $(SPARES); \
-		mkdir -p $(SPARE_RESULTS) $(SPARES)/final; \
-		$(PYTHON) scripts/spare_plan.py --def $(FINAL).def --lef build/platform/asap7/lef --config flow/spares.cfg \
-			--tcl $(SPARES)/plan.tcl --json $(SPARES)/plan.json; \
-		cp $(FINAL).odb $(SPARE_RESULTS)/1_0_final.odb; \
-		cp $(FINAL).sdc $(SPARE_RESULTS)/1_0_final.sdc; \
-		$(call spare_stage,run RUN_SCRIPT=$(PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=6_0_spares SPARE_PLAN=$(PROJECT)/$(SPARES)/plan.tcl,,$(SPARES)/spares.log); \
-		test -f $(SPARE_RESULTS)/5_route.odb || { tail -20 $(SPARES)/spares.log; exit 1; }; \
-		cp $(FINAL).sdc $(SPARE_RESULTS)/5_route.sdc; \
-		$(call spare_stage,finish,5_route.odb 5_route.sdc,$(SPARES)/final.log); \
-		for kind in gds v spef sdc odb; do cp $(SPARE_RESULTS)/6_final.$$kind $(SPARE_FINAL).$$kind; done; \
-		$(call odb_to_def,$(SPARE_FINAL).odb,$(SPARE_FINAL).def); \
-		$(call stage_timing,$(SPARE_FINAL).odb,$(SPARES)/final/timing.rpt,$(SPARE_FINAL).spef); \
-		$(STAMP) write $(STAMPS)/spares $(SPARES_INPUTS); }
-
-spare-views: spares
-	@$(STAMP) check $(STAMPS)/spare_views $(STAMPS)/spares $(VIEWS_INPUTS) --outputs $(SPARE_VIEWS)/line_monitor.lef || { \
-		set -e; \
-		$(call write_views,$(SPARE_FINAL),$(SPARE_VIEWS),line_monitor,flow/outline.mk,$(VIEW_MACROS)); \
-		$(STAMP) write $(STAMPS)/spare_views $(STAMPS)/spares $(VIEWS_INPUTS); }
-
 # spare count, ties, open outputs and reach, and the check seen failing on bad copies
-spare-check: spares
+spare-check: final
 	mkdir -p build/checks
-	$(PYTHON) scripts/check_spares.py --netlist $(SPARE_FINAL).v --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
+	$(PYTHON) scripts/check_spares.py --netlist $(FINAL).v --def $(FINAL).def --lef build/platform/asap7/lef \
 		--config flow/spares.cfg --out build/checks/spares.rpt
-	$(PYTHON) tests/spare_faults.py --netlist $(SPARE_FINAL).v --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
+	$(PYTHON) tests/spare_faults.py --netlist $(FINAL).v --def $(FINAL).def --lef build/platform/asap7/lef \
 		--config flow/spares.cfg --work build/checks/spare_faults
 
-SPARE_SIGNOFF_RUN ?= build/signoff/line_monitor_spares
-
-spare-spef-spread:
-	$(call spef_spread,$(SPARE_FINAL),$(SPARE_SIGNOFF_RUN),build/checks/spef_spread_spares,build/checks/spef_spread_spares.rpt)
-
-spare-picture: spares
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=$(SPARE_FINAL).def \
-		IMAGE_FILE=$(SPARES)/final/line_monitor.png IMAGE_RESOLUTION=0.3 \
-		openroad -no_init -exit scripts/route_picture.tcl > $(SPARES)/final/picture.log 2>&1
-	$(PYTHON) scripts/unit_map.py --def $(SPARE_FINAL).def --lef build/platform/asap7/lef --spares \
-		--out $(SPARES)/final/spare_map.png
+# the spare groups in cyan over the cells
+spare-picture: final
+	$(PYTHON) scripts/unit_map.py --def $(FINAL).def --lef build/platform/asap7/lef --spares \
+		--out build/flow/final/spare_map.png
 
 clean:
 	rm -rf build/platform build/synth build/flow build/checks $(STAMPS)
 
-# release 1.2: interface revision 2 by a metal-only ECO on the routed release 1.1 database; the RTL, bench and model
-# changes are patches in eco/, applied to a copy, so that rtl/, tb/ and model/ keep building releases 1.0 and 1.1
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = eco/tb.patch
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SRC_INPUTS = $(ECO_PATCHES) scripts/eco_source.py rtl tb model tests memories/models design.json
+# the RTL with the interface revision 2 bench: tb/ holds the revision 1 bench, which eco/tb.patch brings to revision
+# 2, so the bench, the model and the cases are copied and patched together
+BENCH_SRC = build/src
+BENCH_PATCHES = eco/tb.patch
+BENCH_SRC_INPUTS = $(BENCH_PATCHES) scripts/eco_source.py rtl tb model tests memories/models design.json
 
-eco-src:
-	@$(STAMP) check $(STAMPS)/eco_src $(ECO_SRC_INPUTS) --outputs $(ECO_SRC)/design.json || { \
+bench-src:
+	@$(STAMP) check $(STAMPS)/bench_src $(BENCH_SRC_INPUTS) --outputs $(BENCH_SRC)/design.json || { \
 		set -e; \
-		$(PYTHON) scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SRC); \
-		$(STAMP) write $(STAMPS)/eco_src $(ECO_SRC_INPUTS); }
-
-ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) tools/synth.tcl constraints/line_monitor.sdc constraints/line_monitor_synthesis.sdc \
-	$(STAMPS)/platform scripts/cell_count.py
-
-eco-synth: eco-src platform
-	@$(STAMP) check $(STAMPS)/eco_synth $(ECO_SYNTH_INPUTS) --outputs $(ECO)/synth/line_monitor.v || { \
-		set -e; \
-		$(call synthesize_files,$(ECO)/synth,$(ECO_RTL_FILES)); \
-		$(PYTHON) scripts/cell_count.py $(ECO)/synth/line_monitor.v --lef build/platform/asap7/lef --out $(ECO)/synth/cell_count.rpt; \
-		$(STAMP) write $(STAMPS)/eco_synth $(ECO_SYNTH_INPUTS); }
-
-# the ECO on the routed release 1.1 database: used spares leave their ties and join the patch's nets, which are
-# routed again; no cell is added, removed or moved, and the fill stays; its final report and GDS as for 1.1
-METAL_ECO_WORK = $(PROJECT)/$(ECO)/flow
-METAL_ECO_RESULTS = $(METAL_ECO_WORK)/results/asap7/line_monitor/base
-ECO_FINAL = $(ECO)/final/line_monitor
-METAL_ECO_INPUTS = $(STAMPS)/spares eco/gates.txt scripts/eco_plan.py scripts/check_spares.py flow/spares.cfg \
-	flow/metal_eco.tcl flow/final.tcl scripts/stage_timing.tcl
-
-metal-eco: spares
-	@$(STAMP) check $(STAMPS)/metal_eco $(METAL_ECO_INPUTS) --outputs $(ECO_FINAL).def $(ECO_FINAL).gds || { \
-		set -e; \
-		rm -rf $(ECO)/flow $(ECO)/final; \
-		mkdir -p $(METAL_ECO_RESULTS) $(ECO)/final; \
-		$(PYTHON) scripts/eco_plan.py --netlist $(SPARE_FINAL).v --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
-			--config flow/spares.cfg --patch eco/gates.txt --tcl $(ECO)/plan.tcl --json $(ECO)/plan.json \
-			> $(ECO)/plan.rpt; \
-		tail -1 $(ECO)/plan.rpt; \
-		cp $(SPARE_FINAL).odb $(METAL_ECO_RESULTS)/1_1_final.odb; \
-		cp $(SPARE_FINAL).sdc $(METAL_ECO_RESULTS)/1_1_final.sdc; \
-		$(call metal_eco_stage,run RUN_SCRIPT=$(PROJECT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco ECO_PLAN=$(PROJECT)/$(ECO)/plan.tcl,,$(ECO)/metal_eco.log); \
-		test -f $(METAL_ECO_RESULTS)/5_route.odb || { tail -20 $(ECO)/metal_eco.log; exit 1; }; \
-		cp $(SPARE_FINAL).sdc $(METAL_ECO_RESULTS)/5_route.sdc; \
-		$(call metal_eco_stage,finish,5_route.odb 5_route.sdc,$(ECO)/final.log); \
-		for kind in gds v spef sdc odb; do cp $(METAL_ECO_RESULTS)/6_final.$$kind $(ECO_FINAL).$$kind; done; \
-		$(call odb_to_def,$(ECO_FINAL).odb,$(ECO_FINAL).def); \
-		$(call stage_timing,$(ECO_FINAL).odb,$(ECO)/final/timing.rpt,$(ECO_FINAL).spef); \
-		$(STAMP) write $(STAMPS)/metal_eco $(METAL_ECO_INPUTS); }
-
-# release 1.2 proved as release 1.0 is: the patched RTL's synthesized netlist against that RTL, and the ECO's layout
-# netlist against the synthesized one
-ECO_EQUIVALENCE_DIR = $(EQUIVALENCE_DIR)/eco
-
-eco-equivalence: eco-synth metal-eco
-	$(call equivalence_synth,$(ECO)/synth,$(ECO_RTL_FILES),$(ECO_EQUIVALENCE_DIR)/synth)
-	$(call equivalence_netlists,$(ECO_FINAL).odb,$(ECO)/synth,$(ECO_RTL_FILES),$(ECO_EQUIVALENCE_DIR)/layout)
-
-# slack of the paths through the patch's spares, each mode and corner in a session of its own
-ECO_SPARES = $(shell $(PYTHON) -c 'import json; print(" ".join(cell["spare"] for cell in json.load(open("$(ECO)/plan.json"))["cells"] if not cell["kind"].startswith("tie")))' 2>/dev/null)
-
-eco-paths: metal-eco
-	rm -rf $(ECO)/paths
-	mkdir -p $(ECO)/paths
-	$(call eco_paths,func,$(PROJECT)/constraints/line_monitor.sdc,slow,$(SLOW_LIB_FILES),$(ECO)/paths/func_slow.rpt,$(ECO_SPARES))
-	$(call eco_paths,func,$(PROJECT)/constraints/line_monitor.sdc,fast,$(FAST_LIB_FILES),$(ECO)/paths/func_fast.rpt,$(ECO_SPARES))
-	$(call eco_paths,shift,$(PROJECT)/constraints/line_monitor_shift.sdc,slow,$(SLOW_LIB_FILES),$(ECO)/paths/shift_slow.rpt,$(ECO_SPARES))
-	$(call eco_paths,shift,$(PROJECT)/constraints/line_monitor_shift.sdc,fast,$(FAST_LIB_FILES),$(ECO)/paths/shift_fast.rpt,$(ECO_SPARES))
-	cat $(ECO)/paths/*.rpt > $(ECO)/paths.rpt
-	@! grep -w untimed $(ECO)/paths.rpt || { echo "eco paths: a spare output is untimed"; exit 1; }
-	@awk '$$5 + 0 < 0 { bad = 1 } END { exit bad }' $(ECO)/paths.rpt || { echo "eco paths: negative slack"; exit 1; }
-	@echo "eco paths: $$(wc -l < $(ECO)/paths.rpt) paths timed, none negative"
-
-
-# release 1.2 against the floorplan and scan targets, its spares against the patch, every chain flushed, and the
-# spare table of the integration notes
-ECO_CHECK_INPUTS = $(ECO_FINAL).def $(ECO)/plan.json
-
-eco-check: metal-eco
-	mkdir -p build/checks
-	$(PYTHON) scripts/check_spares.py --netlist $(ECO_FINAL).v --def $(ECO_FINAL).def --lef build/platform/asap7/lef \
-		--config flow/spares.cfg --used $(ECO)/plan.json --out build/checks/spares_eco.rpt
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL).def --lef build/platform/asap7/lef \
-		--config flow/config.mk --pdn flow/pdn.tcl --spares spare_g --used $(ECO)/plan.json --out build/checks/floorplan_eco.rpt
-	$(PYTHON) scripts/check_slvt.py $(ECO_FINAL).def
-	$(PYTHON) scripts/check_withdrawn.py $(ECO_FINAL).v $(ECO_FINAL).def $(ECO_FINAL).gds
-	$(PYTHON) scripts/ir_sources.py $(ECO_FINAL).def signoff/line_monitor.sources.toml --check
-	$(PYTHON) scripts/spare_table.py --def $(ECO_FINAL).def --lef build/platform/asap7/lef --out doc/spare_groups.rst \
-		--check --used $(ECO)/plan.json
-	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_FINAL).v SCAN_SHIFT_DIR=build/checks/scan_shift_eco \
-		SCAN_SHIFT_LOG=build/checks/scan_shift_eco.log SCAN_SHIFT_SPARES=spare_g
-
-ECO_VIEWS = $(ECO)/views
-
-eco-views: metal-eco
-	@$(STAMP) check $(STAMPS)/eco_views $(STAMPS)/metal_eco $(VIEWS_INPUTS) --outputs $(ECO_VIEWS)/line_monitor.lef || { \
-		set -e; \
-		$(call write_views,$(ECO_FINAL),$(ECO_VIEWS),line_monitor,flow/outline.mk,$(VIEW_MACROS)); \
-		$(STAMP) write $(STAMPS)/eco_views $(STAMPS)/metal_eco $(VIEWS_INPUTS); }
-
-ECO_SIGNOFF_RUN ?= build/signoff/line_monitor_eco
-
-eco-spef-spread:
-	$(call spef_spread,$(ECO_FINAL),$(ECO_SIGNOFF_RUN),build/checks/spef_spread_eco,build/checks/spef_spread_eco.rpt)
-
-# release 1.2 through sign-off's frozen, placement and routing checks, and the patched bench through its function
-# checks, on their own output folders
-ECO_CONFIG = signoff/line_monitor_eco.toml
-
-eco-signoff: metal-eco eco-src eco-synth
-	$(SIGNOFF) run $(ECO_CONFIG) --only frozen,placement,routing -j $(SIGNOFF_THREADS) --out build/signoff/eco_layout
-
-eco-function: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
-
-# the registers that the patch changes, from release 1.1's layout judged against the patched RTL: the equivalence
-# check must fail at those registers and at no other
-eco-difference: eco-src eco-synth spares
-	-$(SIGNOFF) run $(ECO_CONFIG) --only equiv -D layout=build/spares/final -j $(SIGNOFF_THREADS) \
-		--out build/signoff/eco_difference > $(ECO)/difference.log 2>&1
-	$(PYTHON) scripts/eco_difference.py --folder build/signoff/eco_difference --patch eco/gates.txt \
-		--out $(ECO)/difference.rpt
-
-# release 1.2's layout, and its spare map with the used spares in red and the cells they join in black
-eco-picture: metal-eco
-	$(PYTHON) scripts/unit_map.py --def $(ECO_FINAL).def --lef build/platform/asap7/lef --spares --used $(ECO)/plan.json \
-		--out $(ECO)/final/eco_map.png
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PROJECT)/build/platform/asap7 DEF_FILE=$(ECO_FINAL).def \
-		IMAGE_FILE=$(ECO)/final/line_monitor.png IMAGE_RESOLUTION=0.3 \
-		openroad -no_init -exit scripts/route_picture.tcl > $(ECO)/final/picture.log 2>&1
+		$(PYTHON) scripts/eco_source.py --patches $(BENCH_PATCHES) --out $(BENCH_SRC); \
+		$(STAMP) write $(STAMPS)/bench_src $(BENCH_SRC_INPUTS); }

@@ -2,7 +2,6 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/line_monitor.toml
-SPARE_CONFIG = signoff/line_monitor_spares.toml
 SIGNOFF_THREADS ?= 8
 # the release bars by default, which hold the figures to runs/signoff.csv; a run of its own with --record writes them
 SIGNOFF_FLAGS ?= --release
@@ -10,16 +9,16 @@ CI_DIR = build/ci
 RELEASE_DIR = build/release
 
 .PHONY: signoff ci model-check function-check early-check slvt withdrawn routed-check layout-signoff skid-proof \
-	spare-routed-check spare-signoff signoff-run spare-signoff-run eco-signoff-run e3-signoff-run spare-slack eco-slack
+	signoff-run e3-signoff-run
 
 model-check:
 	$(PYTHON) -m model.selftest
 	$(PYTHON) -m model.make_cases --check
 
-function-check:
+function-check: bench-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function
 
-early-check: place
+early-check: place bench-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/place/line_monitor.def -j $(SIGNOFF_THREADS) --out build/signoff/early
 
 slvt: place
@@ -38,33 +37,21 @@ skid-proof:
 	$(SBY) -f --prefix build/formal/skid formal/skid.sby > build/formal/skid.log 2>&1 || { tail -20 build/formal/skid.log; exit 1; }
 	grep -q "skid_prove\] DONE (PASS" build/formal/skid.log && grep -q "skid_cover\] DONE (PASS" build/formal/skid.log
 
-# the routed layout against the floorplan and scan targets, the withdrawn macro in its GDS, and the IR feed points on its straps
+# the routed layout against the floorplan and scan targets, the withdrawn macro in its GDS, the IR feed points on its
+# straps, and the spare table of the integration notes
 routed-check: final
 	mkdir -p build/checks
-	$(PYTHON) scripts/check_floorplan.py --def build/flow/final/line_monitor.def --lef build/platform/asap7/lef \
-		--config flow/config.mk --pdn flow/pdn.tcl --out build/checks/floorplan_routed.rpt
-	$(PYTHON) scripts/check_slvt.py build/flow/final/line_monitor.def
-	$(PYTHON) scripts/check_withdrawn.py build/flow/final/line_monitor.v build/flow/final/line_monitor.def build/flow/final/line_monitor.gds
-	$(PYTHON) scripts/ir_sources.py build/flow/final/line_monitor.def signoff/line_monitor.sources.toml --check
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL).def --lef build/platform/asap7/lef \
+		--config flow/config.mk --pdn flow/pdn.tcl --spares spare_g --out build/checks/floorplan_routed.rpt
+	$(PYTHON) scripts/check_slvt.py $(FINAL).def
+	$(PYTHON) scripts/check_withdrawn.py $(FINAL).v $(FINAL).def $(FINAL).gds
+	$(PYTHON) scripts/ir_sources.py $(FINAL).def signoff/line_monitor.sources.toml --check
+	$(PYTHON) scripts/spare_table.py --def $(FINAL).def --lef build/platform/asap7/lef --out doc/spare_groups.rst --check
 
 # the routed layout through sign-off's layout and timing checks: legal macros, supplies, routes, router DRC, slack
-layout-signoff: final
+layout-signoff: final bench-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
 		-j $(SIGNOFF_THREADS) --out build/signoff/layout
-
-# release 1.1 layout against the same floorplan and scan targets, and its IR feed points
-spare-routed-check: spares
-	mkdir -p build/checks
-	$(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL).def --lef build/platform/asap7/lef \
-		--config flow/config.mk --pdn flow/pdn.tcl --spares spare_g --out build/checks/floorplan_spares.rpt
-	$(PYTHON) scripts/check_slvt.py $(SPARE_FINAL).def
-	$(PYTHON) scripts/check_withdrawn.py $(SPARE_FINAL).v $(SPARE_FINAL).def $(SPARE_FINAL).gds
-	$(PYTHON) scripts/ir_sources.py $(SPARE_FINAL).def signoff/line_monitor.sources.toml --check
-	$(PYTHON) scripts/spare_table.py --def $(SPARE_FINAL).def --lef build/platform/asap7/lef --out doc/spare_groups.rst --check
-
-# the ECO against its start: nothing of release 1.0 moved, legal placement, clean routes
-spare-signoff: spares
-	$(SIGNOFF) run $(SPARE_CONFIG) --only frozen,placement,routing -j $(SIGNOFF_THREADS) --out build/signoff/spares_layout
 
 # step runner of the landing run (CI) and the release run (RELEASE)
 # Lanes run side by side and the steps of a lane one after another. A step also waits for the steps that build what
@@ -142,50 +129,26 @@ endef
 # derivative copies and would make a later step rebuild a copy while others read it
 ci signoff: export PYTHONDONTWRITEBYTECODE = 1
 
-# release run: the four products built, each through the whole sign-off command with $(SIGNOFF_FLAGS), their slacks
-# compared, their views written and every own check and report run
-signoff-run: synth final
+# release run: release 1.3 and the derivative built, each through the whole sign-off command with $(SIGNOFF_FLAGS),
+# their views written and every own check and report run
+signoff-run: bench-src synth final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor $(SIGNOFF_FLAGS)
-
-spare-signoff-run: synth spares
-	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor_spares $(SIGNOFF_FLAGS)
-
-eco-signoff-run: eco-src eco-synth metal-eco
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor_eco $(SIGNOFF_FLAGS)
 
 e3-signoff-run: e3-src e3-synth e3-final
 	$(SIGNOFF) run $(E3_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor_e3 $(SIGNOFF_FLAGS)
 
-# release 1.1's slacks against release 1.0's, and release 1.2's within the record's tolerance of release 1.1's, 2% of
-# the 714 ps period, outside the patch's cone: its registers, its spares, and all that a net it touched reaches
-# through logic
-RECORD_TOLERANCE_NS = 0.014
-
-spare-slack:
-	mkdir -p build/checks
-	$(PYTHON) scripts/slack_diff.py build/signoff/line_monitor build/signoff/line_monitor_spares \
-		--out build/checks/spare_slack.rpt
-
-eco-slack:
-	mkdir -p build/checks
-	$(PYTHON) scripts/slack_diff.py build/signoff/line_monitor_spares build/signoff/line_monitor_eco \
-		--patch eco/gates.txt --plan $(ECO)/plan.json --netlist $(ECO_FINAL).v --lef build/platform/asap7/lef \
-		--tolerance-ns $(RECORD_TOLERANCE_NS) --out build/checks/eco_slack.rpt
-
 # The stages and then the whole sign-off runs take the signoff lane, one at a time, on 8 threads, since one run can
-# take 36 GB. The views and own checks share the other 7 threads in the benches and checks lanes beside them. The
-# derivative is signed off first, as the newest layout, and release 1.1 last, whose slack comparisons are short.
-RELEASE_STAGES = platform e3-src e3-synth e3-place e3-final synth place route final spares eco-src eco-synth metal-eco
-RELEASE_RUNS = e3-signoff-run eco-signoff-run signoff-run spare-signoff-run
+# take 36 GB. The views and own checks share the other 7 threads in the benches and checks lanes beside them.
+RELEASE_STAGES = platform bench-src e3-src e3-synth e3-place e3-final synth place route final
+RELEASE_RUNS = e3-signoff-run signoff-run
 RELEASE_LANES = signoff benches checks
 RELEASE_LANE.signoff = $(RELEASE_STAGES) $(RELEASE_RUNS)
-RELEASE_LANE.benches = engines-bench write-hold-mutant e3-bench-run e3-assert-faults reset-random-start \
-	e3-reset-random-start views eco-views eco-difference e3-spef-spread eco-spef-spread rebuild-check \
-	rebuild-check-faults eco-paths eco-reset-paths eco-clock-insertion eco-picture eco-slack
+RELEASE_LANE.benches = engines-bench write-hold-mutant link-faults link-faults-unmended e3-bench-run e3-assert-faults \
+	reset-random-start e3-reset-random-start views e3-spef-spread spef-spread spare-picture
 RELEASE_LANE.checks = skid-proof reset-xcheck engines-bench-four-state e3-reset-xcheck e3-equivalence e3-check e3-views \
 	e3-routed-check e3-spare-check e3-scan-shift e3-equivalence-layout e3-clock-insertion e3-reset-paths e3-picture \
-	e3-route-picture equivalence reset-xcheck-netlist routed-check scan-shift equivalence-layout reset-paths \
-	clock-insertion spare-views spare-check spare-routed-check eco-check eco-equivalence spare-slack
+	e3-route-picture equivalence reset-xcheck-netlist routed-check spare-check scan-shift equivalence-layout reset-paths \
+	clock-insertion
 RELEASE_STEPS = $(foreach lane,$(RELEASE_LANES),$(RELEASE_LANE.$(lane)))
 
 # threads of the lanes, 15 at any time; the bench builds take 4 jobs whatever they are given
@@ -196,7 +159,7 @@ RELEASE_THREADS.checks = 3
 
 # what each step needs; a step that reads a sign-off run only waits for it, since a run that fails still leaves its
 # extraction and slacks, and the step fails on its own where they are missing
-$(call release_result,synth e3-synth eco-synth): $(call release_result,platform)
+$(call release_result,synth e3-synth): $(call release_result,platform)
 $(call release_result,e3-synth e3-reset-xcheck e3-reset-random-start e3-bench-run e3-assert-faults): $(call release_result,e3-src)
 $(call release_result,e3-place e3-equivalence): $(call release_result,e3-synth)
 $(call release_result,e3-final e3-check e3-picture): $(call release_result,e3-place)
@@ -205,19 +168,11 @@ $(call release_result,e3-signoff-run e3-views e3-routed-check e3-spare-check e3-
 $(call release_result,place equivalence reset-xcheck-netlist): $(call release_result,synth)
 $(call release_result,route): $(call release_result,place)
 $(call release_result,final): $(call release_result,route)
-$(call release_result,spares signoff-run views routed-check scan-shift equivalence-layout reset-paths \
-	clock-insertion): $(call release_result,final)
-$(call release_result,eco-synth eco-signoff-run eco-difference): $(call release_result,eco-src)
-$(call release_result,metal-eco eco-signoff-run eco-difference eco-equivalence): $(call release_result,eco-synth)
-$(call release_result,metal-eco spare-signoff-run spare-views spare-check spare-routed-check eco-difference \
-	rebuild-check rebuild-check-faults): $(call release_result,spares)
-$(call release_result,rebuild-check): $(call release_result,metal-eco e3-synth)
-$(call release_result,eco-signoff-run eco-views eco-check eco-equivalence eco-paths eco-reset-paths \
-	eco-clock-insertion eco-picture eco-spef-spread eco-slack): $(call release_result,metal-eco)
+$(call release_result,signoff-run views routed-check spare-check scan-shift equivalence-layout reset-paths \
+	clock-insertion spare-picture spef-spread): $(call release_result,final)
+$(call release_result,signoff-run): $(call release_result,bench-src)
 $(call release_result,e3-spef-spread): | $(call release_result,e3-signoff-run)
-$(call release_result,eco-spef-spread): | $(call release_result,eco-signoff-run)
-$(call release_result,spare-slack): | $(call release_result,signoff-run spare-signoff-run)
-$(call release_result,eco-slack): | $(call release_result,spare-signoff-run eco-signoff-run)
+$(call release_result,spef-spread): | $(call release_result,signoff-run)
 
 # order within the lanes
 $(foreach lane,$(RELEASE_LANES),$(call step_chain,RELEASE,$(RELEASE_LANE.$(lane))))
@@ -226,37 +181,34 @@ signoff:
 	$(call run_lanes,RELEASE)
 
 # landing run
-CI_STAGES = platform e3-src synth place route final spares eco-synth metal-eco e3-synth e3-place 1g5-src 1g5-synth \
-	1g5-place
-CI_LANES = flow eco function checks
+CI_STAGES = platform bench-src e3-src synth place route final e3-synth e3-place 1g5-src 1g5-synth 1g5-place
+CI_LANES = flow layout function checks
 CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout 1g5-function 1g5-early \
 	1g5-floorplan-match 1g5-slvt 1g5-withdrawn
-CI_LANE.eco = eco-signoff eco-check eco-equivalence eco-paths early-check spare-check e3-check e3-early
-CI_LANE.function = function-check e3-function spare-signoff spare-routed-check
-CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant eco-src e3-assert-faults \
-	1g5-sweep-proof 1g5-revision1-fails equivalence check slvt withdrawn 1g5-equivalence eco-function layout-signoff
+CI_LANE.layout = layout-signoff spare-check early-check e3-check e3-early
+CI_LANE.function = function-check e3-function link-faults link-faults-unmended
+CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant e3-assert-faults \
+	1g5-sweep-proof 1g5-revision1-fails equivalence check slvt withdrawn 1g5-equivalence
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
 
 # threads of the lanes, 15 at any time
 # the stages run on the 8 cores that flow/config.mk and e3/flow/config.mk give the flows, as the releases and the
-# derivative's full pass were built, so the eco lane starts after the last stage and takes 4 of them. The engines bench and the write pin hold build with 4 Verilator
-# jobs, and the scan shift simulates on 3 threads, whatever they are given.
+# derivative's full pass were built, so the layout lane starts after the last stage and takes 4 of them. The engines
+# bench and the write pin hold build with 4 Verilator jobs, and the scan shift simulates on 3 threads, whatever they
+# are given.
 CI_STAGE_THREADS = 8
 CI_THREADS.flow = 4
-CI_THREADS.eco = 4
+CI_THREADS.layout = 4
 CI_THREADS.function = 3
 CI_THREADS.checks = 4
 
 # what each step needs
-$(call ci_result,synth eco-synth): $(call ci_result,platform)
+$(call ci_result,synth): $(call ci_result,platform)
 $(call ci_result,place equivalence equivalence-layout): $(call ci_result,synth)
 $(call ci_result,route check slvt withdrawn early-check): $(call ci_result,place)
 $(call ci_result,final): $(call ci_result,route)
-$(call ci_result,spares routed-check scan-shift equivalence-layout layout-signoff): $(call ci_result,final)
-$(call ci_result,metal-eco spare-check spare-routed-check spare-signoff): $(call ci_result,spares)
-$(call ci_result,eco-synth eco-function): $(call ci_result,eco-src)
-$(call ci_result,metal-eco eco-equivalence): $(call ci_result,eco-synth)
-$(call ci_result,eco-check eco-equivalence eco-signoff eco-paths): $(call ci_result,metal-eco)
+$(call ci_result,routed-check scan-shift equivalence-layout layout-signoff spare-check): $(call ci_result,final)
+$(call ci_result,function-check early-check layout-signoff): $(call ci_result,bench-src)
 $(call ci_result,e3-synth e3-function e3-assert-faults): $(call ci_result,e3-src)
 $(call ci_result,e3-synth): $(call ci_result,platform)
 $(call ci_result,e3-place): $(call ci_result,e3-synth)
@@ -265,11 +217,11 @@ $(call ci_result,1g5-synth 1g5-function): $(call ci_result,1g5-src)
 $(call ci_result,1g5-synth): $(call ci_result,platform)
 $(call ci_result,1g5-place 1g5-equivalence): $(call ci_result,1g5-synth)
 $(call ci_result,1g5-early 1g5-floorplan-match 1g5-slvt 1g5-withdrawn): $(call ci_result,1g5-place)
-$(call ci_result,1g5-floorplan-match): $(call ci_result,metal-eco)
+$(call ci_result,1g5-floorplan-match): $(call ci_result,final)
 
 # order within the lanes
 $(foreach lane,$(CI_LANES),$(call step_chain,CI,$(CI_LANE.$(lane))))
-$(call ci_result,$(firstword $(CI_LANE.eco))): | $(call ci_result,$(lastword $(CI_STAGES)))
+$(call ci_result,$(firstword $(CI_LANE.layout))): | $(call ci_result,$(lastword $(CI_STAGES)))
 
 ci:
 	$(call run_lanes,CI)

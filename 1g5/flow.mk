@@ -51,7 +51,7 @@ G15_SYNTH_INPUTS = $(G15_RTL_FILES) tools/synth.tcl tools/flow.mk 1g5/constraint
 	mv 1g5/flow/outline.rpt $(G15)/outline_derived.rpt
 
 # floorplan: the outline measured against the netlist, keep-out, macros, taps, power grid, scan flops
-G15_FLOORPLAN_INPUTS = $(G15_NETLIST) 1g5/flow/config.mk 1g5/flow/outline.mk 1g5/flow/macro_place.tcl 1g5/flow/macro_positions.tcl 1g5/flow/pins.tcl \
+G15_FLOORPLAN_INPUTS = $(G15_NETLIST) 1g5/flow/config.mk 1g5/flow/outline.mk flow/macro_place.tcl flow/macro_positions.tcl flow/pin_positions.tcl \
 	1g5/flow/line_monitor_1g5.sdc 1g5/constraints/line_monitor_1g5.sdc flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl memories/histogram_map.tcl \
 	scripts/outline.py $(STAMPS)/platform
 
@@ -72,7 +72,7 @@ G15_FLOORPLAN_INPUTS = $(G15_NETLIST) 1g5/flow/config.mk 1g5/flow/outline.mk 1g5
 
 # placement: pins, scan chains, repair at the slow corner
 G15_PLACE = $(G15)/flow/place/$(G15_NAME)
-G15_PLACE_INPUTS = $(G15_STAMPS)floorplan 1g5/flow/config.mk 1g5/flow/sync_pairs.tcl 1g5/flow/pins.tcl 1g5/constraints/line_monitor_1g5.sdc flow/scan_stitch.tcl flow/place_repair.tcl \
+G15_PLACE_INPUTS = $(G15_STAMPS)floorplan 1g5/flow/config.mk flow/sync_pairs.tcl flow/pin_positions.tcl 1g5/constraints/line_monitor_1g5.sdc flow/scan_stitch.tcl flow/place_repair.tcl \
 	scripts/timing_report.tcl scripts/paths.py scripts/cell_count.py
 
 1g5-place: 1g5-floorplan

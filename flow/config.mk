@@ -33,6 +33,7 @@ export CELL_GROWTH = 1.08
 include $(PROJECT_DIR)/flow/outline.mk
 export MACRO_MAP = $(PROJECT_DIR)/memories/histogram_map.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+# every macro at release 1.2's place
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 # fences around the engines expose the sum chain between engine slots; the placer meets timing without them
 export ENGINE_REGIONS = 0
@@ -41,12 +42,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+# every signal pin at release 1.2's place
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pin_positions.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+# each synchronizer's second stage beside its first before legalization
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/sync_pairs.tcl
 
 # clock tree
 # the SDC is read again once the tree stands, so that the port budgets follow it; the flow clears SDC_FILE by then

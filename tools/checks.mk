@@ -136,13 +136,10 @@ define clock_insertion_report
 	cat $(2)/slow.rpt $(2)/fast.rpt > $(3)
 endef
 
-.PHONY: clock-insertion eco-clock-insertion
+.PHONY: clock-insertion
 
 clock-insertion: final
 	$(call clock_insertion_report,$(FINAL),build/checks/clock_insertion,build/checks/clock_insertion.rpt)
-
-eco-clock-insertion:
-	$(call clock_insertion_report,$(ECO_FINAL),build/checks/h2_eco_clock_insertion,build/checks/h2_eco_clock_insertion.rpt)
 
 # timing of every path that the reset pins start on layout $(3), corner $(1) from libraries $(2), report into folder
 # $(4), one session a corner, under the functional SDC $(5) or the four-engine block's
@@ -158,13 +155,10 @@ define reset_paths_report
 	cat $(2)/slow.rpt $(2)/fast.rpt > $(3)
 endef
 
-.PHONY: reset-paths eco-reset-paths
+.PHONY: reset-paths
 
 reset-paths: final
 	$(call reset_paths_report,$(FINAL),build/checks/reset_paths,build/checks/reset_paths.rpt)
-
-eco-reset-paths:
-	$(call reset_paths_report,$(ECO_FINAL),build/checks/h2_eco_reset_paths,build/checks/h2_eco_reset_paths.rpt)
 
 # the same reports on the derivative's routed layout, whose cells include SLVT; its paths come from the derivative's
 # flow include

@@ -52,12 +52,3 @@ sdc_report = $(if $(5),SELF_CONTAINED=1) LEF_FILES="$(VIEW_LEF_FILES)" NETLIST_F
 # repair on the routed database, stage results $(1), log $(2)
 eco_stage = $(call flow_stage,run RUN_SCRIPT=$(PROJECT)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(1),$(2))
 
-# target $(1) of the spare build in its own work folder, taking the results $(2) as they stand, log $(3)
-spare_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(SPARE_WORK) OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(SPARE_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
-
-# target $(1) of the release 1.2 ECO in its own work folder, taking the results $(2) as they stand, log $(3)
-metal_eco_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(METAL_ECO_WORK) OPENROAD_EXE=$(LAYPNR) $(foreach result,$(2),-o $(METAL_ECO_RESULTS)/$(result)) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
-
-# worst setup and hold path through each spare $(6) of the patch, mode $(1) with SDC $(2), corner $(3) alone from
-# libraries $(4), into $(5)
-eco_paths = MODE=$(1) SDC_FILE=$(2) CORNER=$(3) LIB_FILES="$(4)" REPORT_FILE=$(5) SPARES="$(6)" ODB_FILE=$(abspath $(ECO_FINAL).odb) SPEF_FILE=$(abspath $(ECO_FINAL).spef) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/eco_paths.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }

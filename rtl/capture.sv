@@ -91,9 +91,6 @@ module capture #(
     logic [15:0] label_data;
     logic        label_take;
     logic [7:0]  lookup_tag;
-    logic        label_queue_used;
-    logic [7:0]  label_queue_tag;
-    logic [7:0]  label_bypass_tag;
     logic        drain_start;
     logic        drain_start_buffer;
     logic        drain_done;
@@ -235,9 +232,6 @@ module capture #(
         .record_seq_in       (record_seq_in),
         .record_consume      (record_consume),
         .lookup_tag          (lookup_tag),
-        .lookup_queue_used   (label_queue_used),
-        .lookup_queue_tag    (label_queue_tag),
-        .lookup_bypass_tag   (label_bypass_tag),
         .buffer_free         (buffer_free),
         .buffer_match        (buffer_match),
         .buffer_waiting      (buffer_waiting),
@@ -263,9 +257,6 @@ module capture #(
         .head_valid  (label_valid),
         .head_tag    (label_tag),
         .head_data   (label_data),
-        .queue_used  (label_queue_used),
-        .queue_tag   (label_queue_tag),
-        .bypass_tag  (label_bypass_tag),
         .head_take   (label_take)
     );
 

@@ -64,6 +64,7 @@ module drain_sequencer #(
     logic [1:0] rule_drain;
     logic       any_match;
     logic       want_skip;
+    logic       discarded_wait;
     logic       link_start;
     logic       skip_start;
     logic       same_tag;
@@ -85,7 +86,7 @@ module drain_sequencer #(
     assign classify = head_valid && (link_state == LINK_IDLE);
     assign rule_drain = buffer_match & buffer_waiting & buffer_current;
     assign any_match = |buffer_match;
-    assign want_skip = (rule_drain == 2'b00) && (record_hit || !any_match);
+    assign want_skip = (rule_drain == 2'b00) && (!any_match || discarded_wait);
 
     assign drain_busy = (link_state == LINK_DRAIN) || pilot_active;
     assign pilot_start = !drain_busy && (pilot_ready != 2'b00) && slot_free;
@@ -93,6 +94,16 @@ module drain_sequencer #(
     assign skip_start = classify && want_skip;
 
     assign record_consume = skip_start && record_hit;
+
+    // A head whose tag is both held in a buffer and recorded as discarded, which only a burst against the tag rule
+    // gives, is skipped one cycle after it is seen, so that the 256-tag lookup stays out of the head's take path.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            discarded_wait <= 1'b0;
+        end else begin
+            discarded_wait <= classify && (rule_drain == 2'b00) && any_match && record_hit && !skip_start;
+        end
+    end
     assign unknown_tag = skip_start && !record_hit;
 
     // a newer-phase head releases older bursts that still wait for labels

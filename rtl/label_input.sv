@@ -9,9 +9,6 @@ module label_input (
     output logic        head_valid,
     output logic [7:0]  head_tag,
     output logic [15:0] head_data,
-    output logic        queue_used,
-    output logic [7:0]  queue_tag,
-    output logic [7:0]  bypass_tag,
     input  logic        head_take
 );
 
@@ -52,11 +49,6 @@ module label_input (
     assign head_valid = (count != 3'd0) || push;
     assign head_tag = (count != 3'd0) ? entry[0][23:16] : pin_tag;
     assign head_data = (count != 3'd0) ? entry[0][15:0] : pin_data;
-
-    // both candidates of the head tag, for lookups that must not wait for the select
-    assign queue_used = count != 3'd0;
-    assign queue_tag = entry[0][23:16];
-    assign bypass_tag = pin_tag;
 
     assign queue_take = head_take && (count != 3'd0);
     assign stored = push && !(head_take && (count == 3'd0));

@@ -23,9 +23,6 @@ module tag_table #(
     input  logic [7:0]                   record_seq_in,
     input  logic                         record_consume,
     input  logic [7:0]                   lookup_tag,
-    input  logic                         lookup_queue_used,
-    input  logic [7:0]                   lookup_queue_tag,
-    input  logic [7:0]                   lookup_bypass_tag,
     output logic [1:0]                   buffer_free,
     output logic [1:0]                   buffer_match,
     output logic [1:0]                   buffer_waiting,
@@ -79,8 +76,7 @@ module tag_table #(
         assign expired[b] = buffer_waiting[b] && !complete_seen[b] && (timer[b] == 16'd0);
     end
 
-    // the head tag is one of two registered tags, so each is looked up before the head's select
-    assign record_hit = lookup_queue_used ? discarded[lookup_queue_tag] : discarded[lookup_bypass_tag];
+    assign record_hit = discarded[lookup_tag];
 
     for (genvar i = 0; i < RECORDS; i++) begin : g_record_lookup
         assign record_match[i] = record_valid[i] && (record_tag[i] == lookup_tag);

@@ -19,6 +19,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
 include tools/bench.mk
+include tools/link_faults.mk
 include ci.mk
 include e3/source.mk
 include e3/flow.mk

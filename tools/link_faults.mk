@@ -1,0 +1,92 @@
+# runs of the link fault bench, each a test and an engine count
+POPPY ?= poppy
+LINK_FAULTS_RTL ?= rtl
+LINK_FAULTS_DIR = build/link_faults
+LINK_FAULTS_RUNS ?= discarded_waiting@4 discarded_waiting@3 discarded_waiting@2 edge_pairs@4 edge_pairs@3 edge_pairs@2 \
+	edge_throughput@2 edge_throughput@3 edge_throughput@4
+LINK_FAULTS_BENCH = memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+	tb/bench_pkg.sv tests/benches/link_faults_tb.sv
+
+# the unmended copy: rtl/ with LINK_FAULTS_UNMEND_PATCH applied, or with that set empty the released commit's rtl/
+# with the interface revision 2 patch
+LINK_FAULTS_UNMEND_PATCH ?= tests/benches/unmended.patch
+LINK_FAULTS_RELEASED ?= 21faaf1
+LINK_FAULTS_RELEASED_PATCH ?= eco/rtl.patch
+LINK_FAULTS_UNMENDED = $(LINK_FAULTS_DIR)/unmended
+
+# runs that hold a figure which the unmended RTL already meets, and the check that each other test must fail on
+LINK_FAULTS_GUARDS ?= edge_throughput@3 edge_throughput@4
+link_faults_reason_discarded_waiting = ^FAIL .* UNKNOWN_TAGS:
+link_faults_reason_edge_pairs = ^FAIL spacing 1 FIT_UPDATES rise:
+link_faults_reason_edge_throughput = ^FAIL ENGINES=[0-9] worst burst interval:
+
+# one build for each engine count of the runs, from the RTL folder $(1), into folder $(2)
+define link_faults_build
+	rm -rf $(2)
+	@test -f $(1)/line_monitor.sv || { echo "LINK FAULTS FAIL: no line_monitor.sv in $(1)"; exit 1; }
+	@for engines in $(sort $(foreach run,$(LINK_FAULTS_RUNS),$(lastword $(subst @, ,$(run))))); do \
+		mkdir -p $(2)/engines$$engines; \
+		$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+			--top-module link_faults_tb -GENGINES=$$engines -Mdir $(2)/engines$$engines/obj -o link_faults_tb \
+			$(1)/*.sv $(LINK_FAULTS_BENCH) > $(2)/engines$$engines/build.log 2>&1 \
+			|| { tail -20 $(2)/engines$$engines/build.log; echo "LINK FAULTS FAIL: the bench did not build at ENGINES=$$engines from $(1)"; exit 1; }; \
+	done
+endef
+
+# every run in folder $(1); with $(2) = unmended each run but the guards must fail on its own check
+define link_faults_runs
+	@failed=""; \
+	for run in $(LINK_FAULTS_RUNS); do \
+		name=$${run%@*}; engines=$${run#*@}; \
+		log=$(1)/$$name.engines$$engines.log; \
+		start=$$(date +%s%N); \
+		timeout 600 $(1)/engines$$engines/obj/link_faults_tb +test=$$name > $$log 2>&1; status=$$?; \
+		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		passed=0; \
+		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then passed=1; fi; \
+		summary="$$(grep -m1 '^simulated' $$log), $$((tenths / 10)).$$((tenths % 10)) s"; \
+		case "$$name" in \
+			discarded_waiting) reason='$(link_faults_reason_discarded_waiting)';; \
+			edge_pairs) reason='$(link_faults_reason_edge_pairs)';; \
+			*) reason='$(link_faults_reason_edge_throughput)';; \
+		esac; \
+		if [ "$(2)" != unmended ] || echo " $(LINK_FAULTS_GUARDS) " | grep -q " $$run "; then \
+			if [ $$passed -eq 1 ]; then \
+				echo "$$name at ENGINES=$$engines: pass, $$summary"; \
+			else \
+				echo "$$name at ENGINES=$$engines: FAIL, exit $$status, $$summary"; \
+				grep -E '^FAIL|%Error' $$log | head -8; \
+				failed="$$failed $$run"; \
+			fi; \
+		elif [ $$passed -eq 0 ] && [ $$status -ne 0 ] && grep -qE "$$reason" $$log; then \
+			echo "$$name at ENGINES=$$engines: fails as it must, exit $$status, $$summary"; \
+			grep -E "$$reason" $$log | head -4; \
+		else \
+			echo "$$name at ENGINES=$$engines: does not fail on its check ($$reason), exit $$status, $$summary"; \
+			grep -E '^FAIL|%Error' $$log | head -4; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	test -z "$$failed" || { echo "LINK FAULTS FAIL:$$failed"; exit 1; }; \
+	if [ "$(2)" = unmended ]; then \
+		echo "LINK FAULTS PASS: every run but$(foreach run,$(LINK_FAULTS_GUARDS), $(run)) failed on its check, and those passed"; \
+	else \
+		echo "LINK FAULTS PASS: $(words $(LINK_FAULTS_RUNS)) runs"; \
+	fi
+endef
+
+link-faults:
+	$(call link_faults_build,$(LINK_FAULTS_RTL),$(LINK_FAULTS_DIR)/run)
+	$(call link_faults_runs,$(LINK_FAULTS_DIR)/run,mended)
+
+link-faults-unmended-src:
+	rm -rf $(LINK_FAULTS_UNMENDED)
+	mkdir -p $(LINK_FAULTS_UNMENDED)
+	$(if $(LINK_FAULTS_UNMEND_PATCH),cp -r rtl $(LINK_FAULTS_UNMENDED)/rtl,git archive $(LINK_FAULTS_RELEASED) rtl | tar -x -C $(LINK_FAULTS_UNMENDED))
+	patch -f -s --no-backup-if-mismatch -d $(LINK_FAULTS_UNMENDED) -p1 < $(or $(LINK_FAULTS_UNMEND_PATCH),$(LINK_FAULTS_RELEASED_PATCH))
+
+link-faults-unmended: link-faults-unmended-src
+	$(call link_faults_build,$(LINK_FAULTS_UNMENDED)/rtl,$(LINK_FAULTS_UNMENDED)/run)
+	$(call link_faults_runs,$(LINK_FAULTS_UNMENDED)/run,unmended)
+
+.PHONY: link-faults link-faults-unmended-src link-faults-unmended

@@ -69,7 +69,7 @@ define link_faults_runs
 	done; \
 	test -z "$$failed" || { echo "LINK FAULTS FAIL:$$failed"; exit 1; }; \
 	if [ "$(2)" = unmended ]; then \
-		echo "LINK FAULTS PASS: every run but$(foreach run,$(LINK_FAULTS_GUARDS), $(run)) failed on its check, and those passed"; \
+		echo "LINK FAULTS PASS: every fault's run failed on its check, and the guard runs $(strip $(LINK_FAULTS_GUARDS)) passed"; \
 	else \
 		echo "LINK FAULTS PASS: $(words $(LINK_FAULTS_RUNS)) runs"; \
 	fi

@@ -144,6 +144,8 @@ SCAN_SHIFT_NETLIST ?= build/flow/final/line_monitor.v
 SCAN_SHIFT_DIR ?= build/checks/scan_shift
 SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT_LOG ?= build/checks/scan_shift.log
+# the spare flops, whose clocks are tied, stay off the chains
+SCAN_SHIFT_SPARES ?= spare_g
 SCAN_SHIFT_LIBS = $(filter-out $(abspath $(MACRO_LIBS)),$(SLOW_LIB_FILES))
 
 # chains of netlist $(1) in folder $(2), spare flops named by prefix $(3) off them, report $(4)

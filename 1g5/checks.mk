@@ -57,8 +57,7 @@ G15_EQUIVALENCE_DIR = $(shell readlink -f build)/1g5/checks/equivalence
 
 .PHONY: 1g5-equivalence 1g5-equivalence-layout
 
-# four-state reset check on the grade's RTL. The check's bench expects release 1.0's ID and a 714 ps core_clk, so a
-# copy expects release 1.2's ID (interface revision 2, four engines) and runs core_clk at 666 ps.
+# four-state reset check on the grade's RTL. The check's bench runs a 714 ps core_clk, so a copy runs it at 666 ps.
 G15_XCHECK_DIR = $(G15_CHECKS)/reset_xcheck
 G15_MODELS = $(G15_SRC)/memories/models/fakeram_256x64.sv $(G15_SRC)/memories/models/fakeregfile_64x64.sv \
 	$(G15_SRC)/tb/models/ICGx1_ASAP7_75t_R.sv
@@ -66,7 +65,7 @@ G15_MODELS = $(G15_SRC)/memories/models/fakeram_256x64.sv $(G15_SRC)/memories/mo
 1g5-reset-xcheck: 1g5-src
 	rm -rf $(G15_XCHECK_DIR)
 	mkdir -p $(G15_XCHECK_DIR)
-	sed -e "s/{16'h4C4D, 8'h01, 8'd4}/{16'h4C4D, 8'h02, 8'd4}/" -e 's/CORE_HALF_PS = 357;/CORE_HALF_PS = 333;/' \
+	sed -e 's/CORE_HALF_PS = 357;/CORE_HALF_PS = 333;/' \
 		$(G15_SRC)/tests/reset_xcheck.sv > $(G15_XCHECK_DIR)/reset_xcheck.sv
 	grep -q "{16'h4C4D, 8'h02, 8'd4}" $(G15_XCHECK_DIR)/reset_xcheck.sv
 	grep -q 'CORE_HALF_PS = 333;' $(G15_XCHECK_DIR)/reset_xcheck.sv

@@ -267,7 +267,7 @@ E3_MODELS = $(E3_SRC)/memories/models/fakeram_256x64.sv $(E3_SRC)/memories/model
 e3-reset-xcheck: e3-src
 	rm -rf $(E3_XCHECK_DIR)
 	mkdir -p $(E3_XCHECK_DIR)
-	sed -e 's/^\( *\)line_monitor dut (/\1$(E3_TOP) dut (/' -e "s/{16'h4C4D, 8'h01, 8'd4}/{16'h4C4D, 8'h02, 8'd3}/" \
+	sed -e 's/^\( *\)line_monitor dut (/\1$(E3_TOP) dut (/' -e "s/{16'h4C4D, 8'h02, 8'd4}/{16'h4C4D, 8'h02, 8'd3}/" \
 		$(E3_SRC)/tests/reset_xcheck.sv > $(E3_XCHECK_DIR)/reset_xcheck.sv
 	grep -q '^ *$(E3_TOP) dut (' $(E3_XCHECK_DIR)/reset_xcheck.sv
 	grep -q "{16'h4C4D, 8'h02, 8'd3}" $(E3_XCHECK_DIR)/reset_xcheck.sv

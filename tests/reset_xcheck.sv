@@ -366,7 +366,7 @@ module reset_xcheck;
         bus_read(12'h080, data, error);
         wait_core_ready();
         bus_read(12'h000, data, error);
-        if (data !== {16'h4C4D, 8'h01, 8'd4}) fail($sformatf("ID reads %h", data));
+        if (data !== {16'h4C4D, 8'h02, 8'd4}) fail($sformatf("ID reads %h", data));
         wait_links_ready();
         read_map("after power-on");
 

@@ -105,8 +105,9 @@ e3-assert-faults: e3-cases
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 RANDOM_START_DIR ?= build/tb/random_start
 RANDOM_START_PERIOD_NS ?= 0.714
+# the bench at interface revision 2, from the copy that make bench-src writes
 RANDOM_START_FILES = $(RTL_FILES) memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv \
-	tb/models/ICGx1_ASAP7_75t_R.sv tb/bench_pkg.sv tb/bench_harness.sv tb/line_monitor_tb.sv
+	tb/models/ICGx1_ASAP7_75t_R.sv $(addprefix $(BENCH_SRC)/tb/,bench_pkg.sv bench_harness.sv line_monitor_tb.sv)
 
 # the runs of bench top $(2) built from files $(1), in folder $(3)
 define random_start_runs
@@ -133,7 +134,7 @@ define random_start_runs
 	echo "RANDOM START PASS: $(words $(RANDOM_START_SEEDS)) seeds"
 endef
 
-reset-random-start:
+reset-random-start: bench-src
 	$(call random_start_runs,$(RANDOM_START_FILES),line_monitor_tb,$(RANDOM_START_DIR))
 
 .PHONY: reset-random-start

@@ -184,7 +184,7 @@ signoff:
 CI_STAGES = platform bench-src e3-src synth place route final e3-synth e3-place 1g5-src 1g5-synth 1g5-place
 CI_LANES = flow layout function checks
 CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout 1g5-function 1g5-early \
-	1g5-floorplan-match 1g5-slvt 1g5-withdrawn
+	1g5-floorplan-match 1g5-check 1g5-slvt 1g5-withdrawn
 CI_LANE.layout = layout-signoff spare-check early-check e3-check e3-early
 CI_LANE.function = function-check e3-function link-faults link-faults-unmended
 CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant e3-assert-faults \
@@ -216,7 +216,7 @@ $(call ci_result,e3-check e3-early): $(call ci_result,e3-place)
 $(call ci_result,1g5-synth 1g5-function): $(call ci_result,1g5-src)
 $(call ci_result,1g5-synth): $(call ci_result,platform)
 $(call ci_result,1g5-place 1g5-equivalence): $(call ci_result,1g5-synth)
-$(call ci_result,1g5-early 1g5-floorplan-match 1g5-slvt 1g5-withdrawn): $(call ci_result,1g5-place)
+$(call ci_result,1g5-early 1g5-floorplan-match 1g5-check 1g5-slvt 1g5-withdrawn): $(call ci_result,1g5-place)
 $(call ci_result,1g5-floorplan-match): $(call ci_result,final)
 
 # order within the lanes

@@ -96,9 +96,7 @@ G15_BENCH_FILES = $(addprefix $(G15_SRC)/,$(shell $(PYTHON) -c 'import json; pri
 1g5-signoff-run: 1g5-src 1g5-synth 1g5-final
 	$(SIGNOFF) run $(G15_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/line_monitor_1g5
 
-# the first full pass: the layout with its pictures, the whole sign-off run, and release 1.2's own checks on the grade
-# 1g5-check, the placed floorplan check, stays in and fails: its utilization is 60.5% against 63% +- 2 at placement,
-# while the routed check, the band's own measure, reads 62.8%
+# a full pass: the layout with its pictures, the whole sign-off run, and the four-engine block's own checks on the grade
 G15_PASS_CHECKS = 1g5-check 1g5-routed-check 1g5-spare-check 1g5-scan-shift 1g5-equivalence 1g5-equivalence-layout \
 	1g5-reset-xcheck 1g5-reset-random-start 1g5-clock-insertion 1g5-reset-paths 1g5-sync-resolution \
 	1g5-floorplan-match 1g5-sweep-proof 1g5-revision1-fails

@@ -113,7 +113,7 @@ Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. 
 2. a tag that the table holds as discarded, or one that no buffer holds: the label burst is accepted at full rate without a buffer read; an unknown tag is counted once in UNKNOWN_TAGS and flags LABEL_ERROR;
 3. a burst still being captured, or a held burst of a newer phase than the histograms' while the sweep has not run: the beat waits.
 
-A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries the tag of a pilot burst, kept or discarded, counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one.
+A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries the tag of a pilot burst, kept or discarded, counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one. The tag table marks each discarded burst that waits for its labels with one bit for its tag value, so any number can wait, and the tag rule keeps their tags apart. For this release it also keeps the tag and phase of up to four discarded bursts whose phase is newer than that of a held burst, the oldest first, and frees a record once no held burst is older. The labels of a discarded burst that found the four records taken release nothing, so a held burst that only they would release is released by its timeout.
 
 A drain whose label burst ends before its 256th beat, because a beat with another tag arrives, stops at that beat. Its buffer is freed, the words already read stay in the histograms with their own labels, and the burst is counted in SHORT_BURSTS instead of BURSTS_HISTOGRAMMED and flags LABEL_ERROR. The beat with the new tag then begins the next label burst. A drain has no timeout: it ends at its 256th beat or at the first beat of another tag. After a reset of the core alone while the decoder is inside a burst, the rest of that burst carries a tag that no buffer holds, so it is accepted as one unknown label burst, and the next burst is aligned from its first beat. This relies on the tag rule of the interface, since a burst captured after the reset with the stale tag would drain against the stale beats.
 
@@ -130,7 +130,7 @@ One burst every 256 cycles needs the labels of each burst from the cycle its cap
 Sample distribution
 -------------------
 
-Each buffer word gives four samples. With four engines, engine *k* takes sample *k* of every word, one a cycle. With two engines the distributor hands the samples out in turn (sample *k* of the word to engine ``k mod 2``, over two cycles) and the drain reads a word every other cycle. With two engines this gives the specification's 1,024 / N cycles a burst (512). Three engines split words across cycles and reach 1,024 / 3 cycles a burst, as the three-engine line monitor specification describes.
+Each buffer word gives four samples. With four engines, engine *k* takes sample *k* of every word, one a cycle. With two engines the distributor hands the samples out in turn (sample *k* of the word to engine ``k mod 2``, over two cycles) and the drain reads a word every other cycle. With two engines this gives the specification's 1,024 / N cycles a burst (512). Three engines split words across cycles and reach 1,024 / 3 cycles a burst, as the three-engine line monitor specification describes. With two or three engines a burst in the guard waits for a buffer that is free or about to be, as a kept burst does, and starts no sooner than 1,024 / N - 3 cycles after the first beat of the burst before it, so the label link drains the last kept bursts of the ending phase before the first kept burst of the new phase arrives.
 
 Histogram pipeline
 ==================
@@ -172,7 +172,7 @@ The sweep reads addresses 0 to 63 of all histogram macros and clears each addres
 
 The readout accumulates, per point, the count *n* and the sums of the coordinates over all samples: S_I, S_Q, S_II, S_QQ and S_IQ. Each fits 32 bits signed. The moment adder trees take two stages. The shift, level and power *p* under which the half-period was collected are kept with its moments and handed to the fit with them. The fit reads only this copy, so a setting written during a half-period, or a POWER step at the next dither edge, never reaches the fit of that half-period.
 
-The fit owns the moment store from the end of a sweep until it has read the moments of all 16 points. A dither edge that arrives while the fit still owns the moment store sets OVERRUN for the half-period that it ends; that sweep still runs and clears the histograms, but its moments are discarded and the phase updates nothing.
+The fit owns the moment store from the end of a sweep until it has read the moments of all 16 points. A dither edge that arrives while the fit still owns the moment store sets OVERRUN for the half-period that it ends; that sweep still runs and clears the histograms, but its moments are discarded and the phase updates nothing. Whether a half-period heads the sweep queue, and its phase, are taken in the cycle of the dither edge that ends it, and its power one cycle later, so a half-period of any length, one cycle included, is posted with its own phase and power, and only a half-period that ends behind another unswept one is always overrun.
 
 After every core reset the histograms are cleared in a 64-cycle pass over all macros. The links stay not ready until it ends.
 
@@ -497,12 +497,12 @@ The block is flat, so flat timing across a hierarchy does not apply.
 RTL freeze
 ==========
 
-The RTL and the outline are frozen. The frozen RTL is that of commit 26ad384, which synthesized to 94,887 cells under the constraints of the freeze and synthesizes to 95,027 under the synthesis constraints of the functional mode, and the outline is the die of 236.52 x 147.96 um above. A later change to the RTL or to the outline must name, in its commit message, the report, review item or failing test that calls for it. The one change since the freeze is commit 330e73b, which makes every RTL assertion wait for its domain's first reset (closure review, C2) and leaves the synthesized netlist unchanged byte for byte.
+The outline is frozen at the die of 236.52 x 147.96 um above, with every signal pin and macro at the place that flow/pin_positions.tcl and flow/macro_positions.tcl hold. The RTL of release 1.3 is frozen at commit 61ada94. A later change to the RTL or to the outline must name, in its commit message, the report, review item or failing test that calls for it.
 
 Spare cells
 ===========
 
-Release 1.1 carries spare groups over the standard-cell area, so that a later functional fix can be made in metal alone. They are added by a scripted ECO on the routed release 1.0 database (flow/spares.tcl), which moves no 1.0 cell. A group contains the cells below, all RVT, the flavour of most of the block (75,000 of its 107,600 cells).
+The block carries spare groups over the standard-cell area, so that a later functional fix can be made in metal alone. They are added by a scripted ECO on the repaired routed database ahead of the final stage (flow/spares.tcl), which moves no other cell, and the router then joins their ties in place. A group contains the cells below, all RVT, the flavour of most of the block.
 
 .. list-table::
    :header-rows: 1
@@ -552,98 +552,24 @@ The mix follows the fixes that are expected in this block. A register field or r
 
 Every input of a spare cell is tied low to one of four TIELOx1 cells of its own group, each driving at most 16 inputs (a group has 57), which keeps a tie's load at about 10 fF against its 46 fF limit at SS. The clock pins of the flops and of the clock gate are tied low too, so that the clock tree is unchanged, and the spare outputs are left open. Spare cells and tie nets are marked don't-touch.
 
-Groups are placed on a grid of 30 um over the standard-cell area, each at the cell nearest its grid point that lies outside the clearances below. Where a 15 um square holds at least 40 cells of the control logic (the capture, the fit and readout sequencers, the core registers, the AHB-Lite slave and the reset synchronizers), a second grid of 15 um adds groups, and a group is then added at any cell still beyond 22 um, or a control cell beyond 12 um, of its nearest group. No group lies in the keep-out, within 3 um of a macro (its halo and the room for hold buffers at its pins), in the pin-side channels of the macros or the gaps under 12 um between them, or within 4 um of a buffer of the clock tree's trunk (every clock buffer but the leaves). The cells of a group take the sites of the fill and decap cells nearest its grid point, and the freed sites that are left over are filled again. Since these sites can lie some way from the group's point, the planner then measures from each standard cell to the nearest spare cell as placed, as the spare check does, and adds a group at any cell still beyond 22 um (none on release 1.1). The planner, scripts/spare_plan.py, reads the routed 1.0 DEF and flow/spares.cfg.
+Groups are placed on a grid of 30 um over the standard-cell area, each at the cell nearest its grid point that lies outside the clearances below. Where a 15 um square holds at least 40 cells of the control logic (the capture, the fit and readout sequencers, the core registers, the AHB-Lite slave and the reset synchronizers), a second grid of 15 um adds groups, and a group is then added at any cell still beyond 22 um, or a control cell beyond 12 um, of its nearest group. No group lies in the keep-out, within 3 um of a macro (its halo and the room for hold buffers at its pins), in the pin-side channels of the macros or the gaps under 12 um between them, or within 4 um of a buffer of the clock tree's trunk (every clock buffer but the leaves). The cells of a group take the sites of the fill and decap cells nearest its grid point, and the freed sites that are left over are filled again. Since these sites can lie some way from the group's point, the planner then measures from each standard cell to the nearest spare cell as placed, as the spare check does, and adds a group at any cell still beyond 22 um. The planner, scripts/spare_plan.py, reads the routed DEF and flow/spares.cfg, which holds the count of groups that the rules give, so that the plan fails on any other.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
-     - Release 1.1
+     - Release 1.3 (run record route_9)
    * - spare groups
-     - none
-     - 82 (39 on the grid, 24 over the control logic, 19 for reach)
+     - 88 (39 on the grid, 25 over the control logic, 24 for reach)
    * - spare and tie cells
-     - none
-     - 2,378 (2,050 spare, 328 tie)
+     - 2,552 (2,200 spare, 352 tie)
    * - spare and tie cell area
-     - none
-     - 275.0 um2
-   * - largest distance from a standard cell to a group's grid point, by the planner
-     -
-     - 21.1 um (control logic 16.9 um)
+     - 295.1 um2
+   * - largest distance from a standard cell to a group's site, by the planner
+     - 21.5 um (control logic 17.5 um)
    * - largest distance from a standard cell to a spare cell, by the spare check
-     -
-     - 17.7 um
-   * - utilization over the core less the keep-out
-     - 62.9%
-     - 63.7%
-   * - utilization over the whole core
-     - 60.5%
-     - 61.3%
-
-Interface revision 2 by metal ECO
-=================================
-
-Release 1.2 implements interface revision 2 (IRQ_TEST at 0x010 and ID version 2, see the interface description, "Interface revision 2") on the routed release 1.1 database in metal alone. Every cell of release 1.1 keeps its master, its place and its fill, and the change is made from 22 of the spare cells. rtl/, tb/ and model/ stay at release 1.1, so that ``make`` and ``make spares`` rebuild releases 1.0 and 1.1 exactly. The change is kept as patches in eco/, which ``make eco-src`` applies to a copy under build/eco/src.
-
-RTL patch
----------
-
-eco/rtl.patch changes ``ahb_slave`` only. ``ID_VALUE`` takes version 2. A register ``write_test`` is set in the address phase of a local write to index 4 (offset 0x010), as ``write_status`` and ``write_enable`` are for indexes 1 and 2, and it is cleared by the synchronized bus reset. In the data phase it ORs ``hwdata[5:0]`` into ``status_next``, which already feeds the status flops, ``irq`` and the IRQ_STATUS read. A read of index 4 falls to the default arm and returns 0.
-
-Gate patch
-----------
-
-The patched RTL synthesizes to a different netlist (97,185 cells against 95,027), so the gate patch is made on the release 1.1 netlist itself. The registers that the patch must change were found by judging the release 1.1 layout against the patched RTL with the sign-off command's equivalence check (``make eco-difference``): ``write_test`` is new, and ``irq_status[5:0]``, ``irq``, ``hrdata[5:0]`` (the IRQ_STATUS read) and ``hrdata[9:8]`` differ, 16 registers in all. Nine multiplier and converter registers far from the slave were left undecided in that run. The release 1.1 netlist holds the cones of the 16 as follows, and the patch joins them at the narrowest nets.
-
-- ``status_next[i]`` is one net for each bit, an inverter output that feeds the status flop's reset AND, the ``irq`` terms and the IRQ_STATUS read (for bits 0 and 1 the status flops take its complement through a NOR2 with the reset). An AO22 takes its place, ``status_next[i] | (write_test & hwdata[i])``, and every load of the old net moves to it. For bits 0 and 1 an AOI22 of the same inputs feeds the NOR2. ``hwdata[i]`` is taken from the net that the W1C term of the same bit uses.
-- The ID read term is one AND4 net, which reaches the bits of ID that are 1 through the C input of an AO221 each. Bit 8's input moves to a spare TIELO, and bit 9's flop takes an AO22 that ORs the term into its old next state.
-- ``write_test`` needs a new register. Its next state is ``rst_n & local write & local_index == 4``. The local write and ``local_index[1:0] == 0`` exist as nets (the local write AND of ``write_status``, and the two inverted index bits of the ID read). ``local_index[3:2] == 01`` does not: it is built from ``held_addr[5:4]`` or ``haddr[5:4]`` under ``transfer_held``, as the netlist selects the other index bits.
-
-eco/gates.txt holds the patch in these terms, and scripts/eco_plan.py maps it onto release 1.1. It checks that every net and pin it names exists, that each new net has one driver and a load, and that no pin is moved twice, then takes for each cell the nearest free spare of its kind to the mean position of the cells that its nets join.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Kinds
-     - Spares
-   * - ``write_test`` next state
-     - 3 INV, 4 NOR2, 2 NAND2, 1 AOI22
-     - group 43 (8), group 56 (2), which lies at the ``haddr`` input buffers
-   * - ``write_test`` and its true output, on chain 15
-     - 1 SDFH, 1 INV
-     - group 43
-   * - ``status_next[5:0]``
-     - 6 AO22, 2 AOI22
-     - groups 43 (3), 53 (3), 51 and 55
-   * - ID bit 8 and bit 9
-     - 1 TIELO, 1 AO22
-     - groups 30 and 36
-
-The groups are those nearest the cones: group 43 lies among the AHB-Lite slave's registers, 1.8 um from the leaf buffer of ``hclk`` that clocks them. The farthest pin of any used spare is 40.6 um away (the AOI22 of status bit 0, whose loads lie on both sides of the slave), which adds at most a few picoseconds at 2.5 ns.
-
-The spare flop takes its clock from the nearest leaf net of ``hclk`` (``clknet_leaf_6_hclk``, 16 loads before). It has no reset pin, so its reset is in its D logic, as in every synchronously reset register of the block. It joins the hclk chain (chain 15) ahead of ``write_status``, whose scan input it takes over, and its scan enable is the net that enables ``write_status``. Off the chains it would hold an unknown value at every capture, which would reach the status flops, ``irq`` and ``hrdata[5:0]`` wherever ``hwdata`` is 1 and hide faults of the W1C and enable logic. Chain 15 then has 140 flops and a true output. The test program of release 1.1 must be generated again in any case, since the ID read changes what bits 8 and 9 capture.
-
-Layers and timing
------------------
-
-The router may use M2 to M7, as in the flow. The nets that gain or lose a pin are routed again whole, and some of them (the ``hwdata`` and ``haddr`` nets, the ID term and the ``hclk`` leaf) run up to M7 today, so confining the router below M7 would still change those layers. The masks that change are therefore M1 to M7 and V0 to V6. M8, M9, V7 and V8 carry only the supply straps and are held by the sign-off command's frozen check.
-
-The new paths are in the hclk domain, with 2.5 ns in the functional mode and 10 ns in scan shift. Their worst slack on the routed release 1.2, through any used spare, each mode and corner in a session of its own (``make eco-paths``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Setup at SS
-     - Hold at FF
-   * - functional
-     - +455.0 ps (``br_rdata[9]`` of the bridge through the ID term's AO22 to ``hrdata[9]``)
-     - +27.7 ps (``write_test`` to the scan input of ``write_status``), +37.8 ps from ``hwdata[0]`` to ``irq_status[0]``
-   * - scan shift
-     - +7344.5 ps (``hwdata[0]`` to ``hrdata[0]``)
-     - +27.7 ps (the same chain link)
-
-The shortest new paths were the ones to watch: the chain link from the spare flop to its neighbour on the same leaf net, and ``hwdata`` through an AOI22 and the reset NOR2 to a status flop, two cells where the W1C path has four. Both met without a delay cell.
+     - 19.73 um
+   * - utilization over the core less the keep-out, routed
+     - 64.5%
+   * - utilization over the whole core, routed
+     - 62.0%

@@ -128,7 +128,7 @@ A second bench of the project's own runs the ``bins`` and ``three_level`` cases 
 Interface revision 2
 --------------------
 
-Release 1.2's bench is the bench above with eco/tb.patch applied (``make eco-src``). It expects ID version 2, and its ``ahb`` run goes on, after the register access rules and the FIT settings, into the IRQ_TEST checks below. They sit in ``ahb`` rather than a run of their own, because the sign-off command takes at most twelve runs. ``+test=irq_test`` runs them alone. Every IRQ_TEST write must end OKAY with no wait state, and ``irq`` is sampled every hclk cycle.
+The block's bench is the bench above with eco/tb.patch applied (``make bench-src``), which brings it to interface revision 2. It expects ID version 2, and its ``ahb`` run goes on, after the register access rules and the FIT settings, into the IRQ_TEST checks below. They sit in ``ahb`` rather than a run of their own, because the sign-off command takes at most twelve runs. ``+test=irq_test`` runs them alone. Every IRQ_TEST write must end OKAY with no wait state, and ``irq`` is sampled every hclk cycle.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Release 1.2's bench is the bench above with eco/tb.patch applied (``make eco-src
    * - ``hresetn`` during the data phase
      - asserted 0.15, 1.25 and 2.40 ns into an IRQ_TEST data phase; IRQ_STATUS, IRQ_ENABLE and ``irq`` stay 0, also after all bits are enabled; a write whose address phase ends at the first edge after ``hresetn`` rises ends OKAY and sets its bits
 
-On the revision 1 RTL the ``irq_test`` run fails with 153 errors, the first on the ID (``0x000 read 0x4c4d0104, expected 0x4c4d0204``). It also failed on each of 11 faulty copies of the patched slave (``irq`` a cycle late, the enable ignored, an event lost beside a test write, wrong or all data bits, an aliased address, reads setting bits, the flag kept through ``hresetn``, ``hready`` ignored, the set a cycle late). The unpatched bench keeps passing on releases 1.0 and 1.1, and their model is unchanged, since the model holds only the core registers and the data path.
+On the revision 1 RTL the ``irq_test`` run fails with 153 errors, the first on the ID (``0x000 read 0x4c4d0104, expected 0x4c4d0204``). It also failed on each of 11 faulty copies of the patched slave (``irq`` a cycle late, the enable ignored, an event lost beside a test write, wrong or all data bits, an aliased address, reads setting bits, the flag kept through ``hresetn``, ``hready`` ignored, the set a cycle late). The model is the same at both revisions, since it holds only the core registers and the data path. The engines bench and the write pin hold runs build from the unpatched bench, whose runs there read neither the ID nor IRQ_TEST.
 
 Random-start reset runs
 =======================
@@ -201,6 +201,27 @@ The write address and write data of each engine must hold between writes, as the
      - fail, 26 hold errors, the first within the power-on reset
 
 The check itself was seen to need both of its exemptions. Without the one for the first edge of a core reset, the ``resets`` and ``framing`` runs on the RTL reported 9 and 4 hold errors at core resets in mid-traffic, where the write register takes a sample in flight. Without the wait for the engine's first reset, three of four random starts reported a hold error at the first clock edge.
+
+Link fault bench
+================
+
+A bench of the project's own, tests/benches/link_faults_tb.sv, holds three faults of the capture and sweep to their rules at two, three and four engines, each test chosen by ``+test``. It drives the links and reads the registers with a small harness of its own. ``make link-faults`` runs the nine runs on rtl/, about 13 s in all, and each must end with BENCH PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Content
+   * - ``discarded_waiting``
+     - discarded bursts that wait for their labels: DECIM 3 with bursts back to back and labels 1,000 cycles after each capture, and GUARD 0xFFFF with 2, 4, 5, 8 and 40 bursts after an edge and labels 256 N + 100 cycles late; UNKNOWN_TAGS must stay 0 with no LABEL_ERROR, the burst counters and the moments must match the bench's own, and one labels-only burst of a tag never used among them must count once and flag LABEL_ERROR
+   * - ``edge_pairs``
+     - after valid half-periods, two dither edges 1, 2 and 3 cycles apart with the links quiet; the first half-period must update the fit (FIT_UPDATES + 1, FIT_DONE) and post its own phase and power in PHASE_INFO and PHASE_POWER, and the second must count in OVERRUNS
+   * - ``edge_throughput``
+     - bursts back to back with labels from the end of each capture and eight dither edges 5,000 to 9,000 cycles apart; no interval between first beats may exceed 1,024 / ENGINES cycles (512, 342 and 256), and no three may exceed 3,072 / ENGINES
+
+``make link-faults-unmended`` runs the same bench on the copy of rtl/ that tests/benches/unmended.patch makes, the RTL before the mends of the tag table, the sweep head and the guard pacing. There each fault's run must fail on its own check, and the interval runs at three and four engines, which that RTL already meets, must pass. On that copy UNKNOWN_TAGS reads 1, 4 and 36 for 5, 8 and 40 guard bursts, two edges one cycle apart give OVERRUNS + 2 and no fit update, and the interval at two engines reaches 1,023 cycles.
+
+The edge pairs depend on reading the first half-period's posting within about 80 core cycles, before the overrun posting replaces it. The bench reads PHASE_POWER and then PHASE_INFO on the interrupt and takes them only if PHASE_INFO still shows the first half-period's sequence number, so a slower read fails the check rather than passing it. At two engines the guard pacing lets only four or five discarded bursts wait at N = 5 and 8, and the DECIM input at four engines only five, so the runs with 40 bursts (21 waiting at two engines) are the ones that pass the old limit of four by far.
 
 Model self-test
 ===============
@@ -283,59 +304,7 @@ An overrun half-period receives only the samples drained while the fit reads the
 Spare cells
 ===========
 
-The spare cells of release 1.1 have no function until a fix uses them, so no run exercises them. ``make spare-check`` reads the release 1.1 netlist and DEF with flow/spares.cfg and checks that every planned group is complete, with each kind's count against the plan, that every spare input is on a tie net of its own group within the tie's fanout limit, that no spare output reaches another pin, that every spare cell lies in a row clear of the blockages and of the macros grown by 3 um, and how far the farthest standard cell lies from a spare cell (at most 22 um). ``tests/spare_faults.py`` then runs the check on bad copies of the netlist and DEF (an input left empty, a flop's clock pin removed, group 00 removed, an output joined to a loaded net, and a cell moved onto a macro) and passes only if each copy fails on its own message. The routed floorplan check of release 1.1 holds the spare flops off the scan chains and off ``scan_en``. Gate simulation in sign-off leaves the spare flops unknown, since their clocks are tied low.
-
-Release 1.2 checks
-==================
-
-Release 1.2 is judged by its own sign-off configuration, whose design is the patched copy, and by the project's checks below. Each was seen to fail on a bad input.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - What it holds
-     - Seen failing
-   * - ``make eco-difference``
-     - the sign-off command's equivalence check of release 1.1 against the patched RTL's netlist must fail at exactly the registers that eco/gates.txt declares (16, with ``write_test`` new)
-     - on a copy of eco/gates.txt without ``hrdata[5:0]``, which the check then named as different but not declared
-   * - ``make eco-equivalence``
-     - the patched RTL's netlist is equal to the patched RTL, and release 1.2's layout netlist to that netlist, with scan held off
-     - the same layout proof of release 1.1 ended NOT-EQUIVALENT
-   * - ``make eco-check``
-     - the used spares are on the plan's nets and every other spare pin on its group's tie; floorplan and scan targets with the used spare flop on its chain; every chain flushed; the spare table marks the used spares
-     - the used-spare item on the release 1.1 netlist (80 faults); the flush before it took a spare prefix (17,809 of 17,973 flops on the chains)
-   * - ``make eco-paths``
-     - every output of a used spare is timed in both modes at SS and FF, each in a session of its own, and no slack is negative
-     - with the TIELO of the ID change in its list, whose output no path can pass
-   * - slack comparison in ``make signoff``
-     - release 1.2 keeps setup at SS and hold at FF at least 0 in both modes, and every endpoint outside the patch's cone within 14 ps of release 1.1
-     - at a tolerance of 2 ps (16 endpoints)
-
-The patched bench also runs in CI through the sign-off command (``make eco-function``), and the unpatched bench keeps running on releases 1.0 and 1.1. The sign-off command's mutants and coverage of the patched copy are those of the release 1.2 record run: 30 of 30 mutants and 19 of 20 in control logic, the survivor being the known one of engine 0, and 100% of lines and branches.
-
-Release rebuild comparison
-==========================
-
-Releases 1.0 and 1.1 must rebuild exactly, because the release 1.2 gate patch names nets that only the layout creates (``net131``, ``net2647``, ``clknet_leaf_6_hclk`` and others) and its spares were chosen by position. ``make rebuild-check`` compares the synthesized netlist of release 1.0 and the routed DEF of releases 1.0 and 1.1 with records written from the release builds of commit 32221d8 (runs/rebuild). A record holds the digest of the whole file and, for every section, the item count, a SHA-256 digest of the sorted items and a small invertible Bloom lookup table, from which the check can name up to about 20 changed items of a section without the record holding the items. The netlist sections are the port declarations, the wires and the instances with their cells and connections. The netlist's first line gives the synthesis tool's version and build sum, and it stands as a section of its own. A scratch synthesis of release 1.2's RTL with a comment line added gave the release netlist byte for byte, so that line does not follow the source and no line is left out. The DEF sections are the floorplan (die area, rows, tracks and routing grid), vias, non-default rules, instances (master, placement status, location and orientation), pins with their shapes, blockages, the power nets with their stripes, and for every net its name and use, its connections and its wiring. Pins, stripes and wires are compared too, because the metal ECO of release 1.2 routes its nets around the existing wires and would come out differently on moved ones. The check exits with 1 and names the first differing items of each section, and with 2 on a missing or unreadable file. The layout database, GDS, SPEF and layout netlist are not compared.
-
-On the release outputs the check finds every section the same in all three records. ``make rebuild-check-faults`` runs the check on the bad copies below and passes only if each fails with exit 1 and names its change. Both targets run in CI after the release 1.1 checks, on the stages that the run has just built.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bad copy
-     - Named by the check
-   * - release 1.0 netlist, the first AND2 made an OR2
-     - instance ``\g_engine[0].u_engine._07785_`` changed
-   * - release 1.0 layout, ``input131`` moved by one site
-     - instance ``input131`` changed
-   * - release 1.0 layout, ``net131`` renamed
-     - net, connections and wiring of ``net131_renamed`` added, one net of the record missing
-   * - release 1.1 layout, the names of ``net131`` and ``net2647`` swapped, which keeps the set of net names
-     - connections and wiring of ``net131`` and ``net2647`` changed
-   * - release 1.1 layout, one wire of ``clknet_leaf_6_hclk`` moved by one M3 track
-     - wiring of ``clknet_leaf_6_hclk`` changed
+The spare cells have no function until a fix uses them, so no run exercises them. ``make spare-check`` reads the routed netlist and DEF with flow/spares.cfg and checks that every planned group is complete, with each kind's count against the plan, that every spare input is on a tie net of its own group within the tie's fanout limit, that no spare output reaches another pin, that every spare cell lies in a row clear of the blockages and of the macros grown by 3 um, and how far the farthest standard cell lies from a spare cell (at most 22 um). ``tests/spare_faults.py`` then runs the check on bad copies of the netlist and DEF (an input left empty, a flop's clock pin removed, group 00 removed, an output joined to a loaded net, and a cell moved onto a macro) and passes only if each copy fails on its own message. The routed floorplan check holds the spare flops off the scan chains and off ``scan_en``. Gate simulation in sign-off leaves the spare flops unknown, since their clocks are tied low.
 
 Three-engine derivative
 =======================

@@ -9,9 +9,9 @@ Everything not stated here is as in the line monitor design specification and th
 Source
 ======
 
-The derivative is built from the release 1.2 source, the RTL with the interface revision 2 patch, at ``ENGINES = 3``. ``make e3-src`` writes it to a copy: ``rtl/``, the bench and the model with the patches applied, and the top ``rtl/line_monitor_e3.sv``, which is ``rtl/line_monitor.sv`` with its module renamed and ``ENGINES`` set to 3. Every instance below the top therefore has the four-engine block's name. The ID register reads 0x4C4D0203.
+The derivative is built from rtl/, which holds interface revision 2, at ``ENGINES = 3``. ``make e3-src`` writes it to a copy: ``rtl/``, the bench and the model with the patches applied, and the top ``rtl/line_monitor_e3.sv``, which is ``rtl/line_monitor.sv`` with its module renamed and ``ENGINES`` set to 3. Every instance below the top therefore has the four-engine block's name. The ID register reads 0x4C4D0203.
 
-The three-engine logic is written only in generate branches that ``ENGINES = 4`` does not elaborate: the three-of-four read cadence of the drain sequencer, the split distributor and its latency meter, the pacing of guard bursts, and a register stage for each engine's settings. The four-engine netlist and layouts of releases 1.0 to 1.2 are unchanged by it, which the release rebuild comparison checks.
+The three-engine logic is written only in generate branches that ``ENGINES = 4`` does not elaborate: the three-of-four read cadence of the drain sequencer, the split distributor and its latency meter, the pacing of guard bursts, and a register stage for each engine's settings. The four-engine netlist is unchanged by them.
 
 Sample distribution
 ===================

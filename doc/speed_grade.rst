@@ -2,16 +2,16 @@
 1.50 GHz speed grade specification
 ==================================
 
-``line_monitor_1g5`` is the line monitor of release 1.2 with ``core_clk`` at 1.50 GHz, for a DSP that runs its 96 symbols a cycle at 144 GBd. The function, interface revision 2, the ports, the register map and the ID (0x4C4D0204) are those of release 1.2, and so are the outline of 236.52 x 147.96 um, the 37.26 um keep-out at the north-west corner, every pin position and the 18 SRAM macros (16 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``). A top can therefore take the grade in the place of release 1.2 in its floorplan. Throughput and latency are the same in cycles: one burst every 256 cycles while the labels keep up, and at most 7 cycles from the burst-buffer read to the counter write.
+``line_monitor_1g5`` is the line monitor of release 1.3 with ``core_clk`` at 1.50 GHz, for a DSP that runs its 96 symbols a cycle at 144 GBd. The function, interface revision 2, the ports, the register map and the ID (0x4C4D0204) are those of release 1.3, and so are the outline of 236.52 x 147.96 um, the 37.26 um keep-out at the north-west corner, every pin position and the 18 SRAM macros (16 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``). These are release 1.2's too, so a top can take the grade in the place of release 1.2 or 1.3 in its floorplan. Throughput and latency are the same in cycles: one burst every 256 cycles while the labels keep up, and at most 7 cycles from the burst-buffer read to the counter write.
 
 Everything not stated here is as in the line monitor design specification, the line monitor interface (including "Interface revision 2") and the integration notes.
 
 Scope
 =====
 
-The grade is a new layout from synthesis, not an ECO of release 1.2. Its source is release 1.2's, the RTL and bench with the interface revision 2 patch applied to a copy (``make 1g5-src`` writes build/1g5/src), and it is judged by release 1.2's testbench and cases. The top module stays ``line_monitor``, because the testbench instantiates it, while the level and the layout's files are named ``line_monitor_1g5``. Clocks, modes and port names are those of ``line_monitor``.
+The grade is a layout of its own from synthesis. Its source is rtl/ with the interface revision 2 bench, written to a copy with the grade's top parameter (``make 1g5-src`` writes build/1g5/src), and it is judged by the four-engine block's testbench and cases. The top module stays ``line_monitor``, because the testbench instantiates it, while the level and the layout's files are named ``line_monitor_1g5``. Clocks, modes and port names are those of ``line_monitor``.
 
-The grade has its own functional SDC, flow configuration, copy of the outline, macro placement, spare plan, sign-off configuration and design file. It changes no file that releases 1.0 to 1.2 and e3 1.0 build from, because those releases must rebuild byte for byte and release 1.2's gate patch names nets of the release 1.1 layout. An edit to the shared SDC or flow configuration would move release 1.0's netlist or layout, and the patch would then wire the wrong nets. The scan shift constraints are shared, since they are unchanged.
+The grade has its own functional SDC, flow configuration, copy of the outline, spare plan, sign-off configuration and design file, and shares the pin and macro tables and the stage scripts of release 1.3's flow. The scan shift constraints are shared, since they are unchanged.
 
 Clocks and budgets
 ==================
@@ -253,15 +253,13 @@ The other binding paths of the plan needed no RTL change. The fit's dB conversio
 Layout
 ======
 
-The grade's layout is built by ``make 1g5-final`` from its own flow configuration (1g5/flow/config.mk) with the four-engine block's stage scripts. What differs from release 1.0's flow:
+The grade's layout is built by ``make 1g5-final`` from its own flow configuration (1g5/flow/config.mk) with the four-engine block's stage scripts. What differs from release 1.3's flow:
 
 - Synthesis offers RVT, LVT and SLVT at the grade's SDC and runs at high effort. At medium effort synthesis missed its estimate of the clock by 159 ps and built slow adders; at maximum effort the placed block came out worse (-68.0 ps), so high effort stands (run record 1g5_route_1).
-- Every signal pin is fixed at release 1.2's place before the pin placer runs (1g5/flow/pins.tcl, generated from release 1.2's DEF by scripts/pin_positions.py), and every macro at release 1.2's place and orientation (1g5/flow/macro_positions.tcl, by scripts/macro_positions.py), with the soft pin-edge channels of the four-engine placement. The four-engine placement script derives the engine width from the netlist's cell area, and on the grade's netlist it had moved 12 macros by 0.3 to 0.6 um.
-- Each synchronizer's second stage is placed beside its first before legalization (1g5/flow/sync_pairs.tcl).
-- The spare plan follows release 1.1's rules; on the grade's layout they give 83 groups.
+- The spare plan follows release 1.1's rules; on the grade's layout they give 87 groups.
 - Timing reports read the grade's SDC (``TIMING_SDC``).
 
-On the first full pass (run record 1g5_route_1) the block reads 62.8% over the core less the keep-out with its spares, under release 1.2's 63.7%, so the grade uses none of the 416 um2 above; 11.53% of its instances are SLVT. The placed layout reads 60.5%, below the band's 61%, which the placed floorplan check reports as a failure.
+Pins and macros stand at release 1.2's places as in release 1.3, from flow/pin_positions.tcl and flow/macro_positions.tcl, and each synchronizer's second stage is placed beside its first. On the second full pass (run record 1g5_route_2) the block reads 61.3% over the core less the keep-out placed and 63.7% routed with its spares, inside the band, and 11.22% of its instances are SLVT.
 
 Taking the grade in place of release 1.2
 ========================================

@@ -320,6 +320,12 @@ module link_faults_tb
         label_count++;
     endtask
 
+    // a burst whose labels never come
+    task automatic add_lost_burst(logic [7:0] tag);
+        add_burst(tag, 0);
+        label_count--;
+    endtask
+
     // link drivers
     bit traffic_stop;
     bit symbols_stop;
@@ -793,6 +799,114 @@ module link_faults_tb
         expect_equal("LABEL_ERROR", status[IRQ_LABEL_ERROR], 0);
     endtask
 
+    // a held burst in buffer 1 released by the labels of the discarded burst in the fourth phase record, while
+    // a complete burst of that newer phase waits in buffer 0
+    task automatic test_phase_records();
+        localparam int HELD = 1;
+        localparam int FIRST_DISCARDED = 2;
+        localparam int LAST_DISCARDED = 5;
+        localparam int NEWER = 6;
+        // the guard pacing of two and three engines lets only three bursts into 1,024 cycles, so the guard is
+        // four burst intervals
+        int guard = 4096 / ENGINES;
+        int timeout = 16'hFFFF;
+        int edge_offset = 128;
+        string what = "phase records";
+        longint edge_at = -1;
+        bit early_read = 1'b0;
+        logic [31:0] early_released;
+        logic [31:0] early_unknown;
+        logic [31:0] early_status;
+        logic [31:0] status;
+        bit posted;
+        core_reset();
+        if (guard != GUARD_MIN) write_reg(REG_GUARD, guard);
+        write_reg(REG_TIMEOUT, timeout);
+
+        // no two tags differ in bit 6 alone, so a wrong bit 6 in a stored tag matches no burst
+        new_plan();
+        model_clear();
+        add_burst(8'h60, 0);
+        model_add(0);
+        add_lost_burst(8'h61);
+        for (int burst = FIRST_DISCARDED; burst < LAST_DISCARDED; burst++) add_lost_burst(8'(8'h60 + burst));
+
+        // last discarded labels once the newer burst is complete
+        add_burst(8'h65, 256 + 64);
+
+        // The newer burst's labels come after the held burst's timeout would have fired, because their own head
+        // would release the held burst as well.
+        add_burst(8'h66, timeout - 512);
+
+        // the edge during the held burst's capture, and the counters once the last discarded labels are in
+        fork
+            begin
+                while (burst_first_cycle[HELD] <= 0) @(posedge bench_core_clk);
+                core_wait(edge_offset);
+                toggle_dither();
+                edge_at = core_cycle;
+            end
+            begin
+                while (burst_label_cycle[LAST_DISCARDED] <= 0 && !labels_done) @(posedge bench_core_clk);
+                core_wait(2000);
+                read_reg(REG_RELEASED_PHASE, early_released);
+                read_reg(REG_UNKNOWN_TAGS, early_unknown);
+                read_reg(REG_STATUS, early_status);
+                early_read = 1'b1;
+            end
+        join_none
+        run_traffic(timeout + 20000);
+        wait (early_read);
+        core_wait(1000);
+
+        // placement of the bursts and labels
+        for (int burst = 0; burst <= NEWER; burst++) begin
+            longint after_edge = burst_first_cycle[burst] - edge_at;
+            if (burst <= HELD) expect_range($sformatf("%s burst %0d start before the edge", what, burst), -after_edge, 1, 1023);
+            else if (burst <= LAST_DISCARDED) expect_range($sformatf("%s burst %0d start in the guard", what, burst), after_edge, 2, guard - 3);
+            else expect_range($sformatf("%s burst %0d start after the guard", what, burst), after_edge, guard + 3, guard + 1023);
+        end
+        expect_true({what, " last discarded labels"}, burst_label_cycle[LAST_DISCARDED] > burst_end_cycle[NEWER],
+                    $sformatf("first beat at %0d, newer burst complete at %0d", burst_label_cycle[LAST_DISCARDED], burst_end_cycle[NEWER]));
+        expect_range({what, " newer labels after the held timeout"}, burst_label_cycle[NEWER] - burst_end_cycle[HELD] - timeout,
+                     256, burst_end_cycle[NEWER] - burst_end_cycle[HELD] - 256);
+        $display("%s: edge at cycle %0d, bursts %0d to %0d start %0d to %0d cycles after it, burst %0d at %0d, guard %0d",
+                 what, edge_at, FIRST_DISCARDED, LAST_DISCARDED, burst_first_cycle[FIRST_DISCARDED] - edge_at,
+                 burst_first_cycle[LAST_DISCARDED] - edge_at, NEWER, burst_first_cycle[NEWER] - edge_at, guard);
+
+        // released by the last discarded labels, long before any timeout
+        expect_equal({what, " RELEASED_PHASE after the last discarded labels"}, early_released, 1);
+        expect_equal({what, " UNKNOWN_TAGS after the last discarded labels"}, early_unknown, 0);
+        expect_equal({what, " RESULT_SEQ after the last discarded labels"}, early_status[23:16], 1);
+
+        // counters once the newer burst has drained
+        expect_reg({what, " BURSTS_ACCEPTED"}, REG_BURSTS_ACCEPTED, NEWER + 1);
+        expect_reg({what, " BURSTS_DISCARDED"}, REG_BURSTS_DISCARDED, LAST_DISCARDED - FIRST_DISCARDED + 1);
+        expect_reg({what, " BURSTS_HISTOGRAMMED"}, REG_BURSTS_HISTOGRAMMED, 2);
+        expect_reg({what, " UNKNOWN_TAGS"}, REG_UNKNOWN_TAGS, 0);
+        expect_reg({what, " RELEASED_PHASE"}, REG_RELEASED_PHASE, 1);
+        expect_reg({what, " RELEASED_TIMEOUT"}, REG_RELEASED_TIMEOUT, 0);
+        expect_reg({what, " SHORT_BURSTS"}, REG_SHORT_BURSTS, 0);
+        read_reg(REG_IRQ_STATUS, status);
+        expect_equal({what, " LABEL_ERROR"}, status[IRQ_LABEL_ERROR], 1);
+        expect_equal({what, " PHASE_DONE"}, status[IRQ_PHASE_DONE], 1);
+
+        // the old half-period holds the drained burst alone
+        expect_reg({what, " old half-period PHASE_INFO"}, REG_PHASE_INFO, phase_info(0, 1'b0));
+        expect_reg({what, " old half-period SAMPLES_LO"}, REG_SAMPLES_LO, 1024);
+        check_moments({what, " old half-period"});
+
+        // and the new one the newer burst, drained against its own labels
+        model_clear();
+        model_add(NEWER);
+        toggle_dither();
+        wait_result_seq(8'd2, 8000, posted);
+        expect_true({what, " new half-period posting"}, posted, "RESULT_SEQ reached 2 after the second edge");
+        expect_reg({what, " new half-period PHASE_INFO"}, REG_PHASE_INFO, phase_info(1, 1'b1));
+        expect_reg({what, " new half-period SAMPLES_LO"}, REG_SAMPLES_LO, 1024);
+        check_moments({what, " new half-period"});
+    endtask
+
     // the run
     initial begin
         void'($value$plusargs("seed=%d", seed));
@@ -812,6 +926,7 @@ module link_faults_tb
             "discarded_waiting": test_discarded_waiting();
             "edge_pairs": test_edge_pairs();
             "edge_throughput": test_edge_throughput();
+            "phase_records": test_phase_records();
             default: expect_true("test name", 1'b0, $sformatf("unknown test '%s'", test_name));
         endcase
         finish_run();

@@ -3,7 +3,8 @@ POPPY ?= poppy
 LINK_FAULTS_RTL ?= rtl
 LINK_FAULTS_DIR = build/link_faults
 LINK_FAULTS_RUNS ?= discarded_waiting@4 discarded_waiting@3 discarded_waiting@2 edge_pairs@4 edge_pairs@3 edge_pairs@2 \
-	edge_throughput@2 edge_throughput@3 edge_throughput@4
+	edge_throughput@2 edge_throughput@3 edge_throughput@4 phase_records@4 phase_records@3 phase_records@2
+LINK_FAULTS_JOBS ?= 3
 LINK_FAULTS_BENCH = memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
 	tb/bench_pkg.sv tests/benches/link_faults_tb.sv
 
@@ -14,19 +15,22 @@ LINK_FAULTS_RELEASED ?= 21faaf1
 LINK_FAULTS_RELEASED_PATCH ?= eco/rtl.patch
 LINK_FAULTS_UNMENDED = $(LINK_FAULTS_DIR)/unmended
 
-# runs that hold a figure which the unmended RTL already meets, and the check that each other test must fail on
-LINK_FAULTS_GUARDS ?= edge_throughput@3 edge_throughput@4
+# runs that hold a figure or rule which the unmended RTL already meets, and the check that each other test must
+# fail on; the unmended ring of four records releases as the phase records do, and at two engines its unpaced
+# guard bursts take the newer burst into the guard
+LINK_FAULTS_GUARDS ?= edge_throughput@3 edge_throughput@4 phase_records@3 phase_records@4
 link_faults_reason_discarded_waiting = ^FAIL .* UNKNOWN_TAGS:
 link_faults_reason_edge_pairs = ^FAIL spacing 1 FIT_UPDATES rise:
 link_faults_reason_edge_throughput = ^FAIL ENGINES=[0-9] worst burst interval:
+link_faults_reason_phase_records = ^FAIL phase records burst 6 start after the guard:
 
-# one build for each engine count of the runs, from the RTL folder $(1), into folder $(2)
+# one build for each engine count of the runs $(3) (all runs if empty), from the RTL folder $(1), into folder $(2)
 define link_faults_build
 	rm -rf $(2)
 	@test -f $(1)/line_monitor.sv || { echo "LINK FAULTS FAIL: no line_monitor.sv in $(1)"; exit 1; }
-	@for engines in $(sort $(foreach run,$(LINK_FAULTS_RUNS),$(lastword $(subst @, ,$(run))))); do \
+	@for engines in $(sort $(foreach run,$(or $(3),$(LINK_FAULTS_RUNS)),$(lastword $(subst @, ,$(run))))); do \
 		mkdir -p $(2)/engines$$engines; \
-		$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+		$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(LINK_FAULTS_JOBS) \
 			--top-module link_faults_tb -GENGINES=$$engines -Mdir $(2)/engines$$engines/obj -o link_faults_tb \
 			$(1)/*.sv $(LINK_FAULTS_BENCH) > $(2)/engines$$engines/build.log 2>&1 \
 			|| { tail -20 $(2)/engines$$engines/build.log; echo "LINK FAULTS FAIL: the bench did not build at ENGINES=$$engines from $(1)"; exit 1; }; \
@@ -48,6 +52,7 @@ define link_faults_runs
 		case "$$name" in \
 			discarded_waiting) reason='$(link_faults_reason_discarded_waiting)';; \
 			edge_pairs) reason='$(link_faults_reason_edge_pairs)';; \
+			phase_records) reason='$(link_faults_reason_phase_records)';; \
 			*) reason='$(link_faults_reason_edge_throughput)';; \
 		esac; \
 		if [ "$(2)" != unmended ] || echo " $(LINK_FAULTS_GUARDS) " | grep -q " $$run "; then \
@@ -89,4 +94,46 @@ link-faults-unmended: link-faults-unmended-src
 	$(call link_faults_build,$(LINK_FAULTS_UNMENDED)/rtl,$(LINK_FAULTS_UNMENDED)/run)
 	$(call link_faults_runs,$(LINK_FAULTS_UNMENDED)/run,unmended)
 
-.PHONY: link-faults link-faults-unmended-src link-faults-unmended
+# mutants of the phase records, each a patch on a copy of rtl/, and the check that its runs must fail on
+LINK_FAULTS_MUTANTS ?= record_tag record_distance
+LINK_FAULTS_MUTANT_RUNS ?= phase_records@4 phase_records@3 phase_records@2
+link_faults_mutant_record_tag = ^FAIL phase records RELEASED_TIMEOUT: read 1, expected 0$$
+link_faults_mutant_record_distance = ^FAIL phase records RELEASED_PHASE: read 2, expected 1$$
+
+# The record check in the tag table fires on every cycle that the tag mutant holds record 3, so the runs go on
+# past failed RTL assertions to reach the bench's own checks.
+link-faults-mutant-%:
+	rm -rf $(LINK_FAULTS_DIR)/mutant_$*
+	mkdir -p $(LINK_FAULTS_DIR)/mutant_$*
+	cp -r $(LINK_FAULTS_RTL) $(LINK_FAULTS_DIR)/mutant_$*/rtl
+	@test -f tests/benches/mutant_$*.patch || { echo "LINK FAULTS FAIL: no tests/benches/mutant_$*.patch"; exit 1; }
+	patch -f -s -F 0 --no-backup-if-mismatch -d $(LINK_FAULTS_DIR)/mutant_$* -p1 < tests/benches/mutant_$*.patch
+	@! diff -rq $(LINK_FAULTS_RTL) $(LINK_FAULTS_DIR)/mutant_$*/rtl > /dev/null || { echo "LINK FAULTS FAIL: mutant $* leaves the copy equal to $(LINK_FAULTS_RTL)"; exit 1; }
+	@diff -rq $(LINK_FAULTS_RTL) $(LINK_FAULTS_DIR)/mutant_$*/rtl || true
+	$(call link_faults_build,$(LINK_FAULTS_DIR)/mutant_$*/rtl,$(LINK_FAULTS_DIR)/mutant_$*/run,$(LINK_FAULTS_MUTANT_RUNS))
+	@reason='$(link_faults_mutant_$*)'; \
+	test -n "$$reason" || { echo "LINK FAULTS FAIL: no check named for mutant $*"; exit 1; }; \
+	failed=""; \
+	for run in $(LINK_FAULTS_MUTANT_RUNS); do \
+		name=$${run%@*}; engines=$${run#*@}; \
+		log=$(LINK_FAULTS_DIR)/mutant_$*/run/$$name.engines$$engines.log; \
+		start=$$(date +%s%N); \
+		timeout 600 $(LINK_FAULTS_DIR)/mutant_$*/run/engines$$engines/obj/link_faults_tb +test=$$name \
+			+verilator+error+limit+10000000 > $$log 2>&1; status=$$?; \
+		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		summary="$$(grep -m1 '^simulated' $$log), $$((tenths / 10)).$$((tenths % 10)) s, $$(grep -c 'Assertion failed in link_faults_tb.dut' $$log) RTL assertion failures"; \
+		if [ $$status -ne 0 ] && ! grep -qx "BENCH PASS" $$log && grep -qE "$$reason" $$log; then \
+			echo "mutant $* $$name at ENGINES=$$engines: fails as it must, exit $$status, $$summary"; \
+			grep -E "$$reason" $$log | head -2; \
+		else \
+			echo "mutant $* $$name at ENGINES=$$engines: does not fail on its check ($$reason), exit $$status, $$summary"; \
+			grep -E '^FAIL' $$log | head -4; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	test -z "$$failed" || { echo "LINK FAULTS FAIL: mutant $*:$$failed"; exit 1; }
+
+link-faults-mutants: $(addprefix link-faults-mutant-,$(LINK_FAULTS_MUTANTS))
+	@echo "LINK FAULTS PASS: every phase records run failed on its check on the mutants $(strip $(LINK_FAULTS_MUTANTS))"
+
+.PHONY: link-faults link-faults-unmended-src link-faults-unmended link-faults-mutants

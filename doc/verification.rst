@@ -205,7 +205,7 @@ The check itself was seen to need both of its exemptions. Without the one for th
 Link fault bench
 ================
 
-A bench of the project's own, tests/benches/link_faults_tb.sv, holds three faults of the capture and sweep to their rules at two, three and four engines, each test chosen by ``+test``. It drives the links and reads the registers with a small harness of its own. ``make link-faults`` runs the nine runs on rtl/, about 13 s in all, and each must end with BENCH PASS.
+A bench of the project's own, tests/benches/link_faults_tb.sv, holds three faults of the capture and sweep to their rules at two, three and four engines, and the release rule through the fourth phase record, each test chosen by ``+test``. It drives the links and reads the registers with a small harness of its own. ``make link-faults`` runs the twelve runs on rtl/, about 15 s in all, and each must end with BENCH PASS.
 
 .. list-table::
    :header-rows: 1
@@ -218,8 +218,12 @@ A bench of the project's own, tests/benches/link_faults_tb.sv, holds three fault
      - after valid half-periods, two dither edges 1, 2 and 3 cycles apart with the links quiet; the first half-period must update the fit (FIT_UPDATES + 1, FIT_DONE) and post its own phase and power in PHASE_INFO and PHASE_POWER, and the second must count in OVERRUNS
    * - ``edge_throughput``
      - bursts back to back with labels from the end of each capture and eight dither edges 5,000 to 9,000 cycles apart; no interval between first beats may exceed 1,024 / ENGINES cycles (512, 342 and 256), and no three may exceed 3,072 / ENGINES
+   * - ``phase_records``
+     - GUARD 4,096 / ENGINES (1,024 at four engines), TIMEOUT 0xFFFF and seven bursts back to back with a dither edge 128 cycles into the second. The first drains in buffer 0, the second waits in buffer 1 without labels, the next four fall in the guard and take phase records 0 to 3, and the seventh, of the new phase, is complete in buffer 0 when the labels of the fourth guard burst arrive. Those labels must release the held burst alone, and 2,000 cycles later RELEASED_PHASE must read 1, RESULT_SEQ 1 and UNKNOWN_TAGS 0. The seventh burst's labels follow after the held burst's timeout would have fired and must drain it, RELEASED_TIMEOUT must stay 0, and each half-period must post its one burst's 1,024 samples and moments
 
 ``make link-faults-unmended`` runs the same bench on the copy of rtl/ that tests/benches/unmended.patch makes, the RTL before the mends of the tag table, the sweep head and the guard pacing. There each fault's run must fail on its own check, and the interval runs at three and four engines, which that RTL already meets, must pass. On that copy UNKNOWN_TAGS reads 1, 4 and 36 for 5, 8 and 40 guard bursts, two edges one cycle apart give OVERRUNS + 2 and no fit update, and the interval at two engines reaches 1,023 cycles.
+
+The ``phase_records`` run is the only one that fills the fourth phase record. It fails on the two mutants that the three-engine derivative's sign-off draw left alive, which ``make link-faults-mutants`` applies to copies of rtl/ with tests/benches/mutant_record_tag.patch and mutant_record_distance.patch. With bit 6 of record 3's stored tag inverted, the labels of the fourth guard burst match no record, and the held burst is released by its timeout (RELEASED_TIMEOUT 1). With bit 1 of the distance from buffer 0's burst to record 3 inverted, they release the burst in buffer 0 as well (RELEASED_PHASE 2). Which buffer takes the first burst after a core reset cannot be seen at the ports, and this failure confirms that the newer burst is in buffer 0, the only place where the second mutant shows. The seventh burst's labels are held back past the timeout because their own head would release the held burst by the buffer rule and hide the first mutant. The record check assertion of the tag table fails on every cycle in which the first mutant holds record 3, so the mutant runs go on past failed assertions to reach the bench's own checks. On the unmended copy the ring of four records releases the held burst in the same way, and the run passes at three and four engines. At two engines the unpaced guard bursts take the seventh burst into the guard there, and the run fails on its placement check.
 
 The edge pairs depend on reading the first half-period's posting within about 80 core cycles, before the overrun posting replaces it. The bench reads PHASE_POWER and then PHASE_INFO on the interrupt and takes them only if PHASE_INFO still shows the first half-period's sequence number, so a slower read fails the check rather than passing it. At two engines the guard pacing lets only four or five discarded bursts wait at N = 5 and 8, and the DECIM input at four engines only five, so the runs with 40 bursts (21 waiting at two engines) are the ones that pass the old limit of four by far.
 

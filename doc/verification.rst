@@ -303,7 +303,7 @@ The four other mutants that earlier draws left alive are caught by the tests bel
      - the room rule's two-entry term stuck at 1
      - ``labels`` run, label pause before the last beats of a drain, which overfills the skid and loses a beat
 
-The sign-off draw on release e3 1.1 left two mutants of the tag table's phase records alive: bit 6 of record 3's tag inverted, and bit 1 of the phase distance of record 3 against buffer 0 inverted. Record 3 holds a discarded burst only when four discarded bursts newer than a held burst wait at once, which no case of the sign-off bench makes. The link fault bench's ``phase_records`` test makes it, and ``make link-faults-mutants`` sees that test fail on a copy of the RTL with each mutant. The sign-off bench is locked, so these mutants can survive its draws again.
+The sign-off draw on release e3 1.1 left two mutants of the tag table's phase records alive, in record 3, which no case of the locked sign-off bench fills. The link fault bench's ``phase_records`` run fails on both ("Link fault bench" above), but later sign-off draws can leave them alive again.
 
 An overrun half-period receives only the samples drained while the fit reads the moments before it, about 500 words, so no test reaches a saturated counter in one. Clearing of the saturated flag is shown by the ``saturation`` run on an ordinary sweep, which runs the same way for an overrun half-period.
 

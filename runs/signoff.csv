@@ -15,6 +15,22 @@ line_monitor,setup_slack_ns,0.015746
 line_monitor,synth_cells,95027
 line_monitor,timed_endpoints,74171
 line_monitor,wire_length_um,630784
+line_monitor-1.3,bench_burst_interval_cycles,256
+line_monitor-1.3,bench_cycles,18213
+line_monitor-1.3,bench_update_latency_cycles,7
+line_monitor-1.3,cell_area_um2,15854.7
+line_monitor-1.3,core_area_um2,34169.7
+line_monitor-1.3,die_area_um2,34995.5
+line_monitor-1.3,excepted_endpoints,13756
+line_monitor-1.3,exceptions,14
+line_monitor-1.3,hold_slack_ns,0.007919
+line_monitor-1.3,max_delays_ns,10.714
+line_monitor-1.3,period_ns,0.714
+line_monitor-1.3,power_mw,75.7505
+line_monitor-1.3,setup_slack_ns,0.01434
+line_monitor-1.3,synth_cells,97502
+line_monitor-1.3,timed_endpoints,75203
+line_monitor-1.3,wire_length_um,659507
 line_monitor-eco,bench_burst_interval_cycles,256
 line_monitor-eco,bench_cycles,18213
 line_monitor-eco,bench_update_latency_cycles,7

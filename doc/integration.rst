@@ -100,7 +100,7 @@ Resets
      - synchronous to hclk, within the AHB-Lite input budget of 1.1 ns after the clock edge
      - 8 hclk cycles and 8 core_clk cycles
 
-``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block with its hand-off SPEF the recovery slack of ``hresetn`` is +1,055.5 ps at SS and its removal slack +82.5 ps at SS and +34.2 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +134.9 ps at SS (``make reset-paths``, report ``build/checks/reset_paths.rpt``). On sign-off's own extraction the recovery slack is SIGNOFF-FIGURE at SS and the removal slack SIGNOFF-FIGURE at SS and SIGNOFF-FIGURE at FF. What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
+``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block with its hand-off SPEF the recovery slack of ``hresetn`` is +1,055.5 ps at SS and its removal slack +82.5 ps at SS and +34.2 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +134.9 ps at SS (``make reset-paths``, report ``build/checks/reset_paths.rpt``). What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
 
 Port budgets
 ============
@@ -171,7 +171,7 @@ The kit's scan flop has only an inverting output, so the output polarity given i
 Power grid
 ==========
 
-The block's supply pins are its M7 straps, VDD and VSS alternating, 0.544 um wide at a 10.8 um pitch for each net, running north to south over the whole height except above the keep-out. M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch lie below them. The top is expected to cross the M7 straps with M8 straps at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the block's south edge and every 21.6 um from there, and to join them with vias where they cross. The sign-off IR drop analysis feeds each net at exactly those crossings (146 for each net). The block draws SIGNOFF-FIGURE at TT, of which SIGNOFF-FIGURE are the macros' assumed power, and its own static drop is SIGNOFF-FIGURE of VDD and SIGNOFF-FIGURE of VSS.
+The block's supply pins are its M7 straps, VDD and VSS alternating, 0.544 um wide at a 10.8 um pitch for each net, running north to south over the whole height except above the keep-out. M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch lie below them. The top is expected to cross the M7 straps with M8 straps at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the block's south edge and every 21.6 um from there, and to join them with vias where they cross. The sign-off IR drop analysis feeds each net at exactly those crossings (146 for each net). On the workload the block draws 75.75 mW at TT, of which 58.07 mW are the macros' assumed power, and its own static drop is 1.13% of VDD and 1.04% of VSS (run record signoff_7).
 
 Keep-out
 ========
@@ -224,7 +224,7 @@ ASAP7 has one set of extraction rules. The one SPEF therefore serves the SS, TT 
 
 The SPEF is the layout tool's own extraction, while sign-off extracts the layout again with OpenROAD. ``make spef-spread`` for release 1.3 and ``make e3-spef-spread`` for the derivative time every port path of the final layout as sign-off times it, under the functional SDC, one corner a session, once on the hand-off SPEF and once on the SPEF that the product's sign-off run wrote (``parasitics/SS.spef`` and ``FF.spef`` in its folder). Each session takes the reference register nearest the mean on its own extraction, as sign-off does. The targets report the difference by port group for setup at SS and hold at FF, in ``build/checks/spef_spread.rpt`` and ``build/e3/spef_spread.rpt``. A target fails if either SPEF is missing or if the sign-off run read a DEF other than the layout's.
 
-The table gives the hand-off SPEF's slack less sign-off's for single port paths, so that a positive figure marks a path that the hand-off SPEF times better. Release 1.3 is compared with its sign-off run (``build/signoff/line_monitor``, run record signoff_7), and release e3 1.1 with its own (``build/signoff/line_monitor_e3``, run record e3_signoff_3). The groups hold SIGNOFF-FIGURE path ends in all.
+The table gives the hand-off SPEF's slack less sign-off's for single port paths, so that a positive figure marks a path that the hand-off SPEF times better. Release 1.3 is compared with its sign-off run (``build/signoff/line_monitor``, run record signoff_7), and release e3 1.1 with its own (``build/signoff/line_monitor_e3``, run record e3_signoff_3). The groups hold 1,143 path ends in all for each product.
 
 .. list-table::
    :header-rows: 1
@@ -235,37 +235,37 @@ The table gives the hand-off SPEF's slack less sign-off's for single port paths,
      - e3 1.1, setup at SS
      - e3 1.1, hold at FF
    * - AHB-Lite inputs and ``hresetn``
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
+     - -11.15 to +5.90 ps
+     - -3.63 to +3.93 ps
+     - -8.08 to +5.19 ps
+     - -2.42 to +2.82 ps
    * - AHB-Lite outputs and ``irq``
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
+     - -8.27 to +1.29 ps
+     - -0.38 to +3.41 ps
+     - -5.64 to -0.89 ps
+     - +0.35 to +1.96 ps
    * - ``sym_`` and ``lbl_`` inputs, ``dither_phase``
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
+     - -9.16 to +4.50 ps
+     - -2.34 to +3.81 ps
+     - -9.73 to +10.43 ps
+     - -3.80 to +5.07 ps
    * - ``sym_ready``, ``lbl_ready``
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
+     - -4.69 to -4.26 ps
+     - +1.90 to +2.14 ps
+     - -3.58 to -1.48 ps
+     - +0.46 to +1.35 ps
    * - ``scan_in[15:0]``
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
+     - -1.50 to +0.80 ps
+     - -0.49 to +0.86 ps
+     - -5.10 to +6.04 ps
+     - -2.31 to +1.64 ps
    * - ``scan_out[15:0]``
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
+     - -9.02 to +0.13 ps
+     - +0.01 to +3.98 ps
+     - -6.78 to -0.45 ps
+     - +0.08 to +2.74 ps
 
-A top that times the block on the hand-off SPEF should leave that margin, SIGNOFF-FIGURE in setup and SIGNOFF-FIGURE in hold for release 1.3, and SIGNOFF-FIGURE in setup and SIGNOFF-FIGURE in hold for release e3 1.1. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
+A top that times the block on the hand-off SPEF should leave that margin, 5.9 ps in setup and 4.0 ps in hold for release 1.3, and 10.4 ps in setup and 5.1 ps in hold for release e3 1.1. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
 
 The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. Sign-off times each corner in a session of its own, so it takes the register nearest the mean at that corner. The view SDCs are the committed text with the helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded, which gives the register nearest the mean at all three corners. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Both modes use the same reference registers, given below for release 1.3 with the arrival midway between early and late at each corner (``work/func_margins.rpt``).
 
@@ -305,49 +305,27 @@ OpenSTA gives a port path no clock reconvergence credit between the reference re
      - 0
      - 0
      - -0.02 ps
-   * - derivative, layout of e3_route_4
+   * - e3 1.1
      - ``core_clk``
-     - 0
-     - +0.92 ps
-     - 0
-     - -0.84 ps
-   * - derivative, layout of e3_route_4
+     - +1.01 ps
+     - +1.68 ps
+     - -1.12 ps
+     - -1.44 ps
+   * - e3 1.1
      - ``hclk``
+     - +0.23 ps
+     - +0.02 ps
+     - -0.13 ps
      - 0
-     - +0.08 ps
-     - -0.15 ps
-     - -0.10 ps
 
-The margins are the same in both modes (``work/func_margins.rpt`` and ``work/shift_margins.rpt``). Release 1.3's ``core_clk`` margins on inputs come from its session at FF, whose register ``u_readout.u_store.word[14][91]`` arrives 0.42 ps earlier early and 0.55 ps later late than the view's ``u_fit.u_sequencer.u_db.result[13]``. Those on outputs come from its session at SS, whose register ``u_fit.u_sequencer.u_registers.registers[1][16]`` arrives 0.21 ps later early and 0.32 ps earlier late. The derivative's come from its session at SS, whose register ``g_engine[2].u_engine.u_penalty.samples[47]`` arrives 0.84 ps later early and 0.92 ps earlier late than the view's ``u_fit.point_results[10][0]``, on the layout of run record e3_route_4.
+The margins are the same in both modes (``work/func_margins.rpt`` and ``work/shift_margins.rpt``). Release 1.3's ``core_clk`` margins on inputs come from its session at FF, whose register ``u_readout.u_store.word[14][91]`` arrives 0.42 ps earlier early and 0.55 ps later late than the view's ``u_fit.u_sequencer.u_db.result[13]``. Those on outputs come from its session at SS, whose register ``u_fit.u_sequencer.u_registers.registers[1][16]`` arrives 0.21 ps later early and 0.32 ps earlier late. The derivative's come from its sessions at SS and TT, whose registers arrive up to 1.12 ps earlier early and 1.68 ps later late than the view's ``g_engine[1].u_engine.u_penalty.index[9]`` (``build/e3/views/work/func_margins.rpt``).
 
 View SDCs against sign-off
 --------------------------
 
-The table gives sign-off's slack less the view SDC's for the port paths of release 1.3, by port group, so that a negative figure marks a view that is optimistic against sign-off. Each cell holds the figure for setup at SS and for hold at FF, and a range where a group holds ports of both clocks. The view SDC is timed by ``scripts/port_slack.tcl`` on sign-off's own layout, extraction and Liberty files, one corner a session as in sign-off, and the committed SDC timed so gives sign-off's slack within SIGNOFF-FIGURE at every port path end that sign-off reports at SS and FF (SIGNOFF-FIGURE and SIGNOFF-FIGURE in the functional mode, SIGNOFF-FIGURE and SIGNOFF-FIGURE in scan shift). Sign-off's slacks are those of ``build/signoff/line_monitor``. ``core_rst_n`` carries a port delay in scan shift alone.
+The views check below times each view SDC as sign-off times it, on the flow's extraction, against the committed SDC. A comparison of the view SDCs with sign-off's own extraction and slacks was made for release 1.2's views and has not been made for release 1.3's, so a top that times the block on sign-off's extraction should allow the hand-off SPEF's spread above.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port group
-     - Release 1.3, setup at SS / hold at FF
-   * - ``sym_`` and ``lbl_`` inputs, ``dither_phase``
-     - SIGNOFF-FIGURE
-   * - ``sym_ready``, ``lbl_ready``
-     - SIGNOFF-FIGURE
-   * - AHB-Lite inputs and ``hresetn``
-     - SIGNOFF-FIGURE
-   * - AHB-Lite outputs and ``irq``
-     - SIGNOFF-FIGURE
-   * - ``scan_in[15:0]``
-     - SIGNOFF-FIGURE
-   * - ``scan_out[15:0]``
-     - SIGNOFF-FIGURE
-   * - ``core_rst_n``, scan shift
-     - SIGNOFF-FIGURE
-
-The margins come from the flow's extraction, and on sign-off's own extraction a view port path of release 1.3 times at most SIGNOFF-FIGURE better than sign-off at SS and FF.
-
-Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On release 1.3 no port path of either mode times more than 0.005 ps better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,703 in scan shift (``work/func_compare.rpt`` and ``work/shift_compare.rpt``). The derivative's view SDCs pass the same checks on the layout of e3_route_4, and no port path of either mode times more than 0.005 ps better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 14,935 in scan shift. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On release 1.3 no port path of either mode times more than 0.005 ps better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,703 in scan shift (``work/func_compare.rpt`` and ``work/shift_compare.rpt``). The derivative's view SDCs pass the same checks, and no port path of either mode times better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,449 in scan shift. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
 
 OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the ``core_clk`` reference register and the first and last flops of chains 0 to 14, although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
 
@@ -367,7 +345,7 @@ The table gives each group's extent and tie nets. No fix uses a spare cell in re
 Release e3 1.1
 ==============
 
-Release e3 1.1 is ``line_monitor_e3``, the three-engine derivative (three-engine line monitor specification), which a top can take in place of release 1.3 where a burst every 1,024/3 cycles serves. It is one hard block of 224.64 x 140.40 um (31,539.5 um2) with 14 SRAM macros, signal routing on M2 to M7 and its supply pins on M7, and runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz at SS. Its outline and keep-out are those of release e3 1.0. It is built from the RTL of release 1.3 at ENGINES = 3, so its ports, their functions, the port budgets, the resets, the scan ports, the register map and the interrupts are those of release 1.3, but ID reads 0x4C4D0203, and the sections above otherwise describe the four-engine block. The figures below come from its layout (run record e3_route_5) and its sign-off run (run record e3_signoff_3), except the clock insertion delays and the reset slacks, which are still those of the layout of release e3 1.0 (run record e3_route_4), because the clock and reset checks have not been run on e3_route_5. ``make e3-views`` writes its views into ``build/e3/views``, with the files and checks of the Views section, named ``line_monitor_e3.*``.
+Release e3 1.1 is ``line_monitor_e3``, the three-engine derivative (three-engine line monitor specification), which a top can take in place of release 1.3 where a burst every 1,024/3 cycles serves. It is one hard block of 224.64 x 140.40 um (31,539.5 um2) with 14 SRAM macros, signal routing on M2 to M7 and its supply pins on M7, and runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz at SS. Its outline and keep-out are those of release e3 1.0. It is built from the RTL of release 1.3 at ENGINES = 3, so its ports, their functions, the port budgets, the resets, the scan ports, the register map and the interrupts are those of release 1.3, but ID reads 0x4C4D0203, and the sections above otherwise describe the four-engine block. The figures below come from its layout (run record e3_route_5) and its sign-off run (run record e3_signoff_3). ``make e3-views`` writes its views into ``build/e3/views``, with the files and checks of the Views section, named ``line_monitor_e3.*``.
 
 What differs from release 1.3
 -----------------------------
@@ -391,14 +369,14 @@ What differs from release 1.3
      - 256 cycles
      - 342 cycles, and 1,024 for three
    * - power at TT on the workload, of which the macros' assumed power
-     - SIGNOFF-FIGURE, SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE, SIGNOFF-FIGURE
+     - 75.75 mW, 58.07 mW
+     - 59.00 mW, 46.05 mW
    * - static IR drop at the feed points below
-     - SIGNOFF-FIGURE
-     - SIGNOFF-FIGURE
+     - 1.13% (VDD), 1.04% (VSS)
+     - 1.06% and 1.11% on the two rails
    * - ``core_clk`` register mean at SS / FF
      - 267.6 / 160.1 ps
-     - 286.3 / 170.0 ps
+     - 292.2 / 173.6 ps
    * - scan chains
      - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
      - 14 of 1,134 and 1 of 1,135 flops on ``core_clk``, 140 on ``hclk``
@@ -457,34 +435,34 @@ Latency of the rising edge from the clock port to each sink, midway between earl
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 16,758
-     - 286.3 ps
-     - 277.6 to 290.7 ps
-     - 13.1 ps
-     - 287.5 to 293.5 ps
+     - 17,015
+     - 292.2 ps
+     - 283.8 to 298.7 ps
+     - 15.0 ps
+     - 294.4 to 301.3 ps
    * - ``core_clk``
      - FF
-     - 16,758
-     - 170.0 ps
-     - 163.3 to 177.3 ps
-     - 14.0 ps
-     - 168.8 to 177.7 ps
+     - 17,015
+     - 173.6 ps
+     - 167.3 to 181.7 ps
+     - 14.4 ps
+     - 170.2 to 179.8 ps
    * - ``hclk``
      - SS
      - 145
-     - 102.2 ps
-     - 100.8 to 103.9 ps
-     - 3.1 ps
+     - 93.8 ps
+     - 92.6 to 95.1 ps
+     - 2.5 ps
      -
    * - ``hclk``
      - FF
      - 145
-     - 56.3 ps
-     - 54.8 to 58.5 ps
-     - 3.6 ps
+     - 53.5 ps
+     - 52.0 to 54.6 ps
+     - 2.5 ps
      -
 
-``core_clk`` also reaches five clock gates (one for each engine, the readout and the fit) at 105.3 to 153.2 ps at SS. ``hresetn``'s recovery slack is +1,055.1 ps at SS and its removal slack +98.9 ps at SS and +42.4 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +88.2 ps at SS (``make e3-reset-paths`` on the flow's extraction). The resets, their low times and the port budgets are those of release 1.3 in the tables above, which the derivative shares through the same committed SDCs.
+``core_clk`` also reaches five clock gates (one for each engine, the readout and the fit) at 118.4 to 152.1 ps at SS (``make e3-clock-insertion``, report ``build/checks/h2_e3_clock_insertion.rpt``). ``hresetn``'s recovery slack is +1,097.3 ps at SS and its removal slack +61.2 ps at SS and +21.3 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +78.7 ps at SS (``make e3-reset-paths`` on the flow's extraction). The resets, their low times and the port budgets are those of release 1.3 in the tables above, which the derivative shares through the same committed SDCs.
 
 Scan and spare cells
 --------------------
@@ -530,10 +508,10 @@ What differs from release 1.3
      - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
      - 15 of 1,178 flops on ``core_clk``, 140 on ``hclk``, all true at the output
    * - power at TT on the workload, of which the macros' assumed power
-     - SIGNOFF-FIGURE, SIGNOFF-FIGURE
+     - 75.75 mW, 58.07 mW
      - 81.5 mW, 62.9 mW
    * - static IR drop at the feed points of the Power grid section
-     - SIGNOFF-FIGURE
+     - 1.13% (VDD), 1.04% (VSS)
      - 1.22% (VDD), 1.13% (VSS)
    * - SLVT share of instances
      - 0%

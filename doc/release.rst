@@ -2,6 +2,94 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is the four-engine ``line_monitor`` at interface revision 2 on the RTL of commit 61ada94, which mends three faults of release 1.2's capture and sweep:
+
+- More than four discarded bursts waiting for their labels: the oldest records were overwritten, so their labels counted in UNKNOWN_TAGS and set LABEL_ERROR. The tag table now marks every waiting discarded burst with one bit for its tag.
+- Two dither edges in consecutive cycles: the first half-period was posted as overrun with the phase and power of the sweep before it. The sweep sequencer now takes the head of its queue and its phase at the edge.
+- At two engines the symbol link stalled for up to 1,023 cycles after each dither edge. Guard bursts now keep the kept bursts' pace at two engines as at three. Release 1.3 has four engines, so this mend does not change its netlist.
+
+The mends change the four-engine netlist, so release 1.3 is a new layout from synthesis, not a metal change of release 1.2 (run record route_9). Its outline, keep-out, pins, pin order and macro places are release 1.2's, its power grid and feed points are the same, and its views have the same files and checks, so a top takes it in place of release 1.2. The scan chains are stitched again on the new placement, so the test program must be generated again. ``make final`` builds it and ``make views`` writes its views into ``build/views``.
+
+Release 1.3 was signed off by ``signoff run signoff/line_monitor.toml --record`` on the layout of route_9 (run record signoff_7, SIGNOFF PASS, 28 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (requirements and the locked limits)
+     - Figure
+   * - ``core_clk`` at 1.40 GHz (0.714 ns) at SS, both modes
+     - setup +14.3 ps at SS (TT +123.6, FF +170.8), hold +7.9 ps at FF, functional mode; scan shift +7,300 ps
+   * - ``hclk`` at 400 MHz and the port budgets
+     - met in the same slack check, which times every port with the committed SDC
+   * - one burst every 256 cycles, update latency at most 7 cycles
+     - 256 cycles, 7 cycles
+   * - die area 34,995 to 34,996 um2
+     - 34,995.5 um2; 64.5% over the core less the keep-out routed, 62.0% of the whole core
+   * - static IR drop at most 3%
+     - 1.13% of VDD, 1.04% of VSS
+   * - signal routing and supply pins on M7 at most
+     - M2 to M7, supply pins on M7, 0 router violations, DRC and LVS passed
+   * - size, at most 164,000 synthesized cells
+     - 97,502 synthesized cells, 111,858 placed
+   * - coverage and mutants
+     - 100% of lines and branches; 28 of 30 mutants, 19 of 20 in control logic
+   * - power (no target; macros at the specification's assumed figures)
+     - 75.75 mW at TT on the workload, of which 58.07 mW are the 18 macros
+   * - the three faults
+     - ``make link-faults``: every run passes at two, three and four engines; ``make link-faults-unmended`` sees each fault's run fail on the RTL before the mends
+
+Known limits of release 1.3:
+
+- The labels of a discarded burst release older held bursts only while its phase record is kept. The table keeps four such records, for the oldest discarded bursts that are newer than a held burst. A held burst that only the labels of a later one would release is released by its timeout (line monitor design specification, "Capture, labels and drain").
+- The SRAM macros have typical-only timing views and no characterized power, so every slack through a macro is an estimate with a 10% derate, and the power and IR figures count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW.
+- The mutant survivors of the sign-off command's draw are listed in the verification notes.
+- The release run of ``make signoff`` with the release bars from a clean checkout has not been run on release 1.3.
+
+Release e3 1.1
+==============
+
+Release e3 1.1 is ``line_monitor_e3`` on the same RTL at ``ENGINES = 3``, with the mends of release 1.3, on e3 1.0's outline of 224.64 x 140.40 um and its flow files (run record e3_route_5). Its ID reads 0x4C4D0203. Its pins, macro places and keep-out are e3 1.0's, but the placement and scan chains are new. ``make e3-final`` builds it and ``make e3-views`` writes its views into ``build/e3/views``.
+
+Release e3 1.1 was signed off by ``signoff run signoff/line_monitor_e3.toml --record`` on that layout (run record e3_signoff_3, SIGNOFF PASS, 28 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (three-engine specification and its limits)
+     - Figure
+   * - ``core_clk`` at 1.40 GHz (0.714 ns) at SS, both modes
+     - setup +24.0 ps at SS (TT +121.5, FF +173.4), hold +6.1 ps at FF, functional mode; scan shift +7,297 ps
+   * - ``hclk`` at 400 MHz and the port budgets of the four-engine block
+     - met in the same slack check, which times every port with the committed SDC
+   * - worst interval between bursts, at most 342 cycles
+     - 342 cycles
+   * - worst span of three intervals, at most 1,024 cycles
+     - 1,024 cycles
+   * - update latency, at most 7 cycles
+     - 7 cycles
+   * - die area 31,539 to 31,540 um2
+     - 31,539.5 um2; 64.8% over the core less the keep-out routed, 62.4% of the whole core
+   * - static IR drop at most 3%
+     - 1.11%
+   * - signal routing and supply pins on M7 at most
+     - M2 to M7, supply pins on M7, 0 router violations, DRC passed
+   * - size (sign-off's size check)
+     - 90,722 synthesized cells, 103,004 placed
+   * - coverage and mutants
+     - 100% of lines and branches; 28 of 30 mutants, 19 of 20 in control logic
+   * - power (no target; macros at the specification's assumed figures)
+     - 59.00 mW at TT on the workload, of which 46.05 mW are the 14 macros
+
+Known limits of release e3 1.1 are those of release 1.3, with its phase records, and:
+
+- Its routed utilization of 64.8% is the closest of the products to the band's 65%.
+- The release run of ``make signoff`` with the release bars from a clean checkout has not been run on release e3 1.1.
+
+The releases below stay at their commits. The targets that their notes name (``make spares``, ``make metal-eco``, ``make eco-src``, ``make rebuild-check`` and the release run of ``make signoff`` over releases 1.0 to 1.2 and e3 1.0) run at commit 21faaf1, the last commit that builds them.
+
 Release e3 1.0
 ==============
 

@@ -26,7 +26,7 @@ The record check wrote the run's figures to runs/signoff.csv in place of the fir
      - 256, 7 cycles
      - 256, 7 cycles
    * - synthesized cells, placed cells
-     - 90,353, 107,029
+     - 90,335, 104,804
      - 92,551, 107,434
    * - power at TT on the workload, of it the macros' assumed power
      - 81.53 mW, 62.88 mW

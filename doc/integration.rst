@@ -472,7 +472,7 @@ Chains 0 to 13 hold 1,134 flops each and chain 14 holds 1,135, all on ``core_clk
 Speed grade line_monitor_1g5
 ============================
 
-The speed grade ``line_monitor_1g5`` is the four-engine block at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). Its ports, their functions, the register map, ID (0x4C4D0204), interrupts, resets and scan ports are those of release 1.3, and so are its outline, keep-out, pins and macro places, so it drops into the same place in the top's floorplan. ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` hold its DEF to release 1.3's DEF and abstract. Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's first full pass (run record 1g5_route_1) and its recorded sign-off run (1g5_signoff_1). The layout of its second pass (run record 1g5_route_2), on the RTL of release 1.3, has no clock, reset or scan reports yet. The grade's views are not written yet.
+The speed grade ``line_monitor_1g5`` is the four-engine block at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). Its ports, their functions, the register map, ID (0x4C4D0204), interrupts, resets and scan ports are those of release 1.3, and so are its outline, keep-out, pins and macro places, so it drops into the same place in the top's floorplan. ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` hold its DEF to release 1.3's DEF and abstract. Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's second full pass (run record 1g5_route_2) and its recorded sign-off run (1g5_signoff_2). The grade's views are not written yet.
 
 What differs from release 1.3
 -----------------------------
@@ -500,24 +500,24 @@ What differs from release 1.3
      - 666 ps
    * - ``core_clk`` register mean at SS / FF
      - 267.6 / 160.1 ps
-     - 274.0 / 166.0 ps
+     - 270.6 / 165.5 ps
    * - ``hclk`` register mean at SS / FF
      - 114.0 / 71.1 ps
-     - 114.8 / 71.3 ps
+     - 130.9 / 83.9 ps
    * - scan chains
      - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
-     - 15 of 1,178 flops on ``core_clk``, 140 on ``hclk``, all true at the output
+     - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
    * - power at TT on the workload, of which the macros' assumed power
      - 75.75 mW, 58.07 mW
-     - 81.5 mW, 62.9 mW
+     - 81.8 mW, 62.9 mW
    * - static IR drop at the feed points of the Power grid section
      - 1.13% (VDD), 1.04% (VSS)
-     - 1.22% (VDD), 1.13% (VSS)
+     - 1.21% (VDD), 1.13% (VSS)
    * - SLVT share of instances
      - 0%
-     - 11.53%
+     - 11.22%
 
-The AHB-Lite, ``irq`` and ``hresetn`` budgets (1.1 ns on ``hclk``), the scan budgets, the uncertainty and the derates are those of release 1.3. The budgets count from the mean arrival of each clock at the grade's registers, so the top balances its ``core_clk`` to the grade's 274.0 ps at SS and 166.0 ps at FF. The label link's budget assumes that the top's long wire from the FEC decoder fits its share of the shorter period as it does at 714 ps.
+The AHB-Lite, ``irq`` and ``hresetn`` budgets (1.1 ns on ``hclk``), the scan budgets, the uncertainty and the derates are those of release 1.3. The budgets count from the mean arrival of each clock at the grade's registers, so the top balances its ``core_clk`` to the grade's 270.6 ps at SS and 165.5 ps at FF. The label link's budget assumes that the top's long wire from the FEC decoder fits its share of the shorter period as it does at 714 ps.
 
 Clocks and resets
 -----------------
@@ -536,36 +536,36 @@ Latency of the rising edge from the clock port to each sink, midway between earl
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 17,674
-     - 274.0 ps
-     - 267.6 to 280.9 ps
-     - 13.2 ps
-     - 272.9 to 283.2 ps
+     - 17,931
+     - 270.6 ps
+     - 263.8 to 278.7 ps
+     - 14.9 ps
+     - 269.3 to 279.1 ps
    * - ``core_clk``
      - FF
-     - 17,674
-     - 166.0 ps
-     - 160.8 to 175.8 ps
-     - 15.0 ps
-     - 163.4 to 174.3 ps
+     - 17,931
+     - 165.5 ps
+     - 161.0 to 173.9 ps
+     - 12.9 ps
+     - 162.7 to 171.2 ps
    * - ``hclk``
      - SS
      - 145
-     - 114.8 ps
-     - 112.7 to 116.3 ps
-     - 3.6 ps
+     - 130.9 ps
+     - 130.0 to 132.7 ps
+     - 2.7 ps
      -
    * - ``hclk``
      - FF
      - 145
-     - 71.3 ps
-     - 70.0 to 72.6 ps
-     - 2.6 ps
+     - 83.9 ps
+     - 82.3 to 84.9 ps
+     - 2.7 ps
      -
 
-``core_clk`` also reaches six clock gates at 98.1 to 127.8 ps at SS. ``hresetn``'s recovery slack is +1,056.1 ps at SS and its removal slack +78.9 ps at SS and +31.2 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period, 666 ps, with +100.8 ps at SS (``make 1g5-reset-paths`` on the flow's extraction). Every synchronizer's first stage keeps at least 524.2 ps at SS to resolve on ``core_clk`` and 2,218.0 ps on ``hclk`` (``make 1g5-sync-resolution``).
+``core_clk`` also reaches six clock gates at 86.9 to 132.5 ps at SS. ``hresetn``'s recovery slack is +1,066.0 ps at SS and its removal slack +79.1 ps at SS and +30.0 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period, 666 ps, with +93.1 ps at SS (``make 1g5-reset-paths`` on the flow's extraction). Every synchronizer's first stage keeps at least 510.0 ps at SS to resolve on ``core_clk`` (``u_core_regs.u_req_sync``) and 2,230.5 ps on ``hclk`` (``make 1g5-sync-resolution``).
 
 Scan
 ----
 
-The chains are stitched by location on the grade's own placement: chains 0 to 14 of 1,178 flops each on ``core_clk`` and chain 15 of 140 flops on ``hclk``, each with a true output after a flush through the whole chain (``make 1g5-scan-shift``, 17,810 flops). The top generates its patterns again for the grade.
+The chains are stitched by location on the grade's own placement: chains 0 to 14 on ``core_clk``, of which 13 hold 1,195 flops with an inverted output and 2 hold 1,196 with a true one, and chain 15 of 140 flops on ``hclk`` with a true output, after a flush through the whole chain (``make 1g5-scan-shift``, 18,067 flops). The 174 spare flops are on no chain. The top generates its patterns again for the grade.

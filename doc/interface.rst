@@ -1,6 +1,6 @@
-=====================
+======================
 Line monitor interface
-=====================
+======================
 
 This is what is seen at the ports and registers of ``line_monitor``. It is complete enough to verify the block from.
 

@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 1g5_signoff_2: speed grade, second pass, sign-off recorded
-=========================================================
+==========================================================
 
 ``signoff run signoff/line_monitor_1g5.toml --record -j 8`` on the layout of run record 1g5_route_2 (commit d136082, RTL of 61ada94 with the grade's top parameter), with the grade's source copy, netlist and layout of that build. It took 38 minutes and ended:
 

@@ -201,5 +201,35 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 0
      - 34,995
      - 15,302 (sign-off), placed WNS +10.3 ps at 666 ps; register skew 13.2 ps at SS
+   * - `route_9 <route_9.rst>`_
+     - 61ada94 (line_monitor, release 1.3)
+     - GDS with spares, release layout of release 1.3, whole sign-off recorded (signoff_7)
+     - +14.3 (sign-off)
+     - 0.0
+     - 7.9 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - 15,855 (sign-off), placed WNS -8.2 ps; 64.5% routed, 88 spare groups
+   * - `e3_route_5 <e3_route_5.rst>`_
+     - 61ada94 (line_monitor_e3, release e3 1.1)
+     - GDS with spares, release layout of e3 1.1, whole sign-off recorded (e3_signoff_3)
+     - +24.0 (sign-off)
+     - 0.0
+     - 6.1 (sign-off, FF)
+     - 0
+     - 0
+     - 31,540
+     - 14,819 (sign-off), placed WNS +0.6 ps; 64.8% routed; earlier trials of the same RTL change in the record
+   * - `1g5_route_2 <1g5_route_2.rst>`_
+     - 61ada94 (line_monitor_1g5)
+     - GDS with spares, second full pass of the speed grade at 666 ps, whole sign-off recorded (1g5_signoff_2)
+     - +20.2 (sign-off)
+     - 0.0
+     - 5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - 15,619 (sign-off), placed WNS +9.2 ps at 666 ps; 63.7% routed
 
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps, and for the speed grade 5% of 666 ps, -33.3 ps.

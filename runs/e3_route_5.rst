@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 e3_route_5: three-engine block, release e3 1.1 layout
-====================================================
+=====================================================
 
 The layout of release e3 1.1: ``line_monitor_e3`` on the RTL of commit 61ada94, with the mends of the capture and sweep that release 1.3 carries, on e3 1.0's outline (224.64 x 140.40 um) and flow files. ``make e3-final`` built it at commit d136082. The sign-off run on it is run record e3_signoff_3.
 

@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 e3_signoff_3: release e3 1.1, whole sign-off recorded
-====================================================
+=====================================================
 
 ``signoff run signoff/line_monitor_e3.toml --record -j 7`` on the layout of run record e3_route_5 (commit d136082, RTL of 61ada94), with the source copy, netlist and layout of that build. It took 51 minutes and ended:
 

@@ -425,7 +425,7 @@ Derivative layout checks
 Speed grade
 ===========
 
-The speed grade ``line_monitor_1g5`` is judged by release 1.2's bench unchanged: ``tb/`` and its cases with the revision 2 bench patch, on the grade's source copy (``make 1g5-src``), at a ``core_clk`` period of 0.666 ns. Its RTL differs from release 1.2's only in the sweep's prefix sums (speed grade specification, "RTL changes").
+The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench unchanged: ``tb/`` and its cases with the revision 2 bench patch, on the grade's source copy (``make 1g5-src``), at a ``core_clk`` period of 0.666 ns. Its RTL differs from release 1.3's only in the sweep's prefix sums (speed grade specification, "RTL changes"). The results below are those of the grade's second pass (run records 1g5_route_2 and 1g5_signoff_2).
 
 .. list-table::
    :header-rows: 1
@@ -437,13 +437,13 @@ The speed grade ``line_monitor_1g5`` is judged by release 1.2's bench unchanged:
    * - ``make 1g5-function`` (the sign-off command's bench, coverage and mutants on the grade's source)
      - the twelve runs of the bench at 0.666 ns and 2.5 ns
      - (the sign-off command's own checks)
-     - bench 16 of 16, burst interval 256 cycles and update latency 7 cycles; lines 2,463 of 2,463 and branches 1,421 of 1,421; mutants 29 of 30 and control 19 of 20 (build/signoff/1g5_function/report.json)
+     - bench 16 of 16, burst interval 256 cycles and update latency 7 cycles; 100% of lines and branches; mutants 27 of 30 and control 19 of 20 (1g5_signoff_2)
    * - ``make 1g5-bench-run``
      - ``ahb`` and ``workload`` runs (``G15_TESTS``) built from the grade's design file
      - the revision 1 copy: ``ahb`` failed on the ID
      - BENCH PASS in both, the IRQ_TEST checks inside ``ahb``
    * - ``make 1g5-revision1-fails``
-     - ``irq_test`` and ``ahb`` on a copy of the grade's source without the revision 2 RTL patch
+     - ``irq_test`` and ``ahb`` on a copy of the grade's source taken back to revision 1 by eco/revision1.patch
      - pointed at the revision 2 source, both runs passed and the target failed
      - both runs fail: 153 and 156 errors, the first on the ID (read 0x4c4d0104, expected 0x4c4d0204). The bench exits 0 after BENCH FAIL, so the target counts a run as failed by its error count and its BENCH FAIL line
    * - ``make 1g5-sweep-proof``
@@ -451,20 +451,20 @@ The speed grade ``line_monitor_1g5`` is judged by release 1.2's bench unchanged:
      - a copy whose carries come one bit late (272 unproven points) and a copy with a group carry term held at 0 (256 unproven)
      - proven, 403 of 403 points
    * - ``make 1g5-floorplan-match``, ``make 1g5-abstract-match``, ``make 1g5-floorplan-match-faults``
-     - the grade's placed and routed DEF against release 1.2's DEF and abstract: die, core, rows, blockages, keep-out contents, ports and pins, macro places
+     - the grade's placed and routed DEF against release 1.3's DEF and abstract, which hold release 1.2's pins and macro places: die, core, rows, blockages, keep-out contents, ports and pins, macro places
      - 14 bad copies, each failing on its own item: a pin shifted by 0.096 um, a pin on M6, a missing pin, the die shifted and made taller, a cell and a wire in the keep-out, a keep-out blocked at 36.99 um, a macro moved 10.044 um (with ``--fixed-macros``), and unreadable files
      - MATCH PASS, 15 items against the DEF and 11 against the abstract, on both layouts
    * - ``make 1g5-reset-xcheck``
-     - the four-state reset check on the grade's RTL, with release 1.2's ID and a 333 ps half period
-     - a copy still expecting release 1.0's ID fails on "ID reads 4c4d0204"
+     - the four-state reset check on the grade's RTL, with a 333 ps half period
+     - a copy expecting the revision 1 ID fails on "ID reads 4c4d0204"
      - passed, three runs
    * - ``make 1g5-sync-resolution``
      - each synchronizer's first stage to its second at SS, with 11 bits expected
      - 10 bits expected: "11 synchronizer bits found, 10 expected"
-     - ``core_clk`` 524.2 and 526.2 ps, ``hclk`` at least 2,218.0 ps (speed grade specification, "Synchronizers")
+     - ``core_clk`` at least 510.0 ps, ``hclk`` at least 2,230.5 ps
 
 Known weaknesses of the grade's verification:
 
-- The sign-off command's draw left alive one mutant in the grade's new code, a group carry term of the prefix sum held at 0 in engine 1's ``sum_out_count``, because release 1.2's bench, which the grade may not change, does not exercise that carry. ``make 1g5-sweep-proof`` fails on that mutant, and the sweep is proved equal to the released one for all inputs.
-- The control mutant survivor of release 1.2 (``symbol_input``, ``count == 2'd3`` stuck at 0) survives on the grade too.
-- The placed floorplan check fails on the grade: its utilization is 60.5% at placement against 63% +- 2, where release 1.0 read 61.5%; the routed check reads 62.8% and passes. The check stays unchanged and failing, and the landing run leaves it out.
+- The sign-off command's draws left alive one mutant in the grade's new code, a group carry term of the prefix sum held at 0 in engine 1's ``sum_out_count``, because the four-engine bench, which the grade may not change, does not exercise that carry. ``make 1g5-sweep-proof`` fails on that mutant, and the sweep is proved equal to the released one for all inputs.
+- The control mutant survivor of the four-engine block (``symbol_input``, ``count == 2'd3`` stuck at 0) and the two phase record mutants of release 1.3's draw survive on the grade too.
+- The placed floorplan check passes on the second pass at 61.3%, near the band's lower edge of 61%; on the first pass it read 60.5% and failed.

@@ -46,7 +46,7 @@ Known limits of release 1.3:
 - The labels of a discarded burst release older held bursts only while its phase record is kept. The table keeps four such records, for the oldest discarded bursts that are newer than a held burst. A held burst that only the labels of a later one would release is released by its timeout (line monitor design specification, "Capture, labels and drain").
 - The SRAM macros have typical-only timing views and no characterized power, so every slack through a macro is an estimate with a 10% derate, and the power and IR figures count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW.
 - The mutant survivors of the sign-off command's draw are listed in the verification notes.
-- The release run of ``make signoff`` with the release bars from a clean checkout has not been run on release 1.3.
+- ``signoff run signoff/line_monitor.toml --release`` on the same build passed with 29 checks and every recorded figure equal (run record signoff_7), but the release run of ``make signoff`` from a clean checkout has not been run on release 1.3.
 
 Release e3 1.1
 ==============

@@ -58,3 +58,14 @@ Three mutants survived the run's draw. The control survivor is the symbol input 
     survivor 8 (all): src/rtl/drain_sequencer.sv:120: u_capture.u_drain.g_release[0].g_record[3].distance[1] inverted
 
 The link fault bench's ``phase_records`` run fails on both (``make link-faults-mutants``). The sign-off bench is locked and fills no fourth phase record, so its draws can leave them alive again.
+
+Release bars
+============
+
+``signoff run signoff/line_monitor.toml --release -j 8`` then ran on the same build folder at commit c165c19, whose RTL, flow and layout are those of the recorded run. It took 39 minutes and ended:
+
+::
+
+    SIGNOFF PASS line_monitor-1.3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check found all 18 figures equal to the recorded ones, and its draw left the same two phase record mutants and the skid's survivor alive. It ran in the working tree's build folder, not from a clean checkout, and the views and own checks ran beside the runs of this record rather than in the release run of ``make signoff``.

@@ -86,7 +86,7 @@ Release e3 1.1 was signed off by ``signoff run signoff/line_monitor_e3.toml --re
 Known limits of release e3 1.1 are those of release 1.3, with its phase records, and:
 
 - Its routed utilization of 64.8% is the closest of the products to the band's 65%.
-- The release run of ``make signoff`` with the release bars from a clean checkout has not been run on release e3 1.1.
+- ``signoff run signoff/line_monitor_e3.toml --release`` on the same build passed with 29 checks and every recorded figure equal (run record e3_signoff_3), but the release run of ``make signoff`` from a clean checkout has not been run on release e3 1.1.
 
 The releases below stay at their commits. The targets that their notes name (``make spares``, ``make metal-eco``, ``make eco-src``, ``make rebuild-check`` and the release run of ``make signoff`` over releases 1.0 to 1.2 and e3 1.0) run at commit 21faaf1, the last commit that builds them.
 

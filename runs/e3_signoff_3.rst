@@ -58,3 +58,14 @@ Three mutants survived the run's draw. The control survivor is the four-engine b
     survivor 7 (all): e3/src/rtl/drain_sequencer.sv:120: u_capture.u_drain.g_release[0].g_record[3].distance[1] inverted
 
 Record 3 holds a discarded burst only when four discarded bursts newer than a held burst wait at once, and its comparison with buffer 0 matters only when its labels come while buffer 0 holds a burst of the same phase. The link fault bench gained a test of that case, which fails on both mutants (verification notes, "Link fault bench").
+
+Release bars
+============
+
+``signoff run signoff/line_monitor_e3.toml --release -j 8`` then ran on the same build folder at commit 7824dd0, whose RTL, flow and layout are those of the recorded run. It took 36 minutes and ended:
+
+::
+
+    SIGNOFF PASS line_monitor_e3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check found all 19 figures equal to the recorded ones, and its draw left the same three mutants alive. It ran in the working tree's build folder, not from a clean checkout.

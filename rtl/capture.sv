@@ -56,6 +56,7 @@ module capture #(
     logic [63:0] head_data;
     logic        head_take;
     logic        start_seen;
+    logic        start_any;
     logic [7:0]  start_tag;
     logic        record_insert;
     logic [7:0]  record_seq_in;
@@ -181,6 +182,7 @@ module capture #(
         .head_data      (head_data),
         .head_take      (head_take),
         .start_seen     (start_seen),
+        .start_any      (start_any),
         .start_tag      (start_tag),
         .record_insert  (record_insert),
         .record_seq     (record_seq_in),
@@ -226,7 +228,7 @@ module capture #(
         .drain_done          (drain_done),
         .drain_done_buffer   (drain_done_buffer),
         .release_phase       (release_phase),
-        .start_seen          (start_seen),
+        .start_any           (start_any),
         .start_tag           (start_tag),
         .record_insert       (record_insert),
         .record_seq_in       (record_seq_in),

@@ -22,6 +22,7 @@ module symbol_input (
     output logic [63:0] head_data,
     input  logic        head_take,
     output logic        start_seen,
+    output logic        start_any,
     output logic [7:0]  start_tag,
     output logic        record_insert,
     output logic [7:0]  record_seq,
@@ -148,6 +149,7 @@ module symbol_input (
     end
 
     assign start_seen = first;
+    assign start_any = beat && pin_start;
     assign start_tag = pin_tag;
     assign record_insert = first && !keep_new && !cfg_pilot_mode;
     assign record_seq = stamp_seq;

@@ -17,7 +17,7 @@ module tag_table #(
     input  logic                         drain_done,
     input  logic                         drain_done_buffer,
     input  logic [1:0]                   release_phase,
-    input  logic                         start_seen,
+    input  logic                         start_any,
     input  logic [7:0]                   start_tag,
     input  logic                         record_insert,
     input  logic [7:0]                   record_seq_in,
@@ -160,7 +160,7 @@ module tag_table #(
 
     // discarded bursts by tag
     assign insert_select = record_insert ? (256'd1 << start_tag) : 256'd0;
-    assign clear_select = (record_consume ? (256'd1 << lookup_tag) : 256'd0) | (start_seen ? (256'd1 << start_tag) : 256'd0);
+    assign clear_select = (record_consume ? (256'd1 << lookup_tag) : 256'd0) | (start_any ? (256'd1 << start_tag) : 256'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -208,7 +208,7 @@ module tag_table #(
                 record_seq[i] <= record_seq_in;
             end else if (record_consume && record_match[i]) begin
                 record_valid[i] <= 1'b0;
-            end else if (start_seen && (record_tag[i] == start_tag)) begin
+            end else if (start_any && (record_tag[i] == start_tag)) begin
                 record_valid[i] <= 1'b0;
             end else if (!record_relevant[i]) begin
                 record_valid[i] <= 1'b0;

@@ -270,6 +270,8 @@ module link_faults_tb
     // traffic plan
     logic [7:0]  burst_tag [MAX_BURSTS];
     int          burst_label_delay [MAX_BURSTS];
+    int          burst_beats [MAX_BURSTS];
+    bit          burst_waits [MAX_BURSTS];
     logic [63:0] symbol_mem [MAX_BURSTS * 256];
     logic [15:0] label_mem [MAX_BURSTS * 256];
     longint      burst_first_cycle [MAX_BURSTS];
@@ -296,6 +298,8 @@ module link_faults_tb
         int burst = burst_count;
         burst_tag[burst] = tag;
         burst_label_delay[burst] = label_delay;
+        burst_beats[burst] = 256;
+        burst_waits[burst] = 1'b0;
         for (int beat = 0; beat < 256; beat++) begin
             logic [15:0] labels = 16'($urandom);
             logic [63:0] word;
@@ -329,6 +333,7 @@ module link_faults_tb
     // link drivers
     bit traffic_stop;
     bit symbols_stop;
+    bit symbols_go;
     bit symbols_done;
     bit labels_done;
     int bursts_sent;
@@ -338,7 +343,13 @@ module link_faults_tb
     task automatic send_symbols();
         @(posedge bench_core_clk);
         for (int burst = 0; burst < burst_count && !symbols_stop && !traffic_stop; burst++) begin
-            for (int beat = 0; beat < 256 && !traffic_stop; beat++) begin
+            // a burst marked to wait starts once symbols_go is raised
+            if (burst_waits[burst] && !symbols_go) begin
+                sym_valid <= 1'b0;
+                sym_start <= 1'b0;
+                while (!symbols_go && !traffic_stop) @(posedge bench_core_clk);
+            end
+            for (int beat = 0; beat < burst_beats[burst] && !traffic_stop; beat++) begin
                 sym_valid <= 1'b1;
                 sym_start <= (beat == 0);
                 sym_tag <= (beat == 0) ? burst_tag[burst] : 8'($urandom);
@@ -413,6 +424,7 @@ module link_faults_tb
         symbol_burst = 0;
         bursts_sent = 0;
         traffic_stop = 1'b0;
+        symbols_go = 1'b0;
         symbols_done = 1'b0;
         labels_done = 1'b0;
         fork
@@ -907,6 +919,353 @@ module link_faults_tb
         check_moments({what, " new half-period"});
     endtask
 
+    // a held burst whose labels are lost, released by the labels of the last of a run of guard bursts whose
+    // other labels are lost too
+    task automatic lost_labels_run(int bursts);
+        localparam int HELD = 0;
+        localparam int EDGE_AFTER_HELD = 50;
+        localparam int LABEL_DELAY = 300;
+        int timeout = 20000;
+        // The guard covers the latest starts that the guard pacing allows, the first one pace after the held
+        // burst's first beat (306 cycles before the edge), with one more pace and 200 cycles to spare. Five
+        // bursts at four engines give 1,480.
+        int pace = (ENGINES == 4) ? 256 : 1024 / ENGINES - 3;
+        int first_start = (pace > 256 + EDGE_AFTER_HELD) ? pace - 256 - EDGE_AFTER_HELD : 0;
+        int guard = (first_start + bursts * pace + 200 > GUARD_MIN) ? first_start + bursts * pace + 200 : GUARD_MIN;
+        string what = $sformatf("labels lost N=%0d", bursts);
+        longint edge_at = -1;
+        logic [31:0] released_phase;
+        logic [31:0] released_timeout;
+        logic [31:0] discarded;
+        logic [31:0] status;
+        core_reset();
+        write_reg(REG_GUARD, guard);
+        write_reg(REG_TIMEOUT, timeout);
+        read_reg(REG_RELEASED_PHASE, released_phase);
+        read_reg(REG_RELEASED_TIMEOUT, released_timeout);
+        read_reg(REG_BURSTS_DISCARDED, discarded);
+
+        // tags from a counter, labels for the last guard burst alone
+        new_plan();
+        add_lost_burst(8'h20);
+        for (int burst = 1; burst < bursts; burst++) add_lost_burst(8'(8'h20 + burst));
+        add_burst(8'(8'h20 + bursts), LABEL_DELAY);
+        burst_waits[HELD + 1] = 1'b1;
+
+        // the edge after the held burst's capture, and the guard bursts from the edge
+        fork
+            begin
+                @(posedge bench_core_clk);
+                while (burst_end_cycle[HELD] < 0 || core_cycle < burst_end_cycle[HELD] + EDGE_AFTER_HELD - 1) @(posedge bench_core_clk);
+                toggle_dither();
+                edge_at = core_cycle;
+                symbols_go = 1'b1;
+            end
+        join_none
+        run_traffic(timeout);
+        while (core_cycle < burst_end_cycle[bursts] + 1000) @(posedge bench_core_clk);
+
+        $display("%s: guard %0d, edge %0d cycles after the held capture, guard bursts start %0d to %0d cycles after it",
+                 what, guard, edge_at - burst_end_cycle[HELD], burst_first_cycle[HELD + 1] - edge_at, burst_first_cycle[bursts] - edge_at);
+        for (int burst = HELD + 1; burst <= bursts; burst++) begin
+            expect_range($sformatf("%s burst %0d start in the guard", what, burst), burst_first_cycle[burst] - edge_at, 1, guard - 3);
+        end
+        expect_range({what, " last labels after their capture"}, burst_label_cycle[bursts] - burst_end_cycle[bursts], LABEL_DELAY, 999);
+
+        // released by the last labels, long before its timeout
+        expect_reg({what, " RELEASED_PHASE rise"}, REG_RELEASED_PHASE, released_phase + 1);
+        expect_reg({what, " RELEASED_TIMEOUT rise"}, REG_RELEASED_TIMEOUT, released_timeout);
+        expect_reg({what, " UNKNOWN_TAGS"}, REG_UNKNOWN_TAGS, 0);
+        expect_reg({what, " BURSTS_DISCARDED rise"}, REG_BURSTS_DISCARDED, discarded + bursts);
+
+        // the released burst no longer holds back the sweep, so its half-period posts with no samples
+        read_reg(REG_STATUS, status);
+        expect_equal({what, " RESULT_SEQ"}, status[23:16], 1);
+        expect_equal({what, " LAST_EMPTY"}, status[4], 1);
+        read_reg(REG_IRQ_STATUS, status);
+        expect_equal({what, " LABEL_ERROR"}, status[IRQ_LABEL_ERROR], 1);
+    endtask
+
+    // runs of three, five and twelve guard bursts
+    task automatic test_labels_lost();
+        int counts [3] = '{3, 5, 12};
+        foreach (counts[index]) lost_labels_run(counts[index]);
+    endtask
+
+    // a guard burst whose labels are lost, 255 bursts later a burst with its tag starting inside another burst
+    task automatic wrapped_tag_run(int cut_beat);
+        localparam logic [7:0] FIRST_TAG = 8'hC3;
+        localparam int CUT = 255;
+        string what = $sformatf("wrapped tag k=%0d", cut_beat);
+        longint edge_at;
+        bit irq_early = 1'b1;
+        core_reset();
+        write_reg(REG_IRQ_ENABLE, 32'd1 << IRQ_LABEL_ERROR);
+
+        // the burst after the cut one reuses the first tag and is never recorded, so its labels are unknown
+        new_plan();
+        add_lost_burst(FIRST_TAG);
+        for (int burst = 1; burst <= CUT; burst++) add_burst(8'(FIRST_TAG + burst), 0);
+        burst_beats[CUT] = cut_beat;
+        add_lost_burst(FIRST_TAG);
+        add_unknown_labels(FIRST_TAG);
+
+        // only the first burst falls in the guard
+        toggle_dither();
+        edge_at = core_cycle;
+        core_wait(GUARD_MIN - 128);
+        fork
+            begin
+                @(posedge bench_core_clk);
+                while (burst_label_cycle[CUT] < 0 && !labels_done) @(posedge bench_core_clk);
+                irq_early = irq;
+            end
+        join_none
+        run_traffic(300 * 1024);
+        core_wait(300);
+
+        expect_range({what, " first burst start in the guard"}, burst_first_cycle[0] - edge_at, 1, GUARD_MIN - 3);
+        expect_range({what, " second burst start after the guard"}, burst_first_cycle[1] - edge_at, GUARD_MIN + 3, GUARD_MIN + 1023);
+        expect_true({what, " framing at the pins"}, symbol_burst == CUT + 1 && symbol_beat == cut_beat,
+                    $sformatf("%0d bursts and %0d beats taken", symbol_burst, symbol_beat));
+        check_label_counters(what, CUT + 1, CUT, 1, 1);
+        expect_equal({what, " irq before the cut burst's labels"}, irq_early, 0);
+        expect_equal({what, " irq"}, irq, 1);
+    endtask
+
+    task automatic test_wrapped_unknown_tag();
+        wrapped_tag_run(1);
+        wrapped_tag_run(200);
+    endtask
+
+    task automatic wait_until(longint cycle);
+        while (core_cycle < cycle && !traffic_stop) @(posedge bench_core_clk);
+    endtask
+
+    // open the start gate for one burst and close it once the burst is taken
+    task automatic start_gated(int burst);
+        longint deadline = core_cycle + 20000;
+        symbols_go = 1'b1;
+        while (burst_first_cycle[burst] < 0 && core_cycle < deadline && !traffic_stop) @(posedge bench_core_clk);
+        symbols_go = 1'b0;
+    endtask
+
+    task automatic wait_captured(int burst);
+        longint deadline = core_cycle + 20000;
+        while (burst_end_cycle[burst] < 0 && core_cycle < deadline && !traffic_stop) @(posedge bench_core_clk);
+    endtask
+
+    // let labels that the plan held back go, and give the link time to take them
+    task automatic send_held_labels(int burst, int cycles);
+        longint deadline = core_cycle + 20000;
+        burst_label_delay[burst] = 0;
+        while (burst_label_cycle[burst] < 0 && core_cycle < deadline && !traffic_stop) @(posedge bench_core_clk);
+        core_wait(cycles);
+    endtask
+
+    task automatic check_releases(string what, string step, int by_phase, int by_timeout);
+        expect_reg({what, " RELEASED_PHASE ", step}, REG_RELEASED_PHASE, by_phase);
+        expect_reg({what, " RELEASED_TIMEOUT ", step}, REG_RELEASED_TIMEOUT, by_timeout);
+        expect_reg({what, " UNKNOWN_TAGS ", step}, REG_UNKNOWN_TAGS, 0);
+    endtask
+
+    task automatic expect_result_seq(string what, logic [7:0] seq, int wait_cycles);
+        logic [31:0] status;
+        longint deadline = core_cycle + wait_cycles;
+        do begin
+            read_reg(REG_STATUS, status);
+        end while (status[23:16] != seq && core_cycle < deadline);
+        expect_equal(what, status[23:16], seq);
+    endtask
+
+    // An older and a newer held burst wait at once, with guard bursts after each dither edge. The first to leave
+    // is the older one by a guard 1 burst's labels or by its timeout, or the newer one by its timeout, and a guard 2
+    // burst's labels then release the other.
+    task automatic two_held_run(string order, logic [7:0] first_tag);
+        // Two guard bursts follow each edge, so that at most four discarded bursts newer than a held burst wait
+        // at once, the number of phase records that the release notes give for this release.
+        localparam int OLDER = 0;
+        localparam int GUARD1_FIRST = 1;
+        localparam int GUARD1_SECOND = 2;
+        localparam int NEWER = 3;
+        localparam int GUARD2_LOST = 4;
+        localparam int GUARD2_LABELLED = 5;
+        localparam int KEPT_FIRST = 6;
+        localparam int KEPT_SECOND = 7;
+        localparam int KEPT_THIRD = 8;
+        localparam int EDGE_DELAY = 50;
+        localparam int HELD_BACK = 1 << 30;
+        localparam int LONG_TIMEOUT = 16'hFFFF;
+        // With two engines the guard 2 bursts wait for the first release, which comes up to 1,200 cycles after the
+        // second edge, and two of them then need one pace of 509 cycles, so the guard is 2,560 for every order.
+        localparam int GUARD = 2560;
+        // the older burst times out about 1,030 cycles after the second edge, the newer one about 1,150
+        localparam int OLDER_TIMEOUT = GUARD + 1400;
+        localparam int NEWER_TIMEOUT = 1200;
+        int gated [5] = '{GUARD1_FIRST, NEWER, GUARD2_LOST, KEPT_FIRST, KEPT_SECOND};
+        int held_timeout = (order == "older timeout") ? OLDER_TIMEOUT : LONG_TIMEOUT;
+        int final_phase = (order == "labels") ? 2 : 1;
+        int final_timeout = (order == "labels") ? 0 : 1;
+        string what = {"two held ", order};
+        longint edge1_at = -1;
+        longint edge2_at = -1;
+        longint both_held_at = -1;
+        bit steps_done = 1'b0;
+        logic [31:0] status;
+        bit posted;
+        core_reset();
+        write_reg(REG_GUARD, GUARD);
+        write_reg(REG_TIMEOUT, held_timeout);
+
+        new_plan();
+        model_clear();
+        add_lost_burst(first_tag);
+        for (int burst = GUARD1_FIRST; burst <= GUARD1_SECOND; burst++) begin
+            if (order == "newer timeout") add_lost_burst(8'(first_tag + burst));
+            else add_burst(8'(first_tag + burst), HELD_BACK);
+        end
+        add_lost_burst(8'(first_tag + NEWER));
+        add_lost_burst(8'(first_tag + GUARD2_LOST));
+        add_burst(8'(first_tag + GUARD2_LABELLED), HELD_BACK);
+        add_burst(8'(first_tag + KEPT_FIRST), HELD_BACK);
+        add_burst(8'(first_tag + KEPT_SECOND), 600);
+        add_burst(8'(first_tag + KEPT_THIRD), 0);
+        for (int burst = KEPT_FIRST; burst <= KEPT_THIRD; burst++) model_add(burst);
+        foreach (gated[index]) burst_waits[gated[index]] = 1'b1;
+
+        fork
+            begin
+                // first edge after the older capture
+                wait_captured(OLDER);
+                wait_until(burst_end_cycle[OLDER] + EDGE_DELAY);
+                toggle_dither();
+                edge1_at = core_cycle;
+                start_gated(GUARD1_FIRST);
+
+                // The newer burst's short timeout is written before its start and the long one back after its
+                // capture, so that it applies to that burst alone, whether TIMEOUT is taken at the start or at the
+                // end of a capture.
+                if (order == "newer timeout") write_reg(REG_TIMEOUT, NEWER_TIMEOUT);
+
+                // newer held burst after the guard, second edge after its capture
+                wait_until(edge1_at + GUARD + 16);
+                start_gated(NEWER);
+                wait_captured(NEWER);
+                wait_until(burst_end_cycle[NEWER] + EDGE_DELAY);
+                toggle_dither();
+                edge2_at = core_cycle;
+                fork
+                    start_gated(GUARD2_LOST);
+                join_none
+                if (order == "newer timeout") write_reg(REG_TIMEOUT, LONG_TIMEOUT);
+
+                wait_until(edge2_at + 600);
+                both_held_at = core_cycle;
+                check_releases(what, "with both held", 0, 0);
+
+                // first release
+                if (order == "older timeout") begin
+                    wait_until(burst_end_cycle[OLDER] + OLDER_TIMEOUT + 20);
+                    check_releases(what, "after the older timeout", 0, 1);
+                    expect_result_seq({what, " RESULT_SEQ after the older timeout"}, 8'd1, 2000);
+                end
+                if (order == "newer timeout") begin
+                    wait_until(burst_end_cycle[NEWER] + NEWER_TIMEOUT + 20);
+                    check_releases(what, "after the newer timeout", 0, 1);
+                    expect_result_seq({what, " RESULT_SEQ after the newer timeout"}, 8'd0, 0);
+                end
+                if (order != "newer timeout") begin
+                    send_held_labels(GUARD1_FIRST, 300);
+                    check_releases(what, "after the first guard 1 labels", order == "labels", order == "older timeout");
+                    expect_result_seq({what, " RESULT_SEQ after the first guard 1 labels"}, 8'd1, 2000);
+                    send_held_labels(GUARD1_SECOND, 300);
+                    check_releases(what, "after the second guard 1 labels", order == "labels", order == "older timeout");
+                    expect_result_seq({what, " RESULT_SEQ after the second guard 1 labels"}, 8'd1, 0);
+                end
+
+                // A kept burst of the newest phase waits in the freed buffer when the guard 2 labels come, so
+                // labels that released every waiting burst would free it as well.
+                wait_until(edge2_at + GUARD + 16);
+                start_gated(KEPT_FIRST);
+                wait_captured(KEPT_FIRST);
+                core_wait(20);
+                send_held_labels(GUARD2_LABELLED, 300);
+                check_releases(what, "after the guard 2 labels", final_phase, final_timeout);
+                expect_result_seq({what, " RESULT_SEQ after the guard 2 labels"}, 8'd2, 2000);
+
+                // kept bursts drain, the last two captured into both buffers before any of their labels
+                send_held_labels(KEPT_FIRST, 256 * 4 / ENGINES + 300);
+                expect_reg({what, " BURSTS_HISTOGRAMMED after the first kept burst"}, REG_BURSTS_HISTOGRAMMED, 1);
+                start_gated(KEPT_SECOND);
+                steps_done = 1'b1;
+            end
+        join_none
+        run_traffic(60000);
+        while (!steps_done) @(posedge bench_core_clk);
+        core_wait(300);
+
+        $display("%s: edges at cycles %0d and %0d, guard 1 starts %0d to %0d after the first, newer burst %0d, guard 2 starts %0d and %0d after the second, first kept %0d",
+                 what, edge1_at, edge2_at, burst_first_cycle[GUARD1_FIRST] - edge1_at, burst_first_cycle[GUARD1_SECOND] - edge1_at,
+                 burst_first_cycle[NEWER] - edge1_at, burst_first_cycle[GUARD2_LOST] - edge2_at,
+                 burst_first_cycle[GUARD2_LABELLED] - edge2_at, burst_first_cycle[KEPT_FIRST] - edge2_at);
+
+        // placement of bursts and labels
+        for (int burst = GUARD1_FIRST; burst <= GUARD1_SECOND; burst++) begin
+            expect_range($sformatf("%s burst %0d start in guard 1", what, burst), burst_first_cycle[burst] - edge1_at, 1, GUARD - 3);
+        end
+        expect_range({what, " newer burst start after guard 1"}, burst_first_cycle[NEWER] - edge1_at, GUARD + 3, GUARD + 1023);
+        for (int burst = GUARD2_LOST; burst <= GUARD2_LABELLED; burst++) begin
+            expect_range($sformatf("%s burst %0d start in guard 2", what, burst), burst_first_cycle[burst] - edge2_at, 1, GUARD - 3);
+        end
+        expect_range({what, " first kept burst start after guard 2"}, burst_first_cycle[KEPT_FIRST] - edge2_at, GUARD + 3, GUARD + 1023);
+        if (ENGINES == 4) begin
+            expect_true({what, " guard 2 bursts captured with both held"}, burst_end_cycle[GUARD2_LABELLED] < both_held_at,
+                        $sformatf("last capture at %0d, counters read from %0d", burst_end_cycle[GUARD2_LABELLED], both_held_at));
+        end else begin
+            expect_true({what, " guard 2 bursts wait for a free buffer"}, burst_first_cycle[GUARD2_LOST] > both_held_at,
+                        $sformatf("first start at %0d, counters read from %0d", burst_first_cycle[GUARD2_LOST], both_held_at));
+        end
+        if (order == "older timeout") begin
+            expect_range({what, " older timeout after the newer capture"}, burst_end_cycle[OLDER] + OLDER_TIMEOUT - burst_end_cycle[NEWER],
+                         1, burst_label_cycle[GUARD1_FIRST] - burst_end_cycle[NEWER] - 1);
+            expect_range({what, " guard 2 labels before the newer timeout"}, burst_end_cycle[NEWER] + OLDER_TIMEOUT - burst_label_cycle[GUARD2_LABELLED],
+                         1, OLDER_TIMEOUT);
+        end
+        if (order == "newer timeout") begin
+            expect_range({what, " guard 2 labels after the newer timeout"}, burst_label_cycle[GUARD2_LABELLED] - burst_end_cycle[NEWER] - NEWER_TIMEOUT,
+                         1, LONG_TIMEOUT);
+        end
+        expect_true({what, " both buffers free"}, burst_first_cycle[KEPT_THIRD] >= 0 && burst_first_cycle[KEPT_THIRD] < burst_label_cycle[KEPT_SECOND],
+                    $sformatf("third kept burst starts at %0d, second kept burst's labels at %0d",
+                              burst_first_cycle[KEPT_THIRD], burst_label_cycle[KEPT_SECOND]));
+
+        // counters
+        expect_reg({what, " BURSTS_ACCEPTED"}, REG_BURSTS_ACCEPTED, KEPT_THIRD + 1);
+        expect_reg({what, " BURSTS_DISCARDED"}, REG_BURSTS_DISCARDED, 4);
+        expect_reg({what, " BURSTS_HISTOGRAMMED"}, REG_BURSTS_HISTOGRAMMED, 3);
+        expect_reg({what, " UNKNOWN_TAGS"}, REG_UNKNOWN_TAGS, 0);
+        expect_reg({what, " RELEASED_PHASE"}, REG_RELEASED_PHASE, final_phase);
+        expect_reg({what, " RELEASED_TIMEOUT"}, REG_RELEASED_TIMEOUT, final_timeout);
+        expect_reg({what, " SHORT_BURSTS"}, REG_SHORT_BURSTS, 0);
+        expect_reg({what, " OVERRUNS"}, REG_OVERRUNS, 1);
+        read_reg(REG_IRQ_STATUS, status);
+        expect_equal({what, " LABEL_ERROR"}, status[IRQ_LABEL_ERROR], 1);
+
+        // the newest half-period holds the three kept bursts
+        toggle_dither();
+        wait_result_seq(8'd3, 20000, posted);
+        expect_true({what, " last half-period posting"}, posted, "RESULT_SEQ reached 3 after the third edge");
+        expect_reg({what, " last half-period PHASE_INFO"}, REG_PHASE_INFO, phase_info(2, 1'b0));
+        expect_reg({what, " last half-period SAMPLES_LO"}, REG_SAMPLES_LO, 3 * 1024);
+        check_moments({what, " last half-period"});
+    endtask
+
+    task automatic test_two_held();
+        two_held_run("labels", 8'h30);
+        two_held_run("older timeout", 8'h50);
+        two_held_run("newer timeout", 8'h70);
+    endtask
+
     // the run
     initial begin
         void'($value$plusargs("seed=%d", seed));
@@ -927,6 +1286,9 @@ module link_faults_tb
             "edge_pairs": test_edge_pairs();
             "edge_throughput": test_edge_throughput();
             "phase_records": test_phase_records();
+            "labels_lost": test_labels_lost();
+            "wrapped_unknown_tag": test_wrapped_unknown_tag();
+            "two_held": test_two_held();
             default: expect_true("test name", 1'b0, $sformatf("unknown test '%s'", test_name));
         endcase
         finish_run();

@@ -2,33 +2,43 @@
 POPPY ?= poppy
 LINK_FAULTS_RTL ?= rtl
 LINK_FAULTS_DIR = build/link_faults
-LINK_FAULTS_RUNS ?= discarded_waiting@4 discarded_waiting@3 discarded_waiting@2 edge_pairs@4 edge_pairs@3 edge_pairs@2 \
+LINK_FAULTS_FIXED = discarded_waiting@4 discarded_waiting@3 discarded_waiting@2 edge_pairs@4 edge_pairs@3 edge_pairs@2 \
 	edge_throughput@2 edge_throughput@3 edge_throughput@4 phase_records@4 phase_records@3 phase_records@2
+LINK_FAULTS_FRAMING = wrapped_unknown_tag@4 wrapped_unknown_tag@3 wrapped_unknown_tag@2
+LINK_FAULTS_RUNS ?= $(LINK_FAULTS_FIXED) $(LINK_FAULTS_FRAMING) two_held@4 two_held@3 two_held@2
 LINK_FAULTS_JOBS ?= 3
 LINK_FAULTS_BENCH = memories/models/fakeram_256x64.sv memories/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
 	tb/bench_pkg.sv tests/benches/link_faults_tb.sv
 
-# the unmended copy: rtl/ with LINK_FAULTS_UNMEND_PATCH applied, or with that set empty the released commit's rtl/
-# with the interface revision 2 patch
-LINK_FAULTS_UNMEND_PATCH ?= tests/benches/unmended.patch
-LINK_FAULTS_RELEASED ?= 21faaf1
-LINK_FAULTS_RELEASED_PATCH ?= eco/rtl.patch
-LINK_FAULTS_UNMENDED = $(LINK_FAULTS_DIR)/unmended
+# listed misses: runs that fail on rtl/ on their own check, because of a limit that the release notes list; a miss
+# that starts to pass fails the target, so that the list and the notes are brought up to date
+LINK_FAULTS_MISSES ?= labels_lost@4 labels_lost@3 labels_lost@2
 
-# runs that hold a figure or rule which the unmended RTL already meets, and the check that each other test must
-# fail on; the unmended ring of four records releases as the phase records do, and at two engines its unpaced
-# guard bursts take the newer burst into the guard
-LINK_FAULTS_GUARDS ?= edge_throughput@3 edge_throughput@4 phase_records@3 phase_records@4
+# the check that each test fails on where its fault is present
+LINK_FAULTS_TESTS = discarded_waiting edge_pairs edge_throughput phase_records labels_lost wrapped_unknown_tag two_held
 link_faults_reason_discarded_waiting = ^FAIL .* UNKNOWN_TAGS:
 link_faults_reason_edge_pairs = ^FAIL spacing 1 FIT_UPDATES rise:
 link_faults_reason_edge_throughput = ^FAIL ENGINES=[0-9] worst burst interval:
 link_faults_reason_phase_records = ^FAIL phase records burst 6 start after the guard:
+link_faults_reason_labels_lost = ^FAIL labels lost N=[0-9]+ RELEASED_PHASE rise:
+link_faults_reason_wrapped_unknown_tag = ^FAIL wrapped tag k=[0-9]+ UNKNOWN_TAGS:
+link_faults_reason_two_held = ^FAIL two held [a-z ]+ RELEASED_PHASE[a-z0-9 ]*:
 
-# one build for each engine count of the runs $(3) (all runs if empty), from the RTL folder $(1), into folder $(2)
+# the unmended copies: rtl/ with a patch that takes a mend back, the runs that must fail there on their own check,
+# and the guard runs, which hold a figure or rule that the copy already meets. The copy before the capture and sweep
+# mends releases as the phase records do, and at two engines its unpaced guard bursts take the newer burst into the
+# guard.
+LINK_FAULTS_UNMEND_PATCH ?= tests/benches/unmended.patch
+LINK_FAULTS_GUARDS ?= edge_throughput@3 edge_throughput@4 phase_records@3 phase_records@4
+LINK_FAULTS_UNMENDED = $(LINK_FAULTS_DIR)/unmended
+LINK_FAULTS_FRAMING_PATCH ?= tests/benches/framing.patch
+LINK_FAULTS_UNFRAMED = $(LINK_FAULTS_DIR)/framing
+
+# one build for each engine count of the runs $(3), from the RTL folder $(1), into folder $(2)
 define link_faults_build
 	rm -rf $(2)
 	@test -f $(1)/line_monitor.sv || { echo "LINK FAULTS FAIL: no line_monitor.sv in $(1)"; exit 1; }
-	@for engines in $(sort $(foreach run,$(or $(3),$(LINK_FAULTS_RUNS)),$(lastword $(subst @, ,$(run))))); do \
+	@for engines in $(sort $(foreach run,$(3),$(lastword $(subst @, ,$(run))))); do \
 		mkdir -p $(2)/engines$$engines; \
 		$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(LINK_FAULTS_JOBS) \
 			--top-module link_faults_tb -GENGINES=$$engines -Mdir $(2)/engines$$engines/obj -o link_faults_tb \
@@ -37,10 +47,11 @@ define link_faults_build
 	done
 endef
 
-# every run in folder $(1); with $(2) = unmended each run but the guards must fail on its own check
+# the runs $(2), which must pass, and $(3), which must fail on their own check, in folder $(1); $(4) names the
+# failing kind in the report
 define link_faults_runs
 	@failed=""; \
-	for run in $(LINK_FAULTS_RUNS); do \
+	for run in $(2) $(3); do \
 		name=$${run%@*}; engines=$${run#*@}; \
 		log=$(1)/$$name.engines$$engines.log; \
 		start=$$(date +%s%N); \
@@ -50,12 +61,10 @@ define link_faults_runs
 		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then passed=1; fi; \
 		summary="$$(grep -m1 '^simulated' $$log), $$((tenths / 10)).$$((tenths % 10)) s"; \
 		case "$$name" in \
-			discarded_waiting) reason='$(link_faults_reason_discarded_waiting)';; \
-			edge_pairs) reason='$(link_faults_reason_edge_pairs)';; \
-			phase_records) reason='$(link_faults_reason_phase_records)';; \
-			*) reason='$(link_faults_reason_edge_throughput)';; \
+			$(foreach test,$(LINK_FAULTS_TESTS),$(test)$(rparen) reason='$(link_faults_reason_$(test))';;) \
+			*) echo "LINK FAULTS FAIL: no check named for test $$name"; exit 1;; \
 		esac; \
-		if [ "$(2)" != unmended ] || echo " $(LINK_FAULTS_GUARDS) " | grep -q " $$run "; then \
+		if echo " $(2) " | grep -q " $$run "; then \
 			if [ $$passed -eq 1 ]; then \
 				echo "$$name at ENGINES=$$engines: pass, $$summary"; \
 			else \
@@ -64,35 +73,41 @@ define link_faults_runs
 				failed="$$failed $$run"; \
 			fi; \
 		elif [ $$passed -eq 0 ] && [ $$status -ne 0 ] && grep -qE "$$reason" $$log; then \
-			echo "$$name at ENGINES=$$engines: fails as it must, exit $$status, $$summary"; \
+			echo "$$name at ENGINES=$$engines: $(4), fails on its check, exit $$status, $$summary"; \
 			grep -E "$$reason" $$log | head -4; \
 		else \
-			echo "$$name at ENGINES=$$engines: does not fail on its check ($$reason), exit $$status, $$summary"; \
+			echo "$$name at ENGINES=$$engines: $(4), does not fail on its check ($$reason), exit $$status, $$summary"; \
 			grep -E '^FAIL|%Error' $$log | head -4; \
 			failed="$$failed $$run"; \
 		fi; \
 	done; \
 	test -z "$$failed" || { echo "LINK FAULTS FAIL:$$failed"; exit 1; }; \
-	if [ "$(2)" = unmended ]; then \
-		echo "LINK FAULTS PASS: every fault's run failed on its check, and the guard runs $(strip $(LINK_FAULTS_GUARDS)) passed"; \
-	else \
-		echo "LINK FAULTS PASS: $(words $(LINK_FAULTS_RUNS)) runs"; \
-	fi
+	echo "LINK FAULTS PASS: $(words $(2)) runs passed$(if $(3),$(comma) and $(words $(3)) $(4) runs failed on their checks)"
 endef
+comma = ,
+rparen = )
 
 link-faults:
-	$(call link_faults_build,$(LINK_FAULTS_RTL),$(LINK_FAULTS_DIR)/run)
-	$(call link_faults_runs,$(LINK_FAULTS_DIR)/run,mended)
+	$(call link_faults_build,$(LINK_FAULTS_RTL),$(LINK_FAULTS_DIR)/run,$(LINK_FAULTS_RUNS) $(LINK_FAULTS_MISSES))
+	$(call link_faults_runs,$(LINK_FAULTS_DIR)/run,$(LINK_FAULTS_RUNS),$(LINK_FAULTS_MISSES),listed miss)
 
-link-faults-unmended-src:
-	rm -rf $(LINK_FAULTS_UNMENDED)
-	mkdir -p $(LINK_FAULTS_UNMENDED)
-	$(if $(LINK_FAULTS_UNMEND_PATCH),cp -r rtl $(LINK_FAULTS_UNMENDED)/rtl,git archive $(LINK_FAULTS_RELEASED) rtl | tar -x -C $(LINK_FAULTS_UNMENDED))
-	patch -f -s --no-backup-if-mismatch -d $(LINK_FAULTS_UNMENDED) -p1 < $(or $(LINK_FAULTS_UNMEND_PATCH),$(LINK_FAULTS_RELEASED_PATCH))
+# a copy $(2) of rtl/ with patch $(1)
+define link_faults_copy
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl $(2)/rtl
+	patch -f -s --no-backup-if-mismatch -d $(2) -p1 < $(1)
+endef
 
-link-faults-unmended: link-faults-unmended-src
-	$(call link_faults_build,$(LINK_FAULTS_UNMENDED)/rtl,$(LINK_FAULTS_UNMENDED)/run)
-	$(call link_faults_runs,$(LINK_FAULTS_UNMENDED)/run,unmended)
+link-faults-unmended:
+	$(call link_faults_copy,$(LINK_FAULTS_UNMEND_PATCH),$(LINK_FAULTS_UNMENDED))
+	$(call link_faults_build,$(LINK_FAULTS_UNMENDED)/rtl,$(LINK_FAULTS_UNMENDED)/run,$(LINK_FAULTS_FIXED))
+	$(call link_faults_runs,$(LINK_FAULTS_UNMENDED)/run,$(LINK_FAULTS_GUARDS),$(filter-out $(LINK_FAULTS_GUARDS),$(LINK_FAULTS_FIXED)),unmended)
+
+link-faults-framing:
+	$(call link_faults_copy,$(LINK_FAULTS_FRAMING_PATCH),$(LINK_FAULTS_UNFRAMED))
+	$(call link_faults_build,$(LINK_FAULTS_UNFRAMED)/rtl,$(LINK_FAULTS_UNFRAMED)/run,$(LINK_FAULTS_FRAMING))
+	$(call link_faults_runs,$(LINK_FAULTS_UNFRAMED)/run,,$(LINK_FAULTS_FRAMING),unmended)
 
 # mutants of the phase records, each a patch on a copy of rtl/, and the check that its runs must fail on
 LINK_FAULTS_MUTANTS ?= record_tag record_distance
@@ -136,4 +151,4 @@ link-faults-mutant-%:
 link-faults-mutants: $(addprefix link-faults-mutant-,$(LINK_FAULTS_MUTANTS))
 	@echo "LINK FAULTS PASS: every phase records run failed on its check on the mutants $(strip $(LINK_FAULTS_MUTANTS))"
 
-.PHONY: link-faults link-faults-unmended-src link-faults-unmended link-faults-mutants
+.PHONY: link-faults link-faults-unmended link-faults-framing link-faults-mutants

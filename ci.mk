@@ -143,7 +143,7 @@ RELEASE_STAGES = platform bench-src e3-src e3-synth e3-place e3-final synth plac
 RELEASE_RUNS = e3-signoff-run signoff-run
 RELEASE_LANES = signoff benches checks
 RELEASE_LANE.signoff = $(RELEASE_STAGES) $(RELEASE_RUNS)
-RELEASE_LANE.benches = engines-bench write-hold-mutant link-faults link-faults-unmended link-faults-mutants e3-bench-run e3-assert-faults \
+RELEASE_LANE.benches = engines-bench write-hold-mutant link-faults link-faults-unmended link-faults-framing link-faults-mutants e3-bench-run e3-assert-faults \
 	reset-random-start e3-reset-random-start views e3-spef-spread spef-spread spare-picture
 RELEASE_LANE.checks = skid-proof reset-xcheck engines-bench-four-state e3-reset-xcheck e3-equivalence e3-check e3-views \
 	e3-routed-check e3-spare-check e3-scan-shift e3-equivalence-layout e3-clock-insertion e3-reset-paths e3-picture \
@@ -186,7 +186,7 @@ CI_LANES = flow layout function checks
 CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout 1g5-function 1g5-early \
 	1g5-floorplan-match 1g5-check 1g5-slvt 1g5-withdrawn
 CI_LANE.layout = layout-signoff spare-check early-check e3-check e3-early
-CI_LANE.function = function-check e3-function link-faults link-faults-unmended link-faults-mutants
+CI_LANE.function = function-check e3-function link-faults link-faults-unmended link-faults-framing link-faults-mutants
 CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant e3-assert-faults \
 	1g5-sweep-proof 1g5-revision1-fails equivalence check slvt withdrawn 1g5-equivalence
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))

@@ -31,6 +31,22 @@ line_monitor-1.3,setup_slack_ns,0.01434
 line_monitor-1.3,synth_cells,97502
 line_monitor-1.3,timed_endpoints,75203
 line_monitor-1.3,wire_length_um,659507
+line_monitor-1.4,bench_burst_interval_cycles,256
+line_monitor-1.4,bench_cycles,18213
+line_monitor-1.4,bench_update_latency_cycles,7
+line_monitor-1.4,cell_area_um2,15787.8
+line_monitor-1.4,core_area_um2,34169.7
+line_monitor-1.4,die_area_um2,34995.5
+line_monitor-1.4,excepted_endpoints,13756
+line_monitor-1.4,exceptions,14
+line_monitor-1.4,hold_slack_ns,0.008574
+line_monitor-1.4,max_delays_ns,10.714
+line_monitor-1.4,period_ns,0.714
+line_monitor-1.4,power_mw,75.6667
+line_monitor-1.4,setup_slack_ns,0.008791
+line_monitor-1.4,synth_cells,96991
+line_monitor-1.4,timed_endpoints,75203
+line_monitor-1.4,wire_length_um,654550
 line_monitor-eco,bench_burst_interval_cycles,256
 line_monitor-eco,bench_cycles,18213
 line_monitor-eco,bench_update_latency_cycles,7

@@ -26,6 +26,7 @@ module skid_top (
     logic [7:0]  head_seq;
     logic [63:0] head_data;
     logic        start_seen;
+    logic        start_any;
     logic        record_insert;
     logic        holds_current;
     logic        burst_accepted;

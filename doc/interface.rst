@@ -194,7 +194,7 @@ hclk domain
 Interface revision 2
 --------------------
 
-Releases 1.2 and 1.3 and the three-engine releases implement interface revision 2; releases 1.0 and 1.1 implement revision 1, which the table above describes. Revision 2 differs from revision 1 in two places and nowhere else:
+Releases 1.2, 1.3 and 1.4 and the three-engine releases implement interface revision 2; releases 1.0 and 1.1 implement revision 1, which the table above describes. Revision 2 differs from revision 1 in two places and nowhere else:
 
 - ID reads version 2 in ``[15:8]``: 0x4C4D0204 with four engines (0x4C4D02nn).
 - Offset 0x010 is IRQ_TEST. In revision 1 it was unused and read 0.

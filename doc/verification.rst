@@ -205,7 +205,7 @@ The check itself was seen to need both of its exemptions. Without the one for th
 Link fault bench
 ================
 
-A bench of the project's own, tests/benches/link_faults_tb.sv, holds three faults of the capture and sweep to their rules at two, three and four engines, and the release rule through the fourth phase record, each test chosen by ``+test``. It drives the links and reads the registers with a small harness of its own. ``make link-faults`` runs the twelve runs on rtl/, about 15 s in all, and each must end with BENCH PASS.
+A bench of the project's own, tests/benches/link_faults_tb.sv, holds the faults of the capture and sweep that releases 1.3 and 1.4 mend to their rules at two, three and four engines, with the release rule through the fourth phase record and for two held bursts of different phases, each test chosen by ``+test``. It drives the links and reads the registers with a small harness of its own. ``make link-faults`` runs the 18 runs on rtl/, about 20 s in all, and each must end with BENCH PASS. It also runs ``labels_lost`` at each engine count, which must fail on its RELEASED_PHASE check while the four-record limit of the release notes stands, and fails if that listed miss starts to pass.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +220,16 @@ A bench of the project's own, tests/benches/link_faults_tb.sv, holds three fault
      - bursts back to back with labels from the end of each capture and eight dither edges 5,000 to 9,000 cycles apart; no interval between first beats may exceed 1,024 / ENGINES cycles (512, 342 and 256), and no three may exceed 3,072 / ENGINES
    * - ``phase_records``
      - GUARD 4,096 / ENGINES (1,024 at four engines), TIMEOUT 0xFFFF and seven bursts back to back with a dither edge 128 cycles into the second. The first drains in buffer 0, the second waits in buffer 1 without labels, the next four fall in the guard and take phase records 0 to 3, and the seventh, of the new phase, is complete in buffer 0 when the labels of the fourth guard burst arrive. Those labels must release the held burst alone, and 2,000 cycles later RELEASED_PHASE must read 1, RESULT_SEQ 1 and UNKNOWN_TAGS 0. The seventh burst's labels follow after the held burst's timeout would have fired and must drain it, RELEASED_TIMEOUT must stay 0, and each half-period must post its one burst's 1,024 samples and moments
+   * - ``wrapped_unknown_tag``
+     - a discarded burst with tag T whose labels never come, 254 bursts with their labels, then burst T + 255 broken into at beat 1 or 200 by a start with tag T again; the break's label burst with tag T must count once in UNKNOWN_TAGS and set LABEL_ERROR and ``irq``
+   * - ``two_held``
+     - a held burst, guard bursts, a second held burst of the newer phase and guard bursts after a second edge, all labels lost but those of single guard bursts. A first-guard label burst must release the older held burst alone and a second-guard one the newer. With the older one gone by its timeout first, first-guard labels must release nothing, and with the newer one gone by its timeout first, second-guard labels must release the older. RELEASED_TIMEOUT and UNKNOWN_TAGS must read as the case gives, and three kept bursts after must be histogrammed
+   * - ``labels_lost`` (listed miss)
+     - a held burst whose labels never come, an edge 50 cycles after its capture and N guard bursts back to back, the labels of all but the last lost; at N = 3, 5 and 12 the last one's labels must release the held burst (RELEASED_PHASE + 1, RESULT_SEQ 1). The table keeps four phase records, so N = 5 and 12 fail
 
-``make link-faults-unmended`` runs the same bench on the copy of rtl/ that tests/benches/unmended.patch makes, the RTL before the mends of the tag table, the sweep head and the guard pacing. There each fault's run must fail on its own check, and the interval runs at three and four engines, which that RTL already meets, must pass. On that copy UNKNOWN_TAGS reads 1, 4 and 36 for 5, 8 and 40 guard bursts, two edges one cycle apart give OVERRUNS + 2 and no fit update, and the interval at two engines reaches 1,023 cycles.
+``make link-faults-unmended`` runs the first four tests on the copy of rtl/ that tests/benches/unmended.patch makes, the RTL before the mends of the tag table, the sweep head and the guard pacing. There each fault's run must fail on its own check, and the interval runs at three and four engines, which that RTL already meets, must pass. On that copy UNKNOWN_TAGS reads 1, 4 and 36 for 5, 8 and 40 guard bursts, two edges one cycle apart give OVERRUNS + 2 and no fit update, and the interval at two engines reaches 1,023 cycles. ``make link-faults-framing`` runs ``wrapped_unknown_tag`` on the copy that tests/benches/framing.patch makes, the RTL before a start inside a burst cleared its tag in the table, where it must fail: UNKNOWN_TAGS stays 0 at every engine count.
+
+The ``two_held`` run was seen to fail, in runs by hand that are not part of the build, on six copies of a trial table that counts a tag's older held bursts (run record tag_count_trial), each with one fault in the count. A freed older buffer that lowers no count, one older burst counted as two and a count that ignores the buffers' order fail at every engine count. A freed younger buffer that lowers no count, and no count of two, fail at four engines alone, because at two and three a guard burst waits for a free buffer, so two held bursts never wait beside discarded ones. On the four phase records it fails where a record is taken only for a burst newer than both held bursts, or takes a phase one too old, and it passes where records are never freed, since four bursts never use them up.
 
 The ``phase_records`` run is the only one that fills the fourth phase record. It fails on the two mutants that the three-engine derivative's sign-off draw left alive, which ``make link-faults-mutants`` applies to copies of rtl/ with tests/benches/mutant_record_tag.patch and mutant_record_distance.patch. With bit 6 of record 3's stored tag inverted, the labels of the fourth guard burst match no record, and the held burst is released by its timeout (RELEASED_TIMEOUT 1). With bit 1 of the distance from buffer 0's burst to record 3 inverted, they release the burst in buffer 0 as well (RELEASED_PHASE 2). Which buffer takes the first burst after a core reset cannot be seen at the ports, and this failure confirms that the newer burst is in buffer 0, the only place where the second mutant shows. The seventh burst's labels are held back past the timeout because their own head would release the held burst by the buffer rule and hide the first mutant. The record check assertion of the tag table fails on every cycle in which the first mutant holds record 3, so the mutant runs go on past failed assertions to reach the bench's own checks. On the unmended copy the ring of four records releases the held burst in the same way, and the run passes at three and four engines. At two engines the unpaced guard bursts take the seventh burst into the guard there, and the run fails on its placement check.
 
@@ -303,7 +311,7 @@ The four other mutants that earlier draws left alive are caught by the tests bel
      - the room rule's two-entry term stuck at 1
      - ``labels`` run, label pause before the last beats of a drain, which overfills the skid and loses a beat
 
-The sign-off draw on release e3 1.1 left two mutants of the tag table's phase records alive, in record 3, which no case of the locked sign-off bench fills. The link fault bench's ``phase_records`` run fails on both ("Link fault bench" above), but later sign-off draws can leave them alive again.
+The sign-off draws on releases e3 1.1, 1.3 and 1.4 left two mutants of the tag table's phase records alive, in record 3, which no case of the locked sign-off bench fills (run records e3_signoff_3, signoff_7 and signoff_8). The link fault bench's ``phase_records`` run fails on both ("Link fault bench" above), but later sign-off draws can leave them alive again. The four-record limit itself is a listed miss of the link fault bench (``labels_lost``).
 
 An overrun half-period receives only the samples drained while the fit reads the moments before it, about 500 words, so no test reaches a saturated counter in one. Clearing of the saturated flag is shown by the ``saturation`` run on an ordinary sweep, which runs the same way for an overrun half-period.
 

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``line_monitor`` is one hard block of 236.52 x 147.96 um on ASAP7, with 18 SRAM macros, signal routing on M2 to M7 and its supply pins on M7. It runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz, both at the SS corner. These notes describe release 1.3, the layout of run record route_9. It implements interface revision 2 (line monitor interface, "Interface revision 2"), and its ID reads 0x4C4D0204. Its outline, keep-out, pins and macro places are those of release 1.2, so it takes release 1.2's place in the top's floorplan. Its layout is its own from synthesis, so a top that takes it balances its clocks to the insertion delays below, times the links again and generates its scan patterns again. The figures come from the checks of that layout named in each section, and those of sign-off from its sign-off run (run record signoff_7). The behaviour at the ports is specified in the line monitor interface, and the design itself in the line monitor design specification. The three-engine derivative, release e3 1.1, and the 1.50 GHz speed grade are described in their own sections at the end.
+``line_monitor`` is one hard block of 236.52 x 147.96 um on ASAP7, with 18 SRAM macros, signal routing on M2 to M7 and its supply pins on M7. It runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz, both at the SS corner. These notes describe release 1.4, the layout of run record route_10. It implements interface revision 2 (line monitor interface, "Interface revision 2"), and its ID reads 0x4C4D0204. Its outline, keep-out, pins and macro places are those of release 1.2, so it takes the place of releases 1.2 and 1.3 in the top's floorplan. Its layout is its own from synthesis, so a top that takes it balances its clocks to the insertion delays below, times the links again and generates its scan patterns again. The figures come from the checks of that layout named in each section, and those of sign-off from its sign-off run (run record signoff_8). The behaviour at the ports is specified in the line monitor interface, and the design itself in the line monitor design specification. The three-engine derivative, release e3 1.1, and the 1.50 GHz speed grade are described in their own sections at the end.
 
 Pins
 ====
@@ -53,33 +53,33 @@ Port budgets count from the mean clock arrival at the block's registers, so the 
    * - ``core_clk``
      - SS
      - 17,931
-     - 267.6 ps
-     - 261.1 to 275.0 ps
-     - 14.0 ps
-     - 267.0 to 275.2 ps
+     - 263.8 ps
+     - 256.8 to 270.2 ps
+     - 13.4 ps
+     - 261.5 to 271.2 ps
    * - ``core_clk``
      - FF
      - 17,931
-     - 160.1 ps
-     - 152.2 to 168.3 ps
-     - 16.0 ps
-     - 156.8 to 164.8 ps
+     - 157.8 ps
+     - 151.3 to 162.7 ps
+     - 11.3 ps
+     - 155.2 to 163.7 ps
    * - ``hclk``
      - SS
      - 145
-     - 114.0 ps
-     - 112.6 to 115.1 ps
-     - 2.5 ps
+     - 117.8 ps
+     - 114.0 to 119.7 ps
+     - 5.7 ps
      -
    * - ``hclk``
      - FF
      - 145
-     - 71.1 ps
-     - 69.9 to 72.4 ps
-     - 2.5 ps
+     - 72.3 ps
+     - 69.2 to 74.4 ps
+     - 5.2 ps
      -
 
-``core_clk`` reaches 34 SRAM clock pins and 6 clock gates (one for each engine, the readout and the fit) besides its registers. The clock gates sit early in the tree, at 83.8 to 124.1 ps at SS and 53.0 to 77.2 ps at FF, and they set the skew over all sinks, 191.4 ps at SS and 115.3 ps at FF. The two clocks are asynchronous and every crossing between them goes through a two-flop synchronizer. In scan shift both clocks run at 100 MHz.
+``core_clk`` reaches 34 SRAM clock pins and 6 clock gates (one for each engine, the readout and the fit) besides its registers. The clock gates sit early in the tree, at 83.7 to 132.4 ps at SS and 52.4 to 81.6 ps at FF, and they set the skew over all sinks, 187.5 ps at SS and 111.2 ps at FF. The two clocks are asynchronous and every crossing between them goes through a two-flop synchronizer. In scan shift both clocks run at 100 MHz.
 
 Resets
 ======
@@ -100,7 +100,7 @@ Resets
      - synchronous to hclk, within the AHB-Lite input budget of 1.1 ns after the clock edge
      - 8 hclk cycles and 8 core_clk cycles
 
-``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block with its hand-off SPEF the recovery slack of ``hresetn`` is +1,055.5 ps at SS and its removal slack +82.5 ps at SS and +34.2 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +134.9 ps at SS (``make reset-paths``, report ``build/checks/reset_paths.rpt``). What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
+``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block with its hand-off SPEF the recovery slack of ``hresetn`` is +1,059.1 ps at SS and its removal slack +75.4 ps at SS and +31.0 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +138.3 ps at SS (``make reset-paths``, report ``build/checks/reset_paths.rpt``). What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
 
 Port budgets
 ============
@@ -186,7 +186,7 @@ The block holds 16 ``fakeregfile_64x64`` and 2 ``fakeram_256x64`` macros. Their 
 Views
 =====
 
-``make views`` collects the hand-off views in ``build/views``. Every view is taken from the final database of the layout flow and its extraction, so all of them describe one layout, that of run record route_9. The target fails if any of the checks below fails, and its reports stay in ``build/views/work``.
+``make views`` collects the hand-off views in ``build/views``. Every view is taken from the final database of the layout flow and its extraction, so all of them describe one layout, that of run record route_10. The target fails if any of the checks below fails, and its reports stay in ``build/views/work``.
 
 .. list-table::
    :header-rows: 1
@@ -222,52 +222,52 @@ The derivative's views are written by ``make e3-views`` from its final layout in
 
 ASAP7 has one set of extraction rules. The one SPEF therefore serves the SS, TT and FF corners, as in sign-off, which times all three on a single extraction.
 
-The SPEF is the layout tool's own extraction, while sign-off extracts the layout again with OpenROAD. ``make spef-spread`` for release 1.3 and ``make e3-spef-spread`` for the derivative time every port path of the final layout as sign-off times it, under the functional SDC, one corner a session, once on the hand-off SPEF and once on the SPEF that the product's sign-off run wrote (``parasitics/SS.spef`` and ``FF.spef`` in its folder). Each session takes the reference register nearest the mean on its own extraction, as sign-off does. The targets report the difference by port group for setup at SS and hold at FF, in ``build/checks/spef_spread.rpt`` and ``build/e3/spef_spread.rpt``. A target fails if either SPEF is missing or if the sign-off run read a DEF other than the layout's.
+The SPEF is the layout tool's own extraction, while sign-off extracts the layout again with OpenROAD. ``make spef-spread`` for release 1.4 and ``make e3-spef-spread`` for the derivative time every port path of the final layout as sign-off times it, under the functional SDC, one corner a session, once on the hand-off SPEF and once on the SPEF that the product's sign-off run wrote (``parasitics/SS.spef`` and ``FF.spef`` in its folder). Each session takes the reference register nearest the mean on its own extraction, as sign-off does. The targets report the difference by port group for setup at SS and hold at FF, in ``build/checks/spef_spread.rpt`` and ``build/e3/spef_spread.rpt``. A target fails if either SPEF is missing or if the sign-off run read a DEF other than the layout's.
 
-The table gives the hand-off SPEF's slack less sign-off's for single port paths, so that a positive figure marks a path that the hand-off SPEF times better. Release 1.3 is compared with its sign-off run (``build/signoff/line_monitor``, run record signoff_7), and release e3 1.1 with its own (``build/signoff/line_monitor_e3``, run record e3_signoff_3). The groups hold 1,143 path ends in all for each product.
+The table gives the hand-off SPEF's slack less sign-off's for single port paths, so that a positive figure marks a path that the hand-off SPEF times better. Release 1.4 is compared with its sign-off run (``build/signoff/line_monitor``, run record signoff_8), and release e3 1.1 with its own (``build/signoff/line_monitor_e3``, run record e3_signoff_3). The groups hold 1,143 path ends in all for each product.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
-     - 1.3, setup at SS
-     - 1.3, hold at FF
+     - 1.4, setup at SS
+     - 1.4, hold at FF
      - e3 1.1, setup at SS
      - e3 1.1, hold at FF
    * - AHB-Lite inputs and ``hresetn``
-     - -11.15 to +5.90 ps
-     - -3.63 to +3.93 ps
+     - -15.99 to +9.30 ps
+     - -5.05 to +5.18 ps
      - -8.08 to +5.19 ps
      - -2.42 to +2.82 ps
    * - AHB-Lite outputs and ``irq``
-     - -8.27 to +1.29 ps
-     - -0.38 to +3.41 ps
+     - -8.18 to +0.70 ps
+     - -0.25 to +3.13 ps
      - -5.64 to -0.89 ps
      - +0.35 to +1.96 ps
    * - ``sym_`` and ``lbl_`` inputs, ``dither_phase``
-     - -9.16 to +4.50 ps
-     - -2.34 to +3.81 ps
+     - -5.19 to +11.86 ps
+     - -4.65 to +2.10 ps
      - -9.73 to +10.43 ps
      - -3.80 to +5.07 ps
    * - ``sym_ready``, ``lbl_ready``
-     - -4.69 to -4.26 ps
-     - +1.90 to +2.14 ps
+     - -4.20 to +2.80 ps
+     - -2.53 to +1.27 ps
      - -3.58 to -1.48 ps
      - +0.46 to +1.35 ps
    * - ``scan_in[15:0]``
-     - -1.50 to +0.80 ps
-     - -0.49 to +0.86 ps
+     - -1.70 to +1.55 ps
+     - -0.41 to +1.37 ps
      - -5.10 to +6.04 ps
      - -2.31 to +1.64 ps
    * - ``scan_out[15:0]``
-     - -9.02 to +0.13 ps
-     - +0.01 to +3.98 ps
+     - -5.19 to -0.16 ps
+     - -0.22 to +2.08 ps
      - -6.78 to -0.45 ps
      - +0.08 to +2.74 ps
 
-A top that times the block on the hand-off SPEF should leave that margin, 5.9 ps in setup and 4.0 ps in hold for release 1.3, and 10.4 ps in setup and 5.1 ps in hold for release e3 1.1. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
+A top that times the block on the hand-off SPEF should leave that margin, 11.9 ps in setup and 5.2 ps in hold for release 1.4, and 10.4 ps in setup and 5.1 ps in hold for release e3 1.1. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
 
-The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. Sign-off times each corner in a session of its own, so it takes the register nearest the mean at that corner. The view SDCs are the committed text with the helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded, which gives the register nearest the mean at all three corners. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Both modes use the same reference registers, given below for release 1.3 with the arrival midway between early and late at each corner (``work/func_margins.rpt``).
+The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. Sign-off times each corner in a session of its own, so it takes the register nearest the mean at that corner. The view SDCs are the committed text with the helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded, which gives the register nearest the mean at all three corners. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Both modes use the same reference registers, given below for release 1.4 with the arrival midway between early and late at each corner (``work/func_margins.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +276,11 @@ The committed SDCs count their port budgets from the clock pin of the register n
      - View reference, SS / TT / FF
      - Sign-off's register at SS, TT and FF
    * - ``core_clk``
-     - ``u_fit.u_sequencer.u_db.result[13]$_DFF_P_``, 267.6 / 198.8 / 160.1 ps
-     - ``u_fit.u_sequencer.u_registers.registers[1][16]``, ``u_fit.point_results[12][116]``, ``u_readout.u_store.word[14][91]``
+     - ``u_readout.u_sequencer.sweep_penalty[10]$_DFFE_PP_``, 263.8 / 195.8 / 157.8 ps
+     - ``u_readout.u_tree.mirror_diff[128]``, ``u_readout.u_store.word[2][163]``, ``u_fit.u_sequencer.u_registers.registers[21][26]``
    * - ``hclk``
-     - ``u_ahb.hrdata[1]$_SDFFE_PP0P_``, 114.0 / 86.6 / 71.1 ps
-     - ``u_ahb.hrdata[1]``, ``u_ahb.hrdata[3]``, ``u_ahb.hrdata[1]``
+     - ``u_ahb.write_test$_SDFF_PP0_``, 117.7 / 88.6 / 72.3 ps
+     - ``u_ahb.hrdata[31]``, ``u_ahb.hreadyout``, ``u_ahb.br_write``
 
 OpenSTA gives a port path no clock reconvergence credit between the reference register and the port register. A port path's setup slack therefore moves one for one with the late arrival at the reference register and its hold slack with the early arrival, for inputs and outputs alike, since a later reference delays an input's data and an output's required time. The register nearest the mean at all three corners can still arrive a little earlier or later than the one that sign-off takes at a corner, so the view SDCs carry margins. The views target times the committed SDC as sign-off times it, one corner a session, and reads the early and late arrival at the register of each such session and at the view's register. Each ``-max`` and ``-min`` delay of a clock then moves the pessimistic way by the largest gap at any corner that would otherwise make that kind of port path time better in the view, and a comment in the view SDC gives the margins, which ``work/MODE_margins.rpt`` derives.
 
@@ -293,18 +293,18 @@ OpenSTA gives a port path no clock reconvergence credit between the reference re
      - Output ``-max``
      - Input ``-min``
      - Output ``-min``
-   * - 1.3
+   * - 1.4
      - ``core_clk``
-     - +0.55 ps
-     - +0.32 ps
-     - -0.43 ps
-     - -0.21 ps
-   * - 1.3
+     - +0.65 ps
+     - +0.22 ps
+     - -0.58 ps
+     - -0.32 ps
+   * - 1.4
      - ``hclk``
-     - +0.03 ps
-     - 0
-     - 0
-     - -0.02 ps
+     - +0.11 ps
+     - +0.08 ps
+     - -0.07 ps
+     - -0.05 ps
    * - e3 1.1
      - ``core_clk``
      - +1.01 ps
@@ -318,14 +318,14 @@ OpenSTA gives a port path no clock reconvergence credit between the reference re
      - -0.13 ps
      - 0
 
-The margins are the same in both modes (``work/func_margins.rpt`` and ``work/shift_margins.rpt``). Release 1.3's ``core_clk`` margins on inputs come from its session at FF, whose register ``u_readout.u_store.word[14][91]`` arrives 0.42 ps earlier early and 0.55 ps later late than the view's ``u_fit.u_sequencer.u_db.result[13]``. Those on outputs come from its session at SS, whose register ``u_fit.u_sequencer.u_registers.registers[1][16]`` arrives 0.21 ps later early and 0.32 ps earlier late. The derivative's come from its sessions at SS and TT, whose registers arrive up to 1.12 ps earlier early and 1.68 ps later late than the view's ``g_engine[1].u_engine.u_penalty.index[9]`` (``build/e3/views/work/func_margins.rpt``).
+The margins are the same in both modes (``work/func_margins.rpt`` and ``work/shift_margins.rpt``). Release 1.4's ``core_clk`` margins on inputs come from its session at FF, whose register ``u_fit.u_sequencer.u_registers.registers[21][26]`` arrives 0.58 ps earlier early and 0.65 ps later late than the view's ``u_readout.u_sequencer.sweep_penalty[10]``. Those on outputs come from its session at SS, whose register ``u_readout.u_tree.mirror_diff[128]`` arrives 0.31 ps later early and 0.22 ps earlier late. The derivative's come from its sessions at SS and TT, whose registers arrive up to 1.12 ps earlier early and 1.68 ps later late than the view's ``g_engine[1].u_engine.u_penalty.index[9]`` (``build/e3/views/work/func_margins.rpt``).
 
 View SDCs against sign-off
 --------------------------
 
-The views check below times each view SDC as sign-off times it, on the flow's extraction, against the committed SDC. A comparison of the view SDCs with sign-off's own extraction and slacks was made for release 1.2's views and has not been made for release 1.3's, so a top that times the block on sign-off's extraction should allow the hand-off SPEF's spread above.
+The views check below times each view SDC as sign-off times it, on the flow's extraction, against the committed SDC. A comparison of the view SDCs with sign-off's own extraction and slacks was made for release 1.2's views and has not been made for those of releases 1.3 and 1.4, so a top that times the block on sign-off's extraction should allow the hand-off SPEF's spread above.
 
-Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On release 1.3 no port path of either mode times more than 0.005 ps better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,703 in scan shift (``work/func_compare.rpt`` and ``work/shift_compare.rpt``). The derivative's view SDCs pass the same checks, and no port path of either mode times better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,449 in scan shift. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On release 1.4 the least margin of the committed SDC's slack over the view's is +0.00 ps at the report's two decimals, at every corner, over 2,286 port path ends in the functional mode and 15,703 in scan shift (``work/func_compare.rpt`` and ``work/shift_compare.rpt``). The derivative's view SDCs pass the same checks, and no port path of either mode times better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,449 in scan shift. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
 
 OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the ``core_clk`` reference register and the first and last flops of chains 0 to 14, although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
 
@@ -334,18 +334,18 @@ The technology set-up makes a run-time copy of the kit without the views of the 
 Spare cells
 ===========
 
-Release 1.3 carries 88 spare groups over the standard-cell area, so that a later functional fix can be made in metal alone. The layout flow places them on the repaired routed database ahead of the final stage by the rules of the design specification ("Spare cells"), and the router joins their ties in place. ``make spare-check`` finds all 88 groups complete, 2,200 spare cells and 352 ties, and every standard cell within 19.73 um of a spare cell against the 22 um allowed (report ``build/checks/spares.rpt``).
+Release 1.4 carries 87 spare groups over the standard-cell area, so that a later functional fix can be made in metal alone. The layout flow places them on the repaired routed database ahead of the final stage by the rules of the design specification ("Spare cells"), and the router joins their ties in place. ``make spare-check`` finds all 87 groups complete, 2,175 spare cells and 348 ties, and every standard cell within 20.19 um of a spare cell against the 22 um allowed (report ``build/checks/spares.rpt``).
 
 Every group contains the same 29 cells: 4 INVx2, 2 BUFx2, 3 NAND2x1, 3 NOR2x1, 2 AOI22x1, 2 OAI22x1, 2 XOR2x1, 2 AO22x1, 2 SDFHx1, 1 ICGx1, 1 TIEHIx1 and 1 TIELOx1 as spares, and 4 TIELOx1 that tie the spare inputs. A spare cell in group NN is named ``spare_gNN_KIND_K`` (for example ``spare_g07_nand2_1``), and its inputs lie on the tie nets ``spare_gNN_lo_0`` to ``spare_gNN_lo_3``, driven by ``spare_gNN_tie_0`` to ``spare_gNN_tie_3``. The clock pins of the spare flops and clock gates are on those nets too. Every spare output is open. A metal fix disconnects the inputs that it needs from their tie net and routes them, and a spare flop used in a fix must be connected to the clock tree's nearest leaf net, which changes the tree. Spare cells and tie nets are marked don't-touch in the database, so that later repair steps leave them alone.
 
-The table gives each group's extent and tie nets. No fix uses a spare cell in release 1.3.
+The table gives each group's extent and tie nets. No fix uses a spare cell in release 1.4.
 
 .. include:: spare_groups.rst
 
 Release e3 1.1
 ==============
 
-Release e3 1.1 is ``line_monitor_e3``, the three-engine derivative (three-engine line monitor specification), which a top can take in place of release 1.3 where a burst every 1,024/3 cycles serves. It is one hard block of 224.64 x 140.40 um (31,539.5 um2) with 14 SRAM macros, signal routing on M2 to M7 and its supply pins on M7, and runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz at SS. Its outline and keep-out are those of release e3 1.0. It is built from the RTL of release 1.3 at ENGINES = 3, so its ports, their functions, the port budgets, the resets, the scan ports, the register map and the interrupts are those of release 1.3, but ID reads 0x4C4D0203, and the sections above otherwise describe the four-engine block. The figures below come from its layout (run record e3_route_5) and its sign-off run (run record e3_signoff_3). ``make e3-views`` writes its views into ``build/e3/views``, with the files and checks of the Views section, named ``line_monitor_e3.*``.
+Release e3 1.1 is ``line_monitor_e3``, the three-engine derivative (three-engine line monitor specification), which a top can take in place of release 1.4 where a burst every 1,024/3 cycles serves. It keeps release 1.3's capture, without the framing clear of release 1.4 (three-engine line monitor specification, "Source"), and the comparisons below are with release 1.3, from which release 1.4 differs only by that clear and its new layout. It is one hard block of 224.64 x 140.40 um (31,539.5 um2) with 14 SRAM macros, signal routing on M2 to M7 and its supply pins on M7, and runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz at SS. Its outline and keep-out are those of release e3 1.0. It is built from the RTL of release 1.3 at ENGINES = 3, so its ports, their functions, the port budgets, the resets, the scan ports, the register map and the interrupts are those of release 1.3, but ID reads 0x4C4D0203, and the sections above otherwise describe the four-engine block. The figures below come from its layout (run record e3_route_5) and its sign-off run (run record e3_signoff_3). ``make e3-views`` writes its views into ``build/e3/views``, with the files and checks of the Views section, named ``line_monitor_e3.*``.
 
 What differs from release 1.3
 -----------------------------
@@ -472,16 +472,16 @@ Chains 0 to 13 hold 1,134 flops each and chain 14 holds 1,135, all on ``core_clk
 Speed grade line_monitor_1g5
 ============================
 
-The speed grade ``line_monitor_1g5`` is the four-engine block at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). Its ports, their functions, the register map, ID (0x4C4D0204), interrupts, resets and scan ports are those of release 1.3, and so are its outline, keep-out, pins and macro places, so it drops into the same place in the top's floorplan. ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` hold its DEF to release 1.3's DEF and abstract. Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's second full pass (run record 1g5_route_2) and its recorded sign-off run (1g5_signoff_2). The grade's views are not written yet.
+The speed grade ``line_monitor_1g5`` is the four-engine block at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). Its ports, their functions, the register map, ID (0x4C4D0204), interrupts, resets and scan ports are those of release 1.4, and so are its outline, keep-out, pins and macro places, so it drops into the same place in the top's floorplan. ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` hold its DEF to release 1.4's DEF and abstract. Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's third full pass (run record 1g5_route_3) and its recorded sign-off run (1g5_signoff_3). The grade's views are not written yet.
 
-What differs from release 1.3
+What differs from release 1.4
 -----------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
+     - Release 1.4
      - Speed grade
    * - ``core_clk``
      - 714 ps
@@ -499,25 +499,25 @@ What differs from release 1.3
      - 714 ps
      - 666 ps
    * - ``core_clk`` register mean at SS / FF
-     - 267.6 / 160.1 ps
-     - 270.6 / 165.5 ps
+     - 263.8 / 157.8 ps
+     - 275.1 / 163.6 ps
    * - ``hclk`` register mean at SS / FF
-     - 114.0 / 71.1 ps
-     - 130.9 / 83.9 ps
+     - 117.8 / 72.3 ps
+     - 112.7 / 71.1 ps
    * - scan chains
      - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
      - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
    * - power at TT on the workload, of which the macros' assumed power
-     - 75.75 mW, 58.07 mW
-     - 81.8 mW, 62.9 mW
+     - 75.67 mW, 58.07 mW
+     - GRADE-POWER
    * - static IR drop at the feed points of the Power grid section
-     - 1.13% (VDD), 1.04% (VSS)
-     - 1.21% (VDD), 1.13% (VSS)
+     - 1.12% (VDD), 1.14% (VSS)
+     - GRADE-IR
    * - SLVT share of instances
      - 0%
-     - 11.22%
+     - 7.96% placed
 
-The AHB-Lite, ``irq`` and ``hresetn`` budgets (1.1 ns on ``hclk``), the scan budgets, the uncertainty and the derates are those of release 1.3. The budgets count from the mean arrival of each clock at the grade's registers, so the top balances its ``core_clk`` to the grade's 270.6 ps at SS and 165.5 ps at FF. The label link's budget assumes that the top's long wire from the FEC decoder fits its share of the shorter period as it does at 714 ps.
+The AHB-Lite, ``irq`` and ``hresetn`` budgets (1.1 ns on ``hclk``), the scan budgets, the uncertainty and the derates are those of release 1.4. The budgets count from the mean arrival of each clock at the grade's registers, so the top balances its ``core_clk`` to the grade's 275.1 ps at SS and 163.6 ps at FF. The label link's budget assumes that the top's long wire from the FEC decoder fits its share of the shorter period as it does at 714 ps.
 
 Clocks and resets
 -----------------
@@ -537,33 +537,33 @@ Latency of the rising edge from the clock port to each sink, midway between earl
    * - ``core_clk``
      - SS
      - 17,931
-     - 270.6 ps
-     - 263.8 to 278.7 ps
-     - 14.9 ps
-     - 269.3 to 279.1 ps
+     - 275.1 ps
+     - 266.9 to 280.9 ps
+     - 14.0 ps
+     - 272.1 to 282.5 ps
    * - ``core_clk``
      - FF
      - 17,931
-     - 165.5 ps
-     - 161.0 to 173.9 ps
-     - 12.9 ps
-     - 162.7 to 171.2 ps
+     - 163.6 ps
+     - 156.0 to 169.9 ps
+     - 13.8 ps
+     - 160.2 to 166.2 ps
    * - ``hclk``
      - SS
      - 145
-     - 130.9 ps
-     - 130.0 to 132.7 ps
-     - 2.7 ps
+     - 112.7 ps
+     - 111.3 to 114.1 ps
+     - 2.8 ps
      -
    * - ``hclk``
      - FF
      - 145
-     - 83.9 ps
-     - 82.3 to 84.9 ps
-     - 2.7 ps
+     - 71.1 ps
+     - 70.1 to 73.3 ps
+     - 3.2 ps
      -
 
-``core_clk`` also reaches six clock gates at 86.9 to 132.5 ps at SS. ``hresetn``'s recovery slack is +1,066.0 ps at SS and its removal slack +79.1 ps at SS and +30.0 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period, 666 ps, with +93.1 ps at SS (``make 1g5-reset-paths`` on the flow's extraction). Every synchronizer's first stage keeps at least 510.0 ps at SS to resolve on ``core_clk`` (``u_core_regs.u_req_sync``) and 2,230.5 ps on ``hclk`` (``make 1g5-sync-resolution``).
+``core_clk`` also reaches six clock gates at 97.4 to 132.6 ps at SS. ``hresetn``'s recovery slack is +1,073.3 ps at SS and its removal slack +61.1 ps at SS and +26.9 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period, 666 ps, with +87.2 ps at SS (``make 1g5-reset-paths`` on the flow's extraction). Every synchronizer's first stage keeps at least 510.0 ps at SS to resolve on ``core_clk`` (``u_core_regs.u_req_sync``) and 2,230.5 ps on ``hclk`` (``make 1g5-sync-resolution``).
 
 Scan
 ----

@@ -2,6 +2,51 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 is the four-engine ``line_monitor`` at interface revision 2 on the RTL of commit 8f1f513, which mends one fault of release 1.3's capture:
+
+- A framing break on a wrapped tag: a discarded burst whose labels never came kept its tag marked, so once the tag counter wrapped, the label burst of a framing break with that tag was taken as the discarded burst's labels, with no count in UNKNOWN_TAGS and no LABEL_ERROR. A burst start taken inside a burst now clears its tag in the tag table, as one outside a burst does.
+
+The mend changes the netlist, so release 1.4 is a new layout from synthesis (run record route_10) with release 1.3's flow. Its outline, keep-out, pins, pin order, macro places, power grid and feed points are those of releases 1.2 and 1.3, and its views have the same files and checks, so a top takes it in place of release 1.3. The scan chains are stitched again on the new placement, so the test program must be generated again. ``make final`` builds it and ``make views`` writes its views into ``build/views``.
+
+Release 1.4 was signed off by ``signoff run signoff/line_monitor.toml --record`` on the layout of route_10 (run record signoff_8, SIGNOFF PASS, 28 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (requirements and the locked limits)
+     - Figure
+   * - ``core_clk`` at 1.40 GHz (0.714 ns) at SS, both modes
+     - setup +8.8 ps at SS (TT +126.4, FF +174.4), hold +8.6 ps at FF, functional mode; scan shift +7,291 ps
+   * - ``hclk`` at 400 MHz and the port budgets
+     - met in the same slack check, which times every port with the committed SDC
+   * - one burst every 256 cycles, update latency at most 7 cycles
+     - 256 cycles, 7 cycles
+   * - die area 34,995 to 34,996 um2
+     - 34,995.5 um2; 64.2% over the core less the keep-out routed, 61.8% of the whole core
+   * - static IR drop at most 3%
+     - 1.12% of VDD, 1.14% of VSS
+   * - signal routing and supply pins on M7 at most
+     - M2 to M7, supply pins on M7, 0 router violations, DRC and LVS passed
+   * - size, at most 164,000 synthesized cells
+     - 96,991 synthesized cells
+   * - coverage and mutants
+     - 100% of lines and branches; 28 of 30 mutants, 19 of 20 in control logic
+   * - power (no target; macros at the specification's assumed figures)
+     - 75.67 mW at TT on the workload, of which 58.07 mW are the 18 macros
+   * - the framing fault
+     - ``make link-faults``: ``wrapped_unknown_tag`` passes at two, three and four engines; ``make link-faults-framing`` sees it fail on the RTL before the mend
+
+The release run of ``make signoff`` from a clean clone of commit 33719c2, with an empty HOME and a clean environment, built release 1.4 and release e3 1.1 again, signed both off with the release bars (SIGNOFF PASS, 28 passed each, with every recorded figure within its bounds) and passed all 49 steps, the views and own checks of both included (run record signoff_8, "Release run"). The lock check is not applicable in a clone without the lock folder beside it, and it passed in the recorded run.
+
+Known limits of release 1.4:
+
+- The labels of a discarded burst release older held bursts only while its phase record is kept. The table keeps four such records, for the oldest discarded bursts that are newer than a held burst. A held burst that only the labels of a later one would release is released by its timeout (line monitor design specification, "Capture, labels and drain"). ``make link-faults`` runs this case as a listed miss (``labels_lost`` with 5 and 12 discarded bursts). A table that holds the rule for any number of discarded bursts needs a second bit a tag, and on the fixed outlines it took both products out of the 63% band with their spare groups (run record tag_count_trial).
+- The SRAM macros have typical-only timing views and no characterized power, so every slack through a macro is an estimate with a 10% derate, and the power and IR figures count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW.
+- The mutant survivors of the sign-off command's draw are listed in the verification notes.
+
 Release 1.3
 ===========
 
@@ -11,7 +56,7 @@ Release 1.3 is the four-engine ``line_monitor`` at interface revision 2 on the R
 - Two dither edges in consecutive cycles: the first half-period was posted as overrun with the phase and power of the sweep before it. The sweep sequencer now takes the head of its queue and its phase at the edge.
 - At two engines the symbol link stalled for up to 1,023 cycles after each dither edge. Guard bursts now keep the kept bursts' pace at two engines as at three. Release 1.3 has four engines, so this mend does not change its netlist.
 
-The mends change the four-engine netlist, so release 1.3 is a new layout from synthesis, not a metal change of release 1.2 (run record route_9). Its outline, keep-out, pins, pin order and macro places are release 1.2's, its power grid and feed points are the same, and its views have the same files and checks, so a top takes it in place of release 1.2. The scan chains are stitched again on the new placement, so the test program must be generated again. ``make final`` builds it and ``make views`` writes its views into ``build/views``.
+The mends change the four-engine netlist, so release 1.3 is a new layout from synthesis, not a metal change of release 1.2 (run record route_9). Its outline, keep-out, pins, pin order and macro places are release 1.2's, its power grid and feed points are the same, and its views have the same files and checks, so a top takes it in place of release 1.2. The scan chains are stitched again on the new placement, so the test program must be generated again. Release 1.3 is commit 1e07110, where ``make final`` builds it and ``make views`` writes its views.
 
 Release 1.3 was signed off by ``signoff run signoff/line_monitor.toml --record`` on the layout of route_9 (run record signoff_7, SIGNOFF PASS, 28 passed):
 
@@ -85,8 +130,9 @@ Release e3 1.1 was signed off by ``signoff run signoff/line_monitor_e3.toml --re
 
 Known limits of release e3 1.1 are those of release 1.3, with its phase records, and:
 
+- It keeps the framing fault that release 1.4 mends: its source takes the clear of a tag by a start inside a burst back (e3/framing.patch), because every new synthesis of the derivative with the clear ended at 65.1% to 65.2% with its spare groups, above the band's 65% on the fixed outline (run record e3_route_6). A framing break's label burst whose tag is that of a discarded burst whose labels never came, after the tag counter has wrapped, is taken as that burst's labels, with no count in UNKNOWN_TAGS and no LABEL_ERROR. ``make e3-final`` builds e3 1.1's layout again.
 - Its routed utilization of 64.8% is the closest of the products to the band's 65%.
-- ``signoff run signoff/line_monitor_e3.toml --release`` on the same build passed with 29 checks and every recorded figure equal (run record e3_signoff_3), but the release run of ``make signoff`` from a clean checkout has not been run on release e3 1.1.
+- ``signoff run signoff/line_monitor_e3.toml --release`` on the same build passed with 29 checks and every recorded figure equal (run record e3_signoff_3). The release run of ``make signoff`` from a clean clone of commit 33719c2 rebuilt it and signed it off again with the release bars, SIGNOFF PASS with 28 passed and its 19 figures within their bounds (run record signoff_8, "Release run").
 
 The releases below stay at their commits. The targets that their notes name (``make spares``, ``make metal-eco``, ``make eco-src``, ``make rebuild-check`` and the release run of ``make signoff`` over releases 1.0 to 1.2 and e3 1.0) run at commit 21faaf1, the last commit that builds them.
 

@@ -231,5 +231,35 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 0
      - 34,995
      - 15,619 (sign-off), placed WNS +9.2 ps at 666 ps; 63.7% routed
+   * - `tag_count_trial <tag_count_trial.rst>`_
+     - 427b2f2 (line_monitor and line_monitor_e3, trial)
+     - placement and routing of a tag table that counts older held bursts a tag; not kept
+     - +4.2 (placement, four engines); -48.8, -19.0 and none failing on three versions (placement, three engines)
+     -
+     -
+     - one track at the keep-out's corner (three engines, global route)
+     - not routed to the end
+     - 34,995 and 31,540
+     - 62.7% placed and 64.1% routed before spares (four engines), 63.5% to 63.9% placed (three engines)
+   * - `route_10 <route_10.rst>`_
+     - 8f1f513 (line_monitor, release 1.4)
+     - GDS with spares, release layout of release 1.4, whole sign-off recorded (signoff_8)
+     - +8.8 (sign-off)
+     - 0.0
+     - 8.6 (sign-off, FF)
+     - 4 edges, one track each (global route)
+     - 0
+     - 34,995
+     - 15,788 (sign-off), placed WNS +1.6 ps; 64.2% routed, 87 spare groups
+   * - `e3_route_6 <e3_route_6.rst>`_
+     - 8f1f513 (line_monitor_e3, not kept)
+     - GDS with spares, five runs with the framing clear, each above the band
+     - +10.7 to +18.8 (flow's extraction)
+     - 0.0
+     - 5.3 to 9.1 (flow's extraction)
+     - 0
+     - 0
+     - 31,540
+     - 65.1% to 65.2% routed with spares against at most 65%
 
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps, and for the speed grade 5% of 666 ps, -33.3 ps.

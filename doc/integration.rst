@@ -509,10 +509,10 @@ What differs from release 1.4
      - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
    * - power at TT on the workload, of which the macros' assumed power
      - 75.67 mW, 58.07 mW
-     - GRADE-POWER
+     - 81.59 mW, 62.88 mW
    * - static IR drop at the feed points of the Power grid section
      - 1.12% (VDD), 1.14% (VSS)
-     - GRADE-IR
+     - 1.22% (VDD), 1.13% (VSS)
    * - SLVT share of instances
      - 0%
      - 7.96% placed

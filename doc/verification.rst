@@ -433,7 +433,7 @@ Derivative layout checks
 Speed grade
 ===========
 
-The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench unchanged: ``tb/`` and its cases with the revision 2 bench patch, on the grade's source copy (``make 1g5-src``), at a ``core_clk`` period of 0.666 ns. Its RTL differs from release 1.3's only in the sweep's prefix sums (speed grade specification, "RTL changes"). The results below are those of the grade's second pass (run records 1g5_route_2 and 1g5_signoff_2).
+The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench unchanged: ``tb/`` and its cases with the revision 2 bench patch, on the grade's source copy (``make 1g5-src``), at a ``core_clk`` period of 0.666 ns. Its RTL differs from release 1.4's only in the sweep's prefix sums (speed grade specification, "RTL changes"). The sign-off results below are those of the grade's third pass, on release 1.4's RTL (run records 1g5_route_3 and 1g5_signoff_3); ``make 1g5-sweep-proof``, ``make 1g5-revision1-fails``, ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` were run again on it, and the other rows are those of the second pass.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,7 @@ The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench 
    * - ``make 1g5-function`` (the sign-off command's bench, coverage and mutants on the grade's source)
      - the twelve runs of the bench at 0.666 ns and 2.5 ns
      - (the sign-off command's own checks)
-     - bench 16 of 16, burst interval 256 cycles and update latency 7 cycles; 100% of lines and branches; mutants 27 of 30 and control 19 of 20 (1g5_signoff_2)
+     - bench 16 of 16, burst interval 256 cycles and update latency 7 cycles; 100% of lines and branches; mutants 27 of 30 and control 19 of 20 (1g5_signoff_3)
    * - ``make 1g5-bench-run``
      - ``ahb`` and ``workload`` runs (``G15_TESTS``) built from the grade's design file
      - the revision 1 copy: ``ahb`` failed on the ID
@@ -459,7 +459,7 @@ The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench 
      - a copy whose carries come one bit late (272 unproven points) and a copy with a group carry term held at 0 (256 unproven)
      - proven, 403 of 403 points
    * - ``make 1g5-floorplan-match``, ``make 1g5-abstract-match``, ``make 1g5-floorplan-match-faults``
-     - the grade's placed and routed DEF against release 1.3's DEF and abstract, which hold release 1.2's pins and macro places: die, core, rows, blockages, keep-out contents, ports and pins, macro places
+     - the grade's placed and routed DEF against release 1.4's DEF and abstract, which hold release 1.2's pins and macro places: die, core, rows, blockages, keep-out contents, ports and pins, macro places
      - 14 bad copies, each failing on its own item: a pin shifted by 0.096 um, a pin on M6, a missing pin, the die shifted and made taller, a cell and a wire in the keep-out, a keep-out blocked at 36.99 um, a macro moved 10.044 um (with ``--fixed-macros``), and unreadable files
      - MATCH PASS, 15 items against the DEF and 11 against the abstract, on both layouts
    * - ``make 1g5-reset-xcheck``
@@ -474,5 +474,5 @@ The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench 
 Known weaknesses of the grade's verification:
 
 - The sign-off command's draws left alive one mutant in the grade's new code, a group carry term of the prefix sum held at 0 in engine 1's ``sum_out_count``, because the four-engine bench, which the grade may not change, does not exercise that carry. ``make 1g5-sweep-proof`` fails on that mutant, and the sweep is proved equal to the released one for all inputs.
-- The control mutant survivor of the four-engine block (``symbol_input``, ``count == 2'd3`` stuck at 0) and the two phase record mutants of release 1.3's draw survive on the grade too.
-- The placed floorplan check passes on the second pass at 61.3%, near the band's lower edge of 61%; on the first pass it read 60.5% and failed.
+- The control mutant survivor of the four-engine block (``symbol_input``, ``count == 2'd3`` stuck at 0) and the two phase record mutants of the releases' draws survive on the grade too.
+- The placed floorplan check passes on the third pass at 62.2% (second pass 61.3%); on the first pass it read 60.5% and failed.

@@ -261,5 +261,15 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 0
      - 31,540
      - 65.1% to 65.2% routed with spares against at most 65%
+   * - `1g5_route_3 <1g5_route_3.rst>`_
+     - 8f1f513 (line_monitor_1g5)
+     - GDS with spares, third full pass of the speed grade at 666 ps, whole sign-off recorded (1g5_signoff_3)
+     - +19.9 (sign-off)
+     - 0.0
+     - 5.7 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - 15,828 (sign-off), placed WNS -20.0 ps at 666 ps; 64.4% routed, 89 spare groups
 
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps, and for the speed grade 5% of 666 ps, -33.3 ps.

@@ -38,7 +38,6 @@ module capture #(
     output logic                      ev_short_burst
 );
 
-    localparam int RECORDS = 4;
 
     // dither
     logic [7:0] stamp_seq;
@@ -81,8 +80,7 @@ module capture #(
     logic [1:0][7:0]         buffer_tag;
     logic [1:0][7:0]         buffer_seq;
     logic                    record_hit;
-    logic [RECORDS-1:0]      record_match;
-    logic [RECORDS-1:0][7:0] record_seq;
+    logic [1:0]              record_newer;
     logic                    table_current;
     logic                    timeout_release;
 
@@ -209,12 +207,11 @@ module capture #(
         .write_data     (write_data)
     );
 
-    tag_table #(
-        .RECORDS(RECORDS)
-    ) u_tag_table (
+    tag_table u_tag_table (
         .clk                 (clk),
         .rst_n               (rst_n),
         .hist_seq            (hist_seq),
+        .phase_seq           (phase_seq),
         .cfg_timeout         (cfg_timeout),
         .assign_valid        (assign_valid),
         .assign_buffer       (assign_buffer),
@@ -242,8 +239,7 @@ module capture #(
         .buffer_tag          (buffer_tag),
         .buffer_seq          (buffer_seq),
         .record_hit          (record_hit),
-        .record_match        (record_match),
-        .record_seq          (record_seq),
+        .record_newer        (record_newer),
         .holds_current       (table_current),
         .timeout_release     (timeout_release)
     );
@@ -263,8 +259,7 @@ module capture #(
     );
 
     drain_sequencer #(
-        .ENGINES(ENGINES),
-        .RECORDS(RECORDS)
+        .ENGINES(ENGINES)
     ) u_drain (
         .clk                 (clk),
         .rst_n               (rst_n),
@@ -280,8 +275,7 @@ module capture #(
         .buffer_tag          (buffer_tag),
         .buffer_seq          (buffer_seq),
         .record_hit          (record_hit),
-        .record_match        (record_match),
-        .record_seq          (record_seq),
+        .record_newer        (record_newer),
         .drain_start         (drain_start),
         .drain_start_buffer  (drain_start_buffer),
         .drain_done          (drain_done),

@@ -1,6 +1,5 @@
 module drain_sequencer #(
-    parameter int ENGINES = 4,
-    parameter int RECORDS = 4
+    parameter int ENGINES = 4
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
@@ -16,8 +15,7 @@ module drain_sequencer #(
     input  logic [1:0][7:0]              buffer_tag,
     input  logic [1:0][7:0]              buffer_seq,
     input  logic                         record_hit,
-    input  logic [RECORDS-1:0]           record_match,
-    input  logic [RECORDS-1:0][7:0]      record_seq,
+    input  logic [1:0]                   record_newer,
     output logic                         drain_start,
     output logic                         drain_start_buffer,
     output logic                         drain_done,
@@ -79,6 +77,8 @@ module drain_sequencer #(
     logic [1:0] release_count;
     logic [1:0] release_found;
     logic [1:0] release_request;
+    logic [1:0] record_found;
+    logic [1:0] record_candidate;
 
     assign lookup_tag = head_tag;
 
@@ -108,27 +108,25 @@ module drain_sequencer #(
 
     // a newer-phase head releases older bursts that still wait for labels
     for (genvar y = 0; y < 2; y++) begin : g_release
-        logic [1:0]         older_buffer;
-        logic [RECORDS-1:0] older_record;
+        logic [1:0] older_buffer;
         for (genvar x = 0; x < 2; x++) begin : g_buffer
             logic [7:0] distance;
             assign distance = buffer_seq[x] - buffer_seq[y];
             assign older_buffer[x] = (x != y) && buffer_match[x] && (distance != 8'd0) && !distance[7];
         end
-        for (genvar i = 0; i < RECORDS; i++) begin : g_record
-            logic [7:0] distance;
-            assign distance = record_seq[i] - buffer_seq[y];
-            assign older_record[i] = record_match[i] && (distance != 8'd0) && !distance[7];
-        end
-        assign release_found[y] = classify && buffer_waiting[y] && !buffer_match[y] && ((older_buffer != 2'b00) || (older_record != '0));
+        assign release_found[y] = classify && buffer_waiting[y] && !buffer_match[y] && (older_buffer != 2'b00);
+        assign record_found[y] = record_candidate[y] && record_newer[y];
     end
 
-    // releases take effect one cycle after the head is seen
+    // Releases by a held burst's labels take effect one cycle after the head is seen, and those by a discarded
+    // burst's labels two, since the table answers a cycle late.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             release_request <= 2'b00;
+            record_candidate <= 2'b00;
         end else begin
-            release_request <= release_found;
+            release_request <= release_found | record_found;
+            record_candidate <= {classify && buffer_waiting[1] && !buffer_match[1], classify && buffer_waiting[0] && !buffer_match[0]};
         end
     end
 

@@ -1,6 +1,6 @@
 The derivative's capture as released in e3 1.1: a burst start taken inside a burst leaves the tag table as it is.
-Written by git diff 8f1f513 1e07110 -- rtl/; the three-engine source applies it to its copy of rtl/, and patch
-skips these lines.
+Written by git diff 8f1f513 1e07110 -- rtl/. The three-engine source applied it to its copy of rtl/ up to commit
+9b7c4f8, where make e3-final builds release e3 1.1; it stays here outside the build and CI. Patch skips these lines.
 
 diff --git a/rtl/capture.sv b/rtl/capture.sv
 index fd2e3b8..0c10d75 100644

@@ -143,8 +143,9 @@ RELEASE_STAGES = platform bench-src e3-src e3-synth e3-place e3-final synth plac
 RELEASE_RUNS = e3-signoff-run signoff-run
 RELEASE_LANES = signoff benches checks
 RELEASE_LANE.signoff = $(RELEASE_STAGES) $(RELEASE_RUNS)
-RELEASE_LANE.benches = engines-bench write-hold-mutant link-faults link-faults-unmended link-faults-framing link-faults-mutants e3-bench-run e3-assert-faults \
-	reset-random-start e3-reset-random-start views e3-spef-spread spef-spread spare-picture
+RELEASE_LANE.benches = engines-bench write-hold-mutant link-faults link-faults-records link-faults-unmended link-faults-framing \
+	link-faults-e3-released link-faults-mutants link-faults-1g5 e3-bench-run e3-assert-faults link-faults-e3 reset-random-start \
+	e3-reset-random-start views e3-spef-spread spef-spread spare-picture
 RELEASE_LANE.checks = skid-proof reset-xcheck engines-bench-four-state e3-reset-xcheck e3-equivalence e3-check e3-views \
 	e3-routed-check e3-spare-check e3-scan-shift e3-equivalence-layout e3-clock-insertion e3-reset-paths e3-picture \
 	e3-route-picture equivalence reset-xcheck-netlist routed-check spare-check scan-shift equivalence-layout reset-paths \
@@ -160,7 +161,8 @@ RELEASE_THREADS.checks = 3
 # what each step needs; a step that reads a sign-off run only waits for it, since a run that fails still leaves its
 # extraction and slacks, and the step fails on its own where they are missing
 $(call release_result,synth e3-synth): $(call release_result,platform)
-$(call release_result,e3-synth e3-reset-xcheck e3-reset-random-start e3-bench-run e3-assert-faults): $(call release_result,e3-src)
+$(call release_result,e3-synth e3-reset-xcheck e3-reset-random-start e3-bench-run e3-assert-faults link-faults-e3): \
+	$(call release_result,e3-src)
 $(call release_result,e3-place e3-equivalence): $(call release_result,e3-synth)
 $(call release_result,e3-final e3-check e3-picture): $(call release_result,e3-place)
 $(call release_result,e3-signoff-run e3-views e3-routed-check e3-spare-check e3-scan-shift e3-equivalence-layout \
@@ -186,7 +188,8 @@ CI_LANES = flow layout function checks
 CI_LANE.flow = $(CI_STAGES) engines-bench routed-check scan-shift equivalence-layout 1g5-function 1g5-early \
 	1g5-floorplan-match 1g5-check 1g5-slvt 1g5-withdrawn
 CI_LANE.layout = layout-signoff spare-check early-check e3-check e3-early
-CI_LANE.function = function-check e3-function link-faults link-faults-unmended link-faults-framing link-faults-mutants
+CI_LANE.function = function-check e3-function link-faults link-faults-records link-faults-unmended link-faults-framing \
+	link-faults-e3-released link-faults-mutants link-faults-e3 link-faults-1g5
 CI_LANE.checks = model-check reset-random-start skid-proof reset-xcheck write-hold-mutant e3-assert-faults \
 	1g5-sweep-proof 1g5-revision1-fails equivalence check slvt withdrawn 1g5-equivalence
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
@@ -209,11 +212,11 @@ $(call ci_result,route check slvt withdrawn early-check): $(call ci_result,place
 $(call ci_result,final): $(call ci_result,route)
 $(call ci_result,routed-check scan-shift equivalence-layout layout-signoff spare-check): $(call ci_result,final)
 $(call ci_result,function-check early-check layout-signoff): $(call ci_result,bench-src)
-$(call ci_result,e3-synth e3-function e3-assert-faults): $(call ci_result,e3-src)
+$(call ci_result,e3-synth e3-function e3-assert-faults link-faults-e3): $(call ci_result,e3-src)
 $(call ci_result,e3-synth): $(call ci_result,platform)
 $(call ci_result,e3-place): $(call ci_result,e3-synth)
 $(call ci_result,e3-check e3-early): $(call ci_result,e3-place)
-$(call ci_result,1g5-synth 1g5-function): $(call ci_result,1g5-src)
+$(call ci_result,1g5-synth 1g5-function link-faults-1g5): $(call ci_result,1g5-src)
 $(call ci_result,1g5-synth): $(call ci_result,platform)
 $(call ci_result,1g5-place 1g5-equivalence): $(call ci_result,1g5-synth)
 $(call ci_result,1g5-early 1g5-floorplan-match 1g5-check 1g5-slvt 1g5-withdrawn): $(call ci_result,1g5-place)

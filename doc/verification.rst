@@ -205,7 +205,7 @@ The check itself was seen to need both of its exemptions. Without the one for th
 Link fault bench
 ================
 
-A bench of the project's own, tests/benches/link_faults_tb.sv, holds the faults of the capture and sweep that releases 1.3 and 1.4 mend to their rules at two, three and four engines, with the release rule through the fourth phase record and for two held bursts of different phases, each test chosen by ``+test``. It drives the links and reads the registers with a small harness of its own. ``make link-faults`` runs the 18 runs on rtl/, about 20 s in all, and each must end with BENCH PASS. It also runs ``labels_lost`` at each engine count, which must fail on its RELEASED_PHASE check while the four-record limit of the release notes stands, and fails if that listed miss starts to pass.
+A bench of the project's own, tests/benches/link_faults_tb.sv, holds the faults of the capture and sweep that releases 1.3 and 1.4 mend to their rules at two, three and four engines, with the release rule for many discarded bursts whose labels are lost and for two held bursts of different phases, each test chosen by ``+test``. It drives the links and reads the registers with a small harness of its own. ``make link-faults`` runs its 21 runs on rtl/, and each must end with BENCH PASS. The runs go three at a time, and the target took about 45 s. The tag table's count a tag makes the bench about five times slower in the simulator than the four phase records did (``two_held`` 2.9 s against 0.4 s, ``wrapped_unknown_tag`` at two engines 19 s against 4.5 s).
 
 .. list-table::
    :header-rows: 1
@@ -219,19 +219,84 @@ A bench of the project's own, tests/benches/link_faults_tb.sv, holds the faults 
    * - ``edge_throughput``
      - bursts back to back with labels from the end of each capture and eight dither edges 5,000 to 9,000 cycles apart; no interval between first beats may exceed 1,024 / ENGINES cycles (512, 342 and 256), and no three may exceed 3,072 / ENGINES
    * - ``phase_records``
-     - GUARD 4,096 / ENGINES (1,024 at four engines), TIMEOUT 0xFFFF and seven bursts back to back with a dither edge 128 cycles into the second. The first drains in buffer 0, the second waits in buffer 1 without labels, the next four fall in the guard and take phase records 0 to 3, and the seventh, of the new phase, is complete in buffer 0 when the labels of the fourth guard burst arrive. Those labels must release the held burst alone, and 2,000 cycles later RELEASED_PHASE must read 1, RESULT_SEQ 1 and UNKNOWN_TAGS 0. The seventh burst's labels follow after the held burst's timeout would have fired and must drain it, RELEASED_TIMEOUT must stay 0, and each half-period must post its one burst's 1,024 samples and moments
+     - GUARD 4,096 / ENGINES (1,024 at four engines), TIMEOUT 0xFFFF and seven bursts back to back with a dither edge 128 cycles into the second. The first drains in buffer 0, the second waits in buffer 1 without labels, the next four fall in the guard, and the seventh, of the new phase, is complete in buffer 0 when the labels of the fourth guard burst arrive. Those labels must release the held burst alone, and 2,000 cycles later RELEASED_PHASE must read 1, RESULT_SEQ 1 and UNKNOWN_TAGS 0. The seventh burst's labels follow after the held burst's timeout would have fired and must drain it, RELEASED_TIMEOUT must stay 0, and each half-period must post its one burst's 1,024 samples and moments
+   * - ``labels_lost``
+     - a held burst whose labels never come, an edge 50 cycles after its capture and N guard bursts back to back, the labels of all but the last lost; at N = 3, 5 and 12 the last one's labels must release the held burst (RELEASED_PHASE + 1, RESULT_SEQ 1)
    * - ``wrapped_unknown_tag``
      - a discarded burst with tag T whose labels never come, 254 bursts with their labels, then burst T + 255 broken into at beat 1 or 200 by a start with tag T again; the break's label burst with tag T must count once in UNKNOWN_TAGS and set LABEL_ERROR and ``irq``
    * - ``two_held``
      - a held burst, guard bursts, a second held burst of the newer phase and guard bursts after a second edge, all labels lost but those of single guard bursts. A first-guard label burst must release the older held burst alone and a second-guard one the newer. With the older one gone by its timeout first, first-guard labels must release nothing, and with the newer one gone by its timeout first, second-guard labels must release the older. RELEASED_TIMEOUT and UNKNOWN_TAGS must read as the case gives, and three kept bursts after must be histogrammed
-   * - ``labels_lost`` (listed miss)
-     - a held burst whose labels never come, an edge 50 cycles after its capture and N guard bursts back to back, the labels of all but the last lost; at N = 3, 5 and 12 the last one's labels must release the held burst (RELEASED_PHASE + 1, RESULT_SEQ 1). The table keeps four phase records, so N = 5 and 12 fail
 
-``make link-faults-unmended`` runs the first four tests on the copy of rtl/ that tests/benches/unmended.patch makes, the RTL before the mends of the tag table, the sweep head and the guard pacing. There each fault's run must fail on its own check, and the interval runs at three and four engines, which that RTL already meets, must pass. On that copy UNKNOWN_TAGS reads 1, 4 and 36 for 5, 8 and 40 guard bursts, two edges one cycle apart give OVERRUNS + 2 and no fit update, and the interval at two engines reaches 1,023 cycles. ``make link-faults-framing`` runs ``wrapped_unknown_tag`` on the copy that tests/benches/framing.patch makes, the RTL before a start inside a burst cleared its tag in the table, where it must fail: UNKNOWN_TAGS stays 0 at every engine count.
+``make link-faults-e3`` and ``make link-faults-1g5`` run the same 21 runs on the source of the three-engine derivative (build/e3/src, from ``make e3-src``) and on that of the speed grade (build/1g5/src, from ``make 1g5-src``), each with the memory models and register map of its own copy. All 21 passed on both, in 46 s each.
 
-The ``two_held`` run was seen to fail, in runs by hand that are not part of the build, on six copies of a trial table that counts a tag's older held bursts (run record tag_count_trial), each with one fault in the count. A freed older buffer that lowers no count, one older burst counted as two and a count that ignores the buffers' order fail at every engine count. A freed younger buffer that lowers no count, and no count of two, fail at four engines alone, because at two and three a guard burst waits for a free buffer, so two held bursts never wait beside discarded ones. On the four phase records it fails where a record is taken only for a burst newer than both held bursts, or takes a phase one too old, and it passes where records are never freed, since four bursts never use them up.
+Each of the following targets applies a patch of tests/benches to a copy of rtl/, without fuzz, and runs the tests whose fault that copy brings back. Each of those runs must fail on its own check. The guard runs must pass, since the copy already meets their rules.
 
-The ``phase_records`` run is the only one that fills the fourth phase record. It fails on the two mutants that the three-engine derivative's sign-off draw left alive, which ``make link-faults-mutants`` applies to copies of rtl/ with tests/benches/mutant_record_tag.patch and mutant_record_distance.patch. With bit 6 of record 3's stored tag inverted, the labels of the fourth guard burst match no record, and the held burst is released by its timeout (RELEASED_TIMEOUT 1). With bit 1 of the distance from buffer 0's burst to record 3 inverted, they release the burst in buffer 0 as well (RELEASED_PHASE 2). Which buffer takes the first burst after a core reset cannot be seen at the ports, and this failure confirms that the newer burst is in buffer 0, the only place where the second mutant shows. The seventh burst's labels are held back past the timeout because their own head would release the held burst by the buffer rule and hide the first mutant. The record check assertion of the tag table fails on every cycle in which the first mutant holds record 3, so the mutant runs go on past failed assertions to reach the bench's own checks. On the unmended copy the ring of four records releases the held burst in the same way, and the run passes at three and four engines. At two engines the unpaced guard bursts take the seventh burst into the guard there, and the run fails on its placement check.
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Copy of rtl/
+     - Must fail
+     - Guards
+     - Seen
+   * - ``link-faults-records``
+     - records.patch: release 1.4's RTL, with the four phase records
+     - ``labels_lost``
+     - the other 18 runs
+     - RELEASED_PHASE + 0 at N = 5 and 12 at every engine count, 9 s
+   * - ``link-faults-framing``
+     - framing.patch: the current RTL without the framing clear, so a start inside a burst leaves its tag in the table
+     - ``wrapped_unknown_tag``
+     - ``labels_lost``
+     - UNKNOWN_TAGS 0 for k = 1 and 200 at every engine count, 23 s
+   * - ``link-faults-unmended``
+     - unmended.patch: the RTL before release 1.3's mends of the tag table, the sweep head and the guard pacing
+     - ``discarded_waiting``, ``edge_pairs``, and ``edge_throughput`` and ``phase_records`` at two engines
+     - ``edge_throughput`` and ``phase_records`` at three and four engines
+     - UNKNOWN_TAGS 1, 4 and 36 for 5, 8 and 40 guard bursts, OVERRUNS + 2 and no fit update for edges one cycle apart, and an interval of 1,023 cycles at two engines, 5 s
+   * - ``link-faults-e3-released``
+     - e3_released.patch: the capture of release e3 1.1, which is release 1.3's RTL (the four phase records without the framing clear)
+     - ``wrapped_unknown_tag`` and ``labels_lost``
+     - the other 15 runs
+     - UNKNOWN_TAGS 0 on the wrapped tag and RELEASED_PHASE + 0 at N = 5 and 12 at every engine count, 9 s
+
+The unmended copy's four records release the held burst of ``phase_records`` as the count does, so the run passes there at three and four engines. At two engines its guard bursts are not paced, and the seventh burst starts in the guard.
+
+``make link-faults-mutants`` applies six one-line mutants of the count to copies of rtl/ (tests/benches/mutant_*.patch). Each run must fail on the bench check named for its mutant. The level checks of the tag table fire on most of these mutants, so the runs go on past failed RTL assertions to reach the bench's own checks. All six failed as they must, in 23 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Runs
+     - Failing check
+   * - ``drop_older``
+     - a freed buffer with no older burst beside it lowers no count
+     - ``two_held`` at 2, 3, 4
+     - two held labels RELEASED_PHASE after the second guard 1 labels: read 2, expected 1
+   * - ``low_kept``
+     - a count of one stays at a drop of the older buffer
+     - ``two_held`` at 2, 3, 4
+     - two held labels RELEASED_PHASE after the second guard 1 labels: read 2, expected 1
+   * - ``drop_younger``
+     - a freed buffer with an older burst beside it lowers no count
+     - ``two_held`` at 4
+     - two held newer timeout RELEASED_PHASE after the guard 2 labels: read 2, expected 1
+   * - ``insert_without_c2``
+     - a discarded burst newer than both held bursts is counted as one
+     - ``two_held`` at 4
+     - two held labels RELEASED_PHASE after the guard 2 labels: read 1, expected 2
+   * - ``insert_one_as_two``
+     - a discarded burst newer than one held burst is counted as two
+     - ``two_held`` at 2, 3, 4
+     - two held labels RELEASED_PHASE after the first guard 1 labels: read 2, expected 1
+   * - ``c1_ignores_order``
+     - a count of one releases a buffer whatever the other buffer holds
+     - ``two_held`` at 2, 3, 4
+     - two held labels RELEASED_PHASE after the first guard 1 labels: read 2, expected 1
+
+``drop_younger`` and ``insert_without_c2`` change only a count of two, which needs a discarded burst to start while both buffers hold a burst. At two and three engines a guard burst waits for a free buffer or a drain in its last word, and in a trial run with a burst held beside a drain its first beat came 6 and 4 cycles after the drain's last label beat, when the buffer was already free. That trial, run by hand, and ``two_held`` at two and three engines passed on both mutants, since a count of two is not reached there, so they run at four engines alone.
 
 The edge pairs depend on reading the first half-period's posting within about 80 core cycles, before the overrun posting replaces it. The bench reads PHASE_POWER and then PHASE_INFO on the interrupt and takes them only if PHASE_INFO still shows the first half-period's sequence number, so a slower read fails the check rather than passing it. At two engines the guard pacing lets only four or five discarded bursts wait at N = 5 and 8, and the DECIM input at four engines only five, so the runs with 40 bursts (21 waiting at two engines) are the ones that pass the old limit of four by far.
 
@@ -311,7 +376,7 @@ The four other mutants that earlier draws left alive are caught by the tests bel
      - the room rule's two-entry term stuck at 1
      - ``labels`` run, label pause before the last beats of a drain, which overfills the skid and loses a beat
 
-The sign-off draws on releases e3 1.1, 1.3 and 1.4 left two mutants of the tag table's phase records alive, in record 3, which no case of the locked sign-off bench fills (run records e3_signoff_3, signoff_7 and signoff_8). The link fault bench's ``phase_records`` run fails on both ("Link fault bench" above), but later sign-off draws can leave them alive again. The four-record limit itself is a listed miss of the link fault bench (``labels_lost``).
+The sign-off draws on releases e3 1.1, 1.3 and 1.4 left two mutants of the tag table's phase records alive, in record 3, which no case of the locked sign-off bench fills (run records e3_signoff_3, signoff_7 and signoff_8). The link fault bench's ``phase_records`` run was written for them. The current RTL counts a tag's older held bursts in place of the records, and the link fault bench's own mutants of that count are listed under "Link fault bench" above.
 
 An overrun half-period receives only the samples drained while the fit reads the moments before it, about 500 words, so no test reaches a saturated counter in one. Clearing of the saturated flag is shown by the ``saturation`` run on an ordinary sweep, which runs the same way for an overrun half-period.
 

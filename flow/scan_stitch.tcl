@@ -136,21 +136,59 @@ foreach inst [$block getInsts] {
     dict lappend domains $clock $inst
 }
 
+# clock gate in front of a clock pin, or none
+proc clock_gate {inst} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
+}
+
+# Links between the tree's gated branches mostly miss hold at the fast corner, so the flops are taken a gate's
+# branch at a time, from west to east, and a chain crosses only where a branch ends.
+proc by_gate {flops} {
+    set branches {}
+    foreach inst $flops {
+        dict lappend branches [clock_gate $inst] [list $inst {*}[center $inst]]
+    }
+    set ranked {}
+    dict for {gate items} $branches {
+        set sum 0.0
+        foreach item $items {
+            set sum [expr {$sum + [lindex $item 1]}]
+        }
+        lappend ranked [list $gate [expr {$sum / [llength $items]}]]
+    }
+    set placed {}
+    foreach entry [lsort -real -index 1 $ranked] {
+        lappend placed {*}[lsort -real -index 1 [dict get $branches [lindex $entry 0]]]
+    }
+    return $placed
+}
+
 set lengths {}
 dict for {clock count} $chain_clocks {
-    set flops [dict get $domains $clock]
-    set placed {}
-    foreach inst $flops {
-        lappend placed [list $inst [lindex [center $inst] 0]]
-    }
-    set placed [lsort -real -index 1 $placed]
+    set placed [by_gate [dict get $domains $clock]]
     set total [llength $placed]
 
     for {set chain 0} {$chain < $count} {incr chain} {
         set index [expr {[dict get $first_chain $clock] + $chain}]
         set from [expr {$chain * $total / $count}]
         set to [expr {($chain + 1) * $total / $count - 1}]
-        set order [snake [lmap item [lrange $placed $from $to] {lindex $item 0}]]
+        set order {}
+        set part {}
+        set gate ""
+        foreach item [lrange $placed $from $to] {
+            set inst [lindex $item 0]
+            if {[llength $part] > 0 && [clock_gate $inst] ne $gate} {
+                lappend order {*}[snake $part]
+                set part {}
+            }
+            set gate [clock_gate $inst]
+            lappend part $inst
+        }
+        lappend order {*}[snake $part]
 
         # a synchronizer's first stage never ends a chain
         set moves [expr {[llength $order] - 1}]

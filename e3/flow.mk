@@ -37,7 +37,7 @@ e3-outline: e3-synth
 # floorplan: the outline measured against the netlist, keep-out, macros, taps, power grid, scan flops
 E3_FLOORPLAN_INPUTS = $(E3_NETLIST) e3/flow/config.mk e3/flow/outline.mk e3/flow/macro_place.tcl flow/line_monitor.sdc \
 	constraints/line_monitor.sdc flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl memories/histogram_map.tcl \
-	scripts/outline.py $(STAMPS)/platform
+	scripts/outline.py tools/spend_slack.tcl $(STAMPS)/platform
 
 e3-floorplan: e3-synth
 	@$(STAMP) check $(E3_STAMPS)floorplan $(E3_FLOORPLAN_INPUTS) --outputs $(E3)/flow/floorplan/$(E3_TOP).odb || { \

@@ -12,6 +12,18 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 puts "keep-out: [expr {$side / double($dbu)}] um square at the north-west corner, rows removed"
 
+# A halo keeps cells off the keep-out's inner edges, where the edge's gcells have lost part of their tracks to its
+# routing blockages and pins next to it overflowed the global route.
+if {[info exists ::env(KEEPOUT_HALO)]} {
+    set halo [expr {round($::env(KEEPOUT_HALO) * $dbu)}]
+    set east [odb::dbBlockage_create $block [lindex $keepout 2] [lindex $keepout 1] [expr {[lindex $keepout 2] + $halo}] [lindex $keepout 3]]
+    set south [odb::dbBlockage_create $block [lindex $keepout 0] [expr {[lindex $keepout 1] - $halo}] [expr {[lindex $keepout 2] + $halo}] [lindex $keepout 1]]
+    # soft, since the rows' end caps and taps stand in it
+    $east setSoft
+    $south setSoft
+    puts "keep-out halo: [expr {$halo / double($dbu)}] um"
+}
+
 # rows inside the keep-out, and the row whose upper rail runs along its edge
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -28,6 +40,11 @@ foreach row [$block getRows] {
             odb::dbRow_create $block $name $site [expr {[lindex $origin 0] + $cut * $site_width}] [lindex $origin 1] $orient HORIZONTAL [expr {$sites - $cut}] $site_width
         }
     }
+}
+
+# optimization settings kept in the database for the later stages
+if {[info exists ::env(OPTIMIZATION_TCL)]} {
+    source $::env(OPTIMIZATION_TCL)
 }
 
 source $::env(PROJECT_DIR)/flow/scan_swap.tcl

@@ -115,7 +115,7 @@ G15_KEPT = 1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb
 		$(STAMP) write $(G15_STAMPS)cts $(G15_CTS_INPUTS); }
 
 # global route and repair on its parasitics; detailed routing waits for a clean congestion report
-G15_GRT_INPUTS = $(G15_STAMPS)cts 1g5/flow/config.mk flow/fastroute.tcl flow/global_route.tcl
+G15_GRT_INPUTS = $(G15_STAMPS)cts 1g5/flow/config.mk 1g5/flow/fastroute.tcl flow/global_route.tcl
 
 1g5-grt: 1g5-cts
 	@$(STAMP) check $(G15_STAMPS)grt $(G15_GRT_INPUTS) --outputs $(G15_RESULTS)/5_1_grt.odb || { \

@@ -156,8 +156,21 @@ route: grt
 		cp build/flow/reports/asap7/line_monitor/base/5_route_drc.rpt build/flow/route/drc.rpt; \
 		$(STAMP) write $(STAMPS)/route $(ROUTE_INPUTS); }
 
-# repair on extracted wires of the routed database, which then stands in for the route stage's result
+# repair on extracted wires of the routed database, which then stands in for the route stage's result. SLVT cells
+# are open to this repair alone, as in the derivative, and later stages and checks read their timing too: the fit's
+# dB conversion misses by up to 17 ps on cells that are LVT already.
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl tools/eco.tcl
+SLVT_SLOW = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+SLVT_FAST = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2[12]*.lib*))
+SLVT_TYPICAL = $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*))
+SLVT_LEF = $(abspath $(wildcard build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_*.lef))
+
+eco spares final: private export SLVT_REPAIR = 1
+final scan-shift clock-insertion reset-paths views spef-spread: private SLOW_LIB_FILES += $(SLVT_SLOW)
+final clock-insertion reset-paths views spef-spread: private FAST_LIB_FILES += $(SLVT_FAST)
+views spef-spread: private TYPICAL_LIB_FILES += $(SLVT_TYPICAL)
+views spef-spread: private VIEW_LEF_FILES += $(SLVT_LEF)
+equivalence-layout: private CHECK_LIBS += $(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))
 
 eco: route
 	@$(STAMP) check $(STAMPS)/eco $(ECO_INPUTS) --outputs $(FLOW_RESULTS)/5_4_eco.odb || { \

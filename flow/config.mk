@@ -11,15 +11,18 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # platform, a run-time copy without the withdrawn macro
 export PLATFORM = asap7
 export PLATFORM_DIR = $(BUILD_DIR)/platform/asap7
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export MACRO_LIBS = $(BUILD_DIR)/platform/lib/fakeregfile_64x64.lib $(BUILD_DIR)/platform/lib/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# SLVT masters are in the database from the floorplan on, but their timing is read only once SLVT_REPAIR is set,
+# from the repair on the routed database on, so that no earlier repair can take them
+without_slvt = $(foreach lib,$(1),$(if $(findstring _SLVT_,$(notdir $(lib))),,$(lib)))
+export SLOW_LIB_FILES = $(if $(SLVT_REPAIR),$(WC_NLDM_LIB_FILES),$(call without_slvt,$(WC_NLDM_LIB_FILES))) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(if $(SLVT_REPAIR),$(BC_NLDM_LIB_FILES),$(call without_slvt,$(BC_NLDM_LIB_FILES))) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 # no flop without a scan twin, no latch; the platform's own list is replaced
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*

@@ -11,8 +11,6 @@ Source
 
 The derivative is built from rtl/, which holds interface revision 2, at ``ENGINES = 3``. ``make e3-src`` writes it to a copy: ``rtl/``, the bench and the model with the patches applied, and the top ``rtl/line_monitor_e3.sv``, which is ``rtl/line_monitor.sv`` with its module renamed and ``ENGINES`` set to 3. Every instance below the top therefore has the four-engine block's name. The ID register reads 0x4C4D0203.
 
-The copy also takes back the clear of a tag by a burst start inside a burst (e3/framing.patch), so the derivative keeps the capture of release e3 1.1. In it a discarded burst whose labels never come stays marked until a burst with its tag opens outside a burst, and a framing break's label burst with such a tag after the tag counter has wrapped is taken as the discarded burst's labels, with no count in UNKNOWN_TAGS and no LABEL_ERROR. A new synthesis with that clear placed the derivative at 65.1% with its spare groups, above the band's 65% on the fixed outline (release notes, "Release e3 1.1").
-
 The three-engine logic is written only in generate branches that ``ENGINES = 4`` does not elaborate: the three-of-four read cadence of the drain sequencer, the split distributor and its latency meter, the pacing of guard bursts, and a register stage for each engine's settings. The four-engine netlist is unchanged by them.
 
 Sample distribution

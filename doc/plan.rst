@@ -113,7 +113,7 @@ Labels return in burst order, 256 beats a burst with ``lbl_tag`` on every beat. 
 2. a tag that the table holds as discarded, or one that no buffer holds: the label burst is accepted at full rate without a buffer read; an unknown tag is counted once in UNKNOWN_TAGS and flags LABEL_ERROR;
 3. a burst still being captured, or a held burst of a newer phase than the histograms' while the sweep has not run: the beat waits.
 
-A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries the tag of a pilot burst, kept or discarded, counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one. The tag table marks each discarded burst that waits for its labels with one bit for its tag value, so any number can wait, and the tag rule keeps their tags apart. A discarded burst whose labels never come stays marked until a burst with its tag starts, whether that start opens a burst or breaks into one. For this release the table also keeps the tag and phase of up to four discarded bursts whose phase is newer than that of a held burst, the oldest first, and frees a record once no held burst is older. The labels of a discarded burst that found the four records taken release nothing, so a held burst that only they would release is released by its timeout.
+A held burst whose labels have not started TIMEOUT cycles after its capture ended is released and counted in RELEASED_TIMEOUT. When the head beat's tag belongs to a burst of a newer phase while older bursts still wait for labels, the older bursts are released and counted in RELEASED_PHASE. Both set LABEL_ERROR. In pilot mode the labels of a burst recorded with the pilot source come from the pilot generator, and the burst drains as soon as its capture ends, while the label link keeps applying the rules above to its own beats. A link beat that carries the tag of a pilot burst, kept or discarded, counts as an unknown tag, and pilot bursts are never released by the timeout. Labels of a discarded burst of a newer phase release older waiting bursts in the same way as those of a held one. The tag table keeps a count of two bits for each tag value: no discarded burst with that tag waits for its labels, or one waits and none, one or both held bursts are of an older phase. Any number of discarded bursts can therefore wait, and the tag rule keeps their tags apart. A held burst that leaves lowers the counts of the bursts that were newer than it, since a burst taken into a buffer later is never older than a waiting discarded burst. A discarded burst whose labels never come stays counted until a burst with its tag starts, whether that start opens a burst or breaks into one. The table answers for a discarded burst's labels a cycle later than for a held burst's, so such a release takes effect one cycle later.
 
 A drain whose label burst ends before its 256th beat, because a beat with another tag arrives, stops at that beat. Its buffer is freed, the words already read stay in the histograms with their own labels, and the burst is counted in SHORT_BURSTS instead of BURSTS_HISTOGRAMMED and flags LABEL_ERROR. The beat with the new tag then begins the next label burst. A drain has no timeout: it ends at its 256th beat or at the first beat of another tag. After a reset of the core alone while the decoder is inside a burst, the rest of that burst carries a tag that no buffer holds, so it is accepted as one unknown label burst, and the next burst is aligned from its first beat. This relies on the tag rule of the interface, since a burst captured after the reset with the stale tag would drain against the stale beats.
 

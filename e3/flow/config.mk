@@ -36,6 +36,7 @@ export MACRO_MAP = $(PROJECT_DIR)/memories/histogram_map.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export KEEPOUT_HALO = 1.08
 export OPTIMIZATION_TCL = $(PROJECT_DIR)/tools/spend_slack.tcl
+export GPL_KEEP_OVERFLOW = 0
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/e3/flow/macro_place.tcl
 # every engine's logic is held beside its macros: unheld, the placer pulled engine 2 west to the capture and left the
 # readout between its columns, and with engine 2 held alone the fit took engine 0's place

@@ -47,6 +47,22 @@ line_monitor-1.4,setup_slack_ns,0.008791
 line_monitor-1.4,synth_cells,96991
 line_monitor-1.4,timed_endpoints,75203
 line_monitor-1.4,wire_length_um,654550
+line_monitor-1.5,bench_burst_interval_cycles,256
+line_monitor-1.5,bench_cycles,18213
+line_monitor-1.5,bench_update_latency_cycles,7
+line_monitor-1.5,cell_area_um2,15808.6
+line_monitor-1.5,core_area_um2,34169.7
+line_monitor-1.5,die_area_um2,34995.5
+line_monitor-1.5,excepted_endpoints,14164
+line_monitor-1.5,exceptions,14
+line_monitor-1.5,hold_slack_ns,0.007812
+line_monitor-1.5,max_delays_ns,10.714
+line_monitor-1.5,period_ns,0.714
+line_monitor-1.5,power_mw,76.1088
+line_monitor-1.5,setup_slack_ns,0.012354
+line_monitor-1.5,synth_cells,98379
+line_monitor-1.5,timed_endpoints,76019
+line_monitor-1.5,wire_length_um,653521
 line_monitor-eco,bench_burst_interval_cycles,256
 line_monitor-eco,bench_cycles,18213
 line_monitor-eco,bench_update_latency_cycles,7

@@ -119,16 +119,16 @@ line_monitor_e3,bench_burst_interval_cycles,342
 line_monitor_e3,bench_cycles,73192
 line_monitor_e3,bench_three_burst_interval_cycles,1024
 line_monitor_e3,bench_update_latency_cycles,7
-line_monitor_e3,cell_area_um2,14819.1
+line_monitor_e3,cell_area_um2,14828.9
 line_monitor_e3,core_area_um2,30755.6
 line_monitor_e3,die_area_um2,31539.5
-line_monitor_e3,excepted_endpoints,13502
+line_monitor_e3,excepted_endpoints,13910
 line_monitor_e3,exceptions,14
-line_monitor_e3,hold_slack_ns,0.006083
+line_monitor_e3,hold_slack_ns,0.006122
 line_monitor_e3,max_delays_ns,10.714
 line_monitor_e3,period_ns,0.714
-line_monitor_e3,power_mw,59.0044
-line_monitor_e3,setup_slack_ns,0.02398
-line_monitor_e3,synth_cells,90722
-line_monitor_e3,timed_endpoints,70913
-line_monitor_e3,wire_length_um,638354
+line_monitor_e3,power_mw,59.2089
+line_monitor_e3,setup_slack_ns,0.024495
+line_monitor_e3,synth_cells,92538
+line_monitor_e3,timed_endpoints,71729
+line_monitor_e3,wire_length_um,634419

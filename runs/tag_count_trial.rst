@@ -38,4 +38,4 @@ The derivative's released layout (e3_route_5) stood at 64.8% routed, about 60 um
 Open
 ====
 
-The four-record limit of the release rule stays, as the release notes list it, with ``labels_lost`` as a listed miss of ``make link-faults``. A rule for any number of discarded bursts needs either a larger outline for both releases or area given back elsewhere in the block.
+The same design came back in commit 5eeb360. Scan chains taken a clock gate's branch at a time then gave back most of the hold buffers on scan inputs, and release 1.5 reads 64.3% routed with its spares (run record route_11). The derivative reads 64.9%, once its placement leaves its trial buffers to the repairs and the repairs give spare slack back for area (run record e3_route_7).

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``line_monitor`` is one hard block of 236.52 x 147.96 um on ASAP7, with 18 SRAM macros, signal routing on M2 to M7 and its supply pins on M7. It runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz, both at the SS corner. These notes describe release 1.4, the layout of run record route_10. It implements interface revision 2 (line monitor interface, "Interface revision 2"), and its ID reads 0x4C4D0204. Its outline, keep-out, pins and macro places are those of release 1.2, so it takes the place of releases 1.2 and 1.3 in the top's floorplan. Its layout is its own from synthesis, so a top that takes it balances its clocks to the insertion delays below, times the links again and generates its scan patterns again. The figures come from the checks of that layout named in each section, and those of sign-off from its sign-off run (run record signoff_8). The behaviour at the ports is specified in the line monitor interface, and the design itself in the line monitor design specification. The three-engine derivative, release e3 1.1, and the 1.50 GHz speed grade are described in their own sections at the end.
+``line_monitor`` is one hard block of 236.52 x 147.96 um on ASAP7, with 18 SRAM macros, signal routing on M2 to M7 and its supply pins on M7. It runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz, both at the SS corner. These notes describe release 1.5, the layout of run record route_11 on the RTL of commit 5eeb360, whose tag table keeps a count of older held bursts for each tag in place of the four phase records of release 1.4. It implements interface revision 2 (line monitor interface, "Interface revision 2"), and its ID reads 0x4C4D0204. Its outline, keep-out, pins, pin order, macro places, power grid and feed points are those of releases 1.2 to 1.4, so it takes the place of release 1.4 in the top's floorplan. Its layout is its own from synthesis, so a top that takes it balances its clocks to the insertion delays below, times the links again and generates its scan patterns again. The figures come from the checks of that layout named in each section, and those of sign-off from its sign-off run (run record signoff_9). The behaviour at the ports is specified in the line monitor interface, and the design itself in the line monitor design specification. The three-engine derivative, release e3 1.2, and the 1.50 GHz speed grade are described in their own sections at the end.
 
 Pins
 ====
@@ -52,34 +52,34 @@ Port budgets count from the mean clock arrival at the block's registers, so the 
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 17,931
-     - 263.8 ps
-     - 256.8 to 270.2 ps
-     - 13.4 ps
-     - 261.5 to 271.2 ps
+     - 18,135
+     - 266.4 ps
+     - 259.8 to 272.8 ps
+     - 13.1 ps
+     - 263.9 to 272.2 ps
    * - ``core_clk``
      - FF
-     - 17,931
-     - 157.8 ps
-     - 151.3 to 162.7 ps
-     - 11.3 ps
-     - 155.2 to 163.7 ps
+     - 18,135
+     - 160.5 ps
+     - 155.0 to 166.1 ps
+     - 11.1 ps
+     - 156.3 to 163.0 ps
    * - ``hclk``
      - SS
      - 145
-     - 117.8 ps
-     - 114.0 to 119.7 ps
-     - 5.7 ps
+     - 111.5 ps
+     - 109.4 to 112.5 ps
+     - 3.1 ps
      -
    * - ``hclk``
      - FF
      - 145
-     - 72.3 ps
-     - 69.2 to 74.4 ps
-     - 5.2 ps
+     - 69.6 ps
+     - 67.3 to 70.6 ps
+     - 3.3 ps
      -
 
-``core_clk`` reaches 34 SRAM clock pins and 6 clock gates (one for each engine, the readout and the fit) besides its registers. The clock gates sit early in the tree, at 83.7 to 132.4 ps at SS and 52.4 to 81.6 ps at FF, and they set the skew over all sinks, 187.5 ps at SS and 111.2 ps at FF. The two clocks are asynchronous and every crossing between them goes through a two-flop synchronizer. In scan shift both clocks run at 100 MHz.
+``core_clk`` reaches 34 SRAM clock pins and 6 clock gates (one for each engine, the readout and the fit) besides its registers. The clock gates sit early in the tree, at 89.2 to 123.1 ps at SS and 57.8 to 77.3 ps at FF, and they set the skew over all sinks, 183.6 ps at SS and 108.3 ps at FF. The two clocks are asynchronous and every crossing between them goes through a two-flop synchronizer. In scan shift both clocks run at 100 MHz.
 
 Resets
 ======
@@ -100,7 +100,7 @@ Resets
      - synchronous to hclk, within the AHB-Lite input budget of 1.1 ns after the clock edge
      - 8 hclk cycles and 8 core_clk cycles
 
-``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block with its hand-off SPEF the recovery slack of ``hresetn`` is +1,059.1 ps at SS and its removal slack +75.4 ps at SS and +31.0 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +138.3 ps at SS (``make reset-paths``, report ``build/checks/reset_paths.rpt``). What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
+``hresetn`` clears the AHB-Lite response and held-transfer flops directly and the rest of the bus domain through its synchronizer, so its release is timed as a bus input. On the routed block with its hand-off SPEF the recovery slack of ``hresetn`` is +1,070.6 ps at SS and its removal slack +79.7 ps at SS and +29.6 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +168.5 ps at SS (``make reset-paths``, report ``build/checks/reset_paths.rpt``). What each reset clears is given in the Resets section of the line monitor interface. In test mode the reset pins pass straight through the synchronizers.
 
 Port budgets
 ============
@@ -146,6 +146,8 @@ Scan
 
 Scan is full. Every flop is on a chain except the nine flops with an asynchronous reset, because the kit's scan flops have none: the two stages of each reset synchronizer, ``sym_ready``, ``lbl_ready``, and the AHB-Lite ``hreadyout``, ``hresp`` and held-transfer flops. The 176 spare flops of the spare groups are on no chain, and their clock and scan enable pins are tied low with their other inputs.
 
+The chains are stitched after global placement. Each clock's flops are taken a clock gate's branch at a time, the branches from west to east, and cut into balanced chains, so a chain passes from one gated branch of the tree to another only where a branch ends. Links between gated branches mostly needed hold buffers at the fast corner, and this order took the hold cells of the layout from 3,111 to 1,300 (run record route_11).
+
 .. list-table::
    :header-rows: 1
 
@@ -153,25 +155,25 @@ Scan is full. Every flop is on a chain except the nine flops with an asynchronou
      - Clock
      - Length
      - Output
-   * - 0 to 6 and 8 to 13
+   * - 1, 2, 4 to 6, 8 to 10 and 12 to 14
      - ``core_clk``
-     - 1,195 flops each
+     - 1,209 flops each
      - ``scan_out`` of the same index, inverted
-   * - 7 and 14
+   * - 0, 3, 7 and 11
      - ``core_clk``
-     - 1,196 flops each
-     - ``scan_out[7]`` and ``scan_out[14]``, true
+     - 1,208 flops each
+     - ``scan_out`` of the same index, true
    * - 15
      - ``hclk``
      - 140 flops
      - ``scan_out[15]``, true
 
-The kit's scan flop has only an inverting output, so the output polarity given is that of a flush through the whole chain. ``test_mode`` must be 1 for the whole test, because it opens every clock gate and passes the reset pins through the synchronizers. ``scan_en`` at 1 shifts and at 0 captures. Both are held at 0 in functional mode. Each chain shifts on its own clock at up to 100 MHz. ``make scan-shift`` flushes every chain of the final netlist, 18,067 flops in all (report ``build/checks/scan_shift.log``).
+The kit's scan flop has only an inverting output, so the output polarity given is that of a flush through the whole chain. ``test_mode`` must be 1 for the whole test, because it opens every clock gate and passes the reset pins through the synchronizers. ``scan_en`` at 1 shifts and at 0 captures. Both are held at 0 in functional mode. Each chain shifts on its own clock at up to 100 MHz. ``make scan-shift`` flushes every chain of the final netlist, 18,271 flops in all (report ``build/checks/scan_shift.log``).
 
 Power grid
 ==========
 
-The block's supply pins are its M7 straps, VDD and VSS alternating, 0.544 um wide at a 10.8 um pitch for each net, running north to south over the whole height except above the keep-out. M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch lie below them. The top is expected to cross the M7 straps with M8 straps at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the block's south edge and every 21.6 um from there, and to join them with vias where they cross. The sign-off IR drop analysis feeds each net at exactly those crossings (146 for each net). On the workload the block draws 75.75 mW at TT, of which 58.07 mW are the macros' assumed power, and its own static drop is 1.13% of VDD and 1.04% of VSS (run record signoff_7).
+The block's supply pins are its M7 straps, VDD and VSS alternating, 0.544 um wide at a 10.8 um pitch for each net, running north to south over the whole height except above the keep-out. M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch lie below them. The top is expected to cross the M7 straps with M8 straps at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the block's south edge and every 21.6 um from there, and to join them with vias where they cross. The sign-off IR drop analysis feeds each net at exactly those crossings (146 for each net). On the workload the block draws 76.11 mW at TT, of which 58.07 mW are the macros' assumed power, and its own static drop is 1.12% of VDD and 1.07% of VSS (run record signoff_9).
 
 Keep-out
 ========
@@ -186,7 +188,7 @@ The block holds 16 ``fakeregfile_64x64`` and 2 ``fakeram_256x64`` macros. Their 
 Views
 =====
 
-``make views`` collects the hand-off views in ``build/views``. Every view is taken from the final database of the layout flow and its extraction, so all of them describe one layout, that of run record route_10. The target fails if any of the checks below fails, and its reports stay in ``build/views/work``.
+``make views`` collects the hand-off views in ``build/views``. Every view is taken from the final database of the layout flow and its extraction, so all of them describe one layout, that of run record route_11. The target fails if any of the checks below fails, and its reports stay in ``build/views/work``.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +212,8 @@ Views
    * - ``remap/``
      - the memory remap (``memories/remap.py`` and the ``memories/histogram_map.tcl`` that it writes) and the technology set-up (``scripts/platform.py``)
 
+The repair on the routed database may use SLVT cells, and the layout of release 1.5 holds 96 of them, 0.09% of its instances (run record route_11). A top that times the block's netlist must therefore read the kit's SLVT Liberty files of each corner and its SLVT LEF beside the RVT and LVT ones. Every session of ``make views`` and of ``make e3-views`` reads them.
+
 The abstract is written by the layout tool from the layout's own shapes, grown until they merge. M1 to M7 are therefore closed over the block except along the die edge, where the pins lie, and over the keep-out. Whole-layer obstructions would cover the keep-out as well, so they are not used. The keep-out holds no pin and no obstruction on any layer, and the top can place the monitor there and route to it on M1 to M7. VDD (``USE POWER``) and VSS (``USE GROUND``) are pins on every M7 strap of the routed block. Nothing lies on M8 or M9. ``scripts/check_abstract.py`` holds the abstract to the routed DEF: every port as a pin on the same side of the die and on the same layer, the outline, the keep-out, the straps of both supplies and the two top layers.
 
 The kit's ``fakeregfile_64x64`` and ``fakeram_256x64`` views have no layout, and the GDS merge is allowed to leave them empty. The GDS therefore holds the 18 macro instances as references to empty cells of those names, and of the macros it holds nothing but the block's wiring above them. The GDS check confirms that every other cell has a layout and that the GDS places as many macros as the netlist holds.
@@ -218,56 +222,56 @@ Each timing model is written in a session with its own corner alone, because wit
 
 Every arc through a macro rests on the kit's typical-only macro views with the 10% derate that the SDC sets on them. The models carry no power. Slacks through the macros are therefore estimates, as are the block's power and IR drop, which count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW as the specification assumes (58 mW in all). A comment at the head of each model says so.
 
-The derivative's views are written by ``make e3-views`` from its final layout into ``build/e3/views``, with the same files and checks, each named for its top (``line_monitor_e3.gds``, ``line_monitor_e3.lef``, ``line_monitor_e3_slow.lib`` and so on). Its keep-out is 35.10 um, and the comment of its models counts 12 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``, 46 mW in all. The target is given the macro counts, and it stops if they differ from those of the database. The repair on the routed database may leave SLVT cells in the derivative's layout, so every session of its views also reads the SLVT Liberty files of its corners and the SLVT LEF.
+The derivative's views are written by ``make e3-views`` from its final layout into ``build/e3/views``, with the same files and checks, each named for its top (``line_monitor_e3.gds``, ``line_monitor_e3.lef``, ``line_monitor_e3_slow.lib`` and so on). Its keep-out is 35.10 um, and the comment of its models counts 12 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``, 46 mW in all. The target is given the macro counts, and it stops if they differ from those of the database. The derivative's views and its SPEF spread have not been written again for release e3 1.2, so the derivative's figures in this section are those of release e3 1.1 (layout e3_route_5, sign-off run e3_signoff_3).
 
 ASAP7 has one set of extraction rules. The one SPEF therefore serves the SS, TT and FF corners, as in sign-off, which times all three on a single extraction.
 
-The SPEF is the layout tool's own extraction, while sign-off extracts the layout again with OpenROAD. ``make spef-spread`` for release 1.4 and ``make e3-spef-spread`` for the derivative time every port path of the final layout as sign-off times it, under the functional SDC, one corner a session, once on the hand-off SPEF and once on the SPEF that the product's sign-off run wrote (``parasitics/SS.spef`` and ``FF.spef`` in its folder). Each session takes the reference register nearest the mean on its own extraction, as sign-off does. The targets report the difference by port group for setup at SS and hold at FF, in ``build/checks/spef_spread.rpt`` and ``build/e3/spef_spread.rpt``. A target fails if either SPEF is missing or if the sign-off run read a DEF other than the layout's.
+The SPEF is the layout tool's own extraction, while sign-off extracts the layout again with OpenROAD. ``make spef-spread`` for release 1.5 and ``make e3-spef-spread`` for the derivative time every port path of the final layout as sign-off times it, under the functional SDC, one corner a session, once on the hand-off SPEF and once on the SPEF that the product's sign-off run wrote (``parasitics/SS.spef`` and ``FF.spef`` in its folder). Each session takes the reference register nearest the mean on its own extraction, as sign-off does. The targets report the difference by port group for setup at SS and hold at FF, in ``build/checks/spef_spread.rpt`` and ``build/e3/spef_spread.rpt``. A target fails if either SPEF is missing or if the sign-off run read a DEF other than the layout's.
 
-The table gives the hand-off SPEF's slack less sign-off's for single port paths, so that a positive figure marks a path that the hand-off SPEF times better. Release 1.4 is compared with its sign-off run (``build/signoff/line_monitor``, run record signoff_8), and release e3 1.1 with its own (``build/signoff/line_monitor_e3``, run record e3_signoff_3). The groups hold 1,143 path ends in all for each product.
+The table gives the hand-off SPEF's slack less sign-off's for single port paths, so that a positive figure marks a path that the hand-off SPEF times better. Release 1.5 is compared with its sign-off run (``build/signoff/line_monitor``, run record signoff_9), and release e3 1.1 with its own (run record e3_signoff_3). The groups hold 1,143 path ends in all for each product.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
-     - 1.4, setup at SS
-     - 1.4, hold at FF
+     - 1.5, setup at SS
+     - 1.5, hold at FF
      - e3 1.1, setup at SS
      - e3 1.1, hold at FF
    * - AHB-Lite inputs and ``hresetn``
-     - -15.99 to +9.30 ps
-     - -5.05 to +5.18 ps
+     - -10.80 to +7.50 ps
+     - -3.31 to +3.70 ps
      - -8.08 to +5.19 ps
      - -2.42 to +2.82 ps
    * - AHB-Lite outputs and ``irq``
-     - -8.18 to +0.70 ps
-     - -0.25 to +3.13 ps
+     - -9.07 to +1.20 ps
+     - -0.40 to +3.47 ps
      - -5.64 to -0.89 ps
      - +0.35 to +1.96 ps
    * - ``sym_`` and ``lbl_`` inputs, ``dither_phase``
-     - -5.19 to +11.86 ps
-     - -4.65 to +2.10 ps
+     - -2.12 to +10.37 ps
+     - -2.69 to +3.14 ps
      - -9.73 to +10.43 ps
      - -3.80 to +5.07 ps
    * - ``sym_ready``, ``lbl_ready``
-     - -4.20 to +2.80 ps
-     - -2.53 to +1.27 ps
+     - -6.70 to -3.85 ps
+     - -0.19 to +1.19 ps
      - -3.58 to -1.48 ps
      - +0.46 to +1.35 ps
    * - ``scan_in[15:0]``
-     - -1.70 to +1.55 ps
-     - -0.41 to +1.37 ps
+     - -4.47 to +2.66 ps
+     - +0.39 to +2.56 ps
      - -5.10 to +6.04 ps
      - -2.31 to +1.64 ps
    * - ``scan_out[15:0]``
-     - -5.19 to -0.16 ps
-     - -0.22 to +2.08 ps
+     - -8.05 to -0.42 ps
+     - -0.91 to +2.08 ps
      - -6.78 to -0.45 ps
      - +0.08 to +2.74 ps
 
-A top that times the block on the hand-off SPEF should leave that margin, 11.9 ps in setup and 5.2 ps in hold for release 1.4, and 10.4 ps in setup and 5.1 ps in hold for release e3 1.1. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
+A top that times the block on the hand-off SPEF should leave that margin, 10.4 ps in setup and 3.7 ps in hold for release 1.5, and 10.4 ps in setup and 5.1 ps in hold for release e3 1.1. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
 
-The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. Sign-off times each corner in a session of its own, so it takes the register nearest the mean at that corner. The view SDCs are the committed text with the helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded, which gives the register nearest the mean at all three corners. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Both modes use the same reference registers, given below for release 1.4 with the arrival midway between early and late at each corner (``work/func_margins.rpt``).
+The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. Sign-off times each corner in a session of its own, so it takes the register nearest the mean at that corner. The view SDCs are the committed text with the helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded, which gives the register nearest the mean at all three corners. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Both modes use the same reference registers, given below for release 1.5 with the arrival midway between early and late at each corner (``work/func_margins.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +280,11 @@ The committed SDCs count their port budgets from the clock pin of the register n
      - View reference, SS / TT / FF
      - Sign-off's register at SS, TT and FF
    * - ``core_clk``
-     - ``u_readout.u_sequencer.sweep_penalty[10]$_DFFE_PP_``, 263.8 / 195.8 / 157.8 ps
-     - ``u_readout.u_tree.mirror_diff[128]``, ``u_readout.u_store.word[2][163]``, ``u_fit.u_sequencer.u_registers.registers[21][26]``
+     - ``u_readout.u_tree.out_part[95]$_DFFE_PP_``, 266.4 / 198.7 / 160.5 ps
+     - ``u_core_regs.prior_var_c[12]``, ``g_engine[3].u_engine.u_penalty.entry[15]``, ``g_engine[2].u_engine.u_penalty.index[30]``
    * - ``hclk``
-     - ``u_ahb.write_test$_SDFF_PP0_``, 117.7 / 88.6 / 72.3 ps
-     - ``u_ahb.hrdata[31]``, ``u_ahb.hreadyout``, ``u_ahb.br_write``
+     - ``u_ahb.core_pending$_SDFF_PP0_``, 111.6 / 84.7 / 69.6 ps
+     - ``u_ahb.toggle_delayed[0]``, ``u_ahb.br_wdata[28]``, ``u_ahb.u_event_sync.q[3]``
 
 OpenSTA gives a port path no clock reconvergence credit between the reference register and the port register. A port path's setup slack therefore moves one for one with the late arrival at the reference register and its hold slack with the early arrival, for inputs and outputs alike, since a later reference delays an input's data and an output's required time. The register nearest the mean at all three corners can still arrive a little earlier or later than the one that sign-off takes at a corner, so the view SDCs carry margins. The views target times the committed SDC as sign-off times it, one corner a session, and reads the early and late arrival at the register of each such session and at the view's register. Each ``-max`` and ``-min`` delay of a clock then moves the pessimistic way by the largest gap at any corner that would otherwise make that kind of port path time better in the view, and a comment in the view SDC gives the margins, which ``work/MODE_margins.rpt`` derives.
 
@@ -293,18 +297,18 @@ OpenSTA gives a port path no clock reconvergence credit between the reference re
      - Output ``-max``
      - Input ``-min``
      - Output ``-min``
-   * - 1.4
+   * - 1.5
      - ``core_clk``
-     - +0.65 ps
-     - +0.22 ps
-     - -0.58 ps
-     - -0.32 ps
-   * - 1.4
+     - 0
+     - +2.61 ps
+     - 0
+     - -2.66 ps
+   * - 1.5
      - ``hclk``
-     - +0.11 ps
-     - +0.08 ps
-     - -0.07 ps
-     - -0.05 ps
+     - +0.13 ps
+     - +0.10 ps
+     - -0.14 ps
+     - -0.15 ps
    * - e3 1.1
      - ``core_clk``
      - +1.01 ps
@@ -318,44 +322,44 @@ OpenSTA gives a port path no clock reconvergence credit between the reference re
      - -0.13 ps
      - 0
 
-The margins are the same in both modes (``work/func_margins.rpt`` and ``work/shift_margins.rpt``). Release 1.4's ``core_clk`` margins on inputs come from its session at FF, whose register ``u_fit.u_sequencer.u_registers.registers[21][26]`` arrives 0.58 ps earlier early and 0.65 ps later late than the view's ``u_readout.u_sequencer.sweep_penalty[10]``. Those on outputs come from its session at SS, whose register ``u_readout.u_tree.mirror_diff[128]`` arrives 0.31 ps later early and 0.22 ps earlier late. The derivative's come from its sessions at SS and TT, whose registers arrive up to 1.12 ps earlier early and 1.68 ps later late than the view's ``g_engine[1].u_engine.u_penalty.index[9]`` (``build/e3/views/work/func_margins.rpt``).
+The margins are the same in both modes (``work/func_margins.rpt`` and ``work/shift_margins.rpt``). At every corner the register that sign-off takes for ``core_clk`` on release 1.5 arrives later early and earlier late than the view's ``u_readout.u_tree.out_part[95]``, so only the outputs need a margin on that clock. It comes from the session at SS, whose register ``u_core_regs.prior_var_c[12]`` arrives 2.65 ps later early and 2.60 ps earlier late. Release e3 1.1's margins come from its sessions at SS and TT, whose registers arrive up to 1.12 ps earlier early and 1.68 ps later late than the view's ``g_engine[1].u_engine.u_penalty.index[9]`` (``build/e3/views/work/func_margins.rpt``).
 
 View SDCs against sign-off
 --------------------------
 
-The views check below times each view SDC as sign-off times it, on the flow's extraction, against the committed SDC. A comparison of the view SDCs with sign-off's own extraction and slacks was made for release 1.2's views and has not been made for those of releases 1.3 and 1.4, so a top that times the block on sign-off's extraction should allow the hand-off SPEF's spread above.
+The views check below times each view SDC as sign-off times it, on the flow's extraction, against the committed SDC. A comparison of the view SDCs with sign-off's own extraction and slacks was made for release 1.2's views and has not been made for those of releases 1.3 to 1.5, so a top that times the block on sign-off's extraction should allow the hand-off SPEF's spread above.
 
-Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On release 1.4 the least margin of the committed SDC's slack over the view's is +0.00 ps at the report's two decimals, at every corner, over 2,286 port path ends in the functional mode and 15,703 in scan shift (``work/func_compare.rpt`` and ``work/shift_compare.rpt``). The derivative's view SDCs pass the same checks, and no port path of either mode times better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,449 in scan shift. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On release 1.5 the least margin of the committed SDC's slack over the view's is +0.00 ps at the report's two decimals at SS and TT and +0.01 ps at FF, in both modes, over 2,286 port path ends in the functional mode and 16,111 in scan shift (``work/func_compare.rpt`` and ``work/shift_compare.rpt``). Release e3 1.1's view SDCs passed the same checks, and no port path of either mode times better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,449 in scan shift. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
 
-OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the ``core_clk`` reference register and the first and last flops of chains 0 to 14, although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
+OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the ``core_clk`` reference register and 26 of the 30 end flops of chains 0 to 14 (all but the four in the capture and the core registers, which hang on the ungated root), although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
 
 The technology set-up makes a run-time copy of the kit without the views of the withdrawn ``fakeregfile_128x64``. A copy of the final netlist with one histogram macro renamed to ``fakeregfile_128x64`` failed to link against that copy, because the layout tool found no master of that name.
 
 Spare cells
 ===========
 
-Release 1.4 carries 87 spare groups over the standard-cell area, so that a later functional fix can be made in metal alone. The layout flow places them on the repaired routed database ahead of the final stage by the rules of the design specification ("Spare cells"), and the router joins their ties in place. ``make spare-check`` finds all 87 groups complete, 2,175 spare cells and 348 ties, and every standard cell within 20.19 um of a spare cell against the 22 um allowed (report ``build/checks/spares.rpt``).
+Release 1.5 carries 88 spare groups over the standard-cell area, so that a later functional fix can be made in metal alone. The layout flow places them on the repaired routed database ahead of the final stage by the rules of the design specification ("Spare cells"), and the router joins their ties in place. ``make spare-check`` finds all 88 groups complete, 2,200 spare cells and 352 ties, and every standard cell within 19.57 um of a spare cell against the 22 um allowed (report ``build/checks/spares.rpt``).
 
 Every group contains the same 29 cells: 4 INVx2, 2 BUFx2, 3 NAND2x1, 3 NOR2x1, 2 AOI22x1, 2 OAI22x1, 2 XOR2x1, 2 AO22x1, 2 SDFHx1, 1 ICGx1, 1 TIEHIx1 and 1 TIELOx1 as spares, and 4 TIELOx1 that tie the spare inputs. A spare cell in group NN is named ``spare_gNN_KIND_K`` (for example ``spare_g07_nand2_1``), and its inputs lie on the tie nets ``spare_gNN_lo_0`` to ``spare_gNN_lo_3``, driven by ``spare_gNN_tie_0`` to ``spare_gNN_tie_3``. The clock pins of the spare flops and clock gates are on those nets too. Every spare output is open. A metal fix disconnects the inputs that it needs from their tie net and routes them, and a spare flop used in a fix must be connected to the clock tree's nearest leaf net, which changes the tree. Spare cells and tie nets are marked don't-touch in the database, so that later repair steps leave them alone.
 
-The table gives each group's extent and tie nets. No fix uses a spare cell in release 1.4.
+The table gives each group's extent and tie nets. No fix uses a spare cell in release 1.5.
 
 .. include:: spare_groups.rst
 
-Release e3 1.1
+Release e3 1.2
 ==============
 
-Release e3 1.1 is ``line_monitor_e3``, the three-engine derivative (three-engine line monitor specification), which a top can take in place of release 1.4 where a burst every 1,024/3 cycles serves. It keeps release 1.3's capture, without the framing clear of release 1.4 (three-engine line monitor specification, "Source"), and the comparisons below are with release 1.3, from which release 1.4 differs only by that clear and its new layout. It is one hard block of 224.64 x 140.40 um (31,539.5 um2) with 14 SRAM macros, signal routing on M2 to M7 and its supply pins on M7, and runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz at SS. Its outline and keep-out are those of release e3 1.0. It is built from the RTL of release 1.3 at ENGINES = 3, so its ports, their functions, the port budgets, the resets, the scan ports, the register map and the interrupts are those of release 1.3, but ID reads 0x4C4D0203, and the sections above otherwise describe the four-engine block. The figures below come from its layout (run record e3_route_5) and its sign-off run (run record e3_signoff_3). ``make e3-views`` writes its views into ``build/e3/views``, with the files and checks of the Views section, named ``line_monitor_e3.*``.
+Release e3 1.2 is ``line_monitor_e3``, the three-engine derivative (three-engine line monitor specification), which a top can take in place of release 1.5 where a burst every 1,024/3 cycles serves. It is built from the RTL of release 1.5 at ENGINES = 3 (three-engine line monitor specification, "Source"), so its capture is release 1.5's, the framing clear and the tag table's count included. Its ports, their functions, the port budgets, the resets, the scan ports, the register map and the interrupts are those of release 1.5 too, but ID reads 0x4C4D0203, and the sections above otherwise describe the four-engine block. It is one hard block of 224.64 x 140.40 um (31,539.5 um2) with 14 SRAM macros, signal routing on M2 to M7 and its supply pins on M7, and runs ``core_clk`` at 1.40 GHz and ``hclk`` at 400 MHz at SS. Its outline and keep-out are those of release e3 1.0. The figures below come from its layout (run record e3_route_7), the checks named with them and its sign-off run (run record e3_signoff_4). ``make e3-views`` writes its views into ``build/e3/views``, with the files and checks of the Views section, named ``line_monitor_e3.*``.
 
-What differs from release 1.3
+What differs from release 1.5
 -----------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - Release e3 1.1
+     - Release 1.5
+     - Release e3 1.2
    * - outline
      - 236.52 x 147.96 um
      - 224.64 x 140.40 um
@@ -369,17 +373,20 @@ What differs from release 1.3
      - 256 cycles
      - 342 cycles, and 1,024 for three
    * - power at TT on the workload, of which the macros' assumed power
-     - 75.75 mW, 58.07 mW
-     - 59.00 mW, 46.05 mW
+     - 76.11 mW, 58.07 mW
+     - 59.21 mW, 46.05 mW
    * - static IR drop at the feed points below
-     - 1.13% (VDD), 1.04% (VSS)
-     - 1.06% and 1.11% on the two rails
+     - 1.12% (VDD), 1.07% (VSS)
+     - 1.06% (VDD), 1.10% (VSS)
    * - ``core_clk`` register mean at SS / FF
-     - 267.6 / 160.1 ps
-     - 292.2 / 173.6 ps
+     - 266.4 / 160.5 ps
+     - 263.5 / 160.8 ps
    * - scan chains
-     - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
-     - 14 of 1,134 and 1 of 1,135 flops on ``core_clk``, 140 on ``hclk``
+     - 4 of 1,208 and 11 of 1,209 flops on ``core_clk``, 140 on ``hclk``
+     - 5 of 1,147 and 10 of 1,148 flops on ``core_clk``, 140 on ``hclk``
+   * - SLVT cells
+     - 96
+     - none
    * - ID
      - 0x4C4D0204
      - 0x4C4D0203
@@ -387,7 +394,7 @@ What differs from release 1.3
 Pins
 ----
 
-Every pin lies on the die edge, on the same edges and layers as in release 1.3, but at other places and in another order within each group, since the pin placer orders a group by the logic behind it. The DEF and the abstract give each pin's place.
+Every pin lies on the die edge, on the same edges and layers as in release 1.5, but at other places and in another order within each group, since the pin placer orders a group by the logic behind it. They were placed again for the new netlist, so they are not at release e3 1.1's places either. The DEF and the abstract give each pin's place, and the spans below are taken from the routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -399,24 +406,24 @@ Every pin lies on the die edge, on the same edges and layers as in release 1.3, 
    * - west
      - M4
      - symbol link
-     - y = 2.0 to 102.7 um, below the keep-out
+     - y = 2.0 to 71.9 um, below the keep-out
    * - north
      - M5
      - label link
-     - x = 37.2 to 39.6 um, east of the keep-out
+     - x = 74.6 to 77.1 um, east of the keep-out
    * - east
      - M4
      - ``hclk``, ``hresetn``, AHB-Lite, ``irq``, ``dither_phase``
-     - y = 73.5 to 91.5 um; the unread ``hburst[1:0]`` at y = 0.8 to 0.9 um, ``hburst[2]``, ``hprot[3:0]`` and ``htrans[0]`` at y = 139.1 to 139.6 um
+     - y = 74.1 to 99.9 um; the unread ``hburst[1:0]`` at y = 0.8 to 0.9 um, ``hburst[2]``, ``hprot[3:0]`` and ``htrans[0]`` at y = 139.1 to 139.6 um
    * - south
      - M5
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x = 1.5 to 222.0 um
+     - x = 2.7 to 222.6 um
 
 Keep-out, macros and power
 --------------------------
 
-The square at the north-west corner, 35.10 um on a side, holds no cell, pin, routing or power on any layer, and the abstract has no obstruction there. The top reaches the monitor as for release 1.3. The 12 ``fakeregfile_64x64`` macros (four for each engine) and the two ``fakeram_256x64`` capture buffers are estimates as in release 1.3, with typical-only timing under a 10% derate and 3 and 5 mW each as the specification assumes (46 mW in all). The supply straps are those of release 1.3, M7 straps of VDD and VSS 0.544 um wide at a 10.8 um pitch for each net, over the whole height except above the keep-out. The top's M8 straps are expected at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the south edge, and sign-off's IR drop analysis feeds the block where they cross the M7 straps, at 141 points on VDD and 123 on VSS (``signoff/line_monitor_e3.sources.toml``, checked against the routed straps by ``make e3-routed-check``).
+The square at the north-west corner, 35.10 um on a side, holds no cell, pin, routing or power on any layer, and the abstract has no obstruction there. The top reaches the monitor as for release 1.5. The 12 ``fakeregfile_64x64`` macros (four for each engine) and the two ``fakeram_256x64`` capture buffers are estimates as in release 1.5, with typical-only timing under a 10% derate and 3 and 5 mW each as the specification assumes (46 mW in all). The supply straps are those of release 1.5, M7 straps of VDD and VSS 0.544 um wide at a 10.8 um pitch for each net, over the whole height except above the keep-out. The top's M8 straps are expected at a 21.6 um pitch for each net, VDD at 5.4 um and VSS at 16.2 um above the south edge, and sign-off's IR drop analysis feeds the block where they cross the M7 straps, at 141 points on VDD and 123 on VSS (``signoff/line_monitor_e3.sources.toml``, checked against the routed straps by ``make e3-routed-check``).
 
 Clocks and resets
 -----------------
@@ -435,53 +442,53 @@ Latency of the rising edge from the clock port to each sink, midway between earl
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 17,015
-     - 292.2 ps
-     - 283.8 to 298.7 ps
-     - 15.0 ps
-     - 294.4 to 301.3 ps
+     - 17,219
+     - 263.5 ps
+     - 258.0 to 270.9 ps
+     - 12.9 ps
+     - 264.0 to 271.2 ps
    * - ``core_clk``
      - FF
-     - 17,015
-     - 173.6 ps
-     - 167.3 to 181.7 ps
-     - 14.4 ps
-     - 170.2 to 179.8 ps
+     - 17,219
+     - 160.8 ps
+     - 155.1 to 166.9 ps
+     - 11.8 ps
+     - 160.4 to 166.2 ps
    * - ``hclk``
      - SS
      - 145
-     - 93.8 ps
-     - 92.6 to 95.1 ps
-     - 2.5 ps
+     - 92.3 ps
+     - 91.4 to 93.4 ps
+     - 2.0 ps
      -
    * - ``hclk``
      - FF
      - 145
-     - 53.5 ps
-     - 52.0 to 54.6 ps
-     - 2.5 ps
+     - 52.4 ps
+     - 51.2 to 53.5 ps
+     - 2.3 ps
      -
 
-``core_clk`` also reaches five clock gates (one for each engine, the readout and the fit) at 118.4 to 152.1 ps at SS (``make e3-clock-insertion``, report ``build/checks/h2_e3_clock_insertion.rpt``). ``hresetn``'s recovery slack is +1,097.3 ps at SS and its removal slack +61.2 ps at SS and +21.3 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +78.7 ps at SS (``make e3-reset-paths`` on the flow's extraction). The resets, their low times and the port budgets are those of release 1.3 in the tables above, which the derivative shares through the same committed SDCs.
+``core_clk`` also reaches five clock gates (one for each engine, the readout and the fit) at 92.0 to 131.2 ps at SS and 60.4 to 83.2 ps at FF (``make e3-clock-insertion``, report ``build/checks/h2_e3_clock_insertion.rpt``). ``hresetn``'s recovery slack is +1,029.0 ps at SS and its removal slack +58.4 ps at SS and +22.3 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period with +88.8 ps at SS (``make e3-reset-paths`` on the flow's extraction, report ``build/checks/h2_e3_reset_paths.rpt``). The resets, their low times and the port budgets are those of release 1.5 in the tables above, which the derivative shares through the same committed SDCs.
 
 Scan and spare cells
 --------------------
 
-Chains 0 to 13 hold 1,134 flops each and chain 14 holds 1,135, all on ``core_clk``, and chain 15 holds 140 flops on ``hclk``. After a flush through the whole chain the output of chain 14 is inverted and every other output is true (``make e3-scan-shift``, 17,151 flops, report ``build/e3/checks/scan_shift.log``). The derivative carries 79 spare groups of the cells given in the Spare cells section, placed by its own flow, and its 158 spare flops are on no chain. ``make e3-spare-check`` finds all 79 groups complete, 1,975 spare cells and 316 ties, and every standard cell within 20.10 um of a spare cell against the 23.4 um allowed (report ``build/e3/checks/spares.rpt``).
+The chains are stitched a clock gate's branch at a time, as in release 1.5. Chains 0, 3, 6, 9 and 12 hold 1,147 flops each and the other ten ``core_clk`` chains 1,148, and chain 15 holds 140 flops on ``hclk``. After a flush through the whole chain the outputs of chains 0, 3, 6, 9 and 12 are inverted and every other output is true (``make e3-scan-shift``, 17,355 flops, report ``build/e3/checks/scan_shift.log``). The derivative carries 77 spare groups of the cells given in the Spare cells section, placed by its own flow, and its 154 spare flops are on no chain. ``make e3-spare-check`` finds all 77 groups complete, 1,925 spare cells and 308 ties, and every standard cell within 19.21 um of a spare cell against the 23.4 um allowed (report ``build/e3/checks/spares.rpt``).
 
 Speed grade line_monitor_1g5
 ============================
 
-The speed grade ``line_monitor_1g5`` is the four-engine block at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). Its ports, their functions, the register map, ID (0x4C4D0204), interrupts, resets and scan ports are those of release 1.4, and so are its outline, keep-out, pins and macro places, so it drops into the same place in the top's floorplan. ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` hold its DEF to release 1.4's DEF and abstract. Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's third full pass (run record 1g5_route_3) and its recorded sign-off run (1g5_signoff_3). The grade's views are not written yet.
+The speed grade ``line_monitor_1g5`` is the four-engine block at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). It is built from the RTL of release 1.5, with the grade's prefix sums in the engines' sweep. Its ports, their functions, the register map, ID (0x4C4D0204), interrupts, resets and scan ports are those of release 1.5, and so are its outline, keep-out, pins and macro places, so it drops into the same place in the top's floorplan. ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` hold its DEF to release 1.5's DEF and abstract (15 and 11 items passed, reports ``build/1g5/checks/match_final.rpt`` and ``abstract_final.rpt``). Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's fourth full pass (run record 1g5_route_4) and the checks named with them. The power and IR drop are those of the third pass (run record 1g5_signoff_3), because the sign-off run of the fourth pass (run record 1g5_signoff_4) has not been recorded yet. The grade's views are not written yet.
 
-What differs from release 1.4
+What differs from release 1.5
 -----------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.4
+     - Release 1.5
      - Speed grade
    * - ``core_clk``
      - 714 ps
@@ -499,25 +506,25 @@ What differs from release 1.4
      - 714 ps
      - 666 ps
    * - ``core_clk`` register mean at SS / FF
-     - 263.8 / 157.8 ps
-     - 275.1 / 163.6 ps
+     - 266.4 / 160.5 ps
+     - 269.3 / 165.3 ps
    * - ``hclk`` register mean at SS / FF
-     - 117.8 / 72.3 ps
-     - 112.7 / 71.1 ps
+     - 111.5 / 69.6 ps
+     - 108.3 / 65.8 ps
    * - scan chains
-     - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
-     - 13 of 1,195 and 2 of 1,196 flops on ``core_clk``, 140 on ``hclk``
+     - 4 of 1,208 and 11 of 1,209 flops on ``core_clk``, 140 on ``hclk``
+     - the same lengths, stitched on the grade's own placement
    * - power at TT on the workload, of which the macros' assumed power
-     - 75.67 mW, 58.07 mW
-     - 81.59 mW, 62.88 mW
+     - 76.11 mW, 58.07 mW
+     - 81.59 mW, 62.88 mW on the third pass
    * - static IR drop at the feed points of the Power grid section
-     - 1.12% (VDD), 1.14% (VSS)
-     - 1.22% (VDD), 1.13% (VSS)
+     - 1.12% (VDD), 1.07% (VSS)
+     - 1.22% (VDD) and 1.13% (VSS) on the third pass
    * - SLVT share of instances
-     - 0%
-     - 7.96% placed
+     - 0.09% (96 cells)
+     - 9.67%
 
-The AHB-Lite, ``irq`` and ``hresetn`` budgets (1.1 ns on ``hclk``), the scan budgets, the uncertainty and the derates are those of release 1.4. The budgets count from the mean arrival of each clock at the grade's registers, so the top balances its ``core_clk`` to the grade's 275.1 ps at SS and 163.6 ps at FF. The label link's budget assumes that the top's long wire from the FEC decoder fits its share of the shorter period as it does at 714 ps.
+The AHB-Lite, ``irq`` and ``hresetn`` budgets (1.1 ns on ``hclk``), the scan budgets, the uncertainty and the derates are those of release 1.5. The budgets count from the mean arrival of each clock at the grade's registers, so the top balances its ``core_clk`` to the grade's 269.3 ps at SS and 165.3 ps at FF. The label link's budget assumes that the top's long wire from the FEC decoder fits its share of the shorter period as it does at 714 ps.
 
 Clocks and resets
 -----------------
@@ -536,36 +543,36 @@ Latency of the rising edge from the clock port to each sink, midway between earl
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 17,931
-     - 275.1 ps
-     - 266.9 to 280.9 ps
-     - 14.0 ps
-     - 272.1 to 282.5 ps
+     - 18,135
+     - 269.3 ps
+     - 261.1 to 278.9 ps
+     - 17.8 ps
+     - 264.0 to 277.1 ps
    * - ``core_clk``
      - FF
-     - 17,931
-     - 163.6 ps
-     - 156.0 to 169.9 ps
-     - 13.8 ps
-     - 160.2 to 166.2 ps
+     - 18,135
+     - 165.3 ps
+     - 157.6 to 175.3 ps
+     - 17.8 ps
+     - 158.5 to 173.7 ps
    * - ``hclk``
      - SS
      - 145
-     - 112.7 ps
-     - 111.3 to 114.1 ps
-     - 2.8 ps
+     - 108.3 ps
+     - 107.1 to 109.3 ps
+     - 2.2 ps
      -
    * - ``hclk``
      - FF
      - 145
-     - 71.1 ps
-     - 70.1 to 73.3 ps
-     - 3.2 ps
+     - 65.8 ps
+     - 64.6 to 66.7 ps
+     - 2.1 ps
      -
 
-``core_clk`` also reaches six clock gates at 97.4 to 132.6 ps at SS. ``hresetn``'s recovery slack is +1,073.3 ps at SS and its removal slack +61.1 ps at SS and +26.9 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period, 666 ps, with +87.2 ps at SS (``make 1g5-reset-paths`` on the flow's extraction). Every synchronizer's first stage keeps at least 510.0 ps at SS to resolve on ``core_clk`` (``u_core_regs.u_req_sync``) and 2,230.5 ps on ``hclk`` (``make 1g5-sync-resolution``).
+``core_clk`` also reaches six clock gates at 90.8 to 125.1 ps at SS (report ``build/1g5/checks/clock_insertion.rpt``). ``hresetn``'s recovery slack is +1,054.4 ps at SS and its removal slack +84.1 ps at SS and +34.8 ps at FF, and ``core_rst_n`` meets its bound of one ``core_clk`` period, 666 ps, with +117.4 ps at SS (``make 1g5-reset-paths`` on the flow's extraction). Every synchronizer's first stage keeps at least 498.5 ps at SS to resolve on ``core_clk`` (``u_core_regs.u_req_sync``) and 2,237.8 ps on ``hclk`` (``u_ahb.u_core_active_sync``, ``make 1g5-sync-resolution``).
 
 Scan
 ----
 
-The chains are stitched by location on the grade's own placement: chains 0 to 14 on ``core_clk``, of which 13 hold 1,195 flops with an inverted output and 2 hold 1,196 with a true one, and chain 15 of 140 flops on ``hclk`` with a true output, after a flush through the whole chain (``make 1g5-scan-shift``, 18,067 flops). The 174 spare flops are on no chain. The top generates its patterns again for the grade.
+The chains are stitched on the grade's own placement a clock gate's branch at a time, as in release 1.5. Chains 0, 3, 7 and 11 hold 1,208 flops with a true output and the other eleven ``core_clk`` chains 1,209 with an inverted one, and chain 15 holds 140 flops on ``hclk`` with a true output, after a flush through the whole chain (``make 1g5-scan-shift``, 18,271 flops). The grade carries 82 spare groups, whose 164 spare flops are on no chain, and every standard cell lies within 20.08 um of a spare cell against the 22 um allowed (``make 1g5-spare-check``).

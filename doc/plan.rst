@@ -277,7 +277,7 @@ All configuration used by core_clk logic is held in core_clk registers, written 
 
 The resets ``core_rst_n`` and ``hresetn`` are active low. Each domain's ``reset_sync`` asserts asynchronously and releases on the second edge of its clock. The ready outputs of both links are reset asynchronously by the synchronized reset, so no link accepts a beat while the logic behind it is in reset. The AHB-Lite response flops and the held-transfer flag are cleared directly by ``hresetn``, whose release is synchronous to hclk. A transfer whose address phase falls in the two cycles before the synchronized bus reset releases is held, with ``hreadyout`` low, and served in the first cycle out of reset. All other flops reset synchronously, because the scan flops of the kit have no asynchronous reset. Every clock gate is enabled while its domain's reset is asserted, so gated flops see the reset.
 
-The modes are ``func`` and ``shift``. Shift holds ``test_mode`` and ``scan_en`` at 1. In test mode the reset synchronizers pass the reset pins through and every clock gate is enabled. Scan is full: every flop is a scan flop except the asynchronously reset flops above, which are listed in the integration notes. There are 16 chains, each in one clock domain, stitched by location after global placement.
+The modes are ``func`` and ``shift``. Shift holds ``test_mode`` and ``scan_en`` at 1. In test mode the reset synchronizers pass the reset pins through and every clock gate is enabled. Scan is full: every flop is a scan flop except the asynchronously reset flops above, which are listed in the integration notes. There are 16 chains, each in one clock domain, stitched after global placement. Each clock's flops are taken a clock gate's branch at a time and by location within a branch, because links between gated branches of the tree mostly missed hold at FF.
 
 Unit boundaries
 ===============
@@ -488,7 +488,7 @@ The figures are those of build/synth/cell_count.rpt for the frozen RTL (commit 2
 Floorplan
 =========
 
-The outline is a rectangle 1.6 times as wide as it is high, sized for 63% utilization over the core less the keep-out. Utilization counts standard cells with their taps and the macros, and leaves out fill and decap. With the core height *H*, the core area less the keep-out is 1.6 H^2 - H^2 / 16 = 1.5375 H^2. The synthesized netlist at RTL freeze has 94,887 cells, with 14,199 um2 of cells when every flop is at its scan-twin size, 179 um2 of taps and 5,150 um2 of macros. Clock tree, hold and repair buffers then add 8%, measured on the routed run route_6, so the outline is sized for 1.08 times the synthesized area. This gives a core of 234.36 x 145.80 um and a die of 236.52 x 147.96 um (34,995 um2). The keep-out is a square of 37.26 um, the quarter of the die height rounded up to the placement grid, at the north-west corner of the die. It carries a hard placement blockage and routing blockages on M1 to M7, and the power grid is cut out of it. The routed block of release 1.4 (route_10) reads 64.2% over the core less the keep-out and 61.8% over the whole core. The outline is fixed in flow/outline.mk, written once by scripts/outline.py at the first RTL freeze, and the floorplan stage only reports how each netlist fits it.
+The outline is a rectangle 1.6 times as wide as it is high, sized for 63% utilization over the core less the keep-out. Utilization counts standard cells with their taps and the macros, and leaves out fill and decap. With the core height *H*, the core area less the keep-out is 1.6 H^2 - H^2 / 16 = 1.5375 H^2. The synthesized netlist at RTL freeze has 94,887 cells, with 14,199 um2 of cells when every flop is at its scan-twin size, 179 um2 of taps and 5,150 um2 of macros. Clock tree, hold and repair buffers then add 8%, measured on the routed run route_6, so the outline is sized for 1.08 times the synthesized area. This gives a core of 234.36 x 145.80 um and a die of 236.52 x 147.96 um (34,995 um2). The keep-out is a square of 37.26 um, the quarter of the die height rounded up to the placement grid, at the north-west corner of the die. It carries a hard placement blockage and routing blockages on M1 to M7, and the power grid is cut out of it. The routed block of release 1.5 (route_11) reads 64.3% over the core less the keep-out and 61.8% over the whole core. The outline is fixed in flow/outline.mk, written once by scripts/outline.py at the first RTL freeze, and the floorplan stage only reports how each netlist fits it.
 
 The arrangement follows the data from west to east. The two burst buffers stand at the west edge below the keep-out with their pins facing east, behind a channel for the symbol input registers. The capture and drain logic lies east of them. The four engines form a 2 x 2 array in the middle, each engine's four macros in two columns of two with their pins facing the engine's increment logic. The sum chain runs in a U from engine 0 in the south-west through engine 1 in the north-west and engine 2 in the north-east to engine 3 in the south-east, next to the readout, so it crosses the macro columns between two engines once. Over a macro only M6 runs east to west, because the macros block M1 to M4, so the two macros of a column stand 6.48 um apart and the east-west nets pass between them on M2 and M4. The readout and the fit, each about twice its first estimate, fill the east half, and the registers and the bridge stand at the east edge next to the AHB-Lite pins. Macros stand in R0 or MY on the placement grid, each at the place that flow/macro_positions.tcl holds, with halos sized to the pin density of their pin edge, and every signal pin at the place that flow/pin_positions.tcl holds. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7 straps at a 10.8 um pitch, which are the block's supply pins. M8 and M9 are left to the top.
 
@@ -497,7 +497,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 RTL freeze
 ==========
 
-The outline is frozen at the die of 236.52 x 147.96 um above, with every signal pin and macro at the place that flow/pin_positions.tcl and flow/macro_positions.tcl hold. The RTL of release 1.4 is frozen at commit 8f1f513. A later change to the RTL or to the outline must name, in its commit message, the report, review item or failing test that calls for it.
+The outline is frozen at the die of 236.52 x 147.96 um above, with every signal pin and macro at the place that flow/pin_positions.tcl and flow/macro_positions.tcl hold. The RTL of release 1.5 is frozen at commit 5eeb360. A later change to the RTL or to the outline must name, in its commit message, the report, review item or failing test that calls for it.
 
 Spare cells
 ===========
@@ -558,18 +558,18 @@ Groups are placed on a grid of 30 um over the standard-cell area, each at the ce
    :header-rows: 1
 
    * - Figure
-     - Release 1.4 (run record route_10)
+     - Release 1.5 (run record route_11)
    * - spare groups
-     - 87 (39 on the grid, 21 over the control logic, 27 for reach)
+     - 88 (39 on the grid, 25 over the control logic, 24 for reach)
    * - spare and tie cells
-     - 2,523 (2,175 spare, 348 tie)
+     - 2,552 (2,200 spare, 352 tie)
    * - spare and tie cell area
-     - 291.7 um2
+     - 295.1 um2
    * - largest distance from a standard cell to a group's site, by the planner
-     - 21.6 um (control logic 17.6 um)
+     - 21.9 um (control logic 15.4 um)
    * - largest distance from a standard cell to a spare cell, by the spare check
-     - 20.19 um
+     - 19.57 um
    * - utilization over the core less the keep-out, routed
-     - 64.2%
+     - 64.3%
    * - utilization over the whole core, routed
      - 61.8%

@@ -2,7 +2,7 @@
 1.50 GHz speed grade specification
 ==================================
 
-``line_monitor_1g5`` is the line monitor of release 1.4 with ``core_clk`` at 1.50 GHz, for a DSP that runs its 96 symbols a cycle at 144 GBd. The function, interface revision 2, the ports, the register map and the ID (0x4C4D0204) are those of release 1.3, and so are the outline of 236.52 x 147.96 um, the 37.26 um keep-out at the north-west corner, every pin position and the 18 SRAM macros (16 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``). These are release 1.2's too, so a top can take the grade in the place of release 1.2 or 1.3 in its floorplan. Throughput and latency are the same in cycles: one burst every 256 cycles while the labels keep up, and at most 7 cycles from the burst-buffer read to the counter write.
+``line_monitor_1g5`` is the line monitor of release 1.5 with ``core_clk`` at 1.50 GHz, for a DSP that runs its 96 symbols a cycle at 144 GBd. The function, interface revision 2, the ports, the register map and the ID (0x4C4D0204) are those of release 1.3, and so are the outline of 236.52 x 147.96 um, the 37.26 um keep-out at the north-west corner, every pin position and the 18 SRAM macros (16 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``). These are release 1.2's too, so a top can take the grade in the place of release 1.2 or 1.3 in its floorplan. Throughput and latency are the same in cycles: one burst every 256 cycles while the labels keep up, and at most 7 cycles from the burst-buffer read to the counter write.
 
 Everything not stated here is as in the line monitor design specification, the line monitor interface (including "Interface revision 2") and the integration notes.
 
@@ -11,7 +11,7 @@ Scope
 
 The grade is a layout of its own from synthesis. Its source is rtl/ with the interface revision 2 bench, written to a copy with the grade's top parameter (``make 1g5-src`` writes build/1g5/src), and it is judged by the four-engine block's testbench and cases. The top module stays ``line_monitor``, because the testbench instantiates it, while the level and the layout's files are named ``line_monitor_1g5``. Clocks, modes and port names are those of ``line_monitor``.
 
-The grade has its own functional SDC, flow configuration, copy of the outline, spare plan, sign-off configuration and design file, and shares the pin and macro tables and the stage scripts of release 1.4's flow. The scan shift constraints are shared, since they are unchanged.
+The grade has its own functional SDC, flow configuration, copy of the outline, spare plan, sign-off configuration and design file, and shares the pin and macro tables and the stage scripts of release 1.5's flow. The scan shift constraints are shared, since they are unchanged.
 
 Clocks and budgets
 ==================
@@ -253,13 +253,15 @@ The other binding paths of the plan needed no RTL change. The fit's dB conversio
 Layout
 ======
 
-The grade's layout is built by ``make 1g5-final`` from its own flow configuration (1g5/flow/config.mk) with the four-engine block's stage scripts. What differs from release 1.4's flow:
+The grade's layout is built by ``make 1g5-final`` from its own flow configuration (1g5/flow/config.mk) with the four-engine block's stage scripts. What differs from release 1.5's flow:
 
 - Synthesis offers RVT, LVT and SLVT at the grade's SDC and runs at high effort. At medium effort synthesis missed its estimate of the clock by 159 ps and built slow adders; at maximum effort the placed block came out worse (-68.0 ps), so high effort stands (run record 1g5_route_1).
-- The spare plan follows release 1.1's rules; on the grade's third pass they give 89 groups.
+- The spare plan follows release 1.1's rules; on the grade's fourth pass they give 82 groups.
+- Global routing keeps a reserve of 0.10 on M6 and M7 in place of 0.15 (1g5/flow/fastroute.tcl), because on the fourth pass one M6 edge over an engine macro stayed a track over the larger reserve with free tracks beside it.
+- Every stage reads SLVT timing, since the grade's synthesis already uses SLVT cells, where release 1.5 opens them only to the repair on the routed database.
 - Timing reports read the grade's SDC (``TIMING_SDC``).
 
-Pins and macros stand at release 1.2's places as in releases 1.3 and 1.4, from flow/pin_positions.tcl and flow/macro_positions.tcl, and each synchronizer's second stage is placed beside its first. On the third full pass (run record 1g5_route_3), on the RTL of release 1.4, the block reads 62.2% over the core less the keep-out placed and 64.4% routed with its spares, inside the band, and 7.96% of its placed instances are SLVT.
+Pins and macros stand at release 1.2's places as in releases 1.3 to 1.5, from flow/pin_positions.tcl and flow/macro_positions.tcl, and each synchronizer's second stage is placed beside its first. On the fourth full pass (run record 1g5_route_4), on the RTL of release 1.5, the block reads 62.8% over the core less the keep-out placed and 64.5% routed with its spares, inside the band, and 9.67% of its routed instances are SLVT.
 
 Taking the grade in place of release 1.2
 ========================================
@@ -268,7 +270,7 @@ The pins, the outline, the keep-out, the macros, the power grid and its feed poi
 
 - Re-balance ``core_clk`` and ``hclk`` with the grade's own insertion delays. The port budgets count from the mean clock arrival at the grade's registers, and the new clock tree moves it.
 - Re-time the symbol, label and dither links against the budgets above.
-- Generate its scan patterns again. The chains are stitched by location on the new placement, so their order, and possibly their lengths and output polarity, differ from release 1.2's.
+- Generate its scan patterns again. The chains are stitched on the new placement, a clock gate's branch at a time, so their order, and possibly their lengths and output polarity, differ from release 1.2's.
 - Take the grade's power figures into its power and IR drop analysis, since the macros' assumed power and the cells' leakage both rise.
 
 Each figure that a top needs comes from a report on the grade's final layout in build/1g5/flow/final:

@@ -296,7 +296,7 @@ The unmended copy's four records release the held burst of ``phase_records`` as 
      - ``two_held`` at 2, 3, 4
      - two held labels RELEASED_PHASE after the first guard 1 labels: read 2, expected 1
 
-``drop_younger`` and ``insert_without_c2`` change only a count of two, which needs a discarded burst to start while both buffers hold a burst. At two and three engines a guard burst waits for a free buffer or a drain in its last word, and in a trial run with a burst held beside a drain its first beat came 6 and 4 cycles after the drain's last label beat, when the buffer was already free. That trial, run by hand, and ``two_held`` at two and three engines passed on both mutants, since a count of two is not reached there, so they run at four engines alone.
+``drop_younger`` and ``insert_without_c2`` change only a count of two, which needs a discarded burst to start while both buffers hold a burst. At two and three engines a guard burst waits for a free buffer or a drain in its last word, and in a trial run with a burst held beside a drain its first beat came 6 and 4 cycles after the drain's last label beat, when the buffer was already free. That trial, run by hand, and ``two_held`` at two and three engines passed on both mutants, since a count of two is not reached there, so they run at four engines alone. No test drives a held burst's timeout to expire in the cycle between a discarded burst's label head and the release that it causes, which comes a cycle later than a held burst's would, so which counter that burst reaches is not checked.
 
 The edge pairs depend on reading the first half-period's posting within about 80 core cycles, before the overrun posting replaces it. The bench reads PHASE_POWER and then PHASE_INFO on the interrupt and takes them only if PHASE_INFO still shows the first half-period's sequence number, so a slower read fails the check rather than passing it. At two engines the guard pacing lets only four or five discarded bursts wait at N = 5 and 8, and the DECIM input at four engines only five, so the runs with 40 bursts (21 waiting at two engines) are the ones that pass the old limit of four by far.
 
@@ -376,7 +376,7 @@ The four other mutants that earlier draws left alive are caught by the tests bel
      - the room rule's two-entry term stuck at 1
      - ``labels`` run, label pause before the last beats of a drain, which overfills the skid and loses a beat
 
-The sign-off draws on releases e3 1.1, 1.3 and 1.4 left two mutants of the tag table's phase records alive, in record 3, which no case of the locked sign-off bench fills (run records e3_signoff_3, signoff_7 and signoff_8). The link fault bench's ``phase_records`` run was written for them. The current RTL counts a tag's older held bursts in place of the records, and the link fault bench's own mutants of that count are listed under "Link fault bench" above.
+The current RTL counts a tag's older held bursts in place of the four phase records of releases 1.3, 1.4 and e3 1.1, whose draws had left two record mutants alive (run records e3_signoff_3, signoff_7 and signoff_8). The draw on release 1.5 caught all 30 of its general mutants (run record signoff_9). The link fault bench's own mutants of the count are listed under "Link fault bench" above.
 
 An overrun half-period receives only the samples drained while the fit reads the moments before it, about 500 words, so no test reaches a saturated counter in one. Clearing of the saturated flag is shown by the ``saturation`` run on an ordinary sweep, which runs the same way for an overrun half-period.
 

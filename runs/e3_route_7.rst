@@ -2,7 +2,7 @@
 e3_route_7: three-engine block, release e3 1.2 layout
 =====================================================
 
-The layout of release e3 1.2: ``line_monitor_e3`` on the RTL of commit 5eeb360, whose tag table counts for each waiting discarded burst the held bursts of an older phase, with the framing clear of commit 8f1f513, on release e3 1.0's outline (224.64 x 140.40 um), pins and macro places. Its source no longer takes the framing clear back. Five layouts were made on the new netlist, and the fifth, which ``make e3-final`` builds, is kept. It reads 64.9% routed with its spare groups, inside the floorplan check's band of 63% +- 2. The sign-off run on it is run record e3_signoff_4.
+The layout of release e3 1.2: ``line_monitor_e3`` on the RTL of commit 5eeb360, whose tag table counts for each waiting discarded burst the held bursts of an older phase, with the framing clear of commit 8f1f513, on release e3 1.0's outline (224.64 x 140.40 um) and macro places, with the pins placed again in their regions by the derivative's pin script. Its source no longer takes the framing clear back. Five layouts were made on the new netlist, and the fifth, which ``make e3-final`` builds, is kept. It reads 64.9% routed with its spare groups, inside the floorplan check's band of 63% +- 2. The sign-off run on it is run record e3_signoff_4.
 
 .. image:: e3_route_7.png
    :width: 640

@@ -222,13 +222,13 @@ Each timing model is written in a session with its own corner alone, because wit
 
 Every arc through a macro rests on the kit's typical-only macro views with the 10% derate that the SDC sets on them. The models carry no power. Slacks through the macros are therefore estimates, as are the block's power and IR drop, which count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW as the specification assumes (58 mW in all). A comment at the head of each model says so.
 
-The derivative's views are written by ``make e3-views`` from its final layout into ``build/e3/views``, with the same files and checks, each named for its top (``line_monitor_e3.gds``, ``line_monitor_e3.lef``, ``line_monitor_e3_slow.lib`` and so on). Its keep-out is 35.10 um, and the comment of its models counts 12 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``, 46 mW in all. The target is given the macro counts, and it stops if they differ from those of the database. The derivative's views and its SPEF spread have not been written again for release e3 1.2, so the derivative's figures in this section are those of release e3 1.1 (layout e3_route_5, sign-off run e3_signoff_3).
+The derivative's views are written by ``make e3-views`` from its final layout into ``build/e3/views``, with the same files and checks, each named for its top (``line_monitor_e3.gds``, ``line_monitor_e3.lef``, ``line_monitor_e3_slow.lib`` and so on). Its keep-out is 35.10 um, and the comment of its models counts 12 ``fakeregfile_64x64`` and 2 ``fakeram_256x64``, 46 mW in all. The target is given the macro counts, and it stops if they differ from those of the database. The derivative's figures in this section come from the views and SPEF spread that the release run of ``make signoff`` wrote for release e3 1.2 (run record signoff_9, "Release run").
 
 ASAP7 has one set of extraction rules. The one SPEF therefore serves the SS, TT and FF corners, as in sign-off, which times all three on a single extraction.
 
 The SPEF is the layout tool's own extraction, while sign-off extracts the layout again with OpenROAD. ``make spef-spread`` for release 1.5 and ``make e3-spef-spread`` for the derivative time every port path of the final layout as sign-off times it, under the functional SDC, one corner a session, once on the hand-off SPEF and once on the SPEF that the product's sign-off run wrote (``parasitics/SS.spef`` and ``FF.spef`` in its folder). Each session takes the reference register nearest the mean on its own extraction, as sign-off does. The targets report the difference by port group for setup at SS and hold at FF, in ``build/checks/spef_spread.rpt`` and ``build/e3/spef_spread.rpt``. A target fails if either SPEF is missing or if the sign-off run read a DEF other than the layout's.
 
-The table gives the hand-off SPEF's slack less sign-off's for single port paths, so that a positive figure marks a path that the hand-off SPEF times better. Release 1.5 is compared with its sign-off run (``build/signoff/line_monitor``, run record signoff_9), and release e3 1.1 with its own (run record e3_signoff_3). The groups hold 1,143 path ends in all for each product.
+The table gives the hand-off SPEF's slack less sign-off's for single port paths, so that a positive figure marks a path that the hand-off SPEF times better. Release 1.5 is compared with its sign-off run (``build/signoff/line_monitor``, run record signoff_9), and release e3 1.2 with its own (run record e3_signoff_4). The groups hold 1,143 path ends in all for each product.
 
 .. list-table::
    :header-rows: 1
@@ -236,40 +236,40 @@ The table gives the hand-off SPEF's slack less sign-off's for single port paths,
    * - Port group
      - 1.5, setup at SS
      - 1.5, hold at FF
-     - e3 1.1, setup at SS
-     - e3 1.1, hold at FF
+     - e3 1.2, setup at SS
+     - e3 1.2, hold at FF
    * - AHB-Lite inputs and ``hresetn``
      - -10.80 to +7.50 ps
      - -3.31 to +3.70 ps
-     - -8.08 to +5.19 ps
-     - -2.42 to +2.82 ps
+     - -12.68 to +3.27 ps
+     - -1.50 to +4.63 ps
    * - AHB-Lite outputs and ``irq``
      - -9.07 to +1.20 ps
      - -0.40 to +3.47 ps
-     - -5.64 to -0.89 ps
-     - +0.35 to +1.96 ps
+     - -7.25 to +5.79 ps
+     - -2.09 to +2.73 ps
    * - ``sym_`` and ``lbl_`` inputs, ``dither_phase``
      - -2.12 to +10.37 ps
      - -2.69 to +3.14 ps
-     - -9.73 to +10.43 ps
-     - -3.80 to +5.07 ps
+     - -16.87 to +5.71 ps
+     - -2.18 to +7.69 ps
    * - ``sym_ready``, ``lbl_ready``
      - -6.70 to -3.85 ps
      - -0.19 to +1.19 ps
-     - -3.58 to -1.48 ps
-     - +0.46 to +1.35 ps
+     - -2.73 to -0.34 ps
+     - -0.45 to +1.33 ps
    * - ``scan_in[15:0]``
      - -4.47 to +2.66 ps
      - +0.39 to +2.56 ps
-     - -5.10 to +6.04 ps
-     - -2.31 to +1.64 ps
+     - -6.64 to +1.62 ps
+     - -0.84 to +2.71 ps
    * - ``scan_out[15:0]``
      - -8.05 to -0.42 ps
      - -0.91 to +2.08 ps
-     - -6.78 to -0.45 ps
-     - +0.08 to +2.74 ps
+     - -5.25 to +1.44 ps
+     - -0.49 to +2.94 ps
 
-A top that times the block on the hand-off SPEF should leave that margin, 10.4 ps in setup and 3.7 ps in hold for release 1.5, and 10.4 ps in setup and 5.1 ps in hold for release e3 1.1. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
+A top that times the block on the hand-off SPEF should leave that margin, 10.4 ps in setup and 3.7 ps in hold for release 1.5, and 5.8 ps in setup and 7.7 ps in hold for release e3 1.2. The view SDCs are compared with the committed SDC on one extraction at a time, so the figures below leave the extraction out.
 
 The committed SDCs count their port budgets from the clock pin of the register nearest the mean clock arrival, which the sign-off command's SDC helper finds on the built tree. Sign-off times each corner in a session of its own, so it takes the register nearest the mean at that corner. The view SDCs are the committed text with the helper resolved once, on the final database and SPEF with the slow, typical and fast corners loaded, which gives the register nearest the mean at all three corners. Each ``set_input_delay`` and ``set_output_delay`` carries a literal ``-clock CLOCK -reference_pin [get_pins {PIN}]``, and the view SDCs read no other file. The reader must propagate the clocks. In the functional mode ``scan_en`` is held at 0, as at the top. Both modes use the same reference registers, given below for release 1.5 with the arrival midway between early and late at each corner (``work/func_margins.rpt``).
 
@@ -309,27 +309,27 @@ OpenSTA gives a port path no clock reconvergence credit between the reference re
      - +0.10 ps
      - -0.14 ps
      - -0.15 ps
-   * - e3 1.1
+   * - e3 1.2
      - ``core_clk``
-     - +1.01 ps
-     - +1.68 ps
-     - -1.12 ps
-     - -1.44 ps
-   * - e3 1.1
+     - +0.28 ps
+     - +1.49 ps
+     - -0.30 ps
+     - -1.30 ps
+   * - e3 1.2
      - ``hclk``
-     - +0.23 ps
-     - +0.02 ps
-     - -0.13 ps
-     - 0
+     - +0.05 ps
+     - +0.04 ps
+     - -0.04 ps
+     - -0.02 ps
 
-The margins are the same in both modes (``work/func_margins.rpt`` and ``work/shift_margins.rpt``). At every corner the register that sign-off takes for ``core_clk`` on release 1.5 arrives later early and earlier late than the view's ``u_readout.u_tree.out_part[95]``, so only the outputs need a margin on that clock. It comes from the session at SS, whose register ``u_core_regs.prior_var_c[12]`` arrives 2.65 ps later early and 2.60 ps earlier late. Release e3 1.1's margins come from its sessions at SS and TT, whose registers arrive up to 1.12 ps earlier early and 1.68 ps later late than the view's ``g_engine[1].u_engine.u_penalty.index[9]`` (``build/e3/views/work/func_margins.rpt``).
+The margins are the same in both modes (``work/func_margins.rpt`` and ``work/shift_margins.rpt``). At every corner the register that sign-off takes for ``core_clk`` on release 1.5 arrives later early and earlier late than the view's ``u_readout.u_tree.out_part[95]``, so only the outputs need a margin on that clock. It comes from the session at SS, whose register ``u_core_regs.prior_var_c[12]`` arrives 2.65 ps later early and 2.60 ps earlier late. Release e3 1.2's ``core_clk`` margins come from its sessions at SS, TT and FF against the view's ``u_fit.u_sequencer.u_fma.s3_sum[43]``, the largest from its session at TT, whose register ``u_core_regs.power_latched[12]`` arrives 1.30 ps later early and 1.49 ps earlier late (``build/e3/views/work/func_margins.rpt``).
 
 View SDCs against sign-off
 --------------------------
 
 The views check below times each view SDC as sign-off times it, on the flow's extraction, against the committed SDC. A comparison of the view SDCs with sign-off's own extraction and slacks was made for release 1.2's views and has not been made for those of releases 1.3 to 1.5, so a top that times the block on sign-off's extraction should allow the hand-off SPEF's spread above.
 
-Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On release 1.5 the least margin of the committed SDC's slack over the view's is +0.00 ps at the report's two decimals at SS and TT and +0.01 ps at FF, in both modes, over 2,286 port path ends in the functional mode and 16,111 in scan shift (``work/func_compare.rpt`` and ``work/shift_compare.rpt``). Release e3 1.1's view SDCs passed the same checks, and no port path of either mode times better in the view than in the committed SDC at any corner, over 2,286 port path ends in the functional mode and 15,449 in scan shift. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
+Each view SDC is checked in three ways, and the target fails if any check fails. A copy of the view SDC on the helper's registers without margins is read in a fresh layout-tool session with the view netlist, the SPEF and the kit's LEF and Liberty files alone, in which a ``source`` command stops the session, and the committed SDC is read in a session with the same inputs. The port delays, and the worst setup and hold slack at each corner over all paths and over the port paths, must agree exactly between the two, and the view SDC may differ from the copy only by margins the pessimistic way. Then the view SDC is timed as sign-off times it, on the final DEF and SPEF, one corner a session, beside the committed SDC's sessions, which hold the SE pins of the clock gates at 0 ahead of the SDC so that its helper sees the gated registers as sign-off does. Both must time the same port path ends, and no port path of the view may time more than 1 ps better than that of the committed SDC at any corner, in setup or hold. ``work/MODE_compare.rpt`` lists the committed SDC's slack less the view's by port group, corner and check. On release 1.5 the least margin of the committed SDC's slack over the view's is +0.00 ps at the report's two decimals at SS and TT and +0.01 ps at FF, in both modes, over 2,286 port path ends in the functional mode and 16,111 in scan shift (``work/func_compare.rpt`` and ``work/shift_compare.rpt``). Release e3 1.2's view SDCs passed the same checks, and no port path of either mode times more than 1 ps better in the view than in the committed SDC at any corner, with a least margin of +0.00 ps, over 2,286 port path ends in the functional mode and 15,857 in scan shift. Last, OpenSTA 3.1.0 reads the view SDC alone with the view netlist, the SPEF and the Liberty files of the three corners, with the clocks propagated. Every reference pin must see a rising edge of its clock at every corner, and every path that OpenSTA finds from an input or to an output with a delay must be clocked by that delay's clock there. Its log is ``work/MODE_port_delays.log``.
 
 OpenSTA ignores the ICG's unconditional CLK to GCLK arc whenever one of the cell's conditional arcs is enabled, and with SE at 1 the enabled one is a falling arc alone. In the scan shift mode every register behind a clock gate would therefore have no clock in OpenSTA, among them the ``core_clk`` reference register and 26 of the 30 end flops of chains 0 to 14 (all but the four in the capture and the core registers, which hang on the ungated root), although the layout tool and sign-off time them. The shift view SDC ends with ``set_case_analysis 0`` on the SE pin of every clock gate on the tree that the mode holds open (the six ``core_clk`` gates), with ENA left free. No condition of the cell is then known to hold, and OpenSTA times the unconditional arc, which is the cell's only rising arc. The registers behind the gates then see the latency of the routed block. OpenSTA warns that these values differ from the value propagated to SE, and the warning is expected. The functional view needs no such line, because ``scan_en`` is held at 0 there. The OpenSTA check fails for a port with a delay whose paths are all unconstrained or whose registers have no clock edge, and only a port that no register reads or that case analysis holds may have no timed path.
 

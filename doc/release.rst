@@ -2,6 +2,88 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 is the four-engine ``line_monitor`` at interface revision 2 on the RTL of commit 5eeb360, which mends one fault of releases 1.3 and 1.4 and of release e3 1.1:
+
+- Labels of a discarded burst of a newer phase released nothing once four such discarded bursts were recorded. The tag table kept the tag and phase of at most four discarded bursts newer than a held burst, so the labels of a fifth found no record, and a held burst that only they would release waited for its timeout. The table now keeps a count of two bits for each tag: no waiting discarded burst, or one that is newer than none, one or both held bursts. The labels of any waiting discarded burst of a newer phase release the older held bursts, one cycle later than a held burst's labels would.
+
+The mend changes the netlist, so release 1.5 is a new layout from synthesis (run record route_11). Its outline, keep-out, pins, pin order, macro places, power grid and feed points are those of releases 1.2 to 1.4, and its views have the same files and checks, so a top takes it in place of release 1.4. The scan chains are stitched again and now take the flops a clock gate's branch at a time, so the test program must be generated again. The repair on the routed database may use SLVT cells, and the layout holds 96 (0.09%). ``make final`` builds it and ``make views`` writes its views into ``build/views``.
+
+Release 1.5 was signed off by ``signoff run signoff/line_monitor.toml --record`` on the layout of route_11 (run record signoff_9, SIGNOFF PASS, 28 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (requirements and the locked limits)
+     - Figure
+   * - ``core_clk`` at 1.40 GHz (0.714 ns) at SS, both modes
+     - setup +12.4 ps at SS (TT +134.6, FF +180.6), hold +7.8 ps at FF, functional mode; scan shift +7,319 ps
+   * - ``hclk`` at 400 MHz and the port budgets
+     - met in the same slack check, which times every port with the committed SDC
+   * - one burst every 256 cycles, update latency at most 7 cycles
+     - 256 cycles, 7 cycles
+   * - die area 34,995 to 34,996 um2
+     - 34,995.5 um2; 64.3% over the core less the keep-out routed, 61.8% of the whole core
+   * - static IR drop at most 3%
+     - 1.12% of VDD, 1.07% of VSS
+   * - signal routing and supply pins on M7 at most
+     - M2 to M7, supply pins on M7, 0 router violations, DRC and LVS passed
+   * - size, at most 164,000 synthesized cells
+     - 98,379 synthesized cells
+   * - coverage and mutants
+     - 100% of lines and branches; 30 of 30 mutants, 19 of 20 in control logic
+   * - power (no target; macros at the specification's assumed figures)
+     - 76.11 mW at TT on the workload, of which 58.07 mW are the 18 macros
+   * - the release rule after lost discarded bursts
+     - ``make link-faults``: ``labels_lost`` (5 and 12 discarded bursts) and every other run pass at two, three and four engines; ``make link-faults-records`` sees ``labels_lost`` fail on the four phase records
+
+The release run of ``make signoff`` from a clean clone of commit 19ea6e7, with an empty HOME and a clean environment, built release 1.5 and release e3 1.2 from synthesis, signed both off with the release bars (SIGNOFF PASS, 28 passed each, with every recorded figure within its bounds) and passed all 53 steps, the views and own checks of both included (run record signoff_9, "Release run"). The lock check is not applicable in a clone without the lock folder beside it, and it passed in the recorded runs.
+
+Known limits of release 1.5:
+
+- A release by a discarded burst's labels takes effect one cycle later than one by a held burst's labels, because the tag table answers a cycle late. A held burst whose timeout expires in that cycle is counted in RELEASED_TIMEOUT, not RELEASED_PHASE. No test drives that cycle.
+- The SRAM macros have typical-only timing views and no characterized power, so every slack through a macro is an estimate with a 10% derate, and the power and IR figures count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW.
+- The mutant survivors of the sign-off command's draw are listed in the verification notes.
+
+Release e3 1.2
+==============
+
+Release e3 1.2 is ``line_monitor_e3`` on the RTL of release 1.5 at ``ENGINES = 3``, on e3 1.0's outline of 224.64 x 140.40 um, macro places and keep-out (run record e3_route_7). Its pins keep their edges and regions, but the pin placer places them again on the new placement: the label pins now lie at x = 74.6 to 77.1 um on the north edge and the symbol pins at y = 2.0 to 71.9 um on the west edge (release e3 1.1: 37.2 to 39.6 um and 2.0 to 102.7 um), so a top re-routes its links to them. It mends the fault above and the framing fault that release 1.4 mended and release e3 1.1 kept: a framing break's label burst whose tag was that of a discarded burst whose labels never came, once the tag counter had wrapped, was taken as that burst's labels, with no count in UNKNOWN_TAGS and no LABEL_ERROR. Its source is now rtl/ as it stands, with the framing clear. Its ID reads 0x4C4D0203. ``make e3-final`` builds it and ``make e3-views`` writes its views into ``build/e3/views``.
+
+The count a tag adds about 140 um2 of cells to the derivative's capture on a fixed outline whose die area is a locked goal. The layout takes the scan chains a clock gate's branch at a time, keeps the cells off the keep-out's inner edges, leaves the timed placement's trial buffers to the repairs and gives setup slack beyond the repairs' target back for area, and reads 64.9% routed with its 77 spare groups.
+
+Release e3 1.2 was signed off by ``signoff run signoff/line_monitor_e3.toml --record`` on that layout (run record e3_signoff_4, SIGNOFF PASS, 28 passed) and by the release run above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (three-engine specification and its limits)
+     - Figure
+   * - ``core_clk`` at 1.40 GHz (0.714 ns) at SS, both modes
+     - setup +24.5 ps at SS (TT +130.7, FF +180.4), hold +6.1 ps at FF, functional mode; scan shift +7,188 ps
+   * - ``hclk`` at 400 MHz and the port budgets of the four-engine block
+     - met in the same slack check, which times every port with the committed SDC
+   * - worst interval between bursts, at most 342 cycles; worst span of three intervals, at most 1,024 cycles; update latency, at most 7 cycles
+     - 342 cycles, 1,024 cycles, 7 cycles
+   * - die area 31,539 to 31,540 um2
+     - 31,539.5 um2; 64.9% over the core less the keep-out routed, 62.4% of the whole core
+   * - static IR drop at most 3%
+     - 1.06% of VDD, 1.10% of VSS
+   * - signal routing and supply pins on M7 at most
+     - M2 to M7, supply pins on M7, 0 router violations, DRC passed
+   * - size (sign-off's size check)
+     - 92,538 synthesized cells
+   * - coverage and mutants
+     - 100% of lines and branches; 30 of 30 mutants, 19 of 20 in control logic
+   * - power (no target; macros at the specification's assumed figures)
+     - 59.21 mW at TT on the workload, of which 46.05 mW are the 14 macros
+   * - the two faults
+     - ``make link-faults-e3``: every run passes on the derivative's source at two, three and four engines; ``make link-faults-e3-released`` sees ``wrapped_unknown_tag`` and ``labels_lost`` fail on release e3 1.1's capture
+
+Known limits of release e3 1.2 are those of release 1.5.
+
 Release 1.4
 ===========
 
@@ -9,7 +91,7 @@ Release 1.4 is the four-engine ``line_monitor`` at interface revision 2 on the R
 
 - A framing break on a wrapped tag: a discarded burst whose labels never came kept its tag marked, so once the tag counter wrapped, the label burst of a framing break with that tag was taken as the discarded burst's labels, with no count in UNKNOWN_TAGS and no LABEL_ERROR. A burst start taken inside a burst now clears its tag in the tag table, as one outside a burst does.
 
-The mend changes the netlist, so release 1.4 is a new layout from synthesis (run record route_10) with release 1.3's flow. Its outline, keep-out, pins, pin order, macro places, power grid and feed points are those of releases 1.2 and 1.3, and its views have the same files and checks, so a top takes it in place of release 1.3. The scan chains are stitched again on the new placement, so the test program must be generated again. ``make final`` builds it and ``make views`` writes its views into ``build/views``.
+The mend changes the netlist, so release 1.4 is a new layout from synthesis (run record route_10) with release 1.3's flow. Its outline, keep-out, pins, pin order, macro places, power grid and feed points are those of releases 1.2 and 1.3, and its views have the same files and checks, so a top takes it in place of release 1.3. The scan chains are stitched again on the new placement, so the test program must be generated again. Release 1.4 is commit 9b7c4f8, where ``make final`` builds it and ``make views`` writes its views.
 
 Release 1.4 was signed off by ``signoff run signoff/line_monitor.toml --record`` on the layout of route_10 (run record signoff_8, SIGNOFF PASS, 28 passed):
 
@@ -43,7 +125,6 @@ The release run of ``make signoff`` from a clean clone of commit 33719c2, with a
 
 Known limits of release 1.4:
 
-- The labels of a discarded burst release older held bursts only while its phase record is kept. The table keeps four such records, for the oldest discarded bursts that are newer than a held burst. A held burst that only the labels of a later one would release is released by its timeout (line monitor design specification, "Capture, labels and drain"). ``make link-faults`` runs this case as a listed miss (``labels_lost`` with 5 and 12 discarded bursts). A table that holds the rule for any number of discarded bursts needs a second bit a tag, and on the fixed outlines it took both products out of the 63% band with their spare groups (run record tag_count_trial).
 - The SRAM macros have typical-only timing views and no characterized power, so every slack through a macro is an estimate with a 10% derate, and the power and IR figures count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW.
 - The mutant survivors of the sign-off command's draw are listed in the verification notes.
 
@@ -88,7 +169,6 @@ Release 1.3 was signed off by ``signoff run signoff/line_monitor.toml --record``
 
 Known limits of release 1.3:
 
-- The labels of a discarded burst release older held bursts only while its phase record is kept. The table keeps four such records, for the oldest discarded bursts that are newer than a held burst. A held burst that only the labels of a later one would release is released by its timeout (line monitor design specification, "Capture, labels and drain").
 - The SRAM macros have typical-only timing views and no characterized power, so every slack through a macro is an estimate with a 10% derate, and the power and IR figures count each ``fakeregfile_64x64`` at 3 mW and each ``fakeram_256x64`` at 5 mW.
 - The mutant survivors of the sign-off command's draw are listed in the verification notes.
 - ``signoff run signoff/line_monitor.toml --release`` on the same build passed with 29 checks and every recorded figure equal (run record signoff_7), but the release run of ``make signoff`` from a clean checkout has not been run on release 1.3.
@@ -96,7 +176,7 @@ Known limits of release 1.3:
 Release e3 1.1
 ==============
 
-Release e3 1.1 is ``line_monitor_e3`` on the same RTL at ``ENGINES = 3``, with the mends of release 1.3, on e3 1.0's outline of 224.64 x 140.40 um and its flow files (run record e3_route_5). Its ID reads 0x4C4D0203. Its pins, macro places and keep-out are e3 1.0's, but the placement and scan chains are new. ``make e3-final`` builds it and ``make e3-views`` writes its views into ``build/e3/views``.
+Release e3 1.1 is ``line_monitor_e3`` on the same RTL at ``ENGINES = 3``, with the mends of release 1.3, on e3 1.0's outline of 224.64 x 140.40 um and its flow files (run record e3_route_5). Its ID reads 0x4C4D0203. Its pins, macro places and keep-out are e3 1.0's, but the placement and scan chains are new. Release e3 1.1 is commit 9b7c4f8, where ``make e3-final`` builds it and ``make e3-views`` writes its views. Its source there applies the patch that takes the framing clear back, which now stays outside the build as eco/e3_framing.patch.
 
 Release e3 1.1 was signed off by ``signoff run signoff/line_monitor_e3.toml --record`` on that layout (run record e3_signoff_3, SIGNOFF PASS, 28 passed):
 
@@ -128,9 +208,8 @@ Release e3 1.1 was signed off by ``signoff run signoff/line_monitor_e3.toml --re
    * - power (no target; macros at the specification's assumed figures)
      - 59.00 mW at TT on the workload, of which 46.05 mW are the 14 macros
 
-Known limits of release e3 1.1 are those of release 1.3, with its phase records, and:
+Known limits of release e3 1.1 are those of release 1.3, and:
 
-- It keeps the framing fault that release 1.4 mends: its source takes the clear of a tag by a start inside a burst back (e3/framing.patch), because every new synthesis of the derivative with the clear ended at 65.1% to 65.2% with its spare groups, above the band's 65% on the fixed outline (run record e3_route_6). A framing break's label burst whose tag is that of a discarded burst whose labels never came, after the tag counter has wrapped, is taken as that burst's labels, with no count in UNKNOWN_TAGS and no LABEL_ERROR. ``make e3-final`` builds e3 1.1's layout again.
 - Its routed utilization of 64.8% is the closest of the products to the band's 65%.
 - ``signoff run signoff/line_monitor_e3.toml --release`` on the same build passed with 29 checks and every recorded figure equal (run record e3_signoff_3). The release run of ``make signoff`` from a clean clone of commit 33719c2 rebuilt it and signed it off again with the release bars, SIGNOFF PASS with 28 passed and its 19 figures within their bounds (run record signoff_8, "Release run").
 

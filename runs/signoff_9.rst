@@ -52,3 +52,32 @@ The worst setup path at SS now runs from a histogram macro's read data into engi
 ::
 
     survivor 102 (control): src/rtl/symbol_input.sv:203: 'count == 2'd3' stuck at 0, in the logic of u_capture.u_symbol_input.holds_current
+
+Release run
+===========
+
+``make signoff`` then ran from a clean clone of commit 19ea6e7 under /var/cache, with an empty HOME and a clean environment whose path held only /usr/local/bin, /usr/bin and /bin, at most 15 threads at once. It built release 1.5 and release e3 1.2 from synthesis, ran the whole sign-off command on each with the release bars, wrote and checked the views of both and ran every own check and report, the link fault runs on all three products' sources included, 53 steps in all. It took 95 minutes, and every step passed.
+
+::
+
+    SIGNOFF PASS line_monitor_e3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS line_monitor-1.5: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The longest steps, from the run's table of steps:
+
+::
+
+    step                     lane      threads   start    time  result
+    e3-final                 signoff         8    1:45    2:08  pass
+    final                    signoff         8    5:49    1:27  pass
+    e3-signoff-run           signoff         8    7:16   37:10  pass
+    signoff-run              signoff         8   44:26   39:08  pass
+    views                    benches         4    7:16   36:34  pass
+    e3-views                 checks          3    3:53   39:23  pass
+    e3-spef-spread           benches         4   44:26   10:23  pass
+    spef-spread              benches         4   83:34   11:05  pass
+
+    whole run 95:00, at most 15 threads at once on 15 cores
+    53 passed, 0 failed
+
+The record check found all 18 figures of release 1.5 and all 19 of release e3 1.2 within their bounds of the recorded ones (this run record and e3_signoff_4). Both rebuilt layouts gave the recorded figures exactly (release 1.5: setup +12.4 ps at SS, hold +7.8 ps at FF, 76.11 mW, 98,379 synthesized cells; release e3 1.2: +24.5 ps, +6.1 ps, 59.21 mW, 92,538 cells). The lock check was not applicable in the clone, which has no lock folder beside it; it passed in both recorded runs. The draws left the skid term alive on release 1.5 and engine 0's write register load on the derivative, as in the recorded runs.

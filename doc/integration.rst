@@ -479,7 +479,7 @@ The chains are stitched a clock gate's branch at a time, as in release 1.5. Chai
 Speed grade line_monitor_1g5
 ============================
 
-The speed grade ``line_monitor_1g5`` is the four-engine block at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). It is built from the RTL of release 1.5, with the grade's prefix sums in the engines' sweep. Its ports, their functions, the register map, ID (0x4C4D0204), interrupts, resets and scan ports are those of release 1.5, and so are its outline, keep-out, pins and macro places, so it drops into the same place in the top's floorplan. ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` hold its DEF to release 1.5's DEF and abstract (15 and 11 items passed, reports ``build/1g5/checks/match_final.rpt`` and ``abstract_final.rpt``). Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's fourth full pass (run record 1g5_route_4) and the checks named with them. The power and IR drop are those of the third pass (run record 1g5_signoff_3), because the sign-off run of the fourth pass (run record 1g5_signoff_4) has not been recorded yet. The grade's views are not written yet.
+The speed grade ``line_monitor_1g5`` is the four-engine block at a ``core_clk`` period of 666 ps, 1.50 GHz at SS (1.50 GHz speed grade specification). It is built from the RTL of release 1.5, with the grade's prefix sums in the engines' sweep. Its ports, their functions, the register map, ID (0x4C4D0204), interrupts, resets and scan ports are those of release 1.5, and so are its outline, keep-out, pins and macro places, so it drops into the same place in the top's floorplan. ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` hold its DEF to release 1.5's DEF and abstract (15 and 11 items passed, reports ``build/1g5/checks/match_final.rpt`` and ``abstract_final.rpt``). Its layout is new, so a top that takes it re-balances its clocks, re-times the links against the budgets below and generates its scan patterns again. The figures below come from the grade's fourth full pass (run record 1g5_route_4) and the checks named with them. The grade's views are not written yet.
 
 What differs from release 1.5
 -----------------------------
@@ -516,10 +516,10 @@ What differs from release 1.5
      - the same lengths, stitched on the grade's own placement
    * - power at TT on the workload, of which the macros' assumed power
      - 76.11 mW, 58.07 mW
-     - 81.59 mW, 62.88 mW on the third pass
+     - 82.32 mW, 62.89 mW (1g5_signoff_4)
    * - static IR drop at the feed points of the Power grid section
      - 1.12% (VDD), 1.07% (VSS)
-     - 1.22% (VDD) and 1.13% (VSS) on the third pass
+     - 1.24% (VDD) and 1.13% (VSS) (1g5_signoff_4)
    * - SLVT share of instances
      - 0.09% (96 cells)
      - 9.67%

@@ -498,7 +498,7 @@ Derivative layout checks
 Speed grade
 ===========
 
-The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench unchanged: ``tb/`` and its cases with the revision 2 bench patch, on the grade's source copy (``make 1g5-src``), at a ``core_clk`` period of 0.666 ns. Its RTL differs from release 1.4's only in the sweep's prefix sums (speed grade specification, "RTL changes"). The sign-off results below are those of the grade's third pass, on release 1.4's RTL (run records 1g5_route_3 and 1g5_signoff_3); ``make 1g5-sweep-proof``, ``make 1g5-revision1-fails``, ``make 1g5-floorplan-match`` and ``make 1g5-abstract-match`` were run again on it, and the other rows are those of the second pass.
+The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench unchanged: ``tb/`` and its cases with the revision 2 bench patch, on the grade's source copy (``make 1g5-src``), at a ``core_clk`` period of 0.666 ns. Its RTL differs from release 1.5's only in the sweep's prefix sums (speed grade specification, "RTL changes"). The sign-off results below are those of the grade's fourth pass, on release 1.5's RTL (run records 1g5_route_4 and 1g5_signoff_4); ``make 1g5-sweep-proof``, ``make 1g5-revision1-fails``, ``make 1g5-floorplan-match``, ``make 1g5-abstract-match``, ``make 1g5-function`` and ``make link-faults-1g5`` were run again on it, and the other rows are those of the second pass.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +510,7 @@ The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench 
    * - ``make 1g5-function`` (the sign-off command's bench, coverage and mutants on the grade's source)
      - the twelve runs of the bench at 0.666 ns and 2.5 ns
      - (the sign-off command's own checks)
-     - bench 16 of 16, burst interval 256 cycles and update latency 7 cycles; 100% of lines and branches; mutants 27 of 30 and control 19 of 20 (1g5_signoff_3)
+     - bench 16 of 16, burst interval 256 cycles and update latency 7 cycles; 100% of lines and branches; mutants 29 of 30 and control 19 of 20 (1g5_signoff_4)
    * - ``make 1g5-bench-run``
      - ``ahb`` and ``workload`` runs (``G15_TESTS``) built from the grade's design file
      - the revision 1 copy: ``ahb`` failed on the ID
@@ -539,5 +539,5 @@ The speed grade ``line_monitor_1g5`` is judged by the four-engine block's bench 
 Known weaknesses of the grade's verification:
 
 - The sign-off command's draws left alive one mutant in the grade's new code, a group carry term of the prefix sum held at 0 in engine 1's ``sum_out_count``, because the four-engine bench, which the grade may not change, does not exercise that carry. ``make 1g5-sweep-proof`` fails on that mutant, and the sweep is proved equal to the released one for all inputs.
-- The control mutant survivor of the four-engine block (``symbol_input``, ``count == 2'd3`` stuck at 0) and the two phase record mutants of the releases' draws survive on the grade too.
-- The placed floorplan check passes on the third pass at 62.2% (second pass 61.3%); on the first pass it read 60.5% and failed.
+- On the fourth pass the draw's control survivor is engine 0's write register load held on (``histogram_update``, ``word_valid`` stuck at 1), which the write pin hold check catches (run record 1g5_signoff_4).
+- The placed floorplan check passes on the fourth pass at 62.8% (third pass 62.2%, second 61.3%); on the first pass it read 60.5% and failed.

@@ -271,5 +271,35 @@ Each row is one layout run of the committed RTL and scripts. Slack is at the slo
      - 0
      - 34,995
      - 15,828 (sign-off), placed WNS -20.0 ps at 666 ps; 64.4% routed, 89 spare groups
+   * - `route_11 <route_11.rst>`_
+     - 5eeb360 (line_monitor, release 1.5)
+     - GDS with spares, release layout of release 1.5, three runs, whole sign-off recorded (signoff_9)
+     - +12.4 (sign-off)
+     - 0.0
+     - 7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 34,995
+     - 15,809 (sign-off), placed WNS +11.3 ps; 64.3% routed, 88 spare groups
+   * - `e3_route_7 <e3_route_7.rst>`_
+     - 5eeb360 (line_monitor_e3, release e3 1.2)
+     - GDS with spares, release layout of release e3 1.2, five runs, whole sign-off recorded (e3_signoff_4)
+     - +24.5 (sign-off)
+     - 0.0
+     - 6.1 (sign-off, FF)
+     - 0 (one track at the keep-out's edge on the first run)
+     - 0
+     - 31,540
+     - 14,829 (sign-off), placed WNS +9.6 ps; 64.9% routed, 77 spare groups
+   * - `1g5_route_4 <1g5_route_4.rst>`_
+     - 5eeb360 (line_monitor_1g5)
+     - GDS with spares, fourth full pass of the speed grade at 666 ps, whole sign-off recorded (1g5_signoff_4)
+     - +23.9 (sign-off)
+     - 0.0
+     - 5.4 (sign-off, FF)
+     - 0 (one track over an engine macro on the first run)
+     - 0
+     - 34,995
+     - 15,879 (sign-off), placed WNS +14.4 ps at 666 ps; 64.5% routed, 82 spare groups
 
 The allowed placed WNS is 5% of the 714 ps period, -35.7 ps, and for the speed grade 5% of 666 ps, -33.3 ps.

@@ -102,19 +102,19 @@ line_monitor-spares,wire_length_um,635868
 line_monitor_1g5,bench_burst_interval_cycles,256
 line_monitor_1g5,bench_cycles,18692
 line_monitor_1g5,bench_update_latency_cycles,7
-line_monitor_1g5,cell_area_um2,15828.2
+line_monitor_1g5,cell_area_um2,15879.3
 line_monitor_1g5,core_area_um2,34169.7
 line_monitor_1g5,die_area_um2,34995.5
-line_monitor_1g5,excepted_endpoints,13756
+line_monitor_1g5,excepted_endpoints,14164
 line_monitor_1g5,exceptions,14
-line_monitor_1g5,hold_slack_ns,0.005697
+line_monitor_1g5,hold_slack_ns,0.005383
 line_monitor_1g5,max_delays_ns,10.666
 line_monitor_1g5,period_ns,0.666
-line_monitor_1g5,power_mw,81.5923
-line_monitor_1g5,setup_slack_ns,0.019891
-line_monitor_1g5,synth_cells,97086
-line_monitor_1g5,timed_endpoints,75203
-line_monitor_1g5,wire_length_um,650589
+line_monitor_1g5,power_mw,82.3204
+line_monitor_1g5,setup_slack_ns,0.023939
+line_monitor_1g5,synth_cells,97991
+line_monitor_1g5,timed_endpoints,76019
+line_monitor_1g5,wire_length_um,666233
 line_monitor_e3,bench_burst_interval_cycles,342
 line_monitor_e3,bench_cycles,73192
 line_monitor_e3,bench_three_burst_interval_cycles,1024
